@@ -1,0 +1,391 @@
+Mawenzi-ICF interface
+=====================
+
+This document gives what you see at the ports of the block and of a lane:
+the ports, the word formats, the configuration commands, the tables that
+the commands write and the outcome wherever two requests meet on one
+address or resource. Widths are in bits and times in clocks of the named
+clock.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Clock
+     - Edge
+   * - ``clk``
+     - 1
+     - in
+     -
+     - north
+   * - ``rst_n``
+     - 1
+     - in
+     - asynchronous, active low
+     - north
+   * - ``eq0_valid`` to ``eq3_valid``
+     - 1
+     - in
+     - ``clk``
+     - north
+   * - ``eq0_data`` to ``eq3_data``
+     - 32
+     - in
+     - ``clk``
+     - north
+   * - ``dec0_valid`` to ``dec3_valid``
+     - 1
+     - out
+     - ``clk``
+     - south
+   * - ``dec0_data`` to ``dec3_data``
+     - 40
+     - out
+     - ``clk``
+     - south
+   * - ``cap_clk``
+     - 1
+     - in
+     -
+     - west
+   * - ``cap_rst_n``
+     - 1
+     - in
+     - asynchronous, active low
+     - west
+   * - ``cap_in``
+     - 104
+     - in
+     - ``cap_clk``
+     - west
+   * - ``cap_out``
+     - 104
+     - out
+     - ``cap_clk``
+     - east
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - static in ``func``
+     - north
+   * - ``scan_in``
+     - 20
+     - in
+     - chain 19 on ``cap_clk``, others ``clk``
+     - north (bit 19 west)
+   * - ``scan_out``
+     - 20
+     - out
+     - as ``scan_in``
+     - south (bit 19 east)
+
+The input streams have no ready signal. A valid word is taken in every clock
+in which ``eqN_valid`` is high. The output streams have no ready signal
+either. ``scan_en`` and ``test_mode`` are 0 in functional operation.
+
+Input word
+~~~~~~~~~~
+
+.. list-table:: ``eqN_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - kind: 0 symbol, 1 configuration, 2 and 3 reserved
+   * - 29:25
+     - context
+   * - 24
+     - gap flag (symbol)
+   * - 23:12
+     - I, signed
+   * - 11:0
+     - Q, signed
+
+The tag is ``{kind, context}``. A global context is ``{N, context}``, where N
+is the input, 128 in all. Words of a reserved kind are dropped and counted.
+A configuration word carries a command in bits 29:0.
+
+Configuration commands
+~~~~~~~~~~~~~~~~~~~~~~
+
+A configuration packet is a run of one or more configuration words on one
+input. Each word is one command, decoded on its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode (29:26)
+     - Command
+     - Fields
+   * - 1
+     - map
+     - 25:19 global context g, 18 enable, 17:16 lane, 15:11 lane context
+   * - 2
+     - settings
+     - 25:21 context of this input, 20:18 constellation, 17:15 step code,
+       14 wide
+   * - 3
+     - clear
+     - 25:21 context of this input
+   * - 4
+     - statistics
+     - 25 switch now, 24 automatic intervals on, 23:20 interval code n
+   * - other
+     - none
+     - dropped and counted
+
+Settings and clears act on a context of the input that carries them, and
+travel through the router in stream order with that context's symbols. A
+settings word therefore applies to every later symbol of its context and to
+none before it. A map command with enable 0 unmaps g. Fields not listed are
+ignored.
+
+Map commands run one at a time from a queue of four, in arrival order.
+Commands from several inputs in one clock enter the queue in input order. A
+map command that finds the queue full is dropped and counted. A remap
+drains the old owner of the lane context through a marker before the table
+changes, as the specification describes, and the inputs keep running
+meanwhile.
+
+Statistics commands act at once. A switch request during a read-out waits
+until the read-out ends.
+
+Decision word
+~~~~~~~~~~~~~
+
+.. list-table:: ``decN_data``, kind 0 (decision)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:38
+     - kind: 0 decision, 1 statistics, 2 status
+   * - 37:31
+     - global context
+   * - 30
+     - gap flag
+   * - 29:26
+     - I decision index
+   * - 25:22
+     - Q decision index
+   * - 21:11
+     - soft value I, ``sat(zI - dI, 11)``
+   * - 10:0
+     - soft value Q
+
+.. list-table:: kind 1 (statistics)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 37:31
+     - global context
+   * - 30:0
+     - error power sum of the previous interval
+
+.. list-table:: kind 2 (status)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 37:36
+     - input
+   * - 35:16
+     - 0
+   * - 15:0
+     - words dropped at this input since the last status word, saturating
+
+``decN`` carries the decisions of lane N, and the statistics and status
+words of the global contexts of input N. A decision word leaves a fixed
+number of clocks after its symbol issues in the lane, so statistics and
+status words go only into clocks without a decision.
+
+Lane ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Edge
+   * - ``clk``, ``rst_n``
+     - 1
+     - in
+     - north
+   * - ``in_valid``
+     - 1
+     - in
+     - north
+   * - ``in_data``
+     - 32
+     - in
+     - north
+   * - ``in_ready``
+     - 1
+     - out
+     - north
+   * - ``out_valid``
+     - 1
+     - out
+     - south
+   * - ``out_data``
+     - 40
+     - out
+     - south
+   * - ``scan_en``, ``test_mode``
+     - 1
+     - in
+     - north
+   * - ``scan_in``
+     - 4
+     - in
+     - north
+   * - ``scan_out``
+     - 4
+     - out
+     - south
+
+A word is taken in a clock in which ``in_valid`` and ``in_ready`` are both
+high. ``in_ready`` comes straight from a register and is low during reset.
+``out_valid`` has no ready, and the top takes every word.
+
+.. list-table:: ``in_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:30
+     - kind: 0 symbol, 1 settings, 2 clear, 3 marker
+   * - 29:25
+     - lane context
+   * - 24:0
+     - symbol: gap, I, Q as in the input word; settings: 24:22
+       constellation, 21:19 step code, 18 wide; clear and marker: 0
+
+.. list-table:: ``out_data``
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 39:38
+     - kind: 0 decision, 3 marker
+   * - 37:36
+     - 0
+   * - 35:31
+     - lane context
+   * - 30:0
+     - decision: as in the decision word; marker: 0
+
+Each symbol gives one decision word and each marker one marker word.
+Settings and clears give none.
+
+Tables and registers
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Where
+     - Entries
+     - Written by
+     - Reset
+   * - Routing table
+     - router
+     - 128 of {valid, lane, lane context}
+     - map command
+     - all unmapped
+   * - Reverse table
+     - merge
+     - 4 x 32 of {valid, global context}
+     - map command
+     - all invalid
+   * - Context settings
+     - scheduler
+     - 32 of {constellation, step, wide}
+     - settings word
+     - QPSK, step 0, narrow
+   * - Clear flags
+     - scheduler
+     - 32
+     - clear word, taken by the next symbol
+     - all set
+   * - Slot owners
+     - scheduler
+     - 3 of {valid, context}
+     - first wide symbol, release rule
+     - all free
+   * - Predictions
+     - accumulator
+     - 32 of 12-bit I and Q
+     - each symbol
+     - not reset
+   * - Lattice state
+     - lattice memory
+     - 256 words of 64 bits
+     - each symbol
+     - not reset
+   * - Statistics words
+     - statistics macro
+     - 2 x 128 of 31 bits, with valid bits
+     - each burst decision
+     - valid bits clear
+   * - Drop counters
+     - router
+     - 4 of 16 bits
+     - each dropped word
+     - 0
+   * - Statistics control
+     - statistics unit
+     - automatic flag, interval code
+     - statistics command
+     - off, code 0
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - Requests that meet
+     - Outcome
+   * - Router FIFO of input i, lane l
+     - a word of input i and a remap marker
+     - the word is written first, the marker in the next clock the input
+       leaves free
+   * - Lane input
+     - words in two or more of its FIFOs
+     - round robin over the inputs, one word a clock; the order between
+       FIFOs is free, the order within one is kept
+   * - Lane context
+     - symbols, settings and clears of one context
+     - applied and answered in stream order
+   * - Lattice memory word
+     - read and write of one address in one clock
+     - never happens, by the scheduler's 24-clock rule
+   * - Stage unit 0
+     - a slot's phase and a narrow head
+     - the slot wins; a narrow start never falls within seven clocks before
+       an owned phase
+   * - Statistics word
+     - updates in consecutive clocks to one context, from one or several
+       lanes
+     - each adds to the forwarded sum, none is lost
+   * - Statistics macro read port
+     - an update and a read-out word
+     - the update goes first
+   * - Output stream
+     - a decision and a statistics or status word
+     - the decision goes in its clock, the other waits for an idle clock
+   * - Map queue
+     - map commands from several inputs in one clock
+     - queued in input order; a full queue drops and counts

@@ -1,0 +1,627 @@
+Mawenzi-ICF specification
+=========================
+
+Mawenzi-ICF cancels narrowband ingress on the upstream symbols of a
+12-channel DOCSIS burst receiver. Each of the chip's four RF ports feeds one
+lane. A lane predicts the noise on the next symbol of a channel with an
+order-16 gradient adaptive lattice and subtracts that prediction before the
+slicer. The block runs on IHP SG13G2 at 138.24 MHz and is built as four
+identical hard partitions (``icf_lane``) under one top (``mawenzi_icf``).
+
+This document is the plan of the block. It fixes the arithmetic, the
+scheduling rules, the floorplan and the clocking. The ports, word formats and
+ordering rules that you need to drive and check the block are in the
+Interface specification.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+   * - Lane (hard partition)
+     - ``icf_lane``
+     - 4, instances ``u_lane0`` to ``u_lane3``
+   * - Top
+     - ``mawenzi_icf``
+     - 1
+
+.. list-table:: Lane units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Context scheduler
+     - ``icf_ctx_sched``
+     - Applies context settings at arrival, buffers symbols, issues them on
+       the issue calendar
+   * - Slicer
+     - ``icf_slicer``
+     - Subtracts the stored prediction, slices, forms the noise sample
+   * - Stage unit (two, chained)
+     - ``icf_stage_unit``
+     - Runs eight lattice stages, one stage a clock, on its own memory
+   * - Lattice memory
+     - ``icf_lattice_mem``
+     - 256 words of 64 bits on two 256x32 macros, one read and one write a
+       clock
+   * - Prediction accumulator
+     - ``icf_pred_acc``
+     - Adds the 16 stage terms and stores the next prediction of the context
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Context router
+     - ``icf_ctx_router``
+     - Maps each global context to a lane and lane context, with a skid FIFO
+       for each input and lane pair and round-robin arbitration into each lane
+   * - Configuration decoder
+     - ``icf_cfg_decoder``
+     - Decodes configuration words, writes the routing table, turns settings
+       and clears into lane words in stream order, and runs remaps
+   * - Output merge
+     - ``icf_out_merge``
+     - Restores the global tag, inserts statistics and status words into idle
+       cycles
+   * - Error statistics
+     - ``icf_err_stats``
+     - Accumulates slicer error power for the 128 global contexts over two
+       intervals in one macro
+   * - Capture pipe
+     - ``icf_capture_pipe``
+     - Carries the 104-bit raw-sample bus west to east through two registers
+
+Every cell that the RTL instantiates sits in a wrapper:
+``icf_sram_2p256x32`` (one RM_IHPSG13_2P_256x32_c2_bm_bist macro),
+``icf_clock_gate`` (sg13g2_slgcp_1) and ``icf_reset_sync`` (two-flop
+synchronizer with a test bypass).
+
+Lane arithmetic
+---------------
+
+All values are two's complement integers. A complex value has an I part and a
+Q part, each of the stated width, and every operation below acts on both
+parts. The reference model and the RTL must agree bit for bit.
+
+Helper functions
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Definition
+   * - ``sat(x, w)``
+     - x clamped to the signed range of w bits
+   * - ``r15(x)``
+     - ``(x + 2**14) >>> 15``, rounding half up after a Q1.15 product
+   * - ``cmul(a, b)``
+     - full-precision complex product, ``(aI*bI - aQ*bQ, aI*bQ + aQ*bI)``
+   * - ``conj(a)``
+     - ``(aI, -aQ)``
+   * - ``log8(E)``
+     - 0 for E = 0; otherwise ``8*p + f``, where p is the position of the
+       leading one of E and f the three bits below it (zeros below bit 0)
+
+A complex multiply may be built in any form (three or four real multiplies),
+because every product is exact before ``r15``.
+
+Stored state
+~~~~~~~~~~~~
+
+Each lane keeps 32 contexts. For each context and stage m (1 to 16) the
+lattice memory holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Width
+     - Meaning
+   * - ``k``
+     - 16-bit I and Q, Q1.15
+     - reflection coefficient
+   * - ``bd``
+     - 12-bit I and Q
+     - backward error of stage m-1 from the previous symbol
+   * - ``pw``
+     - 8-bit unsigned
+     - error power in log8 form
+
+For each context the prediction accumulator holds the prediction ``p``
+(12-bit I and Q) for the next symbol.
+
+Per-context settings, written by settings words, are the constellation
+(3 bits), the step code (3 bits) and the wide flag.
+
+Symbol processing
+~~~~~~~~~~~~~~~~~
+
+A symbol y (12-bit I and Q) of context c is processed as follows. If the
+symbol carries a clear (see Context clear below), p and every stored field
+of c read as zero.
+
+1. Corrected symbol: ``z = sat(y - p, 12)``.
+2. Decision d and soft value ``e = sat(z - d, 11)``, see Slicer.
+3. Noise sample: ``v = sat(y - d, 12)`` on a burst symbol, ``v = y`` on a gap
+   symbol.
+4. Lattice, with ``f0 = b0 = v``, for m = 1 to 16, using k, bd and pw of
+   stage m as read:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Quantity
+        - Definition
+      * - early product
+        - ``a = r15(cmul(conj(k), bd))``
+      * - forward error
+        - ``f(m) = sat(f(m-1) + a, 12)``
+      * - backward error
+        - ``b(m) = sat(bd + r15(cmul(k, f(m-1))), 12)``
+      * - prediction term
+        - ``t(m) = r15(cmul(conj(k), b(m-1)))``
+      * - gradient
+        - ``g = cmul(conj(f(m)), bd) + cmul(b(m), conj(f(m-1)))``
+      * - step shift
+        - ``sh = max(0, pw[7:3] + step - 12)``
+      * - coefficient update
+        - ``k' = sat(k - sat(g >>> sh, 12), 16)``
+      * - input power
+        - ``E = |f(m-1)|**2 + |bd|**2``
+      * - power update
+        - ``pw' = pw + ((log8(E) - pw) >>> 3)``, on a signed 10-bit
+          difference
+
+   Stage m then writes ``k'``, ``bd' = b(m-1)`` and ``pw'``.
+5. Next prediction: ``p' = sat(-(t(1) + ... + t(16)), 12)``, stored for c.
+
+The prediction terms use k as read, before this symbol's update. The updated
+coefficient would put the last term four clocks later and the loop over 27
+clocks. The step is normalized by the shift taken from the stored power, so
+there is no divider. ``sh`` never exceeds 31.
+
+The convention follows from the forward error ``f(m) = f(m-1) + conj(k)
+bd``. Its minimum-error coefficient for a first-order noise ``v(n) = alpha
+v(n-1) + w`` is ``k = -conj(alpha)``, and ``g`` is the gradient of ``|f(m)|**2
++ |b(m)|**2`` with respect to ``conj(k)``.
+
+Step codes
+~~~~~~~~~~
+
+The step code gives a step of ``2**-(step + 3)`` against the power. Code 0
+is the fastest and code 7 the slowest. After a clear ``pw`` is zero, so the
+update is limited only by the 12-bit clamp on the step (1/16 of full scale).
+
+Slicer
+~~~~~~
+
+Each axis of z is sliced on its own onto odd multiples of a half spacing A.
+For an axis value x, the level is ``q = 2*(x >>> (log2(A) + 1)) + 1``,
+clamped to ``[-(L-1), L-1]``. The decision is ``d = q*A`` and the decision
+index is ``(q + L - 1) / 2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Constellation
+     - Levels per axis L
+     - Half spacing A
+     - Peak
+   * - 0
+     - QPSK
+     - 2
+     - 1024
+     - 1024
+   * - 1
+     - 16-QAM
+     - 4
+     - 512
+     - 1536
+   * - 2
+     - 32-QAM cross
+     - 6
+     - 256
+     - 1280
+   * - 3
+     - 64-QAM
+     - 8
+     - 256
+     - 1792
+   * - 4
+     - 128-QAM cross
+     - 12
+     - 128
+     - 1408
+   * - 5, 6, 7
+     - 256-QAM
+     - 16
+     - 128
+     - 1920
+
+The cross constellations remove the corner points. For 32-QAM a point with
+``|qI| = 5`` and ``|qQ| = 5``, and for 128-QAM a point with ``|qI| >= 9`` and
+``|qQ| >= 9``, moves one axis inward: if ``|zI| > |zQ|`` the Q level becomes
+``sign(qQ)*3`` (32-QAM) or ``sign(qQ)*7`` (128-QAM), otherwise the I level
+does. Magnitudes are taken on 13 bits, so -2048 counts as 2048.
+
+Gap symbols are sliced like burst symbols. Their decision word carries the
+gap flag, and they train the lattice on ``v = y``.
+
+Context clear
+~~~~~~~~~~~~~
+
+A clear word sets a pending flag for its context. The next symbol of the
+context that arrives takes the flag with it. That symbol is sliced with
+``p = 0``, and every stage reads k, bd and pw as zero. The clear needs no
+start of its own, so it is never held off by the issue calendar. After a
+reset every context has its flag set, so the first symbol of each context
+starts from zero and the memories need no initialization.
+
+Lane pipeline and the loop
+--------------------------
+
+Timing is counted in clocks from the issue clock I, in which the scheduler
+selects a symbol and the corrected value z is registered at the end of the
+clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Step
+   * - I
+     - Issue, prediction read, z registered; stage unit 0 reads stage 1
+   * - I+1
+     - Decision registered
+   * - I+2
+     - Noise sample registered
+   * - I+m-1
+     - Stage m read from the lattice memory (stage unit 0 for m up to 8,
+       stage unit 1 from m = 9)
+   * - I+3+m
+     - Forward error f(m) registered
+   * - I+3+m+2
+     - Backward error b(m) and prediction term t(m) available
+   * - I+9+m
+     - Stage m written (port B)
+   * - I+22
+     - Prediction p' stored for the context
+
+The RTL may move steps by a clock where timing needs it, within the two
+rules below. The RTL names the exact clocks as local parameters and checks
+them with assertions.
+
+* A context's next symbol issues no earlier than 24 clocks after its previous
+  issue. This puts every write of the previous symbol before every read of the
+  next, and the stored prediction before its use.
+* A read and a write of one lattice memory address never fall in one clock.
+  Reads of a symbol issued at I and writes of one issued at J meet only if
+  both are of one context and ``J = I - 10``, which the first rule excludes.
+
+The loop runs from the clock in which the slicer registers the decision of a
+symbol to the clock in which the corrected value of the next symbol of the
+same context is registered. A wide channel delivers a symbol every 27 clocks
+and issues once in every 27-clock frame, so its loop is 27 minus the one-clock
+slicer, which is 26 clocks. The compute part of the loop, from decision to
+stored prediction, is 21 clocks. The decision word of a symbol leaves the
+lane and the top at a fixed number of clocks after its issue. The loop of a
+context is therefore the spacing of its consecutive decision words at the
+top's outputs, minus one.
+
+Issue calendar
+~~~~~~~~~~~~~~
+
+Stage unit 0 can start a symbol on any clock at least eight clocks after its
+previous start. A free-running counter counts a 27-clock frame (phases 0 to
+26). Wide contexts use three issue slots, at phases 0, 9 and 18.
+
+* When a symbol of a context marked wide arrives and the context owns no
+  slot, it takes the free slot s that makes ``(s - a - 12) mod 27`` smallest,
+  where a is the phase at arrival. With no free slot the context is served as
+  narrow, and its loop is not bounded.
+* At phase s, the owned slot issues the head of its queue if that symbol has
+  waited at least 12 clocks (the first symbol after the slot is taken) or 2
+  clocks (later symbols). Otherwise the phase passes unused.
+* A slot is released when its context is no longer marked wide and its queue
+  is empty.
+* Narrow symbols wait in one FIFO in arrival order. The head issues in a
+  clock where stage unit 0 is free, no owned slot phase falls in this or the
+  next seven clocks, its context issued no symbol in the last 23 clocks, and
+  no slot queue holds a symbol of its context. Otherwise it waits at the
+  head.
+
+Fixed slots make the three wide channels fit whatever their arrival phases.
+The first wait of at least 12 clocks allows a later symbol to arrive up to 10
+clocks late through the router and still meet its phase, so the wait, and the
+loop, are the same for every symbol. Three wide channels use 24 of 27 clocks,
+so a lane carries three 5.12 Msym/s channels (15.36 Msym/s), or 17.28 Msym/s
+of narrow channels alone.
+
+Queue sizes are 16 entries for the narrow FIFO and three for each slot queue.
+``in_ready`` is low while any queue could not take one more word.
+
+Markers
+~~~~~~~
+
+A marker word for a context enters the narrow FIFO. At the head it leaves
+in any clock without a symbol issue, once no slot queue holds a symbol of its
+context, and returns as a marker word on ``out_data`` after every earlier
+decision of that context. The top uses it to drain a lane context before a
+remap.
+
+Sizing parameter
+~~~~~~~~~~~~~~~~
+
+``STAGE_UNITS`` is the number of stage units in a lane and is 2. The locked
+figure limits (a lane rate of at least 17,280 ksym/s and three 5.12 Msym/s
+channels with a loop of at most 27 clocks) need two stage units, because one
+unit busy for 16 clocks a symbol carries only 8.64 Msym/s. The first
+synthesis counts the cells per unit and sets the planned lane size, see
+Size.
+
+Top
+---
+
+Routing
+~~~~~~~
+
+A global context is ``{input, context}``, 128 in all. The routing table has
+one entry for each global context: a valid bit, the lane and the lane
+context. A symbol, settings word or clear of an unmapped global context is
+dropped and counted. Every mapped word goes into the skid FIFO for its input
+and lane (four entries), which is written in stream order. A word that finds
+its FIFO full is dropped and counted. Each lane takes one word a clock from
+its four FIFOs, round robin, while its ``in_ready`` is high.
+
+Remap
+~~~~~
+
+Two global contexts never share a lane context. A map command for global
+context g runs as follows, one command at a time.
+
+1. g and the global context that owns the target lane context (if any) are
+   marked unmapped, so their further words are dropped and counted.
+2. For each lane context that one of them used, a marker is written into the
+   FIFO of the owner's input and that lane, behind the owner's last word.
+3. The decoder waits for each marker to come back out of its lane.
+4. The table and the merge's reverse table are written, and g's new words
+   are admitted.
+
+The old channel's decisions therefore leave with its own tag and update its
+own statistics, and the new channel's settings and clears can't overtake its
+symbols.
+
+Statistics
+~~~~~~~~~~
+
+The statistics macro holds two intervals of 128 words, addressed by
+``{interval, global context}``. Each burst decision adds ``(eI**2 + eQ**2)
+>> 4`` to its context's word of the current interval, saturating at
+``2**31 - 1``. A valid bit for each word and interval makes a word that has
+not been written in its interval read as zero, so the macro is never
+cleared. An update reads a word and writes it two clocks later. A read of a
+word with a write in flight takes the forwarded sum.
+
+An interval ends when its length passes (``2**(n+10)`` clocks, n set by the
+statistics command, when automatic intervals are on) or on a switch command.
+Two clocks after the switch the unit reads out the previous interval, 128
+words, each as a statistics word on the output stream of the context's input.
+A switch that comes during a read-out waits until it ends. Each stream then
+carries a status word with its input's drop count, which restarts from zero.
+
+Capture pipe
+~~~~~~~~~~~~
+
+``cap_in`` is registered at the west edge and again at the east edge on
+``cap_clk``, and the second register drives ``cap_out``. The latency is
+exactly two ``cap_clk`` cycles. No data crosses between ``cap_clk`` and
+``clk``.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``cap_rst_n`` the capture domain. Each
+asserts asynchronously and releases through an ``icf_reset_sync`` in every
+level that uses it. Each lane synchronizes its own ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Behaviour during reset
+     - Other domain
+   * - ``rst_n``
+     - 4 ``clk`` cycles
+     - eq inputs ignored, ``dec*_valid`` low, routing table unmapped, lane
+       ``in_ready`` low, every context's clear flag set
+     - capture pipe runs on
+   * - ``cap_rst_n``
+     - 4 ``cap_clk`` cycles
+     - ``cap_out`` zero, ``cap_in`` ignored
+     - core runs on
+
+Two cycles clear the synchronizer and two more cover the registered
+``in_ready`` and the FIFO pointers. The first word presented in the first
+cycle after the synchronized reset ends is accepted.
+
+Clocks, scan and clock gating
+-----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Mode
+     - Source
+   * - ``clk``
+     - 7.2337 ns (138.24 MHz)
+     - ``func``
+     - north edge, middle
+   * - ``cap_clk``
+     - 9.765625 ns (102.4 MHz)
+     - ``func``
+     - west edge
+   * - both
+     - 40 ns (25 MHz)
+     - ``shift``
+     - as above
+
+``clk`` and ``cap_clk`` are asynchronous and no data crosses between them.
+In ``shift`` mode ``scan_en`` and ``test_mode`` are 1. Every register is a
+scan flop. A lane has four chains. The top has twenty scan ports: chains 0
+to 15 are the lanes' (lane l, chain c at ``4*l + c``), 16 to 18 are the top's
+core chains and 19 is the capture chain. No chain mixes clocks or ends on a
+synchronizer's first stage.
+
+Clock gates sit on the stage units' pipeline registers, the router FIFOs and
+the statistics unit. Each ``icf_clock_gate`` passes the clock while its
+enable, ``scan_en`` or ``test_mode`` is high.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logical memory
+     - Where
+     - Macros
+     - Word
+   * - Stage unit 0 state
+     - each lane, ``u_su0``
+     - bank A and bank B
+     - A: k; B: bd and pw
+   * - Stage unit 1 state
+     - each lane, ``u_su1``
+     - bank A and bank B
+     - as above
+   * - Error statistics
+     - top
+     - one
+     - 31-bit sum
+
+All 17 macros are RM_IHPSG13_2P_256x32_c2_bm_bist, the released two-port
+256x32 (702.83 x 136.97 um). The lattice word of 64 bits is split over a pair
+with one address, read on port A of both and written on port B of both in the
+same clock, so the split adds no latency. Bank A holds ``{kI, kQ}``, bank B
+``{bdI, bdQ, pw}``. The address is ``{stage[2:0], context[4:0]}``. A_DLY and
+B_DLY are tied to 1, the bit masks high and the BIST inputs inactive. Every
+read output goes straight into a register at the macro's pins. The build
+takes its macro list from the installed kit and a check holds each netlist to
+the table of logical memories.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, long side east-west. The four lanes stand in one
+row, lane 0 west, with plain channels of 40 um between them. A strip along the
+north edge holds the router and configuration decoder, and a strip along the
+south edge holds the output merge, the statistics unit with its macro
+(centred, pins facing north) and the capture pipe. Symbols flow from the north
+pins through the router into each lane's north edge. Decisions leave each
+lane's south edge into the merge and the south pins. The capture bus runs
+along the south strip, with its first register at the west edge and its
+second at the east edge, so it never crosses a lane.
+
+Inside a lane the four macros stack along the west side in two pairs. Each
+stage unit is a sandwich of bank A at the top with its pins facing down (R0),
+its logic, and bank B below with its pins facing up (MX). Stage unit 0 is the
+northern pair. The scheduler, slicer, accumulator and output logic fill a
+column along the east side next to both stage units. The lane's input pins
+sit at the north end of that column and its output pins at the south end.
+Lanes route signals on Metal1 to Metal5 and the top up to TopMetal1.
+
+The lane's outline follows from the synthesized cells at 54% utilization of
+the core, cells and macros over core area. The die follows from four lanes,
+three channels, the two strips and the 2:1 ratio.
+
+Power
+-----
+
+Lanes use Metal1 rails, Metal5 straps across the macros' Metal4 supply pins,
+and TopMetal1 straps as their supply pins. The top carries the chip supply on
+TopMetal2 straps, joined to the lanes' TopMetal1 pins by vias. TopMetal2
+lines keep 5 um apart wherever one is wider than 5 um and they run side by
+side for over 50 um (TM2.bR), in rings too. The static drop limit of 3% per
+rail is shared as 2% in a lane and 1% in the top.
+
+Port budgets
+------------
+
+The top's budgets count from the mean clock arrival, with every input driven
+by sg13g2_buf_4 and every output loaded with 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay
+   * - ``eq*``
+     - ``clk``
+     - 3.25 ns
+   * - ``dec*``
+     - ``clk``
+     - 2.9 ns
+   * - ``cap_in``
+     - ``cap_clk``
+     - 4.9 ns
+   * - ``cap_out``
+     - ``cap_clk``
+     - 4.9 ns
+
+A lane port is driven or loaded by a register of the top one short wire away.
+The top keeps register to lane pin and lane pin to register under 3.2 ns in
+both directions, so the lane's own budgets are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lane ports
+     - Outside delay
+     - Inside the lane
+   * - ``in_valid``, ``in_data``
+     - 4.0 ns
+     - port to register, 3.0 ns less uncertainty
+   * - ``in_ready``
+     - 4.5 ns
+     - register to port, 2.5 ns less uncertainty
+   * - ``out_valid``, ``out_data``
+     - 4.0 ns
+     - register to port, 3.0 ns less uncertainty
+
+``in_ready`` gets the larger outside share, because the top's round-robin
+arbiter and FIFO read mux sit behind it.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Planned ceiling
+   * - Lane
+     - 19,000 instances, 4 macros
+     - 38,000
+   * - Top
+     - 13,000 instances, 1 macro
+     - 26,000
+
+The estimate counts multipliers at the size of a Booth-coded 12x16 array
+without full-adder cells, which the kit lacks. The first synthesis records
+the cells of each unit in the run records, and a corrected planned size is
+entered here if the lane differs.
