@@ -290,23 +290,24 @@ clock.
        stage unit 1 from m = 9)
    * - I+3+m
      - Forward error f(m) registered
-   * - I+3+m+2
-     - Backward error b(m) and prediction term t(m) available
-   * - I+9+m
+   * - I+4+m
+     - Backward error b(m) registered
+   * - I+6+m
+     - Prediction term t(m) registered
+   * - I+7+m
      - Stage m written (port B)
    * - I+22
      - Prediction p' stored for the context
 
-The RTL may move steps by a clock where timing needs it, within the two
-rules below. The RTL names the exact clocks as local parameters and checks
-them with assertions.
+The RTL names these clocks as local parameters and checks them with
+assertions. Two rules hold whatever the exact clocks.
 
 * A context's next symbol issues no earlier than 24 clocks after its previous
   issue. This puts every write of the previous symbol before every read of the
   next, and the stored prediction before its use.
 * A read and a write of one lattice memory address never fall in one clock.
   Reads of a symbol issued at I and writes of one issued at J meet only if
-  both are of one context and ``J = I - 10``, which the first rule excludes.
+  both are of one context and ``J = I - 8``, which the first rule excludes.
 
 The loop runs from the clock in which the slicer registers the decision of a
 symbol to the clock in which the corrected value of the next symbol of the
