@@ -1,0 +1,5 @@
+../../../rtl/icf_ctx_router.sv
+../../../rtl/icf_cfg_decoder.sv
+../../../rtl/icf_clock_gate.sv
+sg13g2_slgcp_1.sv
+icf_ctx_router_tb.sv
