@@ -338,15 +338,26 @@ previous start. A free-running counter counts a 27-clock frame (phases 0 to
 * Narrow symbols wait in one FIFO in arrival order. The head issues in a
   clock where stage unit 0 is free, no owned slot phase falls in this or the
   next seven clocks, its context issued no symbol in the last 23 clocks, and
-  no slot queue holds a symbol of its context. Otherwise it waits at the
-  head.
+  no older symbol of its context waits in a slot queue. Otherwise it waits
+  at the head.
+* A slot head also waits for older entries of its context in the narrow FIFO
+  and for the 24-clock rule. Both can only happen when a context changes
+  between narrow and wide, and the phase then passes unused.
+
+Each entry records how many older entries of its context wait in the other
+queue, so the two queues never wait for each other and every context keeps
+its stream order.
 
 Fixed slots make the three wide channels fit whatever their arrival phases.
 The first wait of at least 12 clocks allows a later symbol to arrive up to 10
 clocks late through the router and still meet its phase, so the wait, and the
 loop, are the same for every symbol. Three wide channels use 24 of 27 clocks,
 so a lane carries three 5.12 Msym/s channels (15.36 Msym/s), or 17.28 Msym/s
-of narrow channels alone.
+of narrow channels alone. With w wide channels a lane starts at most 3 - w
+narrow symbols a frame, so it carries 15.36 Msym/s in all. Narrow traffic
+above that fills the narrow FIFO, ``in_ready`` falls for every context and a
+wide symbol can miss its phase. The configuration must keep a lane with wide
+channels within that rate.
 
 Queue sizes are 16 entries for the narrow FIFO and three for each slot queue.
 ``in_ready`` is low while any queue could not take one more word.
@@ -453,8 +464,10 @@ level that uses it. Each lane synchronizes its own ``rst_n``.
      - core runs on
 
 Two cycles clear the synchronizer and two more cover the registered
-``in_ready`` and the FIFO pointers. The first word presented in the first
-cycle after the synchronized reset ends is accepted.
+``in_ready`` and the FIFO pointers. At the top, a word presented in the first
+cycle after the synchronized reset ends is accepted into the router. A lane's
+``in_ready`` rises one clock after the lane's own synchronized reset ends,
+because it comes from a register.
 
 Clocks, scan and clock gating
 -----------------------------

@@ -1,0 +1,2 @@
+../../../rtl/icf_slicer.sv
+icf_slicer_tb.sv
