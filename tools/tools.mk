@@ -1,0 +1,55 @@
+# Tool set-up
+
+SYNTH_EXE ?= gatesyn
+PNR_EXE ?= /usr/local/bin/laypnr
+SIM_EXE ?= poppy
+EQUIV_EXE ?= eqcheck
+
+SYNTH_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SYNTH_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+
+# Synthesis of the lane
+$(LANE_NETLIST): $(RTL) $(PROJECT_DIR)/constraints/icf_lane_func.sdc $(PROJECT_DIR)/tools/synth.tcl $(BUILD)/macros/macros.mk
+	mkdir -p $(dir $@)
+	rm -f $@
+	$(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl top icf_lane out $(dir $@) \
+	    rtl "$(RTL)" sdc $(PROJECT_DIR)/constraints/icf_lane_func.sdc \
+	    cell_lib $(SYNTH_CELL_LIB) macro_lib "$(MACRO_SLOW)" tech_lef $(SYNTH_TECH_LEF) \
+	    threads $(THREADS) > $(dir $@)synth.log 2>&1 || { cat $(dir $@)synth.log; exit 1; }
+	grep -h "Warning\|FLOW-04[06]" $(dir $@)synth.log
+	test -s $@
+
+# Synthesis of the top, with the lane as a hard macro
+$(TOP_NETLIST): $(RTL) $(PROJECT_DIR)/constraints/mawenzi_icf_func.sdc $(PROJECT_DIR)/tools/synth.tcl $(BUILD)/macros/macros.mk
+	mkdir -p $(dir $@)
+	rm -f $@
+	$(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl top mawenzi_icf out $(dir $@) \
+	    rtl "$(RTL)" sdc $(PROJECT_DIR)/constraints/mawenzi_icf_func.sdc blackbox icf_lane \
+	    cell_lib $(SYNTH_CELL_LIB) extra_lib "$(wildcard $(LANE_VIEWS)/icf_lane_slow.lib)" \
+	    macro_lib "$(MACRO_SLOW)" tech_lef $(SYNTH_TECH_LEF) \
+	    threads $(THREADS) > $(dir $@)synth.log 2>&1 || { cat $(dir $@)synth.log; exit 1; }
+	grep -h "Warning\|FLOW-04[06]" $(dir $@)synth.log
+	test -s $@
+
+# Layout flow on the place-and-route tool
+LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PROJECT_DIR=$(PROJECT_DIR)
+
+# Database to DEF for the open tools
+PNR_TO_DEF = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/export_def.tcl
+
+# Placed-design checks in the place-and-route tool
+PNR_CHECK = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/check_placed.tcl
+
+# Timing views and abstract of the placed lane
+PNR_VIEWS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/lane_views.tcl
+
+# Any testbench in the simulator, from file lists, files or both:
+#   make -f flow.mk sim BENCH_TOP=name BENCH_LIST=list.f [BENCH_FILES="files"] [SIM_SEED=n] [SIM_ARGS=...]
+# BENCH_LIST paths count from the project, BENCH_LOCAL_LIST paths from the list's own folder.
+SIM_SEED ?= 1
+.PHONY: sim
+sim:
+	@test -n "$(BENCH_TOP)" || { echo "sim: give BENCH_TOP and BENCH_LIST or BENCH_FILES"; exit 1; }
+	cd $(PROJECT_DIR) && $(SIM_EXE) sim $(if $(BENCH_LIST),-f $(BENCH_LIST)) $(if $(BENCH_LOCAL_LIST),-F $(BENCH_LOCAL_LIST)) $(BENCH_FILES) \
+	    --top $(BENCH_TOP) --seed $(SIM_SEED) $(SIM_ARGS)
