@@ -1,0 +1,164 @@
+# Layout flow
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+BUILD := $(PROJECT_DIR)/build
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+THREADS ?= 8
+CONSTRAINTS ?= $(PROJECT_DIR)/constraints
+RTL := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+
+LANE_NETLIST := $(BUILD)/synth-lane/icf_lane.v
+TOP_NETLIST := $(BUILD)/synth-top/mawenzi_icf.v
+LANE_WORK := $(BUILD)/flow-lane
+TOP_WORK := $(BUILD)/flow-top
+LANE_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/icf_lane/base
+TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/mawenzi_icf/base
+LANE_VIEWS := $(LANE_WORK)/views
+
+# Stages of the flow, in order
+STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+    2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
+    3_place 3_6_place_repair_timing
+PLACED := 3_6_place_repair_timing
+
+-include $(BUILD)/macros/macros.mk
+include $(PROJECT_DIR)/tools/tools.mk
+
+.PHONY: layout macros synth-lane synth-top check-memories check-memories-lane check-memories-top flow-lane flow-top check-lane check-top \
+    floorplan-lane floorplan-top views-lane picture-lane picture-top
+
+# Both levels through placement, lane first
+layout: flow-lane flow-top
+
+# Macro list from the installed kit
+macros: $(BUILD)/macros/macros.mk
+$(BUILD)/macros/macros.mk $(BUILD)/macros/released.txt: $(PROJECT_DIR)/flow/memories.tsv $(PROJECT_DIR)/scripts/kit_macros.tcl
+	tclsh $(PROJECT_DIR)/scripts/kit_macros.tcl $(KIT_SRAM) $(PROJECT_DIR)/flow/memories.tsv $(BUILD)/macros
+
+# Synthesis and the memory table
+synth-lane: $(LANE_NETLIST)
+synth-top: $(TOP_NETLIST)
+check-memories: check-memories-lane check-memories-top
+check-memories-lane: $(LANE_NETLIST) $(BUILD)/macros/released.txt
+	tclsh $(PROJECT_DIR)/scripts/check_memories.tcl $(BUILD)/macros/released.txt $(PROJECT_DIR)/flow/memories.tsv icf_lane $<
+check-memories-top: $(TOP_NETLIST) $(BUILD)/macros/released.txt
+	tclsh $(PROJECT_DIR)/scripts/check_memories.tcl $(BUILD)/macros/released.txt $(PROJECT_DIR)/flow/memories.tsv mawenzi_icf $<
+
+# Hand a netlist and its constraints to the flow. A new netlist or SDC
+# removes the flow's first database, so that every stage after it reruns.
+define import_netlist
+$(2)/1_2_yosys.v: $(1)
+	mkdir -p $(2)
+	cp $(1) $$@
+	rm -f $(2)/1_synth.odb
+$(2)/1_2_yosys.sdc: $(3)
+	mkdir -p $(2)
+	cp $(3) $$@
+	rm -f $(2)/1_synth.odb
+endef
+$(eval $(call import_netlist,$(LANE_NETLIST),$(LANE_RESULTS),$(PROJECT_DIR)/constraints/icf_lane_func.sdc))
+$(eval $(call import_netlist,$(TOP_NETLIST),$(TOP_RESULTS),$(PROJECT_DIR)/constraints/mawenzi_icf_func.sdc))
+
+# Restart from a stage: make -f flow.mk flow-lane FROM=3_3_place_gp removes
+# that stage's database and all later ones.
+define restart
+	$(if $(FROM),$(if $(filter $(FROM),$(STAGES)),,$(error FROM=$(FROM) is not one of $(STAGES))))
+	$(if $(FROM),found=; for stage in $(STAGES); do \
+	    test $$stage = $(FROM) && found=1; test -n "$$found" && rm -f $(1)/$$stage.odb; done; true)
+endef
+
+flow-lane: check-memories-lane $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc
+	$(call restart,$(LANE_RESULTS))
+	cd $(LANE_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/icf_lane/config.mk WORK_HOME=$(LANE_WORK) \
+	    -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc place_repair_timing
+	$(MAKE) -f $(PROJECT_DIR)/flow.mk check-lane floorplan-lane picture-lane views-lane
+
+# A level that was never placed is placed first
+$(LANE_RESULTS)/$(PLACED).odb:
+	$(MAKE) -f $(PROJECT_DIR)/flow.mk flow-lane
+$(TOP_RESULTS)/$(PLACED).odb:
+	$(MAKE) -f $(PROJECT_DIR)/flow.mk flow-top
+
+flow-top: check-memories-top $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(LANE_VIEWS)/icf_lane.lef
+	$(call restart,$(TOP_RESULTS))
+	mkdir -p $(TOP_WORK)
+	cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk WORK_HOME=$(TOP_WORK) \
+	    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place_repair_timing
+	$(MAKE) -f $(PROJECT_DIR)/flow.mk check-top floorplan-top picture-top
+
+# The top's netlist follows the lane's timing view
+$(TOP_NETLIST): $(LANE_VIEWS)/icf_lane_slow.lib
+
+# DEF and netlist of a placed level, for the open tools
+%/$(PLACED).def: %/$(PLACED).odb
+	EXPORT_DB=$< EXPORT_DEF=$@ EXPORT_VERILOG=$*/$(PLACED).v $(PNR_TO_DEF)
+
+# The placed design against its constraints in each mode. The report must
+# exist and end in a pass.
+CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW)
+FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST)
+TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MACRO_TYP)
+define check_placed
+	mkdir -p $(1)/checks
+	for mode in func shift; do \
+	    rm -f $(1)/checks/$$mode.rpt; \
+	    CHECK_DB=$(2)/$(PLACED).odb CHECK_SDC=$(CONSTRAINTS)/$(3)_$$mode.sdc CHECK_REPORT=$(1)/checks/$$mode.rpt \
+	    CHECK_SLOW_LIBS="$(SLOW_LIBS) $(4)" CHECK_FAST_LIBS="$(FAST_LIBS) $(5)" CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	        $(PNR_CHECK) > $(1)/checks/$$mode.log 2>&1; \
+	    grep -h "^FAIL" $(1)/checks/$$mode.rpt; \
+	    tail -n 1 $(1)/checks/$$mode.rpt | grep -qx "result pass" || { echo "$(3) $$mode: placed checks fail, see $(1)/checks/$$mode.log"; exit 1; }; \
+	    grep -h "timing:" $(1)/checks/$$mode.rpt | sed "s/^ok /$(3) $$mode: /"; \
+	done
+endef
+
+check-lane: $(LANE_RESULTS)/$(PLACED).odb
+	$(call check_placed,$(LANE_WORK),$(LANE_RESULTS),icf_lane)
+
+check-top: $(TOP_RESULTS)/$(PLACED).odb
+	$(call check_placed,$(TOP_WORK),$(TOP_RESULTS),mawenzi_icf,$(LANE_VIEWS)/icf_lane_slow.lib,$(LANE_VIEWS)/icf_lane_fast.lib)
+
+# Floorplan and scan targets, held on the placed DEF by the open tools
+floorplan-lane: $(LANE_RESULTS)/$(PLACED).def
+	CHECK_LEVEL=icf_lane CHECK_DEF=$< CHECK_CONFIG=$(PROJECT_DIR)/flow/icf_lane/config.mk \
+	    CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEF)" openroad -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	    > $(LANE_WORK)/checks/floorplan.log 2>&1 || { grep FAIL $(LANE_WORK)/checks/floorplan.log; exit 1; }
+	tail -n 1 $(LANE_WORK)/checks/floorplan.log
+
+floorplan-top: $(TOP_RESULTS)/$(PLACED).def
+	mkdir -p $(TOP_WORK)/checks
+	CHECK_LEVEL=mawenzi_icf CHECK_DEF=$< CHECK_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk \
+	    CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEF) $(LANE_VIEWS)/icf_lane.lef" openroad -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl \
+	    > $(TOP_WORK)/checks/floorplan.log 2>&1 || { grep FAIL $(TOP_WORK)/checks/floorplan.log; exit 1; }
+	tail -n 1 $(TOP_WORK)/checks/floorplan.log
+
+# Timing views and abstract of the placed lane, one corner a session, so
+# that the fast view keeps the fast clock-to-output. The views come from a
+# copy of the SDC without driving cells, which write_timing_model would count
+# into every arc.
+views-lane: $(LANE_VIEWS)/icf_lane.lef
+$(LANE_VIEWS)/icf_lane.lef $(LANE_VIEWS)/icf_lane_slow.lib $(LANE_VIEWS)/icf_lane_fast.lib: $(LANE_RESULTS)/$(PLACED).odb
+	mkdir -p $(LANE_VIEWS)
+	grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/icf_lane_func.sdc > $(LANE_VIEWS)/view.sdc
+	$(call lane_view,fast,$(FAST_LIBS))
+	$(call lane_view,typ,$(TYP_LIBS))
+	$(call lane_view,slow,$(SLOW_LIBS))
+	for view in icf_lane_fast.lib icf_lane_typ.lib icf_lane_slow.lib icf_lane.lef; do test -s $(LANE_VIEWS)/$$view || exit 1; done
+define lane_view
+	VIEW_LIBS="$(2)" VIEW_CORNER=$(1) VIEW_DB=$< VIEW_SDC=$(LANE_VIEWS)/view.sdc VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    VIEW_DIR=$(LANE_VIEWS) $(PNR_VIEWS) > $(LANE_VIEWS)/$(1).log 2>&1
+endef
+
+# Pictures of the placed levels
+picture-lane: $(LANE_WORK)/icf_lane_placed.png
+$(LANE_WORK)/icf_lane_placed.png: $(LANE_RESULTS)/$(PLACED).def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEF)" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=2.0 openroad -exit $(PROJECT_DIR)/flow/picture.tcl > $(LANE_WORK)/picture.log 2>&1
+	test -s $@
+
+picture-top: $(TOP_WORK)/mawenzi_icf_placed.png
+$(TOP_WORK)/mawenzi_icf_placed.png: $(TOP_RESULTS)/$(PLACED).def
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEF) $(LANE_VIEWS)/icf_lane.lef" PICTURE_DEF=$< PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=4.0 openroad -exit $(PROJECT_DIR)/flow/picture.tcl > $(TOP_WORK)/picture.log 2>&1
+	test -s $@

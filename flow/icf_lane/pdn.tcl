@@ -1,0 +1,27 @@
+# Lane power grid
+
+# Supply nets, SRAM array supply included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Cell rails and TopMetal1 straps, which are also the lane's supply pins
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
+add_pdn_stripe -grid core -layer TopMetal1 -width $::env(LANE_STRAP_WIDTH) -spacing $::env(LANE_STRAP_SPACING) \
+    -pitch $::env(LANE_STRAP_PITCH) -offset $::env(LANE_STRAP_OFFSET) -extend_to_boundary
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# SRAM grid
+# The macros' supply pins run upright on Metal4. Metal5 straps cross them
+# and carry the supply up to the TopMetal1 straps above.
+define_pdn_grid -macro -name sram -cells RM_IHPSG13_2P_256x32_c2_bm_bist -voltage_domains CORE \
+    -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer Metal5 -width $::env(LANE_SRAM_STRAP_WIDTH) \
+    -pitch $::env(LANE_SRAM_STRAP_PITCH) -offset $::env(LANE_SRAM_STRAP_OFFSET)
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}

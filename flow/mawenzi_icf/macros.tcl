@@ -1,0 +1,68 @@
+# Block macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set die [$block getDieArea]
+
+# Find a macro by master and instance name
+proc find_macro {block master pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {[llength $found] != 1} {
+        utl::error FLW 941 "macro placement: [llength $found] instances of $master named $pattern"
+    }
+    return [lindex $found 0]
+}
+
+# Place a macro with its lower left corner at x y
+proc place_at {inst x y orient} {
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    set box [$inst getBBox]
+    $inst setLocation [expr {2 * $x - [$box xMin]}] [expr {2 * $y - [$box yMin]}]
+    $inst setPlacementStatus FIRM
+}
+
+# Lanes in one row, lane 0 west. The router and decoder take the strip
+# above them, the merge, statistics and capture pipe the wider strip below.
+set lane [find_macro $block icf_lane u_lane0]
+set lane_width [[$lane getMaster] getWidth]
+set lane_height [[$lane getMaster] getHeight]
+set channel [expr {int($::env(TOP_LANE_CHANNEL) * $dbu / $site_width) * $site_width}]
+set spare [expr {[$core dy] - $lane_height}]
+set south [expr {int($spare * $::env(TOP_SOUTH_SHARE) / $row_height) * $row_height}]
+set lane_bottom [expr {[$core yMin] + $south}]
+for {set index 0} {$index < 4} {incr index} {
+    set inst [find_macro $block icf_lane u_lane$index]
+    set x [expr {[$core xMin] + $index * ($lane_width + $channel)}]
+    place_at $inst $x $lane_bottom R0
+    utl::info FLW 942 [format "macro placement: u_lane%d at %.2f %.2f" $index [expr {double($x) / $dbu}] [expr {double($lane_bottom) / $dbu}]]
+
+    # Plain channel east of each lane but the last
+    if {$index < 3} {
+        odb::dbBlockage_create $block [expr {$x + $lane_width}] $lane_bottom \
+            [expr {$x + $lane_width + $channel}] [expr {$lane_bottom + $lane_height}]
+    }
+}
+
+# Statistics macro centred on the south edge, pins facing north (MX)
+set stats [find_macro $block RM_IHPSG13_2P_256x32_c2_bm_bist u_stats?*]
+set width [[$stats getMaster] getWidth]
+set height [[$stats getMaster] getHeight]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set x [expr {[$core xMin] + (($centre - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+set y [$core yMin]
+place_at $stats $x $y MX
+
+# Keep-out ring, wide on the pin edge
+set wide [expr {int($::env(TOP_PIN_KEEPOUT) * $dbu)}]
+set narrow [expr {int($::env(TOP_KEEPOUT) * $dbu)}]
+odb::dbBlockage_create $block [expr {$x - $narrow}] $y [expr {$x + $width + $narrow}] [expr {$y + $height + $wide}]
+utl::info FLW 943 [format "macro placement: [$stats getName] at %.2f %.2f MX" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]

@@ -1,0 +1,494 @@
+# Floorplan and scan targets of a placed level
+
+set failures 0
+proc verdict {ok text} {
+    global failures
+    if {$ok} {
+        puts "ok   $text"
+    } else {
+        puts "FAIL $text"
+        incr failures
+    }
+}
+
+foreach name {CHECK_LEVEL CHECK_DEF CHECK_LEFS CHECK_CONFIG} {
+    if {![info exists ::env($name)]} {
+        puts "FAIL $name is not set"
+        exit 1
+    }
+}
+set level $::env(CHECK_LEVEL)
+foreach file [concat $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_LEFS)] {
+    if {![file isfile $file]} {
+        puts "FAIL missing $file"
+        exit 1
+    }
+}
+
+# Read the flow's settings
+set settings [dict create]
+set channel [open $::env(CHECK_CONFIG)]
+while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+        dict set settings $key $value
+    }
+}
+close $channel
+proc setting {key} {
+    global settings
+    if {![dict exists $settings $key]} {
+        verdict 0 "setting $key is missing"
+        return ""
+    }
+    return [dict get $settings $key]
+}
+
+# Read the placed design
+foreach lef $::env(CHECK_LEFS) {
+    read_lef $lef
+}
+read_def $::env(CHECK_DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+proc um {value} {
+    global dbu
+    return [expr {double($value) / $dbu}]
+}
+puts "check_floorplan: $level, die [um [$die dx]] x [um [$die dy]] um"
+
+# Utilization of cells and macros over the core
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+}
+set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
+
+# Port edges: the side of the die each port's pin touches
+proc port_side {bterm} {
+    global die
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[$box yMax] >= [$die yMax]} { return north }
+            if {[$box yMin] <= [$die yMin]} { return south }
+            if {[$box xMin] <= [$die xMin]} { return west }
+            if {[$box xMax] >= [$die xMax]} { return east }
+        }
+    }
+    return none
+}
+proc check_sides {rules} {
+    global block
+    set wrong {}
+    set count 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        set name [$bterm getName]
+        foreach {pattern side} $rules {
+            if {[string match $pattern $name]} {
+                incr count
+                if {[port_side $bterm] ne $side} {
+                    lappend wrong "$name ([port_side $bterm], not $side)"
+                }
+                break
+            }
+        }
+    }
+    verdict [expr {![llength $wrong]}] "pin sides of $count ports[expr {[llength $wrong] ? ": [lrange $wrong 0 5]" : ""}]"
+}
+
+# Routing layers: settings, signal pins and supply straps
+proc layer_level {name} {
+    global block
+    return [[[$block getTech] findLayer $name] getRoutingLevel]
+}
+proc check_layers {bottom top supply} {
+    global block
+    verdict [expr {[setting MIN_ROUTING_LAYER] eq $bottom && [setting MAX_ROUTING_LAYER] eq $top}] \
+        "signal layers $bottom to $top in the flow's settings"
+    set high {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[layer_level [[$box getTechLayer] getName]] > [layer_level $top]} {
+                    lappend high [$bterm getName]
+                }
+            }
+        }
+    }
+    verdict [expr {![llength $high]}] "signal pins at or below $top[expr {[llength $high] ? ": [lrange $high 0 5]" : ""}]"
+    set layers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach bterm [$net getBTerms] {
+            foreach pin [$bterm getBPins] {
+                foreach box [$pin getBoxes] {
+                    dict set layers [[$box getTechLayer] getName] 1
+                }
+            }
+        }
+    }
+    verdict [dict exists $layers $supply] "supply pins on $supply (found [dict keys $layers])"
+}
+
+# Special wire shapes of the supply nets on one layer
+proc supply_shapes {layer} {
+    global block
+    set shapes {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} continue
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq $layer} {
+                    lappend shapes $box
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# Scan chains: follow each chain from its input port to its output port
+proc load_pins {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend found $iterm
+        }
+    }
+    return $found
+}
+# Loads of a net behind buffers and inverters, with the inversions on the way
+proc reached_loads {net} {
+    set found {}
+    set queue [list $net 0]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net parity]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach bterm [$net getBTerms] {
+            lappend found port [$bterm getName] $parity
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_\d+$} $master -> kind]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend queue [$output getNet] [expr {$kind eq "inv" ? !$parity : $parity}]
+                    }
+                }
+            } else {
+                lappend found pin $iterm $parity
+            }
+        }
+    }
+    return $found
+}
+
+proc follow_chain {in_name out_name} {
+    global block
+    set bterm [$block findBTerm $in_name]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        return [list {} "no net on $in_name"]
+    }
+    set net [$bterm getNet]
+    set chain {}
+    for {set step 0} {$step < 100000} {incr step} {
+        set next {}
+        set done 0
+        foreach {kind object parity} [reached_loads $net] {
+            if {$kind eq "port" && $object eq $out_name} {
+                set done 1
+            } elseif {$kind eq "pin" && [[$object getMTerm] getName] eq "SCD"} {
+                lappend next [$object getInst]
+            } elseif {$kind eq "pin" && [string match "scan_in*" [[$object getMTerm] getName]]} {
+                return [list $chain "block [[$object getInst] getName]/[[$object getMTerm] getName]"]
+            }
+        }
+        if {$done && ![llength $next]} {
+            return [list $chain ""]
+        }
+        if {[llength $next] != 1} {
+            return [list $chain "broken after [llength $chain] flops ([llength $next] scan inputs next)"]
+        }
+        set inst [lindex $next 0]
+        lappend chain $inst
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            return [list $chain "open Q after [llength $chain] flops"]
+        }
+    }
+    return [list $chain "loops"]
+}
+
+proc tied_input {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} {
+        return 1
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
+proc clock_port {inst} {
+    set iterm [$inst findITerm CLK]
+    for {set depth 0} {$depth < 32} {incr depth} {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} { return "" }
+        foreach bterm [$net getBTerms] { return [$bterm getName] }
+        set iterm ""
+        foreach driver [$net getITerms] {
+            if {[$driver isOutputSignal]} {
+                foreach input [[$driver getInst] getITerms] {
+                    if {[$input isInputSignal] && [[$input getMTerm] getName] in {CLK A}} {
+                        set iterm $input
+                    }
+                }
+            }
+        }
+        if {$iterm eq ""} { return "" }
+    }
+    return ""
+}
+proc check_chains {chains} {
+    global block
+    set flops {}
+    set plain 0
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match sg13g2_sdf* $master]} {
+            dict set flops [$inst getName] 0
+        } elseif {[string match sg13g2_df* $master]} {
+            incr plain
+        }
+    }
+    verdict [expr {$plain == 0}] "every flop is a scan flop ($plain plain flops)"
+    foreach {number clock} $chains {
+        lassign [follow_chain "scan_in\[$number\]" "scan_out\[$number\]"] chain problem
+        if {[string match "block *" $problem]} {
+            verdict 1 "chain $number enters [lindex $problem 1]"
+            continue
+        }
+        verdict [expr {$problem eq ""}] "chain $number from scan_in to scan_out, [llength $chain] flops $problem"
+        set clocks {}
+        foreach inst $chain {
+            dict incr flops [$inst getName]
+            dict set clocks [clock_port $inst] 1
+        }
+        verdict [expr {[dict keys $clocks] eq [list $clock]}] "chain $number on $clock alone (found [dict keys $clocks])"
+        if {[llength $chain]} {
+            verdict [expr {![tied_input [lindex $chain end]]}] "chain $number ends off a synchronizer's first stage"
+        }
+    }
+    set missing [dict keys [dict filter $flops value 0]]
+    set twice [dict keys [dict filter $flops script {name count} {expr {$count > 1}}]]
+    verdict [expr {![llength $missing] && ![llength $twice]}] \
+        "each of [dict size $flops] scan flops in one chain ([llength $missing] in none, [llength $twice] in several)"
+}
+
+# Macro facts
+proc macro_box {inst} {
+    set box [$inst getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+proc find_inst {pattern} {
+    global block
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+if {$level eq "icf_lane"} {
+    # Outline and utilization
+    set target [setting LANE_UTILIZATION]
+    verdict [expr {$target == 54}] "utilization target $target%"
+    verdict [expr {$utilization >= $target && $utilization <= $target + 14}] \
+        [format "placed utilization %.1f%%, between %d%% and %d%%" $utilization $target [expr {$target + 14}]]
+    verdict [expr {abs([um [$core dx]] - [setting LANE_CORE_WIDTH]) < 0.5}] "core width [um [$core dx]] um"
+
+    # Banks: A faces down (R0), B faces up (MX), unit 0 north, all on the west edge
+    set order {}
+    foreach {unit bank orient} {u_su0 a R0 u_su0 b MX u_su1 a R0 u_su1 b MX} {
+        set found [find_inst "${unit}?u_mem?u_bank_${bank}?*"]
+        if {[llength $found] != 1} {
+            verdict 0 "$unit bank $bank: [llength $found] macros"
+            continue
+        }
+        set inst [lindex $found 0]
+        lassign [macro_box $inst] x1 y1 x2 y2
+        verdict [expr {[$inst getOrient] eq $orient}] "$unit bank $bank turned [$inst getOrient], wants $orient with pins facing [expr {$orient eq "R0" ? "south" : "north"}]"
+        verdict [expr {abs($x1 - [um [$core xMin]]) < 0.01}] "$unit bank $bank on the core's west edge"
+        lappend order [list $unit $bank $inst $y1 $y2]
+
+        # Keep-out: a blockage round the macro, wide on the pin edge, and no cell inside it
+        set pin_gap [setting LANE_PIN_KEEPOUT]
+        set side_gap [setting LANE_KEEPOUT]
+        set want_below [expr {$orient eq "R0" ? $pin_gap : $side_gap}]
+        set want_above [expr {$orient eq "MX" ? $pin_gap : $side_gap}]
+        set covered 0
+        foreach blockage [$block getBlockages] {
+            set box [$blockage getBBox]
+            if {[um [$box xMax]] >= $x2 + $side_gap - 0.01
+                && [um [$box yMin]] <= max([um [$core yMin]], $y1 - $want_below) + 0.01
+                && [um [$box yMax]] >= min([um [$core yMax]], $y2 + $want_above) - 0.01
+                && [um [$box xMin]] <= $x1 + 0.01} {
+                set covered 1
+            }
+        }
+        verdict $covered "$unit bank $bank keep-out of $want_below um below, $want_above um above, $side_gap um east"
+        set inside {}
+        foreach cell [$block getInsts] {
+            if {[[$cell getMaster] isBlock]} continue
+            set box [$cell getBBox]
+            if {[um [$box xMin]] < $x2 + $side_gap && [um [$box yMax]] > $y1 - $want_below && [um [$box yMin]] < $y2 + $want_above} {
+                lappend inside [$cell getName]
+            }
+        }
+        verdict [expr {![llength $inside]}] "$unit bank $bank keep-out free of cells ([llength $inside] inside)"
+    }
+    set tops [lmap entry $order {lindex $entry 3}]
+    verdict [expr {[llength $tops] == 4 && $tops eq [lsort -real -decreasing $tops]}] "banks stacked A0, B0, A1, B1 from north to south"
+    if {[llength $order] == 4} {
+        set gap0 [expr {[lindex $order 0 3] - [lindex $order 1 4]}]
+        set gap1 [expr {[lindex $order 2 3] - [lindex $order 3 4]}]
+        verdict [expr {$gap0 > 50 && $gap1 > 50}] [format "logic between the banks of each unit, %.0f and %.0f um" $gap0 $gap1]
+    }
+
+    # Pins at the ends of the logic column east of the macros
+    check_sides {clk north rst_n north in_valid north in_data* north in_ready north scan_en north test_mode north
+        scan_in* north out_valid south out_data* south scan_out* south}
+    set column [um [$core xMin]]
+    foreach inst [find_inst *] {
+        set column [expr {max($column, [lindex [macro_box $inst] 2])}]
+    }
+    set outside {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} continue
+        foreach pin [$bterm getBPins] {
+            if {[um [[$pin getBBox] xMin]] < $column} {
+                lappend outside [$bterm getName]
+            }
+        }
+    }
+    verdict [expr {![llength $outside]}] [format "signal pins east of the macros (x > %.1f um)%s" $column [expr {[llength $outside] ? ": [lrange $outside 0 5]" : ""}]]
+
+    # Layers and grid
+    check_layers Metal2 Metal5 TopMetal1
+    set over 0
+    foreach inst [find_inst *] {
+        lassign [macro_box $inst] x1 y1 x2 y2
+        set straps 0
+        foreach box [supply_shapes Metal5] {
+            if {[um [$box xMin]] < $x2 && [um [$box xMax]] > $x1 && [um [$box yMin]] >= $y1 && [um [$box yMax]] <= $y2} {
+                incr straps
+            }
+        }
+        if {$straps >= 2} {
+            incr over
+        }
+    }
+    verdict [expr {$over == 4}] "Metal5 straps across $over of 4 macros"
+
+    # Scan
+    check_chains {0 clk 1 clk 2 clk 3 clk}
+} elseif {$level eq "mawenzi_icf"} {
+    # Outline
+    set ratio [expr {double([$die dx]) / [$die dy]}]
+    verdict [expr {abs($ratio - 2.0) < 0.02}] [format "die %.0f x %.0f um, ratio %.3f, long side east-west" [um [$die dx]] [um [$die dy]] $ratio]
+
+    # Lanes in one row, lane 0 west, plain channels of at most 40 um
+    set lanes {}
+    for {set lane 0} {$lane < 4} {incr lane} {
+        set found [find_inst "u_lane$lane"]
+        verdict [expr {[llength $found] == 1}] "u_lane$lane placed"
+        if {[llength $found] == 1} {
+            lappend lanes [macro_box [lindex $found 0]]
+        }
+    }
+    if {[llength $lanes] == 4} {
+        set row_ok 1
+        for {set lane 1} {$lane < 4} {incr lane} {
+            set channel [expr {[lindex $lanes $lane 0] - [lindex $lanes $lane-1 2]}]
+            if {abs([lindex $lanes $lane 1] - [lindex $lanes 0 1]) > 0.01 || $channel <= 0 || $channel > 40.01} {
+                set row_ok 0
+            }
+            puts [format "     channel %d-%d: %.2f um" [expr {$lane - 1}] $lane $channel]
+        }
+        verdict $row_ok "lanes in one row from west to east, channels of at most 40 um"
+        set north_strip [expr {[um [$core yMax]] - [lindex $lanes 0 3]}]
+        set south_strip [expr {[lindex $lanes 0 1] - [um [$core yMin]]}]
+        verdict [expr {$north_strip > 0 && $south_strip > $north_strip}] [format "north strip %.0f um, south strip %.0f um" $north_strip $south_strip]
+    }
+
+    # Statistics macro centred in the south strip, pins facing north
+    set found [find_inst "u_stats?*"]
+    verdict [expr {[llength $found] == 1}] "one statistics macro"
+    if {[llength $found] == 1} {
+        set stats [lindex $found 0]
+        lassign [macro_box $stats] x1 y1 x2 y2
+        set centre [expr {([um [$die xMin]] + [um [$die xMax]]) / 2}]
+        verdict [expr {abs(($x1 + $x2) / 2 - $centre) < 5.0}] [format "statistics macro centred (%.1f um off)" [expr {($x1 + $x2) / 2 - $centre}]]
+        verdict [expr {[$stats getOrient] eq "MX"}] "statistics macro turned [$stats getOrient], pins facing north"
+        if {[llength $lanes] == 4} {
+            verdict [expr {$y2 < [lindex $lanes 0 1]}] "statistics macro in the south strip"
+        }
+    }
+
+    # Pins
+    check_sides {clk north rst_n north eq* north dec* south cap_clk west cap_rst_n west cap_in* west cap_out* east
+        scan_en north test_mode north scan_in?19? west scan_in* north scan_out?19? east scan_out* south}
+    check_layers Metal2 TopMetal1 TopMetal2
+
+    # TopMetal2 lines wider than 5 um keep 5 um from neighbours over 50 um (TM2.bR)
+    set shapes [lmap box [supply_shapes TopMetal2] {
+        list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+    }]
+    set close 0
+    foreach a $shapes {
+        lassign $a ax1 ay1 ax2 ay2
+        foreach b $shapes {
+            lassign $b bx1 by1 bx2 by2
+            if {$a eq $b} continue
+            if {min($ax2 - $ax1, $ay2 - $ay1) <= 5.0 && min($bx2 - $bx1, $by2 - $by1) <= 5.0} continue
+            set gap_y [expr {max($ay1, $by1) - min($ay2, $by2)}]
+            set run_x [expr {min($ax2, $bx2) - max($ax1, $bx1)}]
+            set gap_x [expr {max($ax1, $bx1) - min($ax2, $bx2)}]
+            set run_y [expr {min($ay2, $by2) - max($ay1, $by1)}]
+            if {($gap_y > 0 && $gap_y < 5.0 && $run_x > 50.0) || ($gap_x > 0 && $gap_x < 5.0 && $run_y > 50.0)} {
+                incr close
+            }
+        }
+    }
+    verdict [expr {[llength $shapes] > 0}] "chip supply on [llength $shapes] TopMetal2 shapes"
+    verdict [expr {$close == 0}] "TopMetal2 spacing of 5 um beside wide lines ($close pairs closer)"
+    verdict [expr {$utilization < 100}] [format "utilization %.1f%%" $utilization]
+
+    # Scan: lane chains pass through the lanes, the top's own on their clocks
+    set chains {}
+    for {set chain 0} {$chain < 16} {incr chain} {
+        lappend chains $chain clk
+    }
+    check_chains [concat $chains {16 clk 17 clk 18 clk 19 cap_clk}]
+} else {
+    verdict 0 "unknown level $level"
+}
+
+if {$failures} {
+    puts "check_floorplan: $level fails $failures checks"
+    exit 1
+}
+puts "check_floorplan: $level passes"
