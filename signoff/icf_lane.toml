@@ -9,6 +9,44 @@ gds = "build/icf_lane/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# Port budgets of the lane, derived from the top's in the specification
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "in_ready"
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/icf_lane_func.sdc"]
