@@ -15,6 +15,65 @@ lef = "build/icf_lane/views/icf_lane.lef"
 gds = "build/icf_lane/final.gds"
 lib = { slow = "build/icf_lane/views/icf_lane_slow.lib", typical = "build/icf_lane/views/icf_lane_typ.lib", fast = "build/icf_lane/views/icf_lane_fast.lib" }
 
+# Drivers and loads of every port
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+# Capture chain on the capture bus's edges and budget
+[[timing.port]]
+name = "scan_in[19]"
+modes = ["func"]
+input_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = "scan_out[19]"
+modes = ["func"]
+output_ns = [0.0, 4.9]
+
+# Core chains on the equalizer and decision edges and budgets
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 3.25]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.9]
+
+# Shift mode keeps the functional budgets, and the chains get 10 ns
+[[timing.port]]
+name = "eq*"
+modes = ["shift"]
+input_ns = [0.0, 3.25]
+
+[[timing.port]]
+name = "dec*"
+modes = ["shift"]
+output_ns = [0.0, 2.9]
+
+[[timing.port]]
+name = "cap_in*"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = "cap_out*"
+modes = ["shift"]
+output_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/mawenzi_icf_func.sdc"]
