@@ -626,16 +626,55 @@ Size
    :header-rows: 1
 
    * - Level
-     - Estimate
-     - Planned ceiling
+     - First estimate
+     - Planned size
+     - Ceiling of the limits
    * - Lane
      - 19,000 instances, 4 macros
+     - 50,500 instances, 4 macros
      - 38,000
    * - Top
      - 13,000 instances, 1 macro
+     - 22,100 instances, 1 macro
      - 26,000
 
-The estimate counts multipliers at the size of a Booth-coded 12x16 array
-without full-adder cells, which the kit lacks. The first synthesis records
-the cells of each unit in the run records, and a corrected planned size is
-entered here if the lane differs.
+The first estimate counted multipliers at the size of a Booth-coded 12x16
+array. The first synthesis counted 18,800 cells in each stage unit, 7,400 in
+the scheduler, 3,500 in the accumulator and 1,700 in the slicer. A complex
+16x12 product costs about 3,000 cells in this kit in any bit-exact form, and
+each stage unit holds three of them beside two complex 12x12 products and
+four squares. The planned sizes are therefore the synthesized ones. The lane
+stays within 1.5 times its ceiling, the bar that the sign-off size check
+applies. ``STAGE_UNITS`` stays at 2, because one stage unit would still leave
+the lane near 32,000 instances and would halve its rate below the figure
+limits.
+
+Outline
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Lane core
+     - 1104.00
+     - 1840.86
+     - 2.032
+   * - Lane die
+     - 1113.60
+     - 1855.98
+     - 2.067
+   * - Block die
+     - 4593.12
+     - 2296.56
+     - 10.548
+
+The lane core width is set so that four lanes, three channels of 40 um and
+the two strips make a 2:1 die. The lane height then follows from 54%
+utilization of the core, cells with their scan flops and macros over core
+area. The die height is the lane's plus a north strip of 140 um and a south
+strip of 276 um, which hold the router, decoder, merge, statistics macro and
+capture pipe.

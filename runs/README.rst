@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. The RTL column
+names the last commit that changed ``rtl/``. Slack figures are in ns at the
+slow corner, with 5% OCV and the specification's uncertainty, unless the
+record says otherwise. A dash means the run did not reach that stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - 01
+     - ca3a9a0
+     - lane
+     - synthesis
+     - (estimate met)
+     - 0
+     - -
+     - -
+     - -
+     - 50,435
+     - 1,089,062
+   * - 01
+     - ca3a9a0
+     - top
+     - synthesis
+     - (estimate met)
+     - 0
+     - -
+     - -
+     - -
+     - 22,084
+     -
+   * - 02
+     - ca3a9a0
+     - lane
+     - global placement and repair
+     - 0.000 (worst +0.498)
+     - 0.000
+     - 0.000 (worst +0.101, fast +0.021)
+     - -
+     - -
+     - 50,435 before repair
+     - core 1104.00 x 1840.86
+   * - 02
+     - ca3a9a0
+     - top
+     - global placement and repair
+     - 0.000 (worst +0.340)
+     - 0.000
+     - 0.000 (worst +0.208, fast +0.085)
+     - -
+     - -
+     - 22,084 before repair
+     - die 4593.12 x 2296.56
+
+Records
+-------
+
+* `01 First synthesis <01_first_synthesis.rst>`_
+* `02 First placement <02_first_placement.rst>`_
