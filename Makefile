@@ -33,7 +33,7 @@ ci-layout:
 	$(MAKE) -f flow.mk synth-top check-memories-top
 
 ci-equiv: ci-layout
-	$(MAKE) -f flow.mk equiv-lane
+	$(MAKE) -f flow.mk -f tools/equiv.mk equiv-lane
 
 ci-early: ci-layout
 	signoff run $(LANE_CONFIG) --early $(LANE_RESULTS)/$(PLACED).def -j $(SIGNOFF_JOBS)
