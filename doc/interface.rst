@@ -146,7 +146,10 @@ settings word therefore applies to every later symbol of its context and to
 none before it. A map command with enable 0 unmaps g. Fields not listed are
 ignored.
 
-Map commands run one at a time from a queue of four, in arrival order.
+Map commands run one at a time from a queue of four, in arrival order. A
+map command that needs no drain admits the new channel's words 13 clocks
+after its word is at the pins. A drain adds the marker's round trip through
+the lane, which grows with the words queued ahead of it.
 Commands from several inputs in one clock enter the queue in input order. A
 map command that finds the queue full is dropped and counted. A remap
 drains the old owner of the lane context through a marker before the table
@@ -202,9 +205,10 @@ Decision word
      - words dropped at this input since the last status word, saturating
 
 ``decN`` carries the decisions of lane N, and the statistics and status
-words of the global contexts of input N. A decision word leaves a fixed
-number of clocks after its symbol issues in the lane, so statistics and
-status words go only into clocks without a decision.
+words of the global contexts of input N. A decision word leaves two clocks
+after the lane's ``out_valid``, a fixed time after its symbol issues, so
+statistics and status words go only into clocks without a decision.
+``decN_data`` is zero in clocks with ``decN_valid`` low.
 
 Lane ports
 ----------
@@ -305,9 +309,9 @@ Tables and registers
      - all unmapped
    * - Reverse table
      - merge
-     - 4 x 32 of {valid, global context}
+     - 4 x 32 of global context
      - map command
-     - all invalid
+     - not reset, read only for mapped lane contexts
    * - Context settings
      - scheduler
      - 32 of {constellation, step, wide}
