@@ -1,0 +1,1087 @@
+// Mawenzi-ICF top-level testbench
+`timescale 1ns/1ps
+
+module mawenzi_icf_tb;
+
+  import icf_model_pkg::*;
+  import icf_stimulus_pkg::*;
+  import icf_scoreboard_pkg::*;
+
+  localparam real CAP_PERIOD_NS = 9.765625;
+
+  logic clk = 1'b0;
+  logic cap_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic cap_rst_n = 1'b1;
+  logic eq_valid [4];
+  logic [31:0] eq_data [4];
+  logic dec_valid [4];
+  logic [39:0] dec_data [4];
+  logic [103:0] cap_in;
+  logic [103:0] cap_out;
+  logic [19:0] scan_in;
+  logic [19:0] scan_out;
+
+  mawenzi_icf dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .eq0_valid(eq_valid[0]),
+    .eq0_data(eq_data[0]),
+    .eq1_valid(eq_valid[1]),
+    .eq1_data(eq_data[1]),
+    .eq2_valid(eq_valid[2]),
+    .eq2_data(eq_data[2]),
+    .eq3_valid(eq_valid[3]),
+    .eq3_data(eq_data[3]),
+    .dec0_valid(dec_valid[0]),
+    .dec0_data(dec_data[0]),
+    .dec1_valid(dec_valid[1]),
+    .dec1_data(dec_data[1]),
+    .dec2_valid(dec_valid[2]),
+    .dec2_data(dec_data[2]),
+    .dec3_valid(dec_valid[3]),
+    .dec3_data(dec_data[3]),
+    .cap_clk(cap_clk),
+    .cap_rst_n(cap_rst_n),
+    .cap_in(cap_in),
+    .cap_out(cap_out),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  icf_scoreboard board;
+  icf_channel_source source [GLOBAL_CONTEXTS];
+  int constellation_of [GLOBAL_CONTEXTS];
+  int step_of [GLOBAL_CONTEXTS];
+
+  // Stimulus plan, keyed by clock * 4 + input
+  logic [31:0] plan [int];
+  bit core_reset_plan [int];
+  bit cap_reset_plan [int];
+  bit may_drop_window [int];
+  string test_name;
+  int seed;
+  int stimulus_end;
+  int cycle = 0;
+  int cap_cycle = 0;
+  bit core_checking = 0;
+  bit cap_checking = 0;
+  bit trace = 0;
+  int reset_quiet_until = 0;
+  int bench_errors = 0;
+  real period_ns;
+
+  // Figures
+  bit print_loop = 0;
+  bit print_rate = 0;
+  int automatic_from = -1;
+  int automatic_to = -1;
+  int longer_to = -1;
+  int quiet_from = -1;
+  int quiet_to = -1;
+
+  function automatic void bench_fail(string message);
+    bench_errors++;
+    if (bench_errors <= 20) $display("ERROR %s", message);
+  endfunction
+
+  // Plan helpers
+  function automatic bit is_free(int input_number, int at);
+    return !plan.exists(at * 4 + input_number);
+  endfunction
+
+  function automatic void put(int input_number, int at, logic [31:0] word);
+    if (!is_free(input_number, at)) bench_fail($sformatf("plan: input %0d clock %0d used twice", input_number, at));
+    plan[at * 4 + input_number] = word;
+    if (at > stimulus_end) stimulus_end = at;
+  endfunction
+
+  function automatic int put_free(int input_number, int at, logic [31:0] word);
+    int slot;
+    slot = at;
+    while (!is_free(input_number, slot)) slot++;
+    put(input_number, slot, word);
+    return slot;
+  endfunction
+
+  function automatic void core_reset_pulse(int assert_at, int release_at);
+    core_reset_plan[assert_at] = 0;
+    core_reset_plan[release_at] = 1;
+  endfunction
+
+  function automatic void cap_reset_pulse(int assert_at, int release_at);
+    cap_reset_plan[assert_at] = 0;
+    cap_reset_plan[release_at] = 1;
+  endfunction
+
+  // Channel set-up
+  function automatic void new_channel(int g, int constellation, int mode);
+    real amplitude;
+    real frequency;
+    amplitude = real'($urandom_range(40, 140)) / 100.0 * real'(1 << half_spacing_log2(constellation));
+    frequency = real'($urandom_range(0, 1000)) / 1000.0 - 0.5;
+    source[g] = new(constellation, amplitude, frequency, 4, mode);
+    constellation_of[g] = constellation;
+  endfunction
+
+  function automatic logic [31:0] next_symbol(int g);
+    int y_re;
+    int y_im;
+    bit gap;
+    source[g].next(y_re, y_im, gap);
+    return symbol_word(g % 32, gap, y_re, y_im);
+  endfunction
+
+  function automatic void put_symbol(int g, int at);
+    put(g / 32, at, next_symbol(g));
+  endfunction
+
+  function automatic int put_symbol_free(int g, int at);
+    return put_free(g / 32, at, next_symbol(g));
+  endfunction
+
+  function automatic int put_settings(int g, int at, int constellation, int step, bit wide);
+    step_of[g] = step;
+    return put_free(g / 32, at, settings_word(g % 32, constellation, step, wide));
+  endfunction
+
+  // Map a list of contexts four commands at a time, returning the clock after they settle
+  function automatic int put_maps(int at, int globals[$], int lanes[$], int contexts[$]);
+    int slot;
+    slot = at;
+    for (int i = 0; i < globals.size(); i += 4) begin
+      for (int n = 0; n < 4 && i + n < globals.size(); n++) begin
+        put(n, slot, map_word(globals[i + n], 1, lanes[i + n], contexts[i + n]));
+      end
+      slot += 64;
+    end
+    return slot + 8;
+  endfunction
+
+  // Settings for a list of contexts, one word a clock so that no lane FIFO overflows
+  function automatic int put_all_settings(int at, int globals[$], int mode, bit wide);
+    int last;
+    int constellation;
+    last = at;
+    foreach (globals[i]) begin
+      constellation = $urandom_range(0, 7);
+      new_channel(globals[i], constellation, mode);
+      last = put_settings(globals[i], (last > at + i) ? last + 1 : at + i, constellation, $urandom_range(1, 4), wide);
+    end
+    return last + 1;
+  endfunction
+
+  // One narrow context per lane on the lane's own input, for the idle-lane latency
+  function automatic void add_probes(ref int globals[$], ref int lanes[$], ref int contexts[$]);
+    for (int l = 0; l < 4; l++) begin
+      globals.push_back(l * 32 + 20);
+      lanes.push_back(l);
+      contexts.push_back(31);
+    end
+  endfunction
+
+  function automatic int put_probe_symbols(int at);
+    int probes[$];
+    int slot;
+    for (int l = 0; l < 4; l++) probes.push_back(l * 32 + 20);
+    slot = put_all_settings(at, probes, 0, 0) + QUIET_TIME + 40;
+    for (int l = 0; l < 4; l++) void'(put_symbol_free(l * 32 + 20, slot + 200 * l));
+    return slot + 1000;
+  endfunction
+
+  function automatic void mark_may_drop(int from, int to);
+    for (int t = from; t < to; t++) may_drop_window[t] = 1;
+  endfunction
+
+  // Statistics switch on input 0
+  function automatic int put_switch(int at);
+    return put_free(0, at, stats_word(1, 0, 0));
+  endfunction
+
+  function automatic int first_accepted(int release_at);
+    return release_at + 3;
+  endfunction
+
+  // Three wide channels per lane
+  function automatic void plan_wide(string variant);
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int offset[4][3];
+    int first_frame[4][3];
+    int base[4];
+    int start;
+    int frames;
+    int t;
+    int g;
+    bit clash;
+    int used[4][27];
+    int tries;
+    string scenario[4];
+    int clear_at[$];
+    int switch_at[$];
+    int sweep_at[$];
+    int release_at[$];
+    int wide[$];
+
+    if (!$value$plusargs("frames=%d", frames)) frames = 240;
+    print_loop = 1;
+
+    // Scenario of each lane
+    if (variant == "wide_phases") scenario = '{"random", "phases", "together", "lockout"};
+    else scenario = '{"random", "clear", "late", "sweep"};
+
+    for (int l = 0; l < 4; l++) begin
+      for (int j = 0; j < 3; j++) begin
+        g = ((l + j + 1) % 4) * 32 + l;
+        globals.push_back(g);
+        lanes.push_back(l);
+        contexts.push_back(j * 10 + $urandom_range(0, 9));
+        first_frame[l][j] = 0;
+        case (scenario[l])
+          "phases": offset[l][j] = (j == 0) ? 0 : (j == 1) ? 1 : 26;
+          "together": offset[l][j] = 0;
+          "lockout", "sweep": offset[l][j] = (j == 0) ? 0 : (j == 1) ? $urandom_range(11, 15) : $urandom_range(0, 26);
+          default: offset[l][j] = $urandom_range(0, 26);
+        endcase
+        if (scenario[l] == "late" && j == 2) first_frame[l][j] = frames / 3;
+        if (scenario[l] == "lockout" && j == 2) first_frame[l][j] = 3;
+      end
+    end
+
+    // Pick lane bases so that no input carries two words in one clock
+    tries = 0;
+    do begin
+      clash = 0;
+      foreach (used[n, p]) used[n][p] = 0;
+      for (int l = 0; l < 4; l++) begin
+        base[l] = $urandom_range(0, 26);
+        for (int j = 0; j < 3; j++) begin
+          if (scenario[l] == "sweep" && j == 2) continue;
+          t = (base[l] + offset[l][j]) % 27;
+          if (used[(l + j + 1) % 4][t]) clash = 1;
+          used[(l + j + 1) % 4][t] = 1;
+        end
+      end
+      tries++;
+    end while (clash && tries < 10000);
+    if (clash) bench_fail("plan: no clash-free lane bases");
+
+    wide = globals;
+    add_probes(globals, lanes, contexts);
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_all_settings(start, wide, 1, 1);
+    start = put_probe_symbols(start);
+
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int j = 0; j < 3; j++) begin
+          if (frame < first_frame[l][j]) continue;
+          g = ((l + j + 1) % 4) * 32 + l;
+
+          // Start the third channel beside two running ones at another phase every nine frames
+          if (scenario[l] == "sweep" && j == 2) begin
+            if (frame % 9 == 0) begin
+              offset[l][j] = (7 * (frame / 9) + 1) % 27;
+              while (used[(l + j + 1) % 4][(base[l] + offset[l][j]) % 27]) offset[l][j] = (offset[l][j] + 1) % 27;
+              sweep_at.push_back(start + frame * 27);
+            end
+            if (frame % 9 == 8) release_at.push_back(start + frame * 27);
+            if (frame % 9 == 0 || frame % 9 >= 7) continue;
+          end
+
+          t = start + frame * 27 + base[l] + offset[l][j];
+          put_symbol(g, t);
+
+          if (scenario[l] == "clear" && j == 1 && frame % 37 == 20) clear_at.push_back(t + 9);
+          if (scenario[l] == "late" && j == 0 && frame >= frames / 2 && frame % (frames / 8) == 0) switch_at.push_back(t);
+        end
+      end
+    end
+
+    foreach (sweep_at[i]) begin
+      g = ((3 + 2 + 1) % 4) * 32 + 3;
+      void'(put_settings(g, sweep_at[i], constellation_of[g], step_of[g], 1));
+    end
+    foreach (release_at[i]) begin
+      g = ((3 + 2 + 1) % 4) * 32 + 3;
+      void'(put_settings(g, release_at[i], constellation_of[g], step_of[g], 0));
+    end
+
+    // Take one wide context of lane 2 to narrow and back twice, with a symbol right behind the
+    // settings but for the first return
+    foreach (switch_at[i]) begin
+      g = ((2 + 0 + 1) % 4) * 32 + 2;
+      t = put_settings(g, switch_at[i] + 1, constellation_of[g], step_of[g], i % 2);
+      if (i != 1) void'(put_symbol_free(g, t + 1));
+    end
+
+    // Clear one wide context now and then, between its symbols
+    foreach (clear_at[i]) begin
+      g = ((1 + 1 + 1) % 4) * 32 + 1;
+      void'(put_free(g / 32, clear_at[i], clear_word(g % 32)));
+    end
+    void'(put_switch(stimulus_end + 400));
+  endfunction
+
+  // One wide channel per lane beside narrow traffic
+  function automatic void plan_wide_narrow();
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int narrow[$];
+    int wide[4];
+    int base[4];
+    int start;
+    int frames;
+    int t;
+    int g;
+    int rotation;
+
+    if (!$value$plusargs("frames=%d", frames)) frames = 360;
+    print_loop = 1;
+
+    for (int l = 0; l < 4; l++) begin
+      wide[l] = ((l + 1) % 4) * 32 + l;
+      globals.push_back(wide[l]);
+      lanes.push_back(l);
+      contexts.push_back($urandom_range(0, 31));
+    end
+    for (int l = 0; l < 4; l++) begin
+      for (int n = 0; n < 4; n++) begin
+        if (n == (l + 1) % 4) continue;
+        for (int m = 0; m < 2; m++) begin
+          g = n * 32 + 8 + 2 * l + m;
+          globals.push_back(g);
+          lanes.push_back(l);
+          contexts.push_back($urandom_range(0, 31));
+          narrow.push_back(g);
+        end
+      end
+    end
+
+    add_probes(globals, lanes, contexts);
+
+    // Distinct lane contexts within each lane
+    for (int l = 0; l < 4; l++) begin
+      bit taken[int];
+      taken.delete();
+      foreach (globals[i]) begin
+        if (lanes[i] != l) continue;
+        while (taken.exists(contexts[i])) contexts[i] = (contexts[i] + 1) % 32;
+        taken[contexts[i]] = 1;
+      end
+    end
+
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_all_settings(start, globals[0:3], 1, 1);
+    start = put_all_settings(start, narrow, 1, 0);
+    start = put_probe_symbols(start);
+    foreach (base[l]) base[l] = $urandom_range(0, 26);
+
+    // Wide words first, so their clocks are exact
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int l = 0; l < 4; l++) begin
+        if (is_free(wide[l] / 32, start + frame * 27 + base[l])) put_symbol(wide[l], start + frame * 27 + base[l]);
+        else bench_fail("plan: wide clash");
+      end
+    end
+
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int l = 0; l < 4; l++) begin
+        t = start + frame * 27 + base[l];
+        rotation = (frame / 4) % 3;
+        case (frame % 4)
+          // Words on the other three inputs in the wide word's clock, then a close pair
+          0: begin
+            for (int n = 0; n < 4; n++) begin
+              if (n == (l + 1) % 4) continue;
+              g = n * 32 + 8 + 2 * l + (frame / 4) % 2;
+              if (is_free(n, t)) put_symbol(g, t);
+              else void'(put_symbol_free(g, t + 1));
+            end
+            g = narrow[l * 6 + rotation * 2 + 1];
+            void'(put_symbol_free(g, t + 1));
+            void'(put_symbol_free(g, t + 2));
+          end
+
+          // Settings and clear right behind a symbol of the same context
+          2: begin
+            g = narrow[l * 6 + rotation * 2];
+            t = put_symbol_free(g, t + 3);
+            constellation_of[g] = $urandom_range(0, 7);
+            source[g].constellation = constellation_of[g];
+            if (frame % 8 == 2) void'(put_free(g / 32, t + 1, clear_word(g % 32)));
+            void'(put_settings(g, t + 1, constellation_of[g], $urandom_range(0, 5), 0));
+            if (frame % 8 == 6) void'(put_free(g / 32, t + 1, clear_word(g % 32)));
+          end
+
+          // A lone symbol at a random phase, which can find the slot just ahead
+          3: void'(put_symbol_free(l * 32 + 20, t + $urandom_range(0, 26)));
+          default: ;
+        endcase
+      end
+    end
+    void'(put_switch(stimulus_end + 400));
+  endfunction
+
+  // Thirty-two narrow contexts per lane at 17.28 Msym/s
+  function automatic void plan_workload();
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int start;
+    int steps;
+    int g;
+
+    if (!$value$plusargs("steps=%d", steps)) steps = 1500;
+    print_rate = 1;
+
+    for (int n = 0; n < 4; n++) begin
+      for (int x = 0; x < 32; x++) begin
+        globals.push_back(n * 32 + x);
+        lanes.push_back((n + x) % 4);
+        contexts.push_back(n * 8 + x / 4);
+      end
+    end
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_all_settings(start, globals, 1, 0) + 40;
+
+    // Input n serves lane (n + k) mod 4 at step k, so every lane gets one word every eight clocks
+    for (int k = 0; k < steps; k++) begin
+      for (int n = 0; n < 4; n++) begin
+        g = n * 32 + k % 32;
+        put_symbol(g, start + 8 * k);
+      end
+    end
+    board.rate_from = start + 2000;
+    board.rate_to = start + 8 * steps;
+    void'(put_switch(start + 8 * (steps / 2) + 3));
+    void'(put_switch(stimulus_end + 600));
+  endfunction
+
+  // Routing of all 128 contexts in mid-traffic, a remap and counted drops
+  function automatic void plan_config();
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int start;
+    int t;
+    int g;
+    int old_owner[2];
+    int new_owner[2];
+    int remap_at[2];
+    int fill_lane[2];
+    bit quiet_lane;
+    int mapped_at[GLOBAL_CONTEXTS];
+    int next_at[GLOBAL_CONTEXTS];
+    int stop_at[GLOBAL_CONTEXTS];
+    int end_at;
+
+    foreach (mapped_at[g]) begin
+      mapped_at[g] = -1;
+      stop_at[g] = 1 << 30;
+    end
+
+    // First half routed before traffic
+    for (int n = 0; n < 4; n++) begin
+      for (int x = 0; x < 16; x++) begin
+        globals.push_back(n * 32 + x);
+        lanes.push_back((n + x) % 4);
+        contexts.push_back(n * 8 + x / 4);
+      end
+    end
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_all_settings(start, globals, 1, 0) + 40;
+    foreach (globals[i]) begin
+      mapped_at[globals[i]] = start;
+      next_at[globals[i]] = start + $urandom_range(0, 511);
+    end
+
+    // Second half in packets of a map and a settings word on every input
+    t = start + 300;
+    for (int x = 16; x < 32; x++) begin
+      for (int n = 0; n < 4; n++) begin
+        g = n * 32 + x;
+        put(n, t, map_word(g, 1, (n + x) % 4, n * 8 + x / 4));
+        if (x > 16) begin
+          new_channel(g - 1, $urandom_range(0, 7), 1);
+          put(n, t + 1, settings_word((g - 1) % 32, constellation_of[g - 1], $urandom_range(1, 4), 0));
+          mapped_at[g - 1] = t + 1;
+          next_at[g - 1] = t + 60 + $urandom_range(0, 511);
+        end
+      end
+      t += 64;
+    end
+    for (int n = 0; n < 4; n++) begin
+      g = n * 32 + 31;
+      new_channel(g, $urandom_range(0, 7), 1);
+      put(n, t, settings_word(31, constellation_of[g], 2, 0));
+      mapped_at[g] = t;
+      next_at[g] = t + 60 + $urandom_range(0, 511);
+    end
+
+    // Remap a busy lane context to a context moved from another lane, with owners on two inputs
+    old_owner = '{1 * 32 + 1, 3 * 32 + 6};
+    new_owner = '{0 * 32 + 4, 2 * 32 + 9};
+    remap_at = '{t + 3000, t + 4600};
+    fill_lane = '{(old_owner[0] / 32 + old_owner[0] % 32) % 4, (new_owner[1] / 32 + new_owner[1] % 32) % 4};
+    stop_at[new_owner[0]] = remap_at[0] - 800;
+    stop_at[new_owner[1]] = remap_at[1] - 1;
+    foreach (remap_at[r]) stop_at[old_owner[r]] = remap_at[r] + 4;
+    end_at = remap_at[1] + 3000;
+
+    // Background traffic, one symbol per context every 512 clocks, held back from a filled lane
+    // around its remap so that only the fillers can overflow
+    for (int now = start; now < end_at; now++) begin
+      for (int n = 0; n < 4; n++) begin
+        for (int x = 0; x < 32; x++) begin
+          g = n * 32 + x;
+          if (mapped_at[g] < 0 || now != next_at[g]) continue;
+          quiet_lane = 0;
+          foreach (remap_at[r]) begin
+            if ((n + x) % 4 == fill_lane[r] && now > remap_at[r] - 300 && now < remap_at[r] + 400) quiet_lane = 1;
+          end
+          if (now < stop_at[g] && !quiet_lane) void'(put_symbol_free(g, now));
+          next_at[g] = now + 512;
+        end
+      end
+    end
+    // Hold back the old owner's words in the first remap and the new owner's own in the second
+    foreach (remap_at[r]) put_remap(old_owner[r], new_owner[r], remap_at[r], end_at, r == 1);
+
+    // Words that must be dropped and counted
+    t = end_at + 200;
+    for (int n = 0; n < 4; n++) begin
+      for (int i = 0; i <= n; i++) void'(put_free(n, t + 2 * i, {2'd2, 30'h1234567 + i}));
+      void'(put_free(n, t + 10, {2'd3, 30'h0}));
+      void'(put_free(n, t + 12, {2'd1, 4'd0, 26'h0}));
+      void'(put_free(n, t + 14, {2'd1, 4'd9, 26'h3ff}));
+    end
+    foreach (old_owner[r]) begin
+      g = old_owner[r];
+      void'(put_free(g / 32, t + 20, symbol_word(g % 32, 0, 100, 100)));
+      void'(put_free(g / 32, t + 22, settings_word(g % 32, 1, 1, 0)));
+      void'(put_free(g / 32, t + 24, clear_word(g % 32)));
+    end
+    void'(put_switch(t + 600));
+
+    // Unmap one context and count its later words
+    put(3, t + 1200, map_word(3 * 32 + 9, 0, 0, 0));
+    for (int i = 0; i < 5; i++) void'(put_free(3, t + 1900 + 3 * i, symbol_word(9, 0, 10 * i, 0)));
+    void'(put_switch(t + 2600));
+
+    // Cross-constellation corners just off the diagonal, each right after a clear
+    put_corners(2 * 32 + 30, t + 3200);
+  endfunction
+
+  // Fill a lane from two other inputs until its queue is full, so that the words of the old owner
+  // or of the new owner's old place wait in the router, then move the new owner onto the old
+  // owner's lane context. A filler that still finds its router FIFO full may be dropped.
+  function automatic void put_remap(int g_old, int g_new, int at, int traffic_end, bit fill_old_place);
+    int lane;
+    int old_context;
+    int fill_lane;
+    int filler;
+    int g;
+    int remap_at;
+    int fill_inputs[$];
+
+    lane = (g_old / 32 + g_old % 32) % 4;
+    old_context = (g_old / 32) * 8 + (g_old % 32) / 4;
+    fill_lane = fill_old_place ? (g_new / 32 + g_new % 32) % 4 : lane;
+    for (int n = 0; n < 4; n++) if (n != g_old / 32 && n != g_new / 32) fill_inputs.push_back(n);
+    for (int i = 0; i < 22; i++) begin
+      filler = fill_inputs[i % 2];
+      g = filler * 32 + ((fill_lane - filler + 4) % 4) + 4 * ((i / 2) % 4);
+      void'(put_symbol_free(g, at - 46 + 2 * (i / 2)));
+    end
+    mark_may_drop(at - 46, at - 20);
+
+    // Dense symbols of the context whose words must drain
+    for (int w = at - 200; w < at - 2; w += 26) void'(put_symbol_free(fill_old_place ? g_new : g_old, w));
+    void'(put_symbol_free(fill_old_place ? g_new : g_old, at - 2));
+    remap_at = put_free(g_new / 32, at, map_word(g_new, 1, lane, old_context));
+    void'(put_symbol_free(g_old, remap_at + 3));
+    void'(put_symbol_free(g_old, remap_at + 40));
+    void'(put_symbol_free(g_old, remap_at + 90));
+
+    constellation_of[g_new] = (constellation_of[g_old] + 3) % 8;
+    new_channel(g_new, constellation_of[g_new], 1);
+
+    // The new owner's words while its old place drains can only be dropped
+    if (fill_old_place) begin
+      for (int w = remap_at + 40; w < remap_at + DRAIN_TIME - 40; w += 20) void'(put_symbol_free(g_new, w));
+      void'(put_settings(g_new, remap_at + DRAIN_TIME + 20, constellation_of[g_new], 1, 0));
+      void'(put_free(g_new / 32, remap_at + DRAIN_TIME + 30, clear_word(g_new % 32)));
+    end
+
+    // New owner's settings and clear repeated until the drain must be over
+    else begin
+      for (int w = remap_at + 20; w < remap_at + DRAIN_TIME + 40; w += 16) begin
+        void'(put_free(g_new / 32, w, settings_word(g_new % 32, constellation_of[g_new], 1, 0)));
+        void'(put_free(g_new / 32, w + 8, clear_word(g_new % 32)));
+      end
+    end
+    for (int w = remap_at + DRAIN_TIME + 60; w < traffic_end; w += 64) void'(put_symbol_free(g_new, w));
+  endfunction
+
+  // Corners of 32-QAM and 128-QAM with |I| and |Q| one apart, sliced from a zero prediction
+  function automatic void put_corners(int g, int at);
+    int slot;
+    int magnitudes[2] = '{1100, 2047};
+    int constellations[2] = '{2, 4};
+    slot = at;
+    foreach (constellations[n]) begin
+      slot = put_settings(g, slot, constellations[n], 1, 0) + 30;
+      foreach (magnitudes[m]) begin
+        for (int delta = -1; delta <= 1; delta++) begin
+          for (int quadrant = 0; quadrant < 4; quadrant++) begin
+            slot = put_free(g / 32, slot, clear_word(g % 32));
+            slot = put_free(g / 32, slot + 1,
+                            symbol_word(g % 32, 0, (quadrant[0] ? -1 : 1) * (magnitudes[m] + delta),
+                                        (quadrant[1] ? -1 : 1) * magnitudes[m])) + 30;
+          end
+        end
+      end
+      slot = put_free(g / 32, slot, clear_word(g % 32));
+      slot = put_free(g / 32, slot + 1, symbol_word(g % 32, 0, -2048, 2047)) + 30;
+      slot = put_free(g / 32, slot, clear_word(g % 32));
+      slot = put_free(g / 32, slot + 1, symbol_word(g % 32, 0, 2047, -2048)) + 30;
+    end
+    void'(put_switch(slot + 400));
+  endfunction
+
+  // Interval switches while decisions keep flowing
+  function automatic void plan_stats();
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int start;
+    int steps;
+    int g;
+    int t;
+    int first_switch;
+
+    if (!$value$plusargs("steps=%d", steps)) steps = 1000;
+    for (int g = 0; g < GLOBAL_CONTEXTS; g++) begin
+      globals.push_back(g);
+      lanes.push_back(g % 4);
+      contexts.push_back(g / 4);
+    end
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_all_settings(start, globals, 1, 0) + 40;
+
+    // Every input serves a different lane in the same clock
+    for (int k = 0; k < steps; k++) begin
+      for (int n = 0; n < 4; n++) begin
+        g = n * 32 + ((4 * (k % 8) + (n + k) % 4) % 32);
+        if (g != 0) put_symbol(g, start + 16 * k);
+      end
+    end
+
+    // Context 0 as dense as its lane allows
+    for (t = start + 5; t < start + 16 * steps; t += 25) void'(put_symbol_free(0, t));
+
+    first_switch = start + 1500 + $urandom_range(0, 63);
+    void'(put_switch(first_switch));
+    void'(put_switch(first_switch + 1100 + $urandom_range(0, 63)));
+    void'(put_switch(first_switch + 1100 + 64 + 40));
+    automatic_from = first_switch + 2600;
+    void'(put_free(0, automatic_from, stats_word(0, 1, 0)));
+    automatic_to = automatic_from + 3600;
+    void'(put_free(0, automatic_to, stats_word(0, 1, 1)));
+    longer_to = automatic_to + 6000;
+    void'(put_free(0, longer_to, stats_word(0, 0, 3)));
+    void'(put_switch(stimulus_end + 800));
+
+    // Automatic intervals again once the decisions have stopped, so that each read-out starts
+    // on time
+    quiet_from = put_free(0, stimulus_end + 600, stats_word(0, 1, 0));
+    quiet_to = put_free(0, quiet_from + 4500, stats_word(0, 0, 0));
+  endfunction
+
+  // Four inputs into one lane until its FIFOs overflow
+  function automatic void plan_overflow();
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int start;
+    int g;
+    int flood;
+    int saturate;
+
+    if (!$value$plusargs("saturate=%d", saturate)) saturate = 0;
+    for (int n = 0; n < 4; n++) begin
+      for (int x = 0; x < 8; x++) begin
+        globals.push_back(n * 32 + x);
+        lanes.push_back(0);
+        contexts.push_back(n * 8 + x);
+      end
+      globals.push_back(n * 32 + 8);
+      lanes.push_back(1);
+      contexts.push_back(n);
+    end
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_all_settings(start, globals, 1, 0) + 40;
+
+    // Lane 1 alone first
+    for (int k = 0; k < 40; k++) put_symbol((k % 4) * 32 + 8, start + 20 * k);
+
+    // Flood lane 0 from every input in every clock
+    flood = start + 1000;
+    for (int k = 0; k < 200; k++) begin
+      for (int n = 0; n < 4; n++) put_symbol(n * 32 + (k % 8), flood + k);
+    end
+    mark_may_drop(flood, flood + 200);
+
+    // Lane 1 again after the flood
+    for (int k = 0; k < 40; k++) put_symbol((k % 4) * 32 + 8, flood + 800 + 20 * k);
+    void'(put_switch(stimulus_end + 800));
+
+    // Saturate every drop counter
+    if (saturate > 0) begin
+      start = stimulus_end + 400;
+      for (int k = 0; k < saturate; k++) begin
+        for (int n = 0; n < 4; n++) put(n, start + k, {2'd3, 30'(k)});
+      end
+      void'(put_switch(stimulus_end + 400));
+    end
+  endfunction
+
+  // Four contexts per lane, mapped again after every core reset
+  function automatic int small_context(int k);
+    return (((k % 4) + (k / 4) % 4) % 4) * 32 + 4 * (k % 4) + (k / 4) % 4;
+  endfunction
+
+  function automatic int put_small_maps(int first_map);
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    for (int k = 0; k < 16; k++) begin
+      globals.push_back(small_context(k));
+      lanes.push_back(k % 4);
+      contexts.push_back(8 * ((k / 4) % 4) + k % 4);
+    end
+    return put_maps(first_map, globals, lanes, contexts);
+  endfunction
+
+  function automatic int put_small_settings(int at);
+    int globals[$];
+    for (int k = 0; k < 16; k++) globals.push_back(small_context(k));
+    return put_all_settings(at, globals, 1, 0);
+  endfunction
+
+  function automatic void small_traffic(int from, int to);
+    for (int t = from; t < to; t++) begin
+      for (int k = 0; k < 16; k++) begin
+        if ((t + 13 * k) % 96 == 0) void'(put_symbol_free(small_context(k), t));
+      end
+    end
+  endfunction
+
+  // Symbols into idle lanes, far apart
+  function automatic void put_isolated(int from, int count);
+    for (int k = 0; k < count; k++) void'(put_symbol_free(small_context(k), from + 200 * k));
+  endfunction
+
+  // Each reset alone in mid-traffic
+  function automatic void plan_resets();
+    int release_at;
+    int settled;
+
+    void'(put_small_settings(put_small_maps(first_accepted(8))));
+
+    // Core reset for ten clocks while the inputs keep sending
+    release_at = 2410;
+    core_reset_pulse(2400, release_at);
+    for (int n = 0; n < 4; n++) put(n, release_at + 2, {2'd2, 30'h5a5a5a5});
+    settled = put_small_maps(first_accepted(release_at));
+    small_traffic(first_accepted(8) + 400, 2600);
+    void'(put_small_settings(settled));
+    put_isolated(2900, 4);
+    small_traffic(3700, 5200);
+    put_isolated(5400, 8);
+    void'(put_switch(7200));
+
+    // Capture reset alone
+    cap_reset_pulse(3000, 3012);
+  endfunction
+
+  // Minimum resets from a random start
+  function automatic void plan_minimum_resets();
+    int settled;
+
+    void'(put_small_settings(put_small_maps(first_accepted(4))));
+
+    // Core alone
+    core_reset_pulse(1800, 1804);
+    settled = put_small_maps(first_accepted(1804));
+    small_traffic(first_accepted(4) + 400, 1900);
+    void'(put_small_settings(settled));
+    put_isolated(2300, 2);
+
+    // Both together in mid-traffic
+    core_reset_pulse(3400, 3404);
+    cap_reset_pulse(2518, 2522);
+    settled = put_small_maps(first_accepted(3404));
+    small_traffic(2700, 3500);
+    void'(put_small_settings(settled));
+    put_isolated(3900, 2);
+    small_traffic(4300, 5000);
+    void'(put_switch(5400));
+
+    // Capture alone
+    cap_reset_pulse(2000, 2004);
+  endfunction
+
+  // Assert both resets just after time zero, so that their falling edges act before the first clock edge
+  initial begin
+    #0.1;
+    rst_n = 1'b0;
+    cap_rst_n = 1'b0;
+  end
+
+  // Clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 7.2337;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    forever #(CAP_PERIOD_NS / 2.0) cap_clk = ~cap_clk;
+  end
+
+  // Core side: outputs, resets and inputs once a clock
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+
+    if (core_checking) begin
+      for (int n = 0; n < 4; n++) begin
+        if ($isunknown(dec_valid[n])) bench_fail($sformatf("clock %0d: dec%0d_valid unknown", cycle, n));
+        else if (!dec_valid[n]) begin
+          if (dec_data[n] !== '0) bench_fail($sformatf("clock %0d: dec%0d_data %h while not valid", cycle, n, dec_data[n]));
+        end else begin
+          if (cycle <= reset_quiet_until) bench_fail($sformatf("clock %0d: dec%0d_valid high in reset", cycle, n));
+          else if ($isunknown(dec_data[n])) bench_fail($sformatf("clock %0d: dec%0d_data unknown", cycle, n));
+          else begin
+            if (trace) $display("TRACE clock %0d out %0d word %h", cycle, n, dec_data[n]);
+            board.observe(cycle, n, dec_data[n]);
+          end
+        end
+      end
+    end
+
+    if (core_reset_plan.exists(cycle)) begin
+      rst_n <= core_reset_plan[cycle];
+      if (core_reset_plan[cycle] == 0) begin
+        board.core_reset(cycle);
+        core_checking = 1;
+        reset_quiet_until = 1 << 30;
+      end else begin
+        board.core_release(cycle);
+        reset_quiet_until = cycle + 2;
+      end
+    end
+
+    board.may_drop_now = may_drop_window.exists(cycle + 1);
+    for (int n = 0; n < 4; n++) begin
+      if (plan.exists((cycle + 1) * 4 + n)) begin
+        eq_valid[n] <= 1'b1;
+        eq_data[n] <= plan[(cycle + 1) * 4 + n];
+        board.send(cycle + 1, n, plan[(cycle + 1) * 4 + n]);
+        if (trace) $display("TRACE clock %0d in %0d word %h", cycle + 1, n, plan[(cycle + 1) * 4 + n]);
+      end else begin
+        eq_valid[n] <= 1'b0;
+        eq_data[n] <= $urandom();
+      end
+    end
+
+    if (cycle % 256 == 0) board.check_hang(cycle);
+    if (cycle % 4096 == 0) $display("INFO clock %0d: %0d decisions matched, %0d pending", cycle, board.matched, board.pending());
+  end
+
+  // Capture side: a two-register model behind a two-flop reset synchronizer
+  logic [103:0] cap_history [8];
+  logic cap_sync_first;
+  logic cap_sync_second;
+  logic [103:0] cap_first;
+  logic [103:0] cap_second;
+  logic [103:0] expected_cap;
+  int cap_steady;
+  int cap_matches [1:4];
+
+  always @(posedge cap_clk) begin
+    cap_cycle = cap_cycle + 1;
+
+    // Compare with the model before this edge
+    if (cap_checking) begin
+      expected_cap = (cap_rst_n === 1'b1) ? cap_second : '0;
+      if (cap_out !== expected_cap) begin
+        bench_fail($sformatf("cap clock %0d: cap_out %h, expected %h", cap_cycle, cap_out, expected_cap));
+      end
+      if (cap_rst_n === 1'b1 && cap_steady >= 8) begin
+        for (int d = 1; d <= 4; d++) if (cap_out === cap_history[d - 1]) cap_matches[d]++;
+      end
+    end
+
+    // Advance the model on this edge
+    if (cap_rst_n !== 1'b1) begin
+      cap_sync_first = 0;
+      cap_sync_second = 0;
+      cap_first = '0;
+      cap_second = '0;
+      cap_steady = 0;
+    end else begin
+      cap_second = cap_sync_second ? cap_first : '0;
+      cap_first = cap_sync_second ? cap_in : '0;
+      cap_sync_second = cap_sync_first;
+      cap_sync_first = 1;
+      cap_steady++;
+    end
+    for (int d = 7; d > 0; d--) cap_history[d] = cap_history[d - 1];
+    cap_history[0] = cap_in;
+
+    if (cap_reset_plan.exists(cap_cycle)) begin
+      cap_rst_n <= cap_reset_plan[cap_cycle];
+      if (cap_reset_plan[cap_cycle] == 0) cap_checking = 1;
+    end
+    cap_in <= {$urandom(), $urandom(), $urandom(), 8'($urandom())};
+  end
+
+  // Run control
+  initial begin
+    int limit;
+    int drained_at;
+    int latency;
+    int lowest_rate;
+    int rate;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    trace = $test$plusargs("trace");
+    void'($urandom(seed));
+    board = new();
+    board.trace = trace;
+    stimulus_end = 0;
+    foreach (cap_matches[d]) cap_matches[d] = 0;
+    cap_steady = 0;
+    scan_in = '0;
+    foreach (eq_valid[n]) begin
+      eq_valid[n] = 1'b0;
+      eq_data[n] = '0;
+    end
+    cap_in = '0;
+
+    // Both resets from the start, for four clocks in the minimum test
+    core_reset_plan[1] = 0;
+    cap_reset_plan[1] = 0;
+    if (test_name == "reset_min") begin
+      core_reset_plan[4] = 1;
+      cap_reset_plan[4] = 1;
+    end else begin
+      core_reset_plan[8] = 1;
+      cap_reset_plan[6] = 1;
+    end
+
+    case (test_name)
+      "wide_phases", "wide_late": plan_wide(test_name);
+      "wide_narrow": plan_wide_narrow();
+      "workload": plan_workload();
+      "config": plan_config();
+      "stats": plan_stats();
+      "overflow": plan_overflow();
+      "resets": plan_resets();
+      "reset_min": plan_minimum_resets();
+      default: bench_fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("INFO test %s, seed %0d, clock period %0.4f ns, stimulus to clock %0d", test_name, seed, period_ns, stimulus_end);
+
+    // Run until the plan is done and every decision is back
+    limit = stimulus_end + 20000;
+    drained_at = -1;
+    while (cycle < limit) begin
+      @(posedge clk);
+      if (cycle > stimulus_end + 300 && board.pending() == 0 && board.open_readouts() == 0) begin
+        if (drained_at < 0) drained_at = cycle;
+        if (cycle > drained_at + 200) break;
+      end else drained_at = -1;
+    end
+    if (cycle >= limit) bench_fail("run did not drain");
+
+    board.finish();
+    $display("INFO %0d decisions matched, %0d dropped symbols found", board.matched, board.dropped_found);
+    if (board.slot_choices > 0) begin
+      $display("INFO %0d slot choices, first wide symbol issues in the first free slot at least %0d to %0d clocks after it is sent",
+               board.slot_choices, board.slot_wait_low, board.slot_wait_high);
+    end
+    $display("INFO %0d symbols into idle lanes, each %0d clocks to its decision", board.quiet_checked, board.quiet_latency);
+    $display("INFO slicer error power reduced by the canceller: %0.1f dB over %0d burst decisions",
+             board.meter.gain_db(), board.meter.count);
+
+    // Figures
+    if (print_loop) begin
+      if (board.loops_seen == 0) bench_fail("no loop measured");
+      $display("FIGURE loop_clocks %0d", board.max_loop);
+      if (board.max_loop > 27) bench_fail($sformatf("loop of %0d clocks", board.max_loop));
+    end
+    if (print_rate) begin
+      lowest_rate = 1 << 30;
+      for (int l = 0; l < 4; l++) begin
+        if (board.rate_count[l] < 2) rate = 0;
+        else rate = int'(longint'(board.rate_count[l] - 1) * 138240 / (board.rate_last[l] - board.rate_first[l]));
+        $display("INFO lane %0d: %0d decisions in the window, %0d ksym/s", l, board.rate_count[l], rate);
+        if (rate < lowest_rate) lowest_rate = rate;
+      end
+      $display("FIGURE lane_rate_ksps %0d", lowest_rate);
+      if (lowest_rate < 17280) bench_fail($sformatf("lane rate %0d ksym/s", lowest_rate));
+    end
+    latency = -1;
+    for (int d = 1; d <= 4; d++) if (cap_matches[d] > 100) latency = d;
+    $display("FIGURE capture_latency_cycles %0d", latency);
+    if (latency != 2) bench_fail($sformatf("capture latency %0d", latency));
+
+    if (automatic_from >= 0) check_automatic_intervals();
+
+    if (board.errors == 0 && bench_errors == 0) $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL (%0d scoreboard errors, %0d bench errors)", board.errors, bench_errors);
+      $error("bench failed");
+    end
+    $finish;
+  end
+
+  // Automatic intervals of 1024 and then 2048 clocks beside decisions, which can delay the
+  // start of a read-out, and of 1024 clocks without them
+  task automatic check_automatic_intervals();
+    check_interval_spacing(automatic_from, automatic_to, 1024, 32);
+    check_interval_spacing(automatic_to, longer_to, 2048, 32);
+    check_interval_spacing(quiet_from, quiet_to, 1024, 1);
+  endtask
+
+  task automatic check_interval_spacing(int from, int to, int length, int tolerance);
+    int starts[$];
+    for (int k = 0; k < board.readouts[0].size(); k++) begin
+      if (board.readouts[0][k].first_time > from && board.readouts[0][k].first_time < to + SWITCH_WINDOW) begin
+        starts.push_back(board.readouts[0][k].first_time);
+      end
+    end
+    $display("INFO %0d automatic read-outs of %0d clocks", starts.size(), length);
+    if (starts.size() < 2) bench_fail($sformatf("%0d automatic read-outs of %0d clocks", starts.size(), length));
+    for (int k = 1; k < starts.size(); k++) begin
+      if (starts[k] - starts[k - 1] < length - tolerance || starts[k] - starts[k - 1] > length + tolerance) begin
+        bench_fail($sformatf("automatic read-outs %0d clocks apart, expected %0d", starts[k] - starts[k - 1], length));
+      end
+    end
+  endtask
+
+  // Watchdog
+  initial begin
+    #(2000000.0 * 7.2337);
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+endmodule
