@@ -1,0 +1,91 @@
+Mawenzi-ICF integration notes
+=============================
+
+These notes are for you if you place Mawenzi-ICF in the receiver chip. The
+block is one hard macro, ``mawenzi_icf``, that contains four copies of the
+hard lane ``icf_lane`` and one statistics macro. The ports and word formats
+are in the Interface specification. This page covers what the chip around
+the block must provide.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Built by
+   * - GDS, LEF abstract
+     - block and lane
+     - the layout flow, after routing
+   * - Liberty, slow, typical and fast
+     - block and lane
+     - one timing session a corner, from an SDC without driving cells
+   * - Netlist and SPEF
+     - block and lane
+     - the layout flow and extraction
+   * - SDC, ``func`` and ``shift``
+     - block and lane
+     - ``constraints/``
+
+The routed views are not built yet (see the README's status). The placed
+lane abstract and views exist and serve the top's placement only.
+
+Clocks and resets
+-----------------
+
+``clk`` (138.24 MHz) enters at the middle of the north edge and ``cap_clk``
+(102.4 MHz) on the west edge. The two are asynchronous, and the block has no
+path between them, so you can clock them from unrelated sources. In the
+``shift`` mode both run at 25 MHz with ``scan_en`` and ``test_mode`` at 1.
+
+``rst_n`` and ``cap_rst_n`` may be asserted at any time and released at any
+time. Each is synchronized inside the block. Hold each low for at least four
+cycles of its clock while that clock runs. During reset the block ignores its
+inputs and holds its outputs low.
+
+Interface timing
+----------------
+
+The budgets below count from the mean clock arrival at the block's port
+registers. Drive every input from a cell no stronger than sg13g2_buf_4 and
+keep every output load near 10 fF, or rebudget.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Time left outside the block
+   * - ``eq*``
+     - ``clk``
+     - 3.25 ns input delay
+   * - ``dec*``
+     - ``clk``
+     - 2.9 ns output delay
+   * - ``cap_in``, ``cap_out``
+     - ``cap_clk``
+     - 4.9 ns each
+
+The input streams have no ready signal. A word that the block cannot store
+is dropped and counted, and the count is reported in a status word after each
+statistics interval. Keep a lane that carries wide channels within 15.36
+Msym/s, as the specification's Issue calendar explains.
+
+Power
+-----
+
+The block's supply comes in on TopMetal2 straps across the whole die, which
+the chip grid joins from above. Of the 3% static drop allowed per rail, 1% is
+the top's and 2% is each lane's, so the chip grid must feed the TopMetal2
+straps with a drop of its own that leaves the 3% intact.
+
+Test
+----
+
+All registers are scan flops. The twenty chains are listed in the
+specification (Clocks, scan and clock gating). Chain 19 runs on ``cap_clk``
+and the others on ``clk``. With ``test_mode`` high, the reset synchronizers
+pass ``rst_n`` and ``cap_rst_n`` straight through, and every clock gate is
+open.
