@@ -77,9 +77,9 @@ Power
 -----
 
 The block's supply comes in on TopMetal2 straps across the whole die, which
-the chip grid joins from above. Of the 3% static drop allowed per rail, 1% is
-the top's and 2% is each lane's, so the chip grid must feed the TopMetal2
-straps with a drop of its own that leaves the 3% intact.
+the chip grid joins from above. The 3% static drop allowed per rail is
+counted from those straps and shared as 1% in the top and 2% in each lane.
+The chip grid's own drop comes on top of it.
 
 Test
 ----
