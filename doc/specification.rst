@@ -333,8 +333,10 @@ previous start. A free-running counter counts a 27-clock frame (phases 0 to
 * At phase s, the owned slot issues the head of its queue if that symbol has
   waited at least 12 clocks (the first symbol after the slot is taken) or 2
   clocks (later symbols). Otherwise the phase passes unused.
-* A slot is released when its context is no longer marked wide and its queue
-  is empty.
+* A settings word that marks a slot's owner narrow starts the slot's
+  release, which completes in the clock its queue is empty. A wide symbol of
+  the context that arrives before then joins the old slot and cancels the
+  release. A released slot is free in the clock of its release.
 * Narrow symbols wait in one FIFO in arrival order. The head issues in a
   clock where stage unit 0 is free, no owned slot phase falls in this or the
   next seven clocks, its context issued no symbol in the last 23 clocks, and
@@ -347,6 +349,13 @@ previous start. A free-running counter counts a 27-clock frame (phases 0 to
 Each entry records how many older entries of its context wait in the other
 queue, so the two queues never wait for each other and every context keeps
 its stream order.
+
+A context can start at most once a frame. A wide context must therefore
+deliver at most one symbol in any 27 clocks, also around a settings word,
+and a narrow context at most one in any 24 clocks. Every symbol beyond that,
+and every phase that passes unused at a change between narrow and wide, adds
+a frame of queueing that does not drain while the channel runs. Enough of
+them fill a slot queue, and ``in_ready`` then stops the whole lane.
 
 Fixed slots make the three wide channels fit whatever their arrival phases.
 The first wait of at least 12 clocks allows a later symbol to arrive up to 10

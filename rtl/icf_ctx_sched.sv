@@ -95,6 +95,7 @@ module icf_ctx_sched (
   logic       slot_owned [SLOTS];
   logic [4:0] slot_owner [SLOTS];
   logic       slot_first [SLOTS];
+  logic       slot_leaving [SLOTS];
   logic [1:0] slot_count [SLOTS];
   symbol_t    slot_symbol [SLOTS][SLOT_DEPTH];
   logic [3:0] slot_age [SLOTS][SLOT_DEPTH];
@@ -150,7 +151,23 @@ module icf_ctx_sched (
     arrival_entry.clear = clear_pending[arrival_ctx];
   end
 
-  // Find the owned or free slot
+  // Release slots of narrow contexts. A settings word that clears the wide
+  // flag of the owner marks the slot as leaving, and the slot is released
+  // once its queue is empty. The current wide flag is not used, because a
+  // later settings word can set it again before the queue drains, and the
+  // context would then keep a phase chosen for its old arrival phase.
+  logic [SLOTS-1:0] slot_release;
+  logic [SLOTS-1:0] slot_leave;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_release[s] = slot_owned[s] && slot_leaving[s] && slot_count[s] == '0;
+      slot_leave[s] = arrival_settings && !arrival_data[18] && slot_owned[s] && slot_owner[s] == arrival_ctx;
+    end
+  end
+
+  // Find the owned or free slot. A slot released in this clock is free, so
+  // the first symbol after the return to wide takes a slot of its own.
   logic [SLOTS-1:0] owner_hit;
   logic             owner_any;
   logic [1:0]       owner_slot;
@@ -166,14 +183,14 @@ module icf_ctx_sched (
     free_slot = '0;
     free_distance = '0;
     for (int s = 0; s < SLOTS; s++) begin
-      owner_hit[s] = slot_owned[s] && slot_owner[s] == arrival_ctx;
+      owner_hit[s] = slot_owned[s] && !slot_release[s] && slot_owner[s] == arrival_ctx;
       arrival_distance[s] = phase_distance(frame_phase,
                                            (s * SLOT_SPACING + FRAME - FIRST_WAIT) % FRAME);
       if (owner_hit[s]) begin
         owner_any = 1'b1;
         owner_slot = 2'(s);
       end
-      if (!slot_owned[s] && (!free_any || arrival_distance[s] < free_distance)) begin
+      if ((!slot_owned[s] || slot_release[s]) && (!free_any || arrival_distance[s] < free_distance)) begin
         free_any = 1'b1;
         free_slot = 2'(s);
         free_distance = arrival_distance[s];
@@ -193,15 +210,6 @@ module icf_ctx_sched (
   end
 
   assign narrow_push = arrival_marker || (arrival_symbol && slot_push == '0);
-
-  // Release slots of narrow contexts
-  logic [SLOTS-1:0] slot_release;
-
-  always_comb begin
-    for (int s = 0; s < SLOTS; s++) begin
-      slot_release[s] = slot_owned[s] && !context_wide[slot_owner[s]] && slot_count[s] == '0;
-    end
-  end
 
   // Pick the start of this clock. A slot head also keeps the 24-clock rule,
   // which only holds it after its context turns from narrow to wide.
@@ -356,6 +364,7 @@ module icf_ctx_sched (
         slot_owned[s] <= 1'b0;
         slot_owner[s] <= '0;
         slot_first[s] <= 1'b0;
+        slot_leaving[s] <= 1'b0;
         slot_count[s] <= '0;
       end
     end else begin
@@ -365,9 +374,15 @@ module icf_ctx_sched (
           slot_owned[s] <= 1'b1;
           slot_owner[s] <= arrival_ctx;
           slot_first[s] <= 1'b1;
+          slot_leaving[s] <= 1'b0;
         end else begin
           if (slot_release[s]) begin
             slot_owned[s] <= 1'b0;
+            slot_leaving[s] <= 1'b0;
+          end else if (slot_leave[s]) begin
+            slot_leaving[s] <= 1'b1;
+          end else if (slot_push[s]) begin
+            slot_leaving[s] <= 1'b0;
           end
           if (slot_issue[s]) begin
             slot_first[s] <= 1'b0;
@@ -562,6 +577,9 @@ module icf_ctx_sched (
         end
         if (slot_push[s]) begin
           assert (slot_count[s] < 2'(SLOT_DEPTH) || slot_issue[s]);
+        end
+        if (slot_owned[s] && slot_count[s] == '0 && !context_wide[slot_owner[s]]) begin
+          assert (slot_leaving[s]);
         end
       end
       if (narrow_push) begin

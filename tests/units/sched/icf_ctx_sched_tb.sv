@@ -85,6 +85,7 @@ module icf_ctx_sched_tb;
   bit       model_owned[SLOTS];
   bit [4:0] model_owner[SLOTS];
   bit       model_first[SLOTS];
+  bit       model_leaving[SLOTS];
   bit [2:0] model_const[32];
   bit [2:0] model_step[32];
   bit       model_wide[32];
@@ -130,6 +131,7 @@ module icf_ctx_sched_tb;
       model_owned[s] = 1'b0;
       model_owner[s] = '0;
       model_first[s] = 1'b0;
+      model_leaving[s] = 1'b0;
     end
     for (int c = 0; c < 32; c++) begin
       model_const[c] = '0;
@@ -186,12 +188,15 @@ module icf_ctx_sched_tb;
     bit      window = 1'b0;
     bit      release_slot[SLOTS];
     bit      owned_start[SLOTS];
+    bit      taken[SLOTS];
     int      total;
 
-    // Choose the start
+    // Choose the start. A slot whose owner was marked narrow is released once
+    // its queue is empty, and is free for an arriving symbol in that clock.
     for (int s = 0; s < SLOTS; s++) begin
-      owned_start[s] = model_owned[s];
-      release_slot[s] = model_owned[s] && !model_wide[model_owner[s]] && slot_size(s) == 0;
+      release_slot[s] = model_owned[s] && model_leaving[s] && slot_size(s) == 0;
+      owned_start[s] = model_owned[s] && !release_slot[s];
+      taken[s] = 1'b0;
       if (model_owned[s] && (s * SLOT_SPACING - model_phase + FRAME) % FRAME < START_GAP) begin
         window = 1'b1;
       end
@@ -270,8 +275,10 @@ module icf_ctx_sched_tb;
               model_owned[best] = 1'b1;
               model_owner[best] = ctx;
               model_first[best] = 1'b1;
+              taken[best] = 1'b1;
               slot_takes++;
             end
+            if (entry.slot >= 0) model_leaving[entry.slot] = 1'b0;
             if (entry.slot < 0) wide_as_narrow++;
           end
           if (entry.slot >= 0) slot_model.push_back(entry);
@@ -282,6 +289,9 @@ module icf_ctx_sched_tb;
           model_const[ctx] = arrival_word[24:22];
           model_step[ctx] = arrival_word[21:19];
           model_wide[ctx] = arrival_word[18];
+          for (int s = 0; s < SLOTS; s++) begin
+            if (owned_start[s] && model_owner[s] == ctx && !arrival_word[18]) model_leaving[s] = 1'b1;
+          end
         end
         2'd2: begin
           model_clear[ctx] = 1'b1;
@@ -294,7 +304,10 @@ module icf_ctx_sched_tb;
 
     // Release slots
     for (int s = 0; s < SLOTS; s++) begin
-      if (release_slot[s]) model_owned[s] = 1'b0;
+      if (release_slot[s] && !taken[s]) begin
+        model_owned[s] = 1'b0;
+        model_leaving[s] = 1'b0;
+      end
     end
 
     // Predict in_ready
@@ -441,6 +454,7 @@ module icf_ctx_sched_tb;
   int soak;
   int choice;
   int pick;
+  int restart;
 
   initial begin
     #1 rst_n = 1'b0;
@@ -600,6 +614,79 @@ module icf_ctx_sched_tb;
     schedule(base + 10, symbol_word(3, 11, 11, 1'b0));
     run_until_drained("order across queues", 2000);
     if (issue_times[3].size() != 7) fail("context 3 lost a symbol");
+
+    // Mark the context narrow and wide again while its last slot symbol
+    // waits, in each clock up to and past its issue. The first symbol after
+    // the return is sent 8 clocks before the old slot phase, so it must take
+    // a slot again rather than issue at the old phase.
+    $display("sched bench: narrow and wide again while the last slot symbol waits");
+    for (int delay = 1; delay <= 22; delay++) begin
+      apply_reset(4);
+      base = cycle + 20;
+      wide_channel(15, base, 3, 2, 0);
+      schedule(base + 2 * FRAME + 1, settings_word(15, 2, 2, 1'b0));
+      schedule(base + 2 * FRAME + 1 + delay, settings_word(15, 2, 2, 1'b1));
+      while (issue_times[15].size() < 3 && cycle < base + 10 * FRAME) @(posedge clk);
+      if (issue_times[15].size() < 3) begin
+        fail($sformatf("return to wide, delay %0d: context 15 issued %0d symbols before the return",
+                       delay, issue_times[15].size()));
+      end else begin
+        restart = issue_times[15][2] - 1 + 3 * FRAME - 8;
+        for (int n = 0; n < 3; n++) schedule(restart + n * FRAME, symbol_word(15, n, n, 1'b0));
+        run_until_drained("return to wide", 2000);
+        if (issue_times[15].size() != 6) begin
+          fail($sformatf("return to wide, delay %0d: context 15 issued %0d symbols, expected 6", delay,
+                         issue_times[15].size()));
+        end else begin
+          if (issue_times[15][3] - restart < FIRST_WAIT + 2) begin
+            fail($sformatf("return to wide, delay %0d: first symbol issued %0d clocks after it was sent",
+                           delay, issue_times[15][3] - restart));
+          end
+          for (int n = 4; n < 6; n++) begin
+            if (issue_times[15][n] - issue_times[15][n - 1] != FRAME) begin
+              fail($sformatf("return to wide, delay %0d: symbol %0d issued %0d clocks after the one before",
+                             delay, n, issue_times[15][n] - issue_times[15][n - 1]));
+            end
+          end
+        end
+      end
+    end
+
+    // Send the first symbol after the return in the clock before, in and
+    // after the release of the old slot. Before it, the symbol joins the old
+    // slot queue. From the release on, it takes the slot 18 phases on, and
+    // the 24-clock rule then holds it for one frame.
+    $display("sched bench: first symbol after the return at the slot release");
+    for (int offset = -1; offset <= 1; offset++) begin
+      apply_reset(4);
+      base = cycle + 20;
+      wide_channel(15, base, 3, 2, 0);
+      schedule(base + 2 * FRAME + 1, settings_word(15, 2, 2, 1'b0));
+      schedule(base + 2 * FRAME + 2, settings_word(15, 2, 2, 1'b1));
+      while (issue_times[15].size() < 1 && cycle < base + 4 * FRAME) @(posedge clk);
+      if (issue_times[15].size() < 1) begin
+        fail($sformatf("release clock, offset %0d: context 15 did not issue", offset));
+      end else begin
+        restart = issue_times[15][0] + 2 * FRAME - 1 + offset;
+        for (int n = 0; n < 3; n++) schedule(restart + n * FRAME, symbol_word(15, n, n, 1'b0));
+        run_until_drained("release clock", 2000);
+        if (issue_times[15].size() != 6) begin
+          fail($sformatf("release clock, offset %0d: context 15 issued %0d symbols, expected 6", offset,
+                         issue_times[15].size()));
+        end else begin
+          if (((issue_times[15][3] - issue_times[15][2]) % FRAME == 0) != (offset < 0)) begin
+            fail($sformatf("release clock, offset %0d: first symbol issued %0d clocks after the last old one",
+                           offset, issue_times[15][3] - issue_times[15][2]));
+          end
+          for (int n = 4; n < 6; n++) begin
+            if (issue_times[15][n] - issue_times[15][n - 1] != FRAME) begin
+              fail($sformatf("release clock, offset %0d: symbol %0d issued %0d clocks after the one before",
+                             offset, n, issue_times[15][n] - issue_times[15][n - 1]));
+            end
+          end
+        end
+      end
+    end
 
     $display("sched bench: reset in mid traffic");
     apply_reset(4);
