@@ -32,16 +32,25 @@ $(TOP_NETLIST): $(RTL) $(PROJECT_DIR)/constraints/mawenzi_icf_func.sdc $(PROJECT
 	test -s $@
 
 # Layout flow on the place-and-route tool
+# Its tree builder spends skew on timing unless -max_skew bounds it, and
+# CTS_ARGS replaces the flow's clustering settings, so those are repeated
+# here. The sub-make expands the references from each level's settings.
+CTS_TOOL_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size $$(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $$(CTS_CLUSTER_DIAMETER) -max_skew $$(CTS_MAX_SKEW) -max_slew $$(CTS_MAX_SLEW)
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PROJECT_DIR=$(PROJECT_DIR)
+    OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PROJECT_DIR=$(PROJECT_DIR) 'CTS_ARGS=$(CTS_TOOL_ARGS)'
 
 # Database to DEF for the open tools
 PNR_TO_DEF = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/export_def.tcl
 
 # Placed-design checks in the place-and-route tool
-PNR_CHECK = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/check_placed.tcl
+# The lane's views keep the scan arcs, and the functional mode ties scan_en
+# and test_mode at the lane pins. The tool then warns with STA-3793 that the
+# constants cannot act inside the model, which only leaves the scan arcs
+# timed there too.
+PNR_CHECK = CHECK_EXPECTED='*STA-3793*' $(PNR_EXE) -exit $(PROJECT_DIR)/flow/check_placed.tcl
 
-# Timing views and abstract of the placed lane
+# Timing views and abstract of the routed lane
 PNR_VIEWS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/lane_views.tcl
 
 # Any testbench in the simulator, from file lists, files or both:
