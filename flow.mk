@@ -14,22 +14,30 @@ LANE_WORK := $(BUILD)/flow-lane
 TOP_WORK := $(BUILD)/flow-top
 LANE_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/icf_lane/base
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/mawenzi_icf/base
-LANE_VIEWS := $(LANE_WORK)/views
+LANE_HANDOFF := $(BUILD)/icf_lane
+TOP_HANDOFF := $(BUILD)/mawenzi_icf
+LANE_VIEWS := $(LANE_HANDOFF)/views
 
 # Stages of the flow, in order
 STAGES := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
     2_floorplan 3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp \
-    3_place 3_6_place_repair_timing
+    3_place 3_6_place_repair_timing 4_1_cts 4_cts 5_1_grt 5_2_route 5_3_fillcell 5_route 6_1_fill 6_final
 PLACED := 3_6_place_repair_timing
+FINAL := 6_final
 
 -include $(BUILD)/macros/macros.mk
 include $(PROJECT_DIR)/tools/tools.mk
 
+.PHONY: routed route-lane handoff-lane picture-lane-routed route-top handoff-top picture-top-routed
 .PHONY: layout macros synth-lane synth-top check-memories check-memories-lane check-memories-top flow-lane flow-top check-lane check-top \
     floorplan-lane floorplan-top views-lane picture-lane picture-top
 
-# Both levels through placement, lane first
+# Both levels through placement, lane first. The top reads the views of
+# the routed lane, so the lane is routed on the way.
 layout: flow-lane flow-top
+
+# Both levels to GDS, with the files that sign-off reads
+routed: route-lane flow-top route-top
 
 # Macro list from the installed kit
 macros: $(BUILD)/macros/macros.mk
@@ -72,13 +80,39 @@ flow-lane: check-memories-lane $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_y
 	$(call restart,$(LANE_RESULTS))
 	cd $(LANE_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/icf_lane/config.mk WORK_HOME=$(LANE_WORK) \
 	    -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc place_repair_timing
-	$(MAKE) -f $(PROJECT_DIR)/flow.mk check-lane floorplan-lane picture-lane views-lane
+	$(MAKE) -f $(PROJECT_DIR)/flow.mk check-lane floorplan-lane picture-lane
 
-# A level that was never placed is placed first
-$(LANE_RESULTS)/$(PLACED).odb:
-	$(MAKE) -f $(PROJECT_DIR)/flow.mk flow-lane
-$(TOP_RESULTS)/$(PLACED).odb:
-	$(MAKE) -f $(PROJECT_DIR)/flow.mk flow-top
+# Clock tree, routing and finishing of the lane, from its placement, then
+# the files that sign-off and the top read
+LANE_ROUTE = cd $(LANE_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/icf_lane/config.mk WORK_HOME=$(LANE_WORK) \
+    -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc finish
+route-lane: $(LANE_RESULTS)/$(PLACED).odb
+	$(call restart,$(LANE_RESULTS))
+	$(LANE_ROUTE)
+	$(MAKE) -f $(PROJECT_DIR)/flow.mk handoff-lane picture-lane-routed
+
+# A lane that was never routed, or placed again since, is routed first.
+# The clock tree starts from 3_place, the flow's copy of 3_5_place_dp, which
+# is made only on the way to the tree, so the route follows 3_5_place_dp.
+$(LANE_RESULTS)/$(FINAL).odb: $(LANE_RESULTS)/3_5_place_dp.odb
+	$(LANE_ROUTE)
+
+# Netlist, routed DEF and GDS of the lane under the names that sign-off reads
+handoff-lane: $(LANE_HANDOFF)/synth.v $(LANE_HANDOFF)/final.def $(LANE_HANDOFF)/final.gds views-lane
+$(LANE_HANDOFF)/synth.v: $(LANE_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+$(LANE_HANDOFF)/final.def $(LANE_HANDOFF)/final.gds &: $(LANE_RESULTS)/$(FINAL).odb
+	mkdir -p $(dir $@)
+	cp $(LANE_RESULTS)/$(FINAL).def $(LANE_HANDOFF)/final.def
+	cp $(LANE_RESULTS)/$(FINAL).gds $(LANE_HANDOFF)/final.gds
+
+# A level that was never placed is placed first. Make may have listed the
+# results folder before the flow wrote into it, so the file is tested again.
+$(LANE_RESULTS)/$(PLACED).odb $(LANE_RESULTS)/3_5_place_dp.odb:
+	test -f $@ || $(MAKE) -f $(PROJECT_DIR)/flow.mk flow-lane
+$(TOP_RESULTS)/$(PLACED).odb $(TOP_RESULTS)/3_5_place_dp.odb:
+	test -f $@ || $(MAKE) -f $(PROJECT_DIR)/flow.mk flow-top
 
 flow-top: check-memories-top $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(LANE_VIEWS)/icf_lane.lef
 	$(call restart,$(TOP_RESULTS))
@@ -86,6 +120,28 @@ flow-top: check-memories-top $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys
 	cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk WORK_HOME=$(TOP_WORK) \
 	    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place_repair_timing
 	$(MAKE) -f $(PROJECT_DIR)/flow.mk check-top floorplan-top picture-top
+
+# Clock tree, routing and finishing of the top, from its placement
+TOP_ROUTE = cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk WORK_HOME=$(TOP_WORK) \
+    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc finish
+route-top: $(TOP_RESULTS)/$(PLACED).odb
+	$(call restart,$(TOP_RESULTS))
+	$(TOP_ROUTE)
+	$(MAKE) -f $(PROJECT_DIR)/flow.mk handoff-top picture-top-routed
+
+# A top that was never routed, or placed again since, is routed first
+$(TOP_RESULTS)/$(FINAL).odb: $(TOP_RESULTS)/3_5_place_dp.odb
+	$(TOP_ROUTE)
+
+# Netlist, routed DEF and GDS of the top under the names that sign-off reads
+handoff-top: $(TOP_HANDOFF)/synth.v $(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/final.gds
+$(TOP_HANDOFF)/synth.v: $(TOP_NETLIST)
+	mkdir -p $(dir $@)
+	cp $< $@
+$(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/final.gds &: $(TOP_RESULTS)/$(FINAL).odb
+	mkdir -p $(dir $@)
+	cp $(TOP_RESULTS)/$(FINAL).def $(TOP_HANDOFF)/final.def
+	cp $(TOP_RESULTS)/$(FINAL).gds $(TOP_HANDOFF)/final.gds
 
 # The top's netlist follows the lane's timing view
 $(TOP_NETLIST): $(LANE_VIEWS)/icf_lane_slow.lib
@@ -133,21 +189,25 @@ floorplan-top: $(TOP_RESULTS)/$(PLACED).def
 	    > $(TOP_WORK)/checks/floorplan.log 2>&1 || { grep FAIL $(TOP_WORK)/checks/floorplan.log; exit 1; }
 	tail -n 1 $(TOP_WORK)/checks/floorplan.log
 
-# Timing views and abstract of the placed lane, one corner a session, so
+# Timing views and abstract of the routed lane, one corner a session, so
 # that the fast view keeps the fast clock-to-output. The views come from a
 # copy of the SDC without driving cells, which write_timing_model would count
-# into every arc.
+# into every arc, and with the test pins free, so that the scan paths have
+# arcs too.
 views-lane: $(LANE_VIEWS)/icf_lane.lef
-$(LANE_VIEWS)/icf_lane.lef $(LANE_VIEWS)/icf_lane_slow.lib $(LANE_VIEWS)/icf_lane_fast.lib: $(LANE_RESULTS)/$(PLACED).odb
+$(LANE_VIEWS)/icf_lane.lef $(LANE_VIEWS)/icf_lane_slow.lib $(LANE_VIEWS)/icf_lane_fast.lib $(LANE_VIEWS)/icf_lane_typ.lib &: \
+    $(LANE_RESULTS)/$(FINAL).odb
 	mkdir -p $(LANE_VIEWS)
+	rm -f $(LANE_VIEWS)/icf_lane*
 	grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/icf_lane_func.sdc > $(LANE_VIEWS)/view.sdc
 	$(call lane_view,fast,$(FAST_LIBS))
 	$(call lane_view,typ,$(TYP_LIBS))
 	$(call lane_view,slow,$(SLOW_LIBS))
 	for view in icf_lane_fast.lib icf_lane_typ.lib icf_lane_slow.lib icf_lane.lef; do test -s $(LANE_VIEWS)/$$view || exit 1; done
 define lane_view
-	VIEW_LIBS="$(2)" VIEW_CORNER=$(1) VIEW_DB=$< VIEW_SDC=$(LANE_VIEWS)/view.sdc VIEW_RC=$(PLATFORM_DIR)/setRC.tcl \
-	    VIEW_DIR=$(LANE_VIEWS) $(PNR_VIEWS) > $(LANE_VIEWS)/$(1).log 2>&1
+	FLOW_FREE_TEST_PINS=1 VIEW_LIBS="$(2)" VIEW_CORNER=$(1) VIEW_DB=$< VIEW_SDC=$(LANE_VIEWS)/view.sdc \
+	    VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_SPEF=$(LANE_WORK)/views_$(1).spef \
+	    VIEW_DIR=$(LANE_VIEWS) $(PNR_VIEWS) > $(LANE_WORK)/views_$(1).log 2>&1 || { tail $(LANE_WORK)/views_$(1).log; exit 1; }
 endef
 
 # Pictures of the placed levels
@@ -155,6 +215,18 @@ picture-lane: $(LANE_WORK)/icf_lane_placed.png
 $(LANE_WORK)/icf_lane_placed.png: $(LANE_RESULTS)/$(PLACED).def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEF)" PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    PICTURE_RESOLUTION=2.0 openroad -exit $(PROJECT_DIR)/flow/picture.tcl > $(LANE_WORK)/picture.log 2>&1
+	test -s $@
+
+picture-lane-routed: $(LANE_WORK)/icf_lane_routed.png
+$(LANE_WORK)/icf_lane_routed.png: $(LANE_RESULTS)/$(FINAL).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEF)" PICTURE_DEF=$(LANE_RESULTS)/$(FINAL).def PICTURE_PNG=$@ \
+	    PICTURE_RESOLUTION=2.0 openroad -exit $(PROJECT_DIR)/flow/picture.tcl > $(LANE_WORK)/picture-routed.log 2>&1
+	test -s $@
+
+picture-top-routed: $(TOP_WORK)/mawenzi_icf_routed.png
+$(TOP_WORK)/mawenzi_icf_routed.png: $(TOP_RESULTS)/$(FINAL).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEF) $(LANE_VIEWS)/icf_lane.lef" PICTURE_DEF=$(TOP_RESULTS)/$(FINAL).def \
+	    PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 openroad -exit $(PROJECT_DIR)/flow/picture.tcl > $(TOP_WORK)/picture-routed.log 2>&1
 	test -s $@
 
 picture-top: $(TOP_WORK)/mawenzi_icf_placed.png

@@ -62,9 +62,22 @@ proc bounded_pin {name} {
 
 # Unconstrained endpoints, unclocked registers, missing port delays
 with_output_to_variable setup {check_setup -verbose}
+set expected [expr {[info exists ::env(CHECK_EXPECTED)] ? $::env(CHECK_EXPECTED) : {}}]
 set heading ""
 foreach line [split $setup "\n"] {
     if {[string trim $line] eq ""} continue
+
+    # Notes that the tool set-up marks as expected for this design
+    set known 0
+    foreach pattern $expected {
+        if {[string match $pattern $line]} {
+            set known 1
+        }
+    }
+    if {$known} {
+        note ok "timing: expected, [string trim $line]"
+        continue
+    }
     if {[string match "Warning:*" $line]} {
         set heading $line
         if {![string match "*missing set_input_delay*" $line] && ![string match "*unconstrained endpoints*" $line]} {

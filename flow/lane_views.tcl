@@ -4,11 +4,21 @@ foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(VIEW_DB)
-read_sdc $::env(VIEW_SDC)
-source $::env(VIEW_RC)
-estimate_parasitics -placement
 
-# The view carries the lane's own arcs; the top adds the source latency.
+# Constraints on the built tree, so that the port budgets count from the
+# registers' mean clock arrival as in the flow
+set ::clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+# Wires as extracted from the routed lane
+source $::env(VIEW_RC)
+extract_parasitics -ext_model_file $::env(VIEW_RULES)
+set spef $::env(VIEW_SPEF)
+write_spef $spef
+read_spef $spef
+
+# The view carries the lane's own arcs and tree; the top adds the source latency.
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name icf_lane_$::env(VIEW_CORNER) $::env(VIEW_DIR)/icf_lane_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {

@@ -100,6 +100,26 @@ proc check_sides {rules} {
     verdict [expr {![llength $wrong]}] "pin sides of $count ports[expr {[llength $wrong] ? ": [lrange $wrong 0 5]" : ""}]"
 }
 
+# Ports that fit a pattern all lie between low and high along one axis
+proc check_span {pattern low high axis} {
+    global block
+    set count 0
+    set outside {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        incr count
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            set position [expr {$axis eq "x" ? [um [$box xMin]] : [um [$box yMin]]}]
+            if {$position < $low || $position > $high} {
+                lappend outside [$bterm getName]
+            }
+        }
+    }
+    verdict [expr {$count && ![llength $outside]}] [format "%d ports %s within %s %.1f to %.1f um%s" \
+        $count $pattern $axis $low $high [expr {[llength $outside] ? ": [lrange $outside 0 5]" : ""}]]
+}
+
 # Routing layers: settings, signal pins and supply straps
 proc layer_level {name} {
     global block
@@ -452,6 +472,17 @@ if {$level eq "icf_lane"} {
     check_sides {clk north rst_n north eq* north dec* south cap_clk west cap_rst_n west cap_in* west cap_out* east
         scan_en north test_mode north scan_in?19? west scan_in* north scan_out?19? east scan_out* south}
     check_layers Metal2 TopMetal1 TopMetal2
+
+    # Streams over their own lanes, capture bus within the south strip
+    if {[llength $lanes] == 4} {
+        for {set lane 0} {$lane < 4} {incr lane} {
+            lassign [lindex $lanes $lane] x1 y1 x2 y2
+            foreach pattern [list "eq${lane}_*" "dec${lane}_*"] {
+                check_span $pattern $x1 $x2 x
+            }
+        }
+        check_span "cap_*" [um [$die yMin]] [lindex $lanes 0 1] y
+    }
 
     # TopMetal2 lines wider than 5 um keep 5 um from neighbours over 50 um (TM2.bR)
     set shapes [lmap box [supply_shapes TopMetal2] {

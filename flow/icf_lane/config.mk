@@ -60,5 +60,27 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/icf_lane/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.72
+export SRAM_PIN_KEEPOUT = $(LANE_PIN_KEEPOUT)
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/sram_registers.tcl
 export TNS_END_PERCENT = 100
 export HOLD_SLACK_MARGIN = 0.1
+
+# Clock tree
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.15
+export CTS_MAX_SLEW = 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+# Setup repair keeps 0.15 ns in hand, because sign-off's slow corner with
+# its larger wire resistance reads about 0.2 ns below the flow's extraction.
+export SETUP_SLACK_MARGIN = 0.15
+export BUDGET_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# Routing
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/icf_lane/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -2,7 +2,7 @@
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 include $(PROJECT_DIR)/build/macros/macros.mk
-LANE_VIEWS := $(PROJECT_DIR)/build/flow-lane/views
+LANE_VIEWS := $(PROJECT_DIR)/build/icf_lane/views
 
 export DESIGN_NAME = mawenzi_icf
 export DESIGN_NICKNAME = mawenzi_icf
@@ -16,19 +16,26 @@ export FLOW_FREE_TEST_PINS = 1
 # Corners, with the SRAM views from the kit's macro list and the lane's own
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(MACRO_LEF) $(LANE_VIEWS)/icf_lane.lef
-export ADDITIONAL_GDS = $(MACRO_GDS)
+export ADDITIONAL_GDS = $(MACRO_GDS) $(PROJECT_DIR)/build/icf_lane/final.gds
 export ADDITIONAL_SLOW_LIBS = $(MACRO_SLOW) $(LANE_VIEWS)/icf_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(MACRO_FAST) $(LANE_VIEWS)/icf_lane_fast.lib
 export ADDITIONAL_TYP_LIBS = $(MACRO_TYP) $(LANE_VIEWS)/icf_lane_typ.lib
 
 # Cells that repair must not use
+# sg13g2_buf_1 is left out too. Repair put it on long wires across the
+# strips, whose routed load then passed its 300 fF limit.
 export DONT_USE_CELLS = sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
-    sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8
+    sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8 \
+    sg13g2_buf_1
 
 # Floorplan
 export TOP_LANE_CHANNEL = 39.84
 export TOP_DIE_MARGIN = 9.6
-export TOP_SOUTH_SHARE = 0.67
+# The south strip takes 54% of the height left beside the lanes. The router
+# and decoder hold 356,000 um2 of cells before scan, which need a north strip
+# of about 190 um. With 0.67 the north strip was 140 um, the placer moved
+# 7,000 router cells south, and the lane channels overflowed.
+export TOP_SOUTH_SHARE = 0.54
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/mawenzi_icf/outline.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT_DIR)/flow/mawenzi_icf/layers.tcl
@@ -62,5 +69,45 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/mawenzi_icf/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.55
+export SRAM_PIN_KEEPOUT = $(TOP_PIN_KEEPOUT)
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/sram_registers.tcl
 export TNS_END_PERCENT = 100
-export HOLD_SLACK_MARGIN = 0.1
+# Hold repair keeps 0.35 ns in hand. The routed tree moves the input
+# registers' clocks away from the register that the port budgets count
+# from, and the eq* inputs missed hold once routed by 0.19 ns with 0.1 ns
+# and by 0.045 ns with 0.25 ns.
+export HOLD_SLACK_MARGIN = 0.35
+
+# Clock tree
+# The lanes' views carry their own insertion delay, which the tree builder
+# balances the top's registers against.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_MAX_SKEW = 0.15
+export CTS_MAX_SLEW = 0.15
+export SKIP_CTS_REPAIR_TIMING = 1
+# Repair keeps the buffers at the ports, which it took off eq0_data inputs
+# on its way to the wider setup margin below.
+export SKIP_BUFFER_REMOVAL = 1
+# Setup repair keeps 0.5 ns in hand. Sign-off's slow corner read the
+# router's long nets between the strips 0.4 to 0.6 ns below the flow, and
+# missed by 0.15 ns with a margin of 0.15 ns.
+export SETUP_SLACK_MARGIN = 0.5
+export BUDGET_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+
+# Routing
+# Repair keeps a fifth of each capacitance limit in hand, because the long
+# wires across the strips come out longer than their global routes.
+export CAP_MARGIN = 20
+# Slews are held to 0.63 ns, a quarter of the library's 2.5 ns, because
+# weak gates on the long nets of the router and the statistics unit reached
+# 1 to 1.5 ns and cost up to 0.8 ns of setup at sign-off's slow corner.
+export SLEW_MARGIN = 75
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/mawenzi_icf/pre_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Finishing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
