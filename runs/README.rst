@@ -64,9 +64,32 @@ record says otherwise. A dash means the run did not reach that stage.
      - -
      - 22,084 before repair
      - die 4593.12 x 2296.56
+   * - 03
+     - f497e2e
+     - lane
+     - routed, GDS
+     - 0.000 (worst +0.355)
+     - 0.000
+     - 0.000 (worst +0.039, fast)
+     - 0
+     - 0 (router)
+     - 56,228 placed
+     - cells 755,901
+   * - 03
+     - f497e2e
+     - top
+     - routed, GDS
+     - 0.000 (worst +0.474)
+     - 0.000
+     - 0.000 (worst +0.101)
+     - 0
+     - 0 (router)
+     - 38,938 placed
+     - cells 743,443
 
 Records
 -------
 
 * `01 First synthesis <01_first_synthesis.rst>`_
 * `02 First placement <02_first_placement.rst>`_
+* `03 First routing <03_first_routing.rst>`_
