@@ -63,7 +63,9 @@
       "+test=stats",
       "+test=overflow +saturate=65600",
       "+test=resets",
-      "+test=reset_min +seed=3"
+      "+test=reset_min +seed=3",
+      "+test=test_mode",
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

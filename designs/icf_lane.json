@@ -51,7 +51,9 @@
       "+test=stats",
       "+test=overflow +saturate=65600",
       "+test=resets",
-      "+test=reset_min +seed=3"
+      "+test=reset_min +seed=3",
+      "+test=test_mode",
+      "+test=order"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_lane0"

@@ -32,6 +32,7 @@ package icf_scoreboard_pkg;
     bit quiet;
     bit cadence;
     bit slot;
+    bit behind;
     int constellation;
     int step;
     bit wide;
@@ -110,6 +111,7 @@ package icf_scoreboard_pkg;
     int dropped_found;
     bit may_drop_now;
     bit trace;
+    int sync_clocks;
 
     function new();
       route = new();
@@ -131,6 +133,7 @@ package icf_scoreboard_pkg;
       foreach (rate_count[l]) rate_count[l] = 0;
       in_reset = 1;
       ignore_until = 0;
+      sync_clocks = 2;
       start_epoch(0);
     endfunction
 
@@ -191,11 +194,11 @@ package icf_scoreboard_pkg;
       start_epoch(when);
     endfunction
 
-    // Words sampled up to two clocks after the release are ignored
+    // Words sampled while the synchronizer still holds the reset are ignored
     function void core_release(int when);
-      ignore_until = when + 2;
+      ignore_until = when + sync_clocks;
       in_reset = 0;
-      start_epoch(when + 2);
+      start_epoch(when + sync_clocks);
     endfunction
 
     function void drop(int source_input, int when, bit certain);
@@ -314,6 +317,8 @@ package icf_scoreboard_pkg;
         item.quiet = (when - last_word_to_lane[l] >= QUIET_TIME) && (owners[l] == 0)
                      && (when - epoch_start >= QUIET_TIME) && (when > map_deadline + QUIET_TIME);
         item.cadence = (when - last_sent_of[g] == 27);
+        item.behind = 0;
+        foreach (items[l][c][i]) if (items[l][c][i].kind == ITEM_SYMBOL) item.behind = 1;
         last_sent_of[g] = when;
 
         // A wide context takes a slot with its first symbol
@@ -463,8 +468,9 @@ package icf_scoreboard_pkg;
                            when, g, item.serial, spacing - 1));
           end
         end
+        // A symbol queued behind older ones of its context after a mode change waits for them
         if (owner_phase[l][c] < 0) begin
-          check_slot_choice(when, l, c);
+          if (!item.behind) check_slot_choice(when, l, c);
           owner_phase[l][c] = when % 27;
         end
         else if (owner_phase[l][c] != when % 27) begin

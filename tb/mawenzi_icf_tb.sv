@@ -13,6 +13,7 @@ module mawenzi_icf_tb;
   logic cap_clk = 1'b0;
   logic rst_n = 1'b1;
   logic cap_rst_n = 1'b1;
+  logic test_mode = 1'b0;
   logic eq_valid [4];
   logic [31:0] eq_data [4];
   logic dec_valid [4];
@@ -46,7 +47,7 @@ module mawenzi_icf_tb;
     .cap_in(cap_in),
     .cap_out(cap_out),
     .scan_en(1'b0),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
@@ -69,6 +70,7 @@ module mawenzi_icf_tb;
   bit core_checking = 0;
   bit cap_checking = 0;
   bit trace = 0;
+  bit lanes_in_step = 0;
   int reset_quiet_until = 0;
   int bench_errors = 0;
   real period_ns;
@@ -200,8 +202,9 @@ module mawenzi_icf_tb;
     return put_free(0, at, stats_word(1, 0, 0));
   endfunction
 
+  // The reset synchronizers hold the core for two clocks, except in test mode
   function automatic int first_accepted(int release_at);
-    return release_at + 3;
+    return release_at + (test_mode ? 1 : 3);
   endfunction
 
   // Three wide channels per lane
@@ -310,12 +313,14 @@ module mawenzi_icf_tb;
       void'(put_settings(g, release_at[i], constellation_of[g], step_of[g], 0));
     end
 
-    // Take one wide context of lane 2 to narrow and back twice, with a symbol right behind the
-    // settings but for the first return
+    // Take one wide context of lane 2 to narrow and back twice, with the settings word right
+    // ahead of a symbol but for the first return. The word goes in the last free clock before the
+    // frame's own symbol, because a context may deliver only one symbol in any 27 clocks.
     foreach (switch_at[i]) begin
       g = ((2 + 0 + 1) % 4) * 32 + 2;
-      t = put_settings(g, switch_at[i] + 1, constellation_of[g], step_of[g], i % 2);
-      if (i != 1) void'(put_symbol_free(g, t + 1));
+      t = (i == 1) ? switch_at[i] + 1 : switch_at[i] - 1;
+      while (i != 1 && !is_free(g / 32, t)) t--;
+      void'(put_settings(g, t, constellation_of[g], step_of[g], i % 2));
     end
 
     // Clear one wide context now and then, between its symbols
@@ -837,6 +842,307 @@ module mawenzi_icf_tb;
     cap_reset_pulse(2000, 2004);
   endfunction
 
+  // A narrow probe and then one wide channel per lane, each on the lane's own input and
+  // sent in the same clocks
+  function automatic int put_in_step(int at, int globals[$]);
+    int start;
+    start = at;
+    foreach (globals[l]) begin
+      new_channel(globals[l], $urandom_range(0, 7), 1);
+      put(l, start, settings_word(globals[l] % 32, constellation_of[globals[l]], 2, 0));
+    end
+    start += QUIET_TIME + 40;
+    foreach (globals[l]) put_symbol(globals[l], start);
+    start += 100;
+    foreach (globals[l]) put(l, start, settings_word(globals[l] % 32, constellation_of[globals[l]], 2, 1));
+    start += 40;
+    for (int frame = 0; frame < 30; frame++) begin
+      foreach (globals[l]) put_symbol(globals[l], start + 27 * frame);
+    end
+    return start + 27 * 30;
+  endfunction
+
+  // Test mode held high, with maps in the first clock after each release
+  function automatic void plan_test_mode();
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int start;
+    int release_at;
+
+    lanes_in_step = 1;
+    print_loop = 1;
+    for (int l = 0; l < 4; l++) begin
+      globals.push_back(l * 32 + 5);
+      lanes.push_back(l);
+      contexts.push_back(7);
+    end
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_in_step(start, globals);
+
+    // Core reset of four clocks in mid-run
+    release_at = start + 200;
+    core_reset_pulse(release_at - 4, release_at);
+    start = put_maps(first_accepted(release_at), globals, lanes, contexts);
+    void'(put_in_step(start, globals));
+  endfunction
+
+  // Narrow contexts of the mode-change lanes, leaving context 4 free on every input
+  function automatic int narrow_of(int l, int k);
+    return l * 32 + ((k < 3) ? k + 1 : k + 2);
+  endfunction
+
+  // Narrow symbols of X queued behind other contexts, then X turned wide, with another
+  // context started just before its first wide symbol may issue
+  function automatic void put_narrow_to_wide(int l, int at);
+    int x;
+    x = l * 32 + 10;
+    for (int k = 0; k < 4; k++) begin
+      put_symbol(narrow_of(l, k), at + 2 * k);
+      put_symbol(x, at + 2 * k + 1);
+    end
+    put_symbol(narrow_of(l, 4), at + 8);
+    put(l, at + 9, settings_word(10, constellation_of[x], step_of[x], 1));
+    for (int j = 0; j < 8; j++) put_symbol(x, at + 10 + 27 * j);
+    put(l, at + 10 + 27 * 7 + 3, settings_word(10, constellation_of[x], step_of[x], 0));
+  endfunction
+
+  // X turned wide with one or two symbols queued, narrow for a few symbols, and optionally
+  // wide again with two more
+  function automatic void put_wide_to_narrow(int l, int at, int wide_count, int narrow_count, bit back_to_wide);
+    int x;
+    int t;
+    x = l * 32 + 10;
+    put(l, at, settings_word(10, constellation_of[x], step_of[x], 1));
+    for (int j = 0; j < wide_count; j++) put_symbol(x, at + 1 + j);
+
+    // Space the words two clocks apart while the slot queue can hold only one more
+    t = at + 1 + wide_count;
+    put(l, t, settings_word(10, constellation_of[x], step_of[x], 0));
+    for (int m = 0; m < narrow_count; m++) put_symbol(x, t + 2 + 2 * m);
+    if (back_to_wide) begin
+      t = t + 2 + 2 * narrow_count;
+      put(l, t, settings_word(10, constellation_of[x], step_of[x], 1));
+      put_symbol(x, t + 2);
+      put_symbol(x, t + 29);
+      put(l, t + 32, settings_word(10, constellation_of[x], step_of[x], 0));
+    end
+  endfunction
+
+  // A remap whose markers use input i towards lanes a and b, with other contexts just ahead
+  // of the first marker
+  function automatic void put_marker_remap(int r, int at, int context_of[int]);
+    int i;
+    int a;
+    int b;
+    int g;
+    int o;
+    int filler[2];
+
+    i = r / 2;
+    a = 2 * (r % 2);
+    b = a + 1;
+    g = i * 32 + 16 + 2 * (r % 2);
+    o = g + 1;
+    filler = '{i * 32 + 20 + a, i * 32 + 24 + a};
+    put_symbol(g, at - 60);
+    put_symbol(o, at - 50);
+    put_symbol(g, at - 8);
+    for (int m = 0; m < 6; m++) put_symbol(filler[m % 2], at - 7 + m);
+    put(i, at, map_word(g, 1, b, context_of[o]));
+
+    // The displaced owner's words are dropped and the new owner's are admitted after the drain
+    put_symbol(o, at + 3);
+    put_symbol(o, at + 60);
+    put_symbol(o, at + 120);
+    put(i, at + 650, settings_word(g % 32, constellation_of[g], 2, 0));
+    for (int m = 0; m < 4; m++) put_symbol(g, at + 700 + 30 * m);
+  endfunction
+
+  // A map of a fresh context, with its settings once the map has settled
+  function automatic void put_fresh_map(int g, int at, int lane, int lane_context);
+    new_channel(g, 1, 1);
+    put(g / 32, at, map_word(g, 1, lane, lane_context));
+    void'(put_settings(g, at + 100, 1, 1, 0));
+  endfunction
+
+  // Mode changes, the 24-clock rule across two queued contexts, and remap ordering
+  function automatic void plan_order();
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int context_of[int];
+    int next_context[4];
+    int narrow_counts[9] = '{3, 3, 3, 5, 5, 5, 6, 7, 6};
+    int start;
+    int t;
+    int g;
+    int early;
+    int owner;
+    int owner_four;
+    int fresh;
+    int at;
+
+    // Mode-change contexts of lane l on input l, with eight narrow ones, X at 10 and Y at 12
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < 8; k++) begin
+        globals.push_back(narrow_of(l, k));
+        lanes.push_back(l);
+        contexts.push_back(narrow_of(l, k) % 32);
+      end
+      for (int n = 0; n < 2; n++) begin
+        globals.push_back(l * 32 + 10 + 2 * n);
+        lanes.push_back(l);
+        contexts.push_back(10 + 2 * n);
+      end
+    end
+
+    // Remap contexts, with a pair per remap, two fillers per input and target lane, and three
+    // owners for the remaps that follow
+    next_context = '{16, 16, 16, 16};
+    for (int r = 0; r < 8; r++) begin
+      for (int n = 0; n < 2; n++) begin
+        g = (r / 2) * 32 + 16 + 2 * (r % 2) + n;
+        globals.push_back(g);
+        lanes.push_back(2 * (r % 2) + n);
+        contexts.push_back(next_context[2 * (r % 2) + n]++);
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int k = 20; k < 28; k++) begin
+        if (k % 2 == 1) continue;
+        globals.push_back(i * 32 + k);
+        lanes.push_back(k % 4);
+        contexts.push_back(next_context[k % 4]++);
+      end
+    end
+    early = 0 * 32 + 28;
+    owner = 1 * 32 + 29;
+    owner_four = 1 * 32 + 4;
+    globals.push_back(early);
+    lanes.push_back(1);
+    contexts.push_back(30);
+    globals.push_back(owner);
+    lanes.push_back(2);
+    contexts.push_back(30);
+    globals.push_back(owner_four);
+    lanes.push_back(3);
+    contexts.push_back(28);
+    foreach (globals[n]) context_of[globals[n]] = contexts[n];
+
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_all_settings(start, globals, 1, 0) + QUIET_TIME + 40;
+
+    // Idle-lane latency of every narrow context. Each symbol has bit 18 set, which is also the
+    // wide flag of a settings word.
+    for (int k = 0; k < 8; k++) begin
+      for (int l = 0; l < 4; l++) put(l, start, symbol_word(narrow_of(l, k) % 32, 0, 64 + 128 * k, -300));
+      start += QUIET_TIME + 40;
+    end
+
+    // Two contexts queued three deep in each idle lane
+    for (int l = 0; l < 4; l++) begin
+      put_symbol(narrow_of(l, 0), start);
+      put_symbol(narrow_of(l, 1), start + 1);
+      put_symbol(narrow_of(l, 0), start + 2);
+    end
+    t = start + 100;
+
+    // Narrow to wide at six arrival phases, twice at each slot. A step of 415 clocks moves the
+    // arrival phase by 10.
+    for (int rep = 0; rep < 6; rep++) begin
+      for (int l = 0; l < 4; l++) put_narrow_to_wide(l, t);
+      t += 415;
+    end
+
+    // Wide to narrow and back with two symbols in the slot queue, each count at each slot
+    for (int rep = 0; rep < 9; rep++) begin
+      for (int l = 0; l < 4; l++) put_wide_to_narrow(l, t, 2, narrow_counts[rep], 1);
+      t += 415;
+    end
+
+    // Narrow traffic and settings beside one wide channel, once at each slot. Every third
+    // wide symbol is sent nine clocks late, which its slot must absorb.
+    for (int rep = 0; rep < 3; rep++) begin
+      for (int l = 0; l < 4; l++) begin
+        g = l * 32 + 12;
+        put(l, t, settings_word(12, constellation_of[g], step_of[g], 1));
+        for (int j = 0; j < 12; j++) put_symbol(g, t + 6 + 27 * j + ((j % 3 == 2) ? 9 : 0));
+        for (int j = 0; j < 12; j++) begin
+          void'(put_symbol_free(narrow_of(l, (2 * j) % 8), t + 9 + 27 * j + (5 * j) % 11));
+          void'(put_symbol_free(narrow_of(l, (2 * j + 1) % 8), t + 20 + 27 * j + (3 * j) % 7));
+          void'(put_settings(narrow_of(l, j % 8), t + 24 + 27 * j, constellation_of[narrow_of(l, j % 8)],
+                             step_of[narrow_of(l, j % 8)], 0));
+        end
+        put(l, t + 6 + 27 * 12, settings_word(12, constellation_of[g], step_of[g], 0));
+      end
+      t += 27 * 14 + 9;
+    end
+
+    // One wide symbol and then a narrow one, which must wait for it, at nine arrival phases
+    for (int rep = 0; rep < 9; rep++) begin
+      for (int l = 0; l < 4; l++) put_wide_to_narrow(l, t, 1, 1, 0);
+      t += 120;
+    end
+
+    // The same beside another wide channel, whose issues must not free X's narrow symbol
+    t += 60;
+    for (int l = 0; l < 4; l++) begin
+      g = l * 32 + 12;
+      put(l, t - 60, settings_word(12, constellation_of[g], step_of[g], 1));
+      for (int j = 0; j < 43; j++) put_symbol(g, t - 54 + 27 * j);
+      for (int rep = 0; rep < 9; rep++) begin
+        at = t + 1 + 120 * rep;
+        while ((at - t) % 27 == 0 || (at - t) % 27 > 23) at++;
+        put_wide_to_narrow(l, at, 1, 1, 0);
+      end
+      put(l, t - 54 + 27 * 43, settings_word(12, constellation_of[g], step_of[g], 0));
+    end
+    t += 27 * 43 + 200;
+
+    // Markers on every input and lane pair
+    for (int r = 0; r < 8; r++) begin
+      put_marker_remap(r, t, context_of);
+      t += 800;
+    end
+
+    // Same lane context on two lanes, where only the old place's marker may end the drain
+    put_symbol(owner, t - 100);
+    for (int m = 0; m < 12; m++) put_symbol(narrow_of(1, m % 8), t - 24 + m);
+    put_symbol(early, t - 4);
+    put(0, t, map_word(early, 1, 2, 30));
+    for (int m = 0; m < 8; m++) put_symbol(early, t + 30 + 20 * m);
+    put_symbol(owner, t + 200);
+    put(0, t + 650, settings_word(early % 32, constellation_of[early], 2, 0));
+    for (int m = 0; m < 4; m++) put_symbol(early, t + 700 + 30 * m);
+    t += 800;
+
+    // A fresh context onto the place of an owner whose context in the other half of the table
+    // is unmapped
+    put_symbol(owner_four, t - 50);
+    put_fresh_map(2 * 32 + 4, t, 3, 28);
+    put_symbol(owner_four, t + 60);
+    put_symbol(owner_four, t + 200);
+    for (int m = 0; m < 4; m++) put_symbol(2 * 32 + 4, t + 700 + 30 * m);
+    t += 800;
+
+    // The displaced owner mapped again and then a fresh context, after which the owner must
+    // stay mapped
+    fresh = 3 * 32 + 30;
+    put(1, t, map_word(owner_four, 1, 0, 29));
+    put(1, t + 200, settings_word(owner_four % 32, constellation_of[owner_four], 1, 0));
+    put_fresh_map(fresh, t + 100, 1, 29);
+    for (int m = 0; m < 6; m++) begin
+      put_symbol(owner_four, t + 300 + 40 * m);
+      put_symbol(fresh, t + 310 + 40 * m);
+    end
+    t += 700;
+
+    // A statistics command without the switch bit must not end the interval
+    put(2, t, stats_word(0, 0, 2));
+    void'(put_switch(t + 600));
+  endfunction
+
   // Assert both resets just after time zero, so that their falling edges act before the first clock edge
   initial begin
     #0.1;
@@ -899,11 +1205,18 @@ module mawenzi_icf_tb;
       end
     end
 
+    // Identical lanes with identical traffic stay in step
+    if (lanes_in_step && core_checking) begin
+      for (int n = 1; n < 4; n++) begin
+        if (dec_valid[n] !== dec_valid[0]) bench_fail($sformatf("clock %0d: dec%0d_valid %b beside dec0_valid %b", cycle, n, dec_valid[n], dec_valid[0]));
+      end
+    end
+
     if (cycle % 256 == 0) board.check_hang(cycle);
     if (cycle % 4096 == 0) $display("INFO clock %0d: %0d decisions matched, %0d pending", cycle, board.matched, board.pending());
   end
 
-  // Capture side: a two-register model behind a two-flop reset synchronizer
+  // Capture side: a two-register model behind a two-flop reset synchronizer, bypassed in test mode
   logic [103:0] cap_history [8];
   logic cap_sync_first;
   logic cap_sync_second;
@@ -935,8 +1248,8 @@ module mawenzi_icf_tb;
       cap_second = '0;
       cap_steady = 0;
     end else begin
-      cap_second = cap_sync_second ? cap_first : '0;
-      cap_first = cap_sync_second ? cap_in : '0;
+      cap_second = (cap_sync_second || test_mode) ? cap_first : '0;
+      cap_first = (cap_sync_second || test_mode) ? cap_in : '0;
       cap_sync_second = cap_sync_first;
       cap_sync_first = 1;
       cap_steady++;
@@ -960,11 +1273,13 @@ module mawenzi_icf_tb;
     int rate;
 
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    test_mode = (test_name == "test_mode");
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
     board = new();
     board.trace = trace;
+    if (test_mode) board.sync_clocks = 0;
     stimulus_end = 0;
     foreach (cap_matches[d]) cap_matches[d] = 0;
     cap_steady = 0;
@@ -995,6 +1310,8 @@ module mawenzi_icf_tb;
       "overflow": plan_overflow();
       "resets": plan_resets();
       "reset_min": plan_minimum_resets();
+      "test_mode": plan_test_mode();
+      "order": plan_order();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     $display("INFO test %s, seed %0d, clock period %0.4f ns, stimulus to clock %0d", test_name, seed, period_ns, stimulus_end);

@@ -19,6 +19,8 @@ runs=(
   "+test=overflow +saturate=65600"
   "+test=resets"
   "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
+  "+test=test_mode"
+  "+test=order"
 )
 
 mkdir -p "$build"
