@@ -88,3 +88,10 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
+
+# Reset releases through the top's synchronizers
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cap_rst_n"]
+modes = ["func"]
+reason = "each reset asserts asynchronously and releases through a two-flop synchronizer on its own clock"
