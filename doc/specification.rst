@@ -512,6 +512,12 @@ Clock gates sit on the stage units' pipeline registers, the router FIFOs and
 the statistics unit. Each ``icf_clock_gate`` passes the clock while its
 enable, ``scan_en`` or ``test_mode`` is high.
 
+With ``test_mode`` high and ``scan_en`` low (capture), each reset
+synchronizer passes its reset pin straight through, so a reset ends at the
+first clock edge after the pin rises, and every clock gate is open. The logic
+otherwise runs as in functional operation. The phase of the lane's issue
+frame against the end of a reset is not specified.
+
 Memories
 --------
 
