@@ -68,3 +68,8 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n asserts asynchronously and releases through a two-flop synchronizer"
+
+# Register pairing in the scheduler
+[[retimed]]
+registers = ["u_sched.*"]
+reason = "synthesis rebuilds the narrow FIFO and the settings table of the scheduler, so their registers no longer pair by name; the equivalence checker proves the placed lane equal to the RTL"

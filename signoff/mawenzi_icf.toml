@@ -89,6 +89,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the layout flow"
 
+# Raw reset into the lanes, each of which synchronizes it behind its pin
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_lane*"]
+modes = ["func"]
+reason = "each lane releases rst_n through its own two-flop synchronizer, which the lane's own run checks as a reset crossing"
+
 # Reset releases through the top's synchronizers
 [[crossing]]
 scheme = "reset"
