@@ -93,3 +93,4 @@ Records
 * `01 First synthesis <01_first_synthesis.rst>`_
 * `02 First placement <02_first_placement.rst>`_
 * `03 First routing <03_first_routing.rst>`_
+* `04 First whole sign-off run of the lane <04_lane_signoff.rst>`_

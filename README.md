@@ -10,47 +10,60 @@ statistics, and carries the 104-bit capture bus west to east through two
 registers. The block has 17 two-port 256x32 SRAM macros, four in each lane
 and one in the top.
 
-![Placed block, run 02](runs/02_mawenzi_icf_placed.png)
+![Routed block, run 03](runs/03_mawenzi_icf_routed.png)
 
-**Status: not signed off.** Both levels are placed at full size. Clock
-trees, routing, GDS and a whole sign-off run are still to come.
+**Status: not signed off.** Both levels are routed to GDS at full size
+(run 03). The lane passed every layout, timing and deck check of a whole
+sign-off run, DRC and LVS included (run 04); the misses of that run are
+mended and a second whole run of the lane is recorded in run 05. The top
+has not had a whole run: its DRC and LVS, the levels check and the goals
+are still to be judged there.
 
 ## Targets and results
 
-Figures come from the runs in [runs/](runs/README.rst), on the RTL of commit
-ca3a9a0.
-
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 | bench, `bench_loop_clocks` |
-| Lane rate, sustained narrow workload | at least 17,280 ksym/s | 17,280 | bench, `bench_lane_rate_ksps` |
-| Capture bus latency | exactly 2 cycles | 2 | bench, `bench_capture_latency_cycles` |
-| Lane setup at the slow corner, placed | slack not negative | worst +0.498 ns (estimated wires, ideal clocks) | 02 |
-| Top setup at the slow corner, placed | slack not negative | worst +0.340 ns (estimated wires, ideal clocks) | 02 |
-| Hold at the fast corner, placed | not negative | lane +0.021 ns, top +0.085 ns | 02 |
-| Lane utilization | 54% | 54.0% at floorplan, 56.0% placed | 02 |
+| Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 | bench, runs 04 and 05 |
+| Lane rate, sustained narrow workload | at least 17,280 ksym/s | 17,280 | bench, runs 04 and 05 |
+| Capture bus latency | exactly 2 cycles | 2 | bench, runs 04 and 05 |
+| Lane setup, slow corner, extracted | slack not negative | +0.355 ns | 03, 04 |
+| Lane hold, fast corner, extracted | slack not negative | +0.039 ns | 03, 04 |
+| Top setup, slow corner, extracted | slack not negative | +0.474 ns | 03 |
+| Top hold, extracted | slack not negative | +0.101 ns | 03 |
+| Lane clock-pin slew at typical | at most 150 ps | 93 ps | 03 |
+| Lane utilization | 54% | 54.0% at floorplan, 56.1% routed | 02, 03 |
 | Outline | 2:1, long side east-west | 4593.12 x 2296.56 um | 02 |
 | Channels between lanes | at most 40 um | 39.84 um | 02 |
-| Lane cells | 38,000 ceiling, 1.5 times at sign-off | 50,435 | 01 |
-| Top cells | 26,000 ceiling | 22,084 | 01 |
-| Macros | released shapes only | 17 of RM_IHPSG13_2P_256x32_c2_bm_bist | 01 |
-| Clocks | 138.24 MHz, 102.4 MHz, 25 MHz shift | constrained in both modes | early checks |
-| Static IR drop | 2% lane, 1% top | not yet analysed | |
-| DRC and LVS | clean, no waiver | not yet run | |
+| Lane cells | 38,000, 1.5 times at sign-off | 50,430 synthesized | 04 |
+| Top cells, without the lanes | 26,000, 1.5 times at sign-off | 22,090 synthesized | 03 |
+| Macros | released shapes only | 17 of RM_IHPSG13_2P_256x32_c2_bm_bist | memory check |
+| Lane static IR drop | 2% | within the limit | 04 |
+| Lane DRC and LVS | clean, no waiver | clean | 04 |
+| Top DRC, LVS and IR drop | clean, 1% | not yet run | |
+
+Figures of runs 03 and 04 come from the RTL of commit f497e2e, with the
+layout files of commit 05f7e3a.
 
 ## What is closed and what is open
 
-Closed: the specification and interface specification (doc/), the
-reference model, the RTL of both levels, the top-level testbench with the
-three figures, unit testbenches, constraints by mode, the flow through
-placement of both levels with scan chains, and the early sign-off checks.
+Closed: the specification, interface specification, integration notes and
+design review (doc/); the reference model; the RTL of both levels; the
+top-level testbench with the three figures, which passes at both levels
+with the mutant and coverage bars met; unit testbenches; constraints by
+mode; the flow of both levels to routed GDS with scan chains; the
+equivalence of the placed lane with the RTL; the early sign-off checks.
 
-Open, each with a row in `signoff/pending` or listed here:
+Open:
 
-* Mutants: the testbench misses some mutants at both levels.
-* Clock trees, routing, GDS, the lane's routed abstract and timing views,
-  and every check that needs them.
-* The flat timing, scan shift, four-state and TopMetal2 spacing scripts.
+* A whole sign-off run of the top, and the levels check that follows the
+  lane's.
+* The project's own scripts for flat timing across the hierarchy, the scan
+  shift simulation through every chain, the four-state reset simulation and
+  the TopMetal2 spacing on the final top.
+* The hand-off views as a make target, and `make signoff`.
+* The top's setup and hold margins of 0.5 ns and 0.35 ns, which cover a
+  difference between the flow's and the command's reading of the long nets
+  between the strips, whose cause is not yet known.
 
 ## Using the repository
 
@@ -66,6 +79,7 @@ design at both levels from `signoff/icf_lane.toml` and
 | `make bench` | every run of the top-level testbench |
 | `make units` | the unit testbenches |
 | `make layout` | both levels through placement, lane first |
+| `make -f flow.mk routed` | both levels to routed GDS and the files that sign-off reads |
 
 Build results go to `build/`. The documents are in `doc/`: the
 specification (the plan), the interface specification and the design
