@@ -94,3 +94,4 @@ Records
 * `02 First placement <02_first_placement.rst>`_
 * `03 First routing <03_first_routing.rst>`_
 * `04 First whole sign-off run of the lane <04_lane_signoff.rst>`_
+* `05 Top checks without the decks <05_top_checks.rst>`_

@@ -15,7 +15,7 @@ and one in the top.
 **Status: not signed off.** Both levels are routed to GDS at full size
 (run 03). The lane passed every layout, timing and deck check of a whole
 sign-off run, DRC and LVS included (run 04); the misses of that run are
-mended and a second whole run of the lane is recorded in run 05. The top
+mended and a second whole run of the lane is recorded in run 06. The top
 has not had a whole run: its DRC and LVS, the levels check and the goals
 are still to be judged there.
 
@@ -23,9 +23,9 @@ are still to be judged there.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 | bench, runs 04 and 05 |
-| Lane rate, sustained narrow workload | at least 17,280 ksym/s | 17,280 | bench, runs 04 and 05 |
-| Capture bus latency | exactly 2 cycles | 2 | bench, runs 04 and 05 |
+| Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 | bench, runs 04 and 06 |
+| Lane rate, sustained narrow workload | at least 17,280 ksym/s | 17,280 | bench, runs 04 and 06 |
+| Capture bus latency | exactly 2 cycles | 2 | bench, runs 04 and 06 |
 | Lane setup, slow corner, extracted | slack not negative | +0.355 ns | 03, 04 |
 | Lane hold, fast corner, extracted | slack not negative | +0.039 ns | 03, 04 |
 | Top setup, slow corner, extracted | slack not negative | +0.474 ns | 03 |
