@@ -95,3 +95,4 @@ Records
 * `03 First routing <03_first_routing.rst>`_
 * `04 First whole sign-off run of the lane <04_lane_signoff.rst>`_
 * `05 Top checks without the decks <05_top_checks.rst>`_
+* `06 Second whole sign-off run of the lane <06_lane_signoff.rst>`_

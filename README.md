@@ -12,12 +12,10 @@ and one in the top.
 
 ![Routed block, run 03](runs/03_mawenzi_icf_routed.png)
 
-**Status: not signed off.** Both levels are routed to GDS at full size
-(run 03). The lane passed every layout, timing and deck check of a whole
-sign-off run, DRC and LVS included (run 04); the misses of that run are
-mended and a second whole run of the lane is recorded in run 06. The top
-has not had a whole run: its DRC and LVS, the levels check and the goals
-are still to be judged there.
+**Status: the block is not signed off.** The lane is signed off: its
+whole sign-off run gave SIGNOFF PASS (run 06). Both levels are routed to GDS
+at full size (run 03). The top has not had a whole run: its DRC, LVS and
+record are still to be judged, and its levels check needs that run.
 
 ## Targets and results
 
@@ -26,23 +24,24 @@ are still to be judged there.
 | Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 | bench, runs 04 and 06 |
 | Lane rate, sustained narrow workload | at least 17,280 ksym/s | 17,280 | bench, runs 04 and 06 |
 | Capture bus latency | exactly 2 cycles | 2 | bench, runs 04 and 06 |
-| Lane setup, slow corner, extracted | slack not negative | +0.355 ns | 03, 04 |
-| Lane hold, fast corner, extracted | slack not negative | +0.039 ns | 03, 04 |
+| Lane setup, slow corner, extracted | slack not negative | +0.355 ns | 06 |
+| Lane hold, fast corner, extracted | slack not negative | +0.039 ns | 06 |
 | Top setup, slow corner, extracted | slack not negative | +0.474 ns | 03 |
 | Top hold, extracted | slack not negative | +0.101 ns | 03 |
 | Lane clock-pin slew at typical | at most 150 ps | 93 ps | 03 |
 | Lane utilization | 54% | 54.0% at floorplan, 56.1% routed | 02, 03 |
 | Outline | 2:1, long side east-west | 4593.12 x 2296.56 um | 02 |
 | Channels between lanes | at most 40 um | 39.84 um | 02 |
-| Lane cells | 38,000, 1.5 times at sign-off | 50,430 synthesized | 04 |
+| Lane cells | 38,000, 1.5 times at sign-off | 50,430 synthesized | 06 |
 | Top cells, without the lanes | 26,000, 1.5 times at sign-off | 22,090 synthesized | 03 |
 | Macros | released shapes only | 17 of RM_IHPSG13_2P_256x32_c2_bm_bist | memory check |
-| Lane static IR drop | 2% | within the limit | 04 |
-| Lane DRC and LVS | clean, no waiver | clean | 04 |
+| Lane static IR drop | 2% | 0.053% | 06 |
+| Lane DRC and LVS | clean, no waiver | clean | 06 |
 | Top DRC, LVS and IR drop | clean, 1% | not yet run | |
 
-Figures of runs 03 and 04 come from the RTL of commit f497e2e, with the
-layout files of commit 05f7e3a.
+Figures of runs 03 to 06 come from the RTL of commit f497e2e and the layout
+files of commit 05f7e3a; run 06 judged them with the testbench and
+configuration of commit c729a99.
 
 ## What is closed and what is open
 
