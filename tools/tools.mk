@@ -50,8 +50,11 @@ PNR_TO_DEF = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/export_def.tcl
 # timed there too.
 PNR_CHECK = CHECK_EXPECTED='*STA-3793*' $(PNR_EXE) -exit $(PROJECT_DIR)/flow/check_placed.tcl
 
-# Timing views and abstract of the routed lane
-PNR_VIEWS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/lane_views.tcl
+# Timing views and abstract of a routed level
+PNR_VIEWS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/views.tcl
+
+# Constraints of a routed level for hand-off
+PNR_CONSTRAINTS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/write_constraints.tcl
 
 # Any testbench in the simulator, from file lists, files or both:
 #   make -f flow.mk sim BENCH_TOP=name BENCH_LIST=list.f [BENCH_FILES="files"] [SIM_SEED=n] [SIM_ARGS=...]
