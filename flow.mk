@@ -29,6 +29,8 @@ FINAL := 6_final
 include $(PROJECT_DIR)/tools/tools.mk
 
 .PHONY: routed route-lane handoff-lane picture-lane-routed route-top handoff-top picture-top-routed
+
+.PHONY: views-top handoff handoff-lane-views handoff-top-views
 .PHONY: layout macros synth-lane synth-top check-memories check-memories-lane check-memories-top flow-lane flow-top check-lane check-top \
     floorplan-lane floorplan-top views-lane picture-lane picture-top
 
@@ -189,26 +191,69 @@ floorplan-top: $(TOP_RESULTS)/$(PLACED).def
 	    > $(TOP_WORK)/checks/floorplan.log 2>&1 || { grep FAIL $(TOP_WORK)/checks/floorplan.log; exit 1; }
 	tail -n 1 $(TOP_WORK)/checks/floorplan.log
 
-# Timing views and abstract of the routed lane, one corner a session, so
+# Timing views and abstract of a routed level, one corner a session, so
 # that the fast view keeps the fast clock-to-output. The views come from a
 # copy of the SDC without driving cells, which write_timing_model would count
 # into every arc, and with the test pins free, so that the scan paths have
 # arcs too.
+#   $(call level_view,name,corner,libraries,database,constraints,work folder,views folder)
+define level_view
+	FLOW_FREE_TEST_PINS=1 VIEW_NAME=$(1) VIEW_LIBS="$(3)" VIEW_CORNER=$(2) VIEW_DB=$(4) VIEW_SDC=$(5) \
+	    VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_SPEF=$(6)/views_$(2).spef \
+	    VIEW_DIR=$(7) $(PNR_VIEWS) > $(6)/views_$(2).log 2>&1 || { tail $(6)/views_$(2).log; exit 1; }
+endef
+
 views-lane: $(LANE_VIEWS)/icf_lane.lef
 $(LANE_VIEWS)/icf_lane.lef $(LANE_VIEWS)/icf_lane_slow.lib $(LANE_VIEWS)/icf_lane_fast.lib $(LANE_VIEWS)/icf_lane_typ.lib &: \
     $(LANE_RESULTS)/$(FINAL).odb
 	mkdir -p $(LANE_VIEWS)
 	rm -f $(LANE_VIEWS)/icf_lane*
 	grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/icf_lane_func.sdc > $(LANE_VIEWS)/view.sdc
-	$(call lane_view,fast,$(FAST_LIBS))
-	$(call lane_view,typ,$(TYP_LIBS))
-	$(call lane_view,slow,$(SLOW_LIBS))
+	$(call level_view,icf_lane,fast,$(FAST_LIBS),$<,$(LANE_VIEWS)/view.sdc,$(LANE_WORK),$(LANE_VIEWS))
+	$(call level_view,icf_lane,typ,$(TYP_LIBS),$<,$(LANE_VIEWS)/view.sdc,$(LANE_WORK),$(LANE_VIEWS))
+	$(call level_view,icf_lane,slow,$(SLOW_LIBS),$<,$(LANE_VIEWS)/view.sdc,$(LANE_WORK),$(LANE_VIEWS))
 	for view in icf_lane_fast.lib icf_lane_typ.lib icf_lane_slow.lib icf_lane.lef; do test -s $(LANE_VIEWS)/$$view || exit 1; done
-define lane_view
-	FLOW_FREE_TEST_PINS=1 VIEW_LIBS="$(2)" VIEW_CORNER=$(1) VIEW_DB=$< VIEW_SDC=$(LANE_VIEWS)/view.sdc \
-	    VIEW_RC=$(PLATFORM_DIR)/setRC.tcl VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules VIEW_SPEF=$(LANE_WORK)/views_$(1).spef \
-	    VIEW_DIR=$(LANE_VIEWS) $(PNR_VIEWS) > $(LANE_WORK)/views_$(1).log 2>&1 || { tail $(LANE_WORK)/views_$(1).log; exit 1; }
+
+# The top's own views, with the lane's views of each corner inside
+TOP_VIEWS := $(TOP_HANDOFF)/views
+views-top: $(TOP_VIEWS)/mawenzi_icf.lef
+$(TOP_VIEWS)/mawenzi_icf.lef $(TOP_VIEWS)/mawenzi_icf_slow.lib $(TOP_VIEWS)/mawenzi_icf_fast.lib $(TOP_VIEWS)/mawenzi_icf_typ.lib &: \
+    $(TOP_RESULTS)/$(FINAL).odb $(LANE_VIEWS)/icf_lane.lef
+	mkdir -p $(TOP_VIEWS)
+	rm -f $(TOP_VIEWS)/mawenzi_icf*
+	grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/mawenzi_icf_func.sdc > $(TOP_VIEWS)/view.sdc
+	$(call level_view,mawenzi_icf,fast,$(FAST_LIBS) $(LANE_VIEWS)/icf_lane_fast.lib,$<,$(TOP_VIEWS)/view.sdc,$(TOP_WORK),$(TOP_VIEWS))
+	$(call level_view,mawenzi_icf,typ,$(TYP_LIBS) $(LANE_VIEWS)/icf_lane_typ.lib,$<,$(TOP_VIEWS)/view.sdc,$(TOP_WORK),$(TOP_VIEWS))
+	$(call level_view,mawenzi_icf,slow,$(SLOW_LIBS) $(LANE_VIEWS)/icf_lane_slow.lib,$<,$(TOP_VIEWS)/view.sdc,$(TOP_WORK),$(TOP_VIEWS))
+	for view in mawenzi_icf_fast.lib mawenzi_icf_typ.lib mawenzi_icf_slow.lib mawenzi_icf.lef; do test -s $(TOP_VIEWS)/$$view || exit 1; done
+
+# Hand-off files of both levels: GDS, abstract, timing views by corner,
+# routed netlist, parasitics by corner and constraints by mode. The
+# constraints are written out resolved at the slow corner, so that they need
+# none of the project's helper procedures.
+HANDOFF := $(BUILD)/handoff
+#   $(call handoff_level,name,results,work folder,views folder,GDS,libraries of the slow corner)
+define handoff_level
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)
+	cp $(5) $(HANDOFF)/$(1)/$(1).gds
+	cp $(4)/$(1).lef $(4)/$(1)_slow.lib $(4)/$(1)_typ.lib $(4)/$(1)_fast.lib $(HANDOFF)/$(1)/
+	cp $(2)/$(FINAL).v $(HANDOFF)/$(1)/$(1).v
+	for corner in slow typ fast; do cp $(3)/views_$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
+	for mode in func shift; do \
+	    CONSTRAINTS_LIBS="$(6)" CONSTRAINTS_DB=$(2)/$(FINAL).odb CONSTRAINTS_SPEF=$(3)/views_slow.spef \
+	    CONSTRAINTS_SDC=$(CONSTRAINTS)/$(1)_$$mode.sdc CONSTRAINTS_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \
+	        $(PNR_CONSTRAINTS) > $(3)/constraints_$$mode.log 2>&1 || { tail $(3)/constraints_$$mode.log; exit 1; }; \
+	    test -s $(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; \
+	done
+	ls -l $(HANDOFF)/$(1)
 endef
+
+handoff: handoff-lane-views handoff-top-views
+handoff-lane-views: views-lane $(LANE_HANDOFF)/final.gds
+	$(call handoff_level,icf_lane,$(LANE_RESULTS),$(LANE_WORK),$(LANE_VIEWS),$(LANE_HANDOFF)/final.gds,$(SLOW_LIBS))
+handoff-top-views: views-top $(TOP_HANDOFF)/final.gds
+	$(call handoff_level,mawenzi_icf,$(TOP_RESULTS),$(TOP_WORK),$(TOP_VIEWS),$(TOP_HANDOFF)/final.gds,$(SLOW_LIBS) $(LANE_VIEWS)/icf_lane_slow.lib)
 
 # Pictures of the placed levels
 picture-lane: $(LANE_WORK)/icf_lane_placed.png

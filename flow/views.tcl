@@ -1,9 +1,10 @@
-# Lane timing view and abstract for the top
+# Timing view and abstract of a routed level
 
 foreach lib $::env(VIEW_LIBS) {
     read_liberty $lib
 }
 read_db $::env(VIEW_DB)
+set name $::env(VIEW_NAME)
 
 # Constraints on the built tree, so that the port budgets count from the
 # registers' mean clock arrival as in the flow
@@ -11,17 +12,17 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Wires as extracted from the routed lane
+# Wires as extracted from the routed level
 source $::env(VIEW_RC)
 extract_parasitics -ext_model_file $::env(VIEW_RULES)
 set spef $::env(VIEW_SPEF)
 write_spef $spef
 read_spef $spef
 
-# The view carries the lane's own arcs and tree; the top adds the source latency.
+# The view carries the level's own arcs and tree; the parent adds the source latency.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name icf_lane_$::env(VIEW_CORNER) $::env(VIEW_DIR)/icf_lane_$::env(VIEW_CORNER).lib
+write_timing_model -library_name ${name}_$::env(VIEW_CORNER) $::env(VIEW_DIR)/${name}_$::env(VIEW_CORNER).lib
 if {$::env(VIEW_CORNER) eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/icf_lane.lef
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$name.lef
 }
-puts "views: $::env(VIEW_CORNER) corner written"
+puts "views: $name $::env(VIEW_CORNER) corner written"
