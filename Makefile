@@ -1,12 +1,13 @@
 # Mawenzi-ICF build
 
 include flow.mk
+include tools/gate.mk
 
 SIGNOFF_JOBS ?= 8
 LANE_CONFIG := signoff/icf_lane.toml
 TOP_CONFIG := signoff/mawenzi_icf.toml
 
-.PHONY: all bench units lint-units ci ci-function ci-layout ci-early ci-equiv
+.PHONY: all bench units lint-units ci ci-function ci-layout ci-early ci-equiv signoff own-checks
 
 all: layout
 
@@ -38,3 +39,31 @@ ci-equiv: ci-layout
 ci-early: ci-layout
 	signoff run $(LANE_CONFIG) --early $(LANE_RESULTS)/$(PLACED).def -j $(SIGNOFF_JOBS)
 	signoff run $(TOP_CONFIG) --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS)
+
+# Sign-off: both levels from the RTL to GDS and hand-off files, the sign-off
+# command's whole run on each level, then the project's own checks. Once
+# both levels are built, every step runs even after one has failed, and the
+# target fails at the end unless each level reads SIGNOFF PASS and every own
+# check passes.
+OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-tm2-spacing check-targets
+SIGNOFF_LOGS := $(BUILD)/signoff-logs
+signoff:
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; \
+	$(MAKE) -f flow.mk routed handoff || exit 1; \
+	for config in $(LANE_CONFIG) $(TOP_CONFIG); do \
+	    log=$(SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
+	    signoff run $$config -j $(SIGNOFF_JOBS) 2>&1 | tee $$log; \
+	    tail -n 1 $$log | grep -q '^SIGNOFF PASS' || { echo "signoff: $$config is not signed off"; status=1; }; \
+	done; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the routed levels, every one run
+own-checks:
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+	    echo "own check: $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "own check: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
