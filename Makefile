@@ -2,6 +2,7 @@
 
 include flow.mk
 include tools/gate.mk
+include checks/targets.mk
 
 SIGNOFF_JOBS ?= 8
 LANE_CONFIG := signoff/icf_lane.toml

@@ -1,4 +1,4 @@
-# Floorplan and scan targets of a placed level
+# Floorplan and scan targets of a placed or routed level
 
 set failures 0
 proc verdict {ok text} {
@@ -24,6 +24,49 @@ foreach file [concat $::env(CHECK_DEF) $::env(CHECK_CONFIG) $::env(CHECK_LEFS)] 
         exit 1
     }
 }
+
+# Placed layout, unless CHECK_STAGE names the final one
+set stage placed
+if {[info exists ::env(CHECK_STAGE)]} {
+    set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {placed final}} {
+    puts "FAIL CHECK_STAGE is $stage, not placed or final"
+    exit 1
+}
+
+# Inputs of the final stage
+set needed(icf_lane) {CHECK_NETLIST CHECK_RELEASED}
+set needed(mawenzi_icf) {CHECK_RELEASED CHECK_LANE_DEF}
+if {$stage eq "final" && [info exists needed($level)]} {
+    foreach name $needed($level) {
+        if {![info exists ::env($name)] || ![file isfile $::env($name)]} {
+            puts "FAIL $name is not set or not a file, and the final stage needs it"
+            exit 1
+        }
+    }
+}
+proc stage_input {name} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        if {![file isfile $::env($name)]} {
+            verdict 0 "missing $::env($name)"
+            return ""
+        }
+        return $::env($name)
+    }
+    puts "     $name not given, so its targets are held on the final layout alone"
+    return ""
+}
+
+# Figures of the specification (Size, Outline and Memories)
+set lane_core {1104.00 1840.86}
+set lane_die {1113.60 1855.98}
+set block_die {4593.12 2296.56}
+set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_size {702.83 136.97}
+set lane_macros 4
+set top_macros 1
+set lanes_in_top 4
 
 # Read the flow's settings
 set settings [dict create]
@@ -56,7 +99,7 @@ proc um {value} {
     global dbu
     return [expr {double($value) / $dbu}]
 }
-puts "check_floorplan: $level, die [um [$die dx]] x [um [$die dy]] um"
+puts "check_floorplan: $level, $stage layout, die [um [$die dx]] x [um [$die dy]] um"
 
 # Utilization of cells and macros over the core
 set used 0.0
@@ -218,7 +261,9 @@ proc follow_chain {in_name out_name} {
     if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         return [list {} "no net on $in_name"]
     }
-    set net [$bterm getNet]
+    return [follow_net [$bterm getNet] $out_name]
+}
+proc follow_net {net out_name} {
     set chain {}
     for {set step 0} {$step < 100000} {incr step} {
         set next {}
@@ -295,8 +340,28 @@ proc check_chains {chains} {
     verdict [expr {$plain == 0}] "every flop is a scan flop ($plain plain flops)"
     foreach {number clock} $chains {
         lassign [follow_chain "scan_in\[$number\]" "scan_out\[$number\]"] chain problem
+
+        # A lane's chain leaves the lane on its scan_out of the same number
         if {[string match "block *" $problem]} {
-            verdict 1 "chain $number enters [lindex $problem 1]"
+            set lane u_lane[expr {$number / 4}]
+            set pin "scan_in\[[expr {$number % 4}]\]"
+            set entered [lindex $problem 1]
+            verdict [expr {$entered eq "$lane/$pin"}] "chain $number enters $entered, wants $lane/$pin"
+            set inst [$block findInst $lane]
+            set output "NULL"
+            if {$inst ne "NULL"} {
+                set output [$inst findITerm "scan_out\[[expr {$number % 4}]\]"]
+            }
+            if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+                verdict 0 "chain $number has no net on $lane/scan_out\[[expr {$number % 4}]\]"
+                continue
+            }
+            lassign [follow_net [$output getNet] "scan_out\[$number\]"] tail problem
+            set chain [concat $chain $tail]
+            verdict [expr {$problem eq ""}] "chain $number from $lane/scan_out\[[expr {$number % 4}]\] to scan_out\[$number\], [llength $chain] flops of the top $problem"
+            foreach inst $chain {
+                dict incr flops [$inst getName]
+            }
             continue
         }
         verdict [expr {$problem eq ""}] "chain $number from scan_in to scan_out, [llength $chain] flops $problem"
@@ -332,13 +397,84 @@ proc find_inst {pattern} {
     return $found
 }
 
+# Outline against the specification, to the DEF's grid
+proc check_size {what box expected} {
+    lassign $expected width height
+    set dx [um [$box dx]]
+    set dy [um [$box dy]]
+    verdict [expr {abs($dx - $width) < 0.005 && abs($dy - $height) < 0.005}] \
+        [format "%s %.2f x %.2f um, specified %.2f x %.2f um" $what $dx $dy $width $height]
+}
+
+# Memory macros: count, shape, released list
+proc check_macros {instances count} {
+    global macro_master macro_size
+    set names [lsort -unique [lmap inst $instances {[$inst getMaster] getName}]]
+    verdict [expr {[llength $instances] == $count && $names eq [list $macro_master]}] \
+        "[llength $instances] memory macros of $names, wants $count of $macro_master"
+    foreach name $names {
+        set master [[ord::get_db] findMaster $name]
+        lassign $macro_size width height
+        verdict [expr {abs([um [$master getWidth]] - $width) < 0.005 && abs([um [$master getHeight]] - $height) < 0.005}] \
+            [format "%s is %.2f x %.2f um, specified %.2f x %.2f um" $name [um [$master getWidth]] [um [$master getHeight]] $width $height]
+    }
+    set released [stage_input CHECK_RELEASED]
+    if {$released ne ""} {
+        set channel [open $released]
+        set kit [split [string trim [read $channel]] "\n"]
+        close $channel
+        foreach name $names {
+            verdict [expr {$name in $kit}] "$name in the kit's released macro list ([llength $kit] shapes)"
+        }
+    }
+}
+
 if {$level eq "icf_lane"} {
     # Outline and utilization
     set target [setting LANE_UTILIZATION]
     verdict [expr {$target == 54}] "utilization target $target%"
     verdict [expr {$utilization >= $target && $utilization <= $target + 14}] \
-        [format "placed utilization %.1f%%, between %d%% and %d%%" $utilization $target [expr {$target + 14}]]
+        [format "%s utilization %.1f%%, between %d%% and %d%%" $stage $utilization $target [expr {$target + 14}]]
     verdict [expr {abs([um [$core dx]] - [setting LANE_CORE_WIDTH]) < 0.5}] "core width [um [$core dx]] um"
+    check_size "core" $core $lane_core
+    check_size "die" $die $lane_die
+
+    # The specified figure counts the synthesized cells, each plain flop as its
+    # scan twin, and the macros. The outline rounds the core up to whole rows,
+    # so the figure lies at most one row's share below the target.
+    set netlist [stage_input CHECK_NETLIST]
+    if {$netlist ne ""} {
+        set db [ord::get_db]
+        set area 0.0
+        set count 0
+        set unknown {}
+        set channel [open $netlist]
+        while {[gets $channel line] >= 0} {
+            if {![regexp {^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(} $line -> name instance]} continue
+            if {$name eq "module"} continue
+            if {[regexp {^sg13g2_(df\w+)$} $name -> flop]} {
+                set name sg13g2_s$flop
+            }
+            set master [$db findMaster $name]
+            if {$master eq "NULL"} {
+                dict incr unknown $name
+                continue
+            }
+            incr count
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+        close $channel
+        verdict [expr {[dict size $unknown] == 0}] "every synthesized cell has an abstract ([dict size $unknown] masters unknown[expr {[dict size $unknown] ? ": [lrange [dict keys $unknown] 0 5]" : ""}])"
+        set site [[lindex [$block getRows] 0] getSite]
+        set floor [expr {$target * (1.0 - double([$site getHeight]) / [$core dy])}]
+        set specified [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]
+        verdict [expr {$count > 0 && $specified <= $target + 0.005 && $specified >= $floor}] \
+            [format "specified utilization %.2f%% of %d synthesized cells with scan flops and macros, between %.2f%% and %d%%" \
+                $specified $count $floor $target]
+    }
+
+    # Memory macros
+    check_macros [find_inst *] $lane_macros
 
     # Banks: A faces down (R0), B faces up (MX), unit 0 north, all on the west edge
     set order {}
@@ -429,6 +565,7 @@ if {$level eq "icf_lane"} {
     # Outline
     set ratio [expr {double([$die dx]) / [$die dy]}]
     verdict [expr {abs($ratio - 2.0) < 0.02}] [format "die %.0f x %.0f um, ratio %.3f, long side east-west" [um [$die dx]] [um [$die dy]] $ratio]
+    check_size "die" $die $block_die
 
     # Lanes in one row, lane 0 west, plain channels of at most 40 um
     set lanes {}
@@ -436,9 +573,22 @@ if {$level eq "icf_lane"} {
         set found [find_inst "u_lane$lane"]
         verdict [expr {[llength $found] == 1}] "u_lane$lane placed"
         if {[llength $found] == 1} {
-            lappend lanes [macro_box [lindex $found 0]]
+            set inst [lindex $found 0]
+            lappend lanes [macro_box $inst]
+            verdict [expr {[[$inst getMaster] getName] eq "icf_lane" && [$inst getOrient] eq "R0"}] \
+                "u_lane$lane is [[$inst getMaster] getName] turned [$inst getOrient], wants icf_lane in R0 with inputs north"
         }
     }
+    set partitions {}
+    set own {}
+    foreach inst [find_inst *] {
+        if {[[$inst getMaster] getName] eq "icf_lane"} {
+            lappend partitions $inst
+        } else {
+            lappend own $inst
+        }
+    }
+    verdict [expr {[llength $partitions] == $lanes_in_top}] "[llength $partitions] lanes in the top, wants $lanes_in_top"
     if {[llength $lanes] == 4} {
         set row_ok 1
         for {set lane 1} {$lane < 4} {incr lane} {
@@ -449,9 +599,50 @@ if {$level eq "icf_lane"} {
             puts [format "     channel %d-%d: %.2f um" [expr {$lane - 1}] $lane $channel]
         }
         verdict $row_ok "lanes in one row from west to east, channels of at most 40 um"
+
+        # Plain channels: no cell between two lanes, beside the lanes' height
+        set crowded {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "icf_lane"} continue
+            lassign [macro_box $inst] x1 y1 x2 y2
+            for {set lane 1} {$lane < 4} {incr lane} {
+                if {$x2 > [lindex $lanes $lane-1 2] && $x1 < [lindex $lanes $lane 0]
+                    && $y2 > [lindex $lanes 0 1] && $y1 < [lindex $lanes 0 3]} {
+                    lappend crowded [$inst getName]
+                }
+            }
+        }
+        verdict [expr {![llength $crowded]}] "channels free of cells ([llength $crowded] inside[expr {[llength $crowded] ? ": [lrange $crowded 0 5]" : ""}])"
         set north_strip [expr {[um [$core yMax]] - [lindex $lanes 0 3]}]
         set south_strip [expr {[lindex $lanes 0 1] - [um [$core yMin]]}]
         verdict [expr {$north_strip > 0 && $south_strip > $north_strip}] [format "north strip %.0f um, south strip %.0f um" $north_strip $south_strip]
+    }
+
+    # Memory macros: the top's own, and the lanes' from the lane's layout
+    check_macros $own $top_macros
+    set lane_def [stage_input CHECK_LANE_DEF]
+    if {$lane_def ne ""} {
+        set inside 0
+        set design ""
+        set channel [open $lane_def]
+        set listing 0
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^DESIGN\s+(\S+)} $line -> name]} {
+                set design $name
+            } elseif {[regexp {^COMPONENTS\s} $line]} {
+                set listing 1
+            } elseif {[regexp {^END COMPONENTS} $line]} {
+                break
+            } elseif {$listing && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> master] && $master eq $macro_master} {
+                incr inside
+            }
+        }
+        close $channel
+        set total [expr {[llength $partitions] * $inside + [llength $own]}]
+        set wanted [expr {$lanes_in_top * $lane_macros + $top_macros}]
+        verdict [expr {$design eq "icf_lane"}] "lane layout $lane_def holds design $design"
+        verdict [expr {$inside == $lane_macros && $total == $wanted}] \
+            "$total memory macros in all, $inside in each of [llength $partitions] lanes and [llength $own] in the top, wants $wanted"
     }
 
     # Statistics macro centred in the south strip, pins facing north

@@ -1,0 +1,55 @@
+# Own checks on the final layouts
+
+TARGETS_LOGS := $(BUILD)/targets
+KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+RELEASED_MACROS := $(BUILD)/macros/released.txt
+PYTHON_EXE ?= python3
+
+.PHONY: check-tm2-spacing check-tm2-spacing-top check-tm2-spacing-lane check-targets check-targets-lane check-targets-top
+
+# Fail on a layout that is not there, rather than build one from a check
+define need_files
+	for file in $(1); do test -f $$file || { echo "$@: missing $$file"; exit 1; }; done
+endef
+
+# TopMetal2 spacing beside wide lines on the top. The lane must hold no
+# TopMetal2 at all, because the chip supply on it belongs to the top.
+check-tm2-spacing: check-tm2-spacing-top check-tm2-spacing-lane
+
+check-tm2-spacing-top:
+	mkdir -p $(TARGETS_LOGS)
+	$(call need_files,$(TOP_HANDOFF)/final.gds $(KIT_LAYERS))
+	$(PYTHON_EXE) $(PROJECT_DIR)/checks/tm2_spacing.py $(TOP_HANDOFF)/final.gds --top mawenzi_icf \
+	    --layers $(KIT_LAYERS) 2>&1 | tee $(TARGETS_LOGS)/tm2_spacing_top.log
+	tail -n 1 $(TARGETS_LOGS)/tm2_spacing_top.log | grep -qx "tm2_spacing: PASS mawenzi_icf"
+
+check-tm2-spacing-lane:
+	mkdir -p $(TARGETS_LOGS)
+	$(call need_files,$(LANE_HANDOFF)/final.gds $(KIT_LAYERS))
+	$(PYTHON_EXE) $(PROJECT_DIR)/checks/tm2_spacing.py $(LANE_HANDOFF)/final.gds --top icf_lane \
+	    --layers $(KIT_LAYERS) --expect-none 2>&1 | tee $(TARGETS_LOGS)/tm2_spacing_lane.log
+	tail -n 1 $(TARGETS_LOGS)/tm2_spacing_lane.log | grep -qx "tm2_spacing: PASS icf_lane"
+
+# Floorplan, macro and scan targets on the routed DEF of each level. The
+# lane's utilization is judged from its synthesized netlist as the
+# specification derives it, and the top counts the macros inside the lanes
+# from the lane's own DEF.
+check-targets: check-targets-lane check-targets-top
+
+check-targets-lane:
+	mkdir -p $(TARGETS_LOGS)
+	$(call need_files,$(LANE_HANDOFF)/final.def $(LANE_HANDOFF)/synth.v $(RELEASED_MACROS))
+	CHECK_STAGE=final CHECK_LEVEL=icf_lane CHECK_DEF=$(LANE_HANDOFF)/final.def \
+	    CHECK_CONFIG=$(PROJECT_DIR)/flow/icf_lane/config.mk CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEF)" \
+	    CHECK_NETLIST=$(LANE_HANDOFF)/synth.v CHECK_RELEASED=$(RELEASED_MACROS) \
+	    openroad -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(TARGETS_LOGS)/targets_lane.log
+	tail -n 1 $(TARGETS_LOGS)/targets_lane.log | grep -qx "check_floorplan: icf_lane passes"
+
+check-targets-top:
+	mkdir -p $(TARGETS_LOGS)
+	$(call need_files,$(TOP_HANDOFF)/final.def $(LANE_HANDOFF)/final.def $(LANE_VIEWS)/icf_lane.lef $(RELEASED_MACROS))
+	CHECK_STAGE=final CHECK_LEVEL=mawenzi_icf CHECK_DEF=$(TOP_HANDOFF)/final.def \
+	    CHECK_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEF) $(LANE_VIEWS)/icf_lane.lef" \
+	    CHECK_LANE_DEF=$(LANE_HANDOFF)/final.def CHECK_RELEASED=$(RELEASED_MACROS) \
+	    openroad -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(TARGETS_LOGS)/targets_top.log
+	tail -n 1 $(TARGETS_LOGS)/targets_top.log | grep -qx "check_floorplan: mawenzi_icf passes"
