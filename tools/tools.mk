@@ -53,6 +53,9 @@ PNR_CHECK = CHECK_EXPECTED='*STA-3793*' $(PNR_EXE) -exit $(PROJECT_DIR)/flow/che
 # Timing views and abstract of a routed level
 PNR_VIEWS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/views.tcl
 
+# Clock skew ECO on the routed top
+PNR_ECO = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/mawenzi_icf/eco_skew.tcl
+
 # Constraints of a routed level for hand-off
 PNR_CONSTRAINTS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/write_constraints.tcl
 
