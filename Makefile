@@ -3,6 +3,7 @@
 include flow.mk
 include tools/gate.mk
 include checks/targets.mk
+include checks/flat_timing.mk
 
 SIGNOFF_JOBS ?= 8
 LANE_CONFIG := signoff/icf_lane.toml

@@ -14,6 +14,7 @@ LANE_WORK := $(BUILD)/flow-lane
 TOP_WORK := $(BUILD)/flow-top
 LANE_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/icf_lane/base
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/mawenzi_icf/base
+TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/mawenzi_icf/eco
 LANE_HANDOFF := $(BUILD)/icf_lane
 TOP_HANDOFF := $(BUILD)/mawenzi_icf
 LANE_VIEWS := $(LANE_HANDOFF)/views
@@ -30,7 +31,7 @@ include $(PROJECT_DIR)/tools/tools.mk
 
 .PHONY: routed route-lane handoff-lane picture-lane-routed route-top handoff-top picture-top-routed
 
-.PHONY: views-top handoff handoff-lane-views handoff-top-views
+.PHONY: eco-top views-top handoff handoff-lane-views handoff-top-views
 .PHONY: layout macros synth-lane synth-top check-memories check-memories-lane check-memories-top flow-lane flow-top check-lane check-top \
     floorplan-lane floorplan-top views-lane picture-lane picture-top
 
@@ -135,15 +136,36 @@ route-top: $(TOP_RESULTS)/$(PLACED).odb
 $(TOP_RESULTS)/$(FINAL).odb: $(TOP_RESULTS)/3_5_place_dp.odb
 	$(TOP_ROUTE)
 
+# Clock skew ECO on the routed top, as a flow variant of its own whose
+# final report and GDS the flow then makes. The lanes' registers are taken
+# at their clock pin's arrival plus the lane's own tree, whose mean at the
+# slow corner the routed lane gives.
+TOP_LANE_CLOCK_LATENCY ?= 1.275
+TOP_ECO_FLOW = cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk WORK_HOME=$(TOP_WORK) \
+    FLOW_VARIANT=eco -o $(TOP_ECO_RESULTS)/6_1_fill.odb -o $(TOP_ECO_RESULTS)/6_1_fill.sdc
+eco-top: $(TOP_ECO_RESULTS)/$(FINAL).odb
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/$(FINAL).odb
+	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco $(TOP_WORK)/reports/ihp-sg13g2/mawenzi_icf/eco
+	rm -f $@
+	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
+	ECO_LIBS="$(SLOW_LIBS) $(LANE_VIEWS)/icf_lane_slow.lib" ECO_DB=$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=$(CONSTRAINTS)/mawenzi_icf_func.sdc \
+	    ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_LANE_LATENCY=$(TOP_LANE_CLOCK_LATENCY) ECO_SKEW_GAP=0.15 \
+	    ECO_BUFFER=sg13g2_buf_4 ECO_MAX_BUFFERS=6 ECO_THREADS=$(THREADS) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    ECO_DRC=$(TOP_WORK)/reports/ihp-sg13g2/mawenzi_icf/eco/6_eco_drc.rpt ECO_SPEF=$(TOP_ECO_RESULTS)/6_eco.spef ECO_OUT=$@ \
+	    $(PNR_ECO) > $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log 2>&1 || { tail $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log; exit 1; }
+	grep "^eco:" $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log
+$(TOP_ECO_RESULTS)/$(FINAL).odb: $(TOP_ECO_RESULTS)/6_1_fill.odb
+	$(TOP_ECO_FLOW) do-6_report do-gds
+
 # Netlist, routed DEF and GDS of the top under the names that sign-off reads
 handoff-top: $(TOP_HANDOFF)/synth.v $(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/final.gds
 $(TOP_HANDOFF)/synth.v: $(TOP_NETLIST)
 	mkdir -p $(dir $@)
 	cp $< $@
-$(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/final.gds &: $(TOP_RESULTS)/$(FINAL).odb
+$(TOP_HANDOFF)/final.def $(TOP_HANDOFF)/final.gds &: $(TOP_ECO_RESULTS)/$(FINAL).odb
 	mkdir -p $(dir $@)
-	cp $(TOP_RESULTS)/$(FINAL).def $(TOP_HANDOFF)/final.def
-	cp $(TOP_RESULTS)/$(FINAL).gds $(TOP_HANDOFF)/final.gds
+	cp $(TOP_ECO_RESULTS)/$(FINAL).def $(TOP_HANDOFF)/final.def
+	cp $(TOP_ECO_RESULTS)/$(FINAL).gds $(TOP_HANDOFF)/final.gds
 
 # The top's netlist follows the lane's timing view
 $(TOP_NETLIST): $(LANE_VIEWS)/icf_lane_slow.lib
@@ -218,7 +240,7 @@ $(LANE_VIEWS)/icf_lane.lef $(LANE_VIEWS)/icf_lane_slow.lib $(LANE_VIEWS)/icf_lan
 TOP_VIEWS := $(TOP_HANDOFF)/views
 views-top: $(TOP_VIEWS)/mawenzi_icf.lef
 $(TOP_VIEWS)/mawenzi_icf.lef $(TOP_VIEWS)/mawenzi_icf_slow.lib $(TOP_VIEWS)/mawenzi_icf_fast.lib $(TOP_VIEWS)/mawenzi_icf_typ.lib &: \
-    $(TOP_RESULTS)/$(FINAL).odb $(LANE_VIEWS)/icf_lane.lef
+    $(TOP_ECO_RESULTS)/$(FINAL).odb $(LANE_VIEWS)/icf_lane.lef
 	mkdir -p $(TOP_VIEWS)
 	rm -f $(TOP_VIEWS)/mawenzi_icf*
 	grep -v '^set_driving_cell' $(PROJECT_DIR)/constraints/mawenzi_icf_func.sdc > $(TOP_VIEWS)/view.sdc
@@ -253,7 +275,7 @@ handoff: handoff-lane-views handoff-top-views
 handoff-lane-views: views-lane $(LANE_HANDOFF)/final.gds
 	$(call handoff_level,icf_lane,$(LANE_RESULTS),$(LANE_WORK),$(LANE_VIEWS),$(LANE_HANDOFF)/final.gds,$(SLOW_LIBS))
 handoff-top-views: views-top $(TOP_HANDOFF)/final.gds
-	$(call handoff_level,mawenzi_icf,$(TOP_RESULTS),$(TOP_WORK),$(TOP_VIEWS),$(TOP_HANDOFF)/final.gds,$(SLOW_LIBS) $(LANE_VIEWS)/icf_lane_slow.lib)
+	$(call handoff_level,mawenzi_icf,$(TOP_ECO_RESULTS),$(TOP_WORK),$(TOP_VIEWS),$(TOP_HANDOFF)/final.gds,$(SLOW_LIBS) $(LANE_VIEWS)/icf_lane_slow.lib)
 
 # Pictures of the placed levels
 picture-lane: $(LANE_WORK)/icf_lane_placed.png
@@ -269,8 +291,8 @@ $(LANE_WORK)/icf_lane_routed.png: $(LANE_RESULTS)/$(FINAL).odb
 	test -s $@
 
 picture-top-routed: $(TOP_WORK)/mawenzi_icf_routed.png
-$(TOP_WORK)/mawenzi_icf_routed.png: $(TOP_RESULTS)/$(FINAL).odb
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEF) $(LANE_VIEWS)/icf_lane.lef" PICTURE_DEF=$(TOP_RESULTS)/$(FINAL).def \
+$(TOP_WORK)/mawenzi_icf_routed.png: $(TOP_ECO_RESULTS)/$(FINAL).odb
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEF) $(LANE_VIEWS)/icf_lane.lef" PICTURE_DEF=$(TOP_ECO_RESULTS)/$(FINAL).def \
 	    PICTURE_PNG=$@ PICTURE_RESOLUTION=4.0 openroad -exit $(PROJECT_DIR)/flow/picture.tcl > $(TOP_WORK)/picture-routed.log 2>&1
 	test -s $@
 

@@ -512,6 +512,15 @@ Clock gates sit on the stage units' pipeline registers, the router FIFOs and
 the statistics unit. Each ``icf_clock_gate`` passes the clock while its
 enable, ``scan_en`` or ``test_mode`` is high.
 
+The top's tree drives its own registers and the four lane clock pins, and
+balances them against the lanes' insertion delay from their timing views.
+Read flat, with the lanes' routed netlists and parasitics, the whole block
+must keep the spread of ``clk`` arrivals over all its registers within
+0.5 ns, and the largest arrival within 3.0 ns, at every corner. A register's
+arrival is taken midway between its early and late edge. Flat timing uses
+the corners' wire models of sign-off: the slow corner at maximum RC (12%
+more capacitance than nominal) and the fast corner at minimum RC (12% less).
+
 With ``test_mode`` high and ``scan_en`` low (capture), each reset
 synchronizer passes its reset pin straight through, so a reset ends at the
 first clock edge after the pin rises, and every clock gate is open. The logic
@@ -690,6 +699,10 @@ Outline
 The lane core width is set so that four lanes, three channels of 40 um and
 the two strips make a 2:1 die. The lane height then follows from 54%
 utilization of the core, cells with their scan flops and macros over core
-area. The die height is the lane's plus a north strip of 140 um and a south
-strip of 276 um, which hold the router, decoder, merge, statistics macro and
-capture pipe.
+area. The die height is the lane's plus a north strip of 193 um and a south
+strip of 223 um, which hold the router, decoder, merge, statistics macro and
+capture pipe. The north strip is wider than the router alone would suggest,
+because the router and decoder hold about 356,000 um2 of cells before scan,
+and a north strip of 140 um let them spill into the south strip and overflow
+the lane channels. These figures come from the synthesized netlists of the
+frozen RTL.

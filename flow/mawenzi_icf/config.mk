@@ -89,9 +89,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # Repair keeps the buffers at the ports, which it took off eq0_data inputs
 # on its way to the wider setup margin below.
 export SKIP_BUFFER_REMOVAL = 1
-# Setup repair keeps 0.5 ns in hand. Sign-off's slow corner read the
-# router's long nets between the strips 0.4 to 0.6 ns below the flow, and
-# missed by 0.15 ns with a margin of 0.15 ns.
+# Setup repair keeps 0.5 ns in hand. The flow times both corners on
+# nominal wires, but sign-off extracts the slow corner at maximum RC (12%
+# more capacitance) and the fast corner at minimum RC (12% less). On the
+# router's long nets between the strips that read 0.4 to 0.6 ns below the
+# flow, and a margin of 0.15 ns missed by 0.15 ns.
 export SETUP_SLACK_MARGIN = 0.5
 export BUDGET_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl

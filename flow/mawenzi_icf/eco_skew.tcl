@@ -1,0 +1,215 @@
+# Clock skew ECO on the routed top
+
+# The placement estimate prices the long clock trunk to the south strip
+# slower than it routes, so the south strip's registers come out up to
+# 0.35 ns ahead of the lanes' once routed and extracted, while the tree
+# balanced them at placement. This stage measures the routed tree, finds the
+# largest branch of the top's own registers that runs early, and delays it
+# with buffers at its root until its mean arrival meets the lanes'.
+
+set_thread_count $::env(ECO_THREADS)
+foreach lib $::env(ECO_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(ECO_DB)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lane_latency $::env(ECO_LANE_LATENCY)
+set gap $::env(ECO_SKEW_GAP)
+set buffer_cell $::env(ECO_BUFFER)
+set most_buffers $::env(ECO_MAX_BUFFERS)
+
+# Time the routed tree on extracted wires
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+proc extract {} {
+    extract_parasitics -ext_model_file $::env(ECO_RULES)
+    write_spef $::env(ECO_SPEF)
+    read_spef $::env(ECO_SPEF)
+}
+extract
+
+# Arrival at a clock pin, midway between its early and late edges
+proc arrival {pin} {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    return [expr {($late + $early) / 2.0}]
+}
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+}
+
+# Sinks of clk: the top's registers, and the lanes' registers as their clock
+# pin's arrival plus the lane's own tree
+proc sink_arrivals {} {
+    global lane_latency
+    set top {}
+    set lanes {}
+    foreach pin [all_registers -clock clk -clock_pins] {
+        set name [get_full_name $pin]
+        if {[string match u_lane*/clk $name]} {
+            dict set lanes $name [expr {[arrival $pin] + $lane_latency}]
+        } elseif {![get_property [$pin instance] is_macro]} {
+            dict set top $name [arrival $pin]
+        }
+    }
+    return [list $top $lanes]
+}
+
+# Walk from each register of the top up through the tree's buffers, gates
+# and inverters, and list the registers under each of them
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc tree_input {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+            return $iterm
+        }
+    }
+    return ""
+}
+proc branch_mean {names} {
+    return [mean [lmap name $names { arrival [get_pins $name] }]]
+}
+proc branches {top} {
+    global block
+    set below {}
+    set depth {}
+    dict for {name time} $top {
+        set split [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} continue
+        set net [[$inst findITerm [string range $name [expr {$split + 1}] end]] getNet]
+        set level 0
+        set path {}
+        while {$net ne "NULL" && $level < 64} {
+            set driver [driver_of $net]
+            if {$driver eq ""} break
+            set cell [$driver getInst]
+            lappend path $cell
+            set input [tree_input $cell]
+            if {$input eq ""} break
+            set net [$input getNet]
+            incr level
+        }
+        set count [llength $path]
+        foreach cell $path {
+            dict lappend below [$cell getName] $name
+            dict set depth [$cell getName] $count
+            incr count -1
+        }
+    }
+    return [list $below $depth]
+}
+
+# Find the largest early branch that holds no lane
+lassign [sink_arrivals] top lanes
+set lane_mean [mean [dict values $lanes]]
+set top_times [dict values $top]
+puts [format "eco: %d top registers %.3f to %.3f ns, lanes' registers at %.3f ns on average" \
+    [llength $top_times] [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times] $lane_mean]
+lassign [branches $top] below depth
+set lane_cells {}
+foreach lane [dict keys $lanes] {
+    set inst [$block findInst [lindex [split $lane /] 0]]
+    set net [[$inst findITerm clk] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} break
+        dict set lane_cells [[$driver getInst] getName] 1
+        set input [tree_input [$driver getInst]]
+        if {$input eq ""} break
+        set net [$input getNet]
+    }
+}
+set chosen ""
+set chosen_count 0
+dict for {name names} $below {
+    if {[dict exists $lane_cells $name]} continue
+    if {![string match sg13g2_buf_* [[[$block findInst $name] getMaster] getName]]} continue
+    if {[mean [lmap register $names { dict get $top $register }]] > $lane_mean - $gap} continue
+    set count [llength $names]
+    if {$count > $chosen_count || ($count == $chosen_count && [dict get $depth $name] > [dict get $depth $chosen])} {
+        set chosen $name
+        set chosen_count $count
+    }
+}
+if {$chosen eq ""} {
+    puts "eco: no branch of the top runs $gap ns or more ahead of the lanes"
+} else {
+    set root [$block findInst $chosen]
+    puts [format "eco: branch %s (%s) drives %d registers at %.3f ns on average" \
+        $chosen [[$root getMaster] getName] $chosen_count [branch_mean [dict get $below $chosen]]]
+}
+
+# Delay the branch, one buffer at a time, at the root buffer's place
+remove_fillers
+global_route -start_incremental
+set added {}
+set touched {}
+if {$chosen ne ""} {
+    set location [$root getLocation]
+    set x [expr {double([lindex $location 0]) / $dbu}]
+    set y [expr {double([lindex $location 1]) / $dbu}]
+    lappend touched [[[$root findITerm A] getNet] getName]
+    for {set count 1} {$count <= $most_buffers} {incr count} {
+        set input [get_pins $chosen/A]
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $input -location [list $x $y] \
+            -buffer_name eco_skew_buffer -net_name eco_skew_net]
+        lappend added [get_full_name $buffer]
+        lappend touched [get_full_name [get_nets -of_objects $input]]
+        set branch_mean [branch_mean [dict get $below $chosen]]
+        puts [format "eco: %d buffers, branch at %.3f ns on average" $count $branch_mean]
+        if {$branch_mean >= $lane_mean - $gap / 2.0} break
+    }
+}
+
+# Place the new buffers, and move nothing else
+set fixed {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $added [$inst getName]] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend fixed $inst
+    }
+}
+detailed_placement
+foreach inst $fixed {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Route the touched nets again
+foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+global_route -end_incremental
+detailed_route -bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -output_drc $::env(ECO_DRC) -verbose 1
+
+# Fill the rows again and join the new cells to the supplies
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# Report the tree as it now stands
+extract
+lassign [sink_arrivals] top lanes
+set top_times [dict values $top]
+set all_times [concat $top_times [dict values $lanes]]
+puts [format "eco: %d buffers added, top registers %.3f to %.3f ns, spread over all registers %.3f ns" \
+    [llength $added] [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times] \
+    [expr {[tcl::mathfunc::max {*}$all_times] - [tcl::mathfunc::min {*}$all_times]}]]
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $::env(ECO_OUT)
+puts "eco: [file tail $::env(ECO_OUT)] written"
