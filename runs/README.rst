@@ -86,6 +86,28 @@ record says otherwise. A dash means the run did not reach that stage.
      - 0 (router)
      - 38,938 placed
      - cells 743,443
+   * - 08
+     - f497e2e
+     - top
+     - routed, GDS, read nets held
+     - -0.402 at sign-off (flow +0.049)
+     - -0.402
+     - 0.000 (worst +0.049)
+     - 0
+     - 0 (router)
+     - 38,916 placed
+     - not measured
+   * - 09
+     - f497e2e
+     - top
+     - run 03 with the clock skew ECO
+     - 0.000 (worst +0.474)
+     - 0.000
+     - 0.000 (worst +0.161)
+     - 0
+     - 0 (router)
+     - 38,941 placed
+     - cells 743,487
 
 Records
 -------
@@ -96,3 +118,6 @@ Records
 * `04 First whole sign-off run of the lane <04_lane_signoff.rst>`_
 * `05 Top checks without the decks <05_top_checks.rst>`_
 * `06 Second whole sign-off run of the lane <06_lane_signoff.rst>`_
+* `07 First whole sign-off run of the top <07_top_signoff.rst>`_
+* `08 Top with its SRAM read nets held <08_top_read_registers.rst>`_
+* `09 Clock skew ECO on the routed top <09_top_skew_eco.rst>`_
