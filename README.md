@@ -10,59 +10,91 @@ statistics, and carries the 104-bit capture bus west to east through two
 registers. The block has 17 two-port 256x32 SRAM macros, four in each lane
 and one in the top.
 
-![Routed block, run 03](runs/03_mawenzi_icf_routed.png)
+![Routed block after the clock skew ECO, run 09](runs/10_mawenzi_icf_routed.png)
 
-**Status: the block is not signed off.** The lane is signed off: its
-whole sign-off run gave SIGNOFF PASS (run 06). Both levels are routed to GDS
-at full size (run 03). The top has not had a whole run: its DRC, LVS and
-record are still to be judged, and its levels check needs that run.
+**Status: the block is not signed off yet.** The lane is signed off: its
+whole sign-off run gave SIGNOFF PASS (run 06). The top's final layout (run
+09, the routed top of run 03 with its clock skew ECO) passed every check of
+the sign-off command but the bench group and the decks in a partial run,
+and its first whole run (run 07, on the layout before the ECO) passed every
+check that ended, LVS included. Its whole run on the final layout (run 10)
+is under way. The project's own checks all pass on the final layouts.
+
+**RTL freeze.** The RTL is frozen at commit f497e2e. A later change to
+`rtl/` needs a reason from a report, a review or a failing test, written in
+its commit message.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 | bench, runs 04 and 06 |
-| Lane rate, sustained narrow workload | at least 17,280 ksym/s | 17,280 | bench, runs 04 and 06 |
-| Capture bus latency | exactly 2 cycles | 2 | bench, runs 04 and 06 |
+| Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 | bench, runs 06 and 07 |
+| Lane rate, sustained narrow workload | at least 17,280 ksym/s | 17,280 | bench, runs 06 and 07 |
+| Capture bus latency | exactly 2 cycles | 2 | bench, runs 06 and 07 |
 | Lane setup, slow corner, extracted | slack not negative | +0.355 ns | 06 |
 | Lane hold, fast corner, extracted | slack not negative | +0.039 ns | 06 |
-| Top setup, slow corner, extracted | slack not negative | +0.474 ns | 03 |
-| Top hold, extracted | slack not negative | +0.101 ns | 03 |
-| Lane clock-pin slew at typical | at most 150 ps | 93 ps | 03 |
-| Lane utilization | 54% | 54.0% at floorplan, 56.1% routed | 02, 03 |
-| Outline | 2:1, long side east-west | 4593.12 x 2296.56 um | 02 |
-| Channels between lanes | at most 40 um | 39.84 um | 02 |
+| Top setup, slow corner, extracted | slack not negative | +0.474 ns | 09 |
+| Top hold, extracted | slack not negative | +0.161 ns | 09 |
+| Block flat, setup and hold, every corner and mode | slack not negative | +0.271 ns, +0.033 ns | 09, flat timing |
+| Block flat clock spread, slow and fast | at most 0.5 ns | 0.401 ns, 0.156 ns | 09, flat timing |
+| Block flat clock insertion | at most 3.0 ns | 2.346 ns | 09, flat timing |
+| Lane clock-pin slew at typical | at most 150 ps | 93 ps | 06 |
+| Lane utilization, synthesized cells with scan flops and macros | 54% | 53.96% | own targets check |
+| Outline | 2:1, long side east-west | 4593.12 x 2296.56 um | own targets check |
+| Channels between lanes | at most 40 um | 39.84 um | own targets check |
 | Lane cells | 38,000, 1.5 times at sign-off | 50,430 synthesized | 06 |
-| Top cells, without the lanes | 26,000, 1.5 times at sign-off | 22,090 synthesized | 03 |
-| Macros | released shapes only | 17 of RM_IHPSG13_2P_256x32_c2_bm_bist | memory check |
+| Top cells, without the lanes | 26,000, 1.5 times at sign-off | 22,090 synthesized | 07 |
+| Macros | released shapes only | 17 of RM_IHPSG13_2P_256x32_c2_bm_bist | own targets check |
+| TopMetal2 spacing beside wide lines (TM2.bR) | 5 um | no line wider than 5 um | own TopMetal2 check |
 | Lane static IR drop | 2% | 0.053% | 06 |
 | Lane DRC and LVS | clean, no waiver | clean | 06 |
-| Top DRC, LVS and IR drop | clean, 1% | not yet run | |
+| Top LVS | clean | clean | 07 |
+| Top DRC and IR drop | clean, 1% | under way | 10 |
 
-Figures of runs 03 to 06 come from the RTL of commit f497e2e and the layout
-files of commit 05f7e3a; run 06 judged them with the testbench and
-configuration of commit c729a99.
+Every figure comes from the RTL of commit f497e2e. The lane's layout is that
+of run 03 (layout files of commit 05f7e3a). The top's layout is run 03's with
+the ECO of commit 2cf6fd4. The own checks' figures were read on those
+layouts with the checks of commit 2cf6fd4.
 
 ## What is closed and what is open
 
 Closed: the specification, interface specification, integration notes and
-design review (doc/); the reference model; the RTL of both levels; the
-top-level testbench with the three figures, which passes at both levels
+design review (doc/); the reference model; the RTL of both levels, frozen;
+the top-level testbench with the three figures, which passes at both levels
 with the mutant and coverage bars met; unit testbenches; constraints by
-mode; the flow of both levels to routed GDS with scan chains; the
-equivalence of the placed lane with the RTL; the early sign-off checks.
+mode; the flow of both levels to routed GDS with scan chains, and the top's
+clock skew ECO as a scripted stage on its routed database; the hand-off files
+of both levels (`make -f flow.mk handoff`); the project's own checks (flat
+timing, scan shift, four-state reset, TopMetal2 spacing and the layout
+targets, described in [checks/README.rst](checks/README.rst)); `make
+signoff`; the equivalence of the placed lane with the RTL; the early
+sign-off checks; coverage and mutants in CI.
 
 Open:
 
-* A whole sign-off run of the top, and the levels check that follows the
-  lane's.
-* The project's own scripts for flat timing across the hierarchy, the scan
-  shift simulation through every chain, the four-state reset simulation and
-  the TopMetal2 spacing on the final top.
-* The hand-off views as a make target, and `make signoff`.
-* The top's setup and hold margins of 0.5 ns and 0.35 ns, which cover a
-  difference between the flow's and the command's reading of the long nets
-  between the strips, whose cause is not yet known.
+* The top's whole sign-off run on its final layout (run 10), and with it
+  the top's DRC, IR drop, levels check and record row.
+* `make signoff` has not been run from a clean checkout end to end. Its
+  steps have each been run.
+* The top's flow keeps setup and hold margins of 0.5 ns and 0.35 ns. Their
+  cause is now known: the flow times both corners on nominal wires, while
+  sign-off extracts the slow corner at maximum RC and the fast corner at
+  minimum RC (run 08). The flow does not model the corners yet.
+* The timing views of both levels are written from nominal wires at every
+  corner. Flat timing, at the corners' wire models, covers the lane's views
+  inside the top.
+* In each lane, 62 of the 128 SRAM read registers are fed through a buffer
+  in the routed netlist, and 27 of the 32 read registers of the top's
+  statistics macro sit up to 65 um from its pins behind a buffer that
+  timing-driven placement kept. The specification wants them at the pins.
+  Holding the top's read nets unbuffered cost 0.4 ns of setup elsewhere
+  (run 08) and was dropped.
+* The north strip is 193 um high against the plan's first 140 um, because
+  the router and decoder did not fit (specification, Outline).
+* Mutant survivors, each listed in the sign-off output: a low product bit in
+  the stage arithmetic, the slicer's marker register reset, `issue_clear` on
+  a marker clock, an always-true compare, a clock gate held open and a lane
+  reset bypass.
 
 ## Using the repository
 
@@ -78,8 +110,12 @@ design at both levels from `signoff/icf_lane.toml` and
 | `make bench` | every run of the top-level testbench |
 | `make units` | the unit testbenches |
 | `make layout` | both levels through placement, lane first |
-| `make -f flow.mk routed` | both levels to routed GDS and the files that sign-off reads |
+| `make -f flow.mk routed` | both levels to routed GDS with the top's ECO, and the files that sign-off reads |
+| `make -f flow.mk handoff` | the hand-off files of both levels in `build/handoff` |
+| `make own-checks` | the project's own checks on the routed levels |
+| `make signoff` | every level from the RTL, the sign-off command's whole run on each, then the own checks |
 
 Build results go to `build/`. The documents are in `doc/`: the
-specification (the plan), the interface specification and the design
-review.
+specification (the plan), the interface specification, the integration
+notes and the design review. Runs are recorded in
+[runs/README.rst](runs/README.rst).
