@@ -252,7 +252,9 @@ $(TOP_VIEWS)/mawenzi_icf.lef $(TOP_VIEWS)/mawenzi_icf_slow.lib $(TOP_VIEWS)/mawe
 # Hand-off files of both levels: GDS, abstract, timing views by corner,
 # routed netlist, parasitics by corner and constraints by mode. The
 # constraints are written out resolved at the slow corner, so that they need
-# none of the project's helper procedures.
+# none of the project's helper procedures. Each corner's parasitics are the
+# nominal extraction with the capacitance unit scaled to sign-off's wire
+# model of that corner, maximum RC at slow and minimum RC at fast.
 HANDOFF := $(BUILD)/handoff
 #   $(call handoff_level,name,results,work folder,views folder,GDS,libraries of the slow corner)
 define handoff_level
@@ -261,7 +263,10 @@ define handoff_level
 	cp $(5) $(HANDOFF)/$(1)/$(1).gds
 	cp $(4)/$(1).lef $(4)/$(1)_slow.lib $(4)/$(1)_typ.lib $(4)/$(1)_fast.lib $(HANDOFF)/$(1)/
 	cp $(2)/$(FINAL).v $(HANDOFF)/$(1)/$(1).v
-	for corner in slow typ fast; do cp $(3)/views_$$corner.spef $(HANDOFF)/$(1)/$(1)_$$corner.spef || exit 1; done
+	for corner in slow:1.12 typ:1 fast:0.88; do \
+	    sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT '$${corner#*:}' PF/' $(3)/views_$${corner%%:*}.spef > $(HANDOFF)/$(1)/$(1)_$${corner%%:*}.spef; \
+	    head -n 40 $(HANDOFF)/$(1)/$(1)_$${corner%%:*}.spef | grep -qx "\*C_UNIT $${corner#*:} PF" || exit 1; \
+	done
 	for mode in func shift; do \
 	    CONSTRAINTS_LIBS="$(6)" CONSTRAINTS_DB=$(2)/$(FINAL).odb CONSTRAINTS_SPEF=$(3)/views_slow.spef \
 	    CONSTRAINTS_SDC=$(CONSTRAINTS)/$(1)_$$mode.sdc CONSTRAINTS_OUT=$(HANDOFF)/$(1)/$(1)_$$mode.sdc \

@@ -22,15 +22,24 @@ Views
    * - Liberty, slow, typical and fast
      - block and lane
      - one timing session a corner, from an SDC without driving cells
-   * - Netlist and SPEF
+   * - Netlist and SPEF by corner
      - block and lane
      - the layout flow and extraction
    * - SDC, ``func`` and ``shift``
      - block and lane
-     - ``constraints/``
+     - the committed constraints, written out resolved at the slow corner
 
-The routed views are not built yet (see the README's status). The placed
-lane abstract and views exist and serve the top's placement only.
+``make -f flow.mk handoff`` puts them in ``build/handoff/icf_lane`` and
+``build/handoff/mawenzi_icf``. The written SDC names its budgets' reference
+register by pin, so it needs no procedure of the project's.
+
+Sign-off reads the slow corner at maximum RC (12% more wire capacitance
+than nominal) and the fast corner at minimum RC (12% less). Each corner's
+SPEF is the nominal extraction with its capacitance unit scaled so. Note
+that the timing views of every corner were written from the nominal
+extraction, so they are a little fast at slow and a little slow at fast on
+wire-heavy arcs. The block's flat timing, at the corners' wire models and
+with the lanes' netlists in place of their views, passed at every corner.
 
 Clocks and resets
 -----------------
