@@ -141,6 +141,9 @@ $(TOP_RESULTS)/$(FINAL).odb: $(TOP_RESULTS)/3_5_place_dp.odb
 # at their clock pin's arrival plus the lane's own tree, whose mean at the
 # slow corner the routed lane gives.
 TOP_LANE_CLOCK_LATENCY ?= 1.275
+# The router repeats its result exactly only at a fixed thread count, so the
+# ECO keeps the count that the signed-off layout was made with.
+TOP_ECO_THREADS := 4
 TOP_ECO_FLOW = cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk WORK_HOME=$(TOP_WORK) \
     FLOW_VARIANT=eco -o $(TOP_ECO_RESULTS)/6_1_fill.odb -o $(TOP_ECO_RESULTS)/6_1_fill.sdc
 eco-top: $(TOP_ECO_RESULTS)/$(FINAL).odb
@@ -150,7 +153,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/$(FINAL).odb
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	ECO_LIBS="$(SLOW_LIBS) $(LANE_VIEWS)/icf_lane_slow.lib" ECO_DB=$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=$(CONSTRAINTS)/mawenzi_icf_func.sdc \
 	    ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_LANE_LATENCY=$(TOP_LANE_CLOCK_LATENCY) ECO_SKEW_GAP=0.15 \
-	    ECO_BUFFER=sg13g2_buf_4 ECO_MAX_BUFFERS=6 ECO_THREADS=$(THREADS) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    ECO_BUFFER=sg13g2_buf_4 ECO_MAX_BUFFERS=6 ECO_THREADS=$(TOP_ECO_THREADS) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	    ECO_DRC=$(TOP_WORK)/reports/ihp-sg13g2/mawenzi_icf/eco/6_eco_drc.rpt ECO_SPEF=$(TOP_ECO_RESULTS)/6_eco.spef ECO_OUT=$@ \
 	    $(PNR_ECO) > $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log 2>&1 || { tail $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log; exit 1; }
 	grep "^eco:" $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log
