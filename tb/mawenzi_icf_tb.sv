@@ -83,6 +83,8 @@ module mawenzi_icf_tb;
   int longer_to = -1;
   int quiet_from = -1;
   int quiet_to = -1;
+  int tie_count = 0;
+  int ties_planned = 0;
 
   function automatic void bench_fail(string message);
     bench_errors++;
@@ -580,6 +582,64 @@ module mawenzi_icf_tb;
 
     // Cross-constellation corners just off the diagonal, each right after a clear
     put_corners(2 * 32 + 30, t + 3200);
+
+    // Meet early products at the rounding tie on four contexts of every lane
+    t = stimulus_end + 400;
+    for (int n = 0; n < 4; n++) begin
+      for (int x = 12; x < 16; x++) void'(put_rounding_ties(n * 32 + x, t + 2 * n + 10 * (x - 12), 16));
+    end
+    void'(put_switch(stimulus_end + 400));
+  endfunction
+
+  // Find an early product of stage unit 0 within two of the rounding tie of r15, in either part
+  function automatic bit tie_ahead(icf_context state);
+    longint product[2];
+    for (int m = 0; m < STAGES / 2; m++) begin
+      product[0] = longint'(state.k_re[m]) * state.bd_re[m] + longint'(state.k_im[m]) * state.bd_im[m];
+      product[1] = longint'(state.k_re[m]) * state.bd_im[m] - longint'(state.k_im[m]) * state.bd_re[m];
+      foreach (product[part]) begin
+        if ((product[part] & 32767) >= 16382 && (product[part] & 32767) <= 16385) return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Pick each symbol from random candidates so that its context then holds such a product, which
+  // the next symbol of the context meets
+  function automatic int put_rounding_ties(int g, int at, int ties);
+    icf_context probe;
+    icf_context trial;
+    int slot;
+    int y_re;
+    int y_im;
+    bit gap;
+
+    // Clear the context at step code 0, whose large updates carry a changed product into the
+    // coefficients
+    new_channel(g, $urandom_range(0, 7), 1);
+    slot = put_settings(g, at, constellation_of[g], 0, 0);
+    slot = put_free(g / 32, slot + 1, clear_word(g % 32));
+    probe = new();
+    trial = new();
+    probe.apply_settings(constellation_of[g], step_of[g], 0);
+
+    // Search from the third symbol after the clear, because until then at most stage 1 holds a
+    // coefficient. Twelve more symbols follow the last tie.
+    for (int n = 0; n < ties + 14; n++) begin
+      for (int attempt = 0; attempt < 4000; attempt++) begin
+        source[g].next(y_re, y_im, gap);
+        trial.copy_from(probe);
+        void'(trial.process(y_re, y_im, gap));
+        if (n < 2 || n >= ties + 2 || tie_ahead(trial)) break;
+      end
+      if (n >= 2 && n < ties + 2) begin
+        ties_planned++;
+        if (tie_ahead(trial)) tie_count++;
+      end
+      probe.copy_from(trial);
+      slot = put_free(g / 32, slot + 40, symbol_word(g % 32, gap, y_re, y_im));
+    end
+    return slot;
   endfunction
 
   // Fill a lane from two other inputs until its queue is full, so that the words of the old owner
@@ -1141,6 +1201,64 @@ module mawenzi_icf_tb;
     // A statistics command without the switch bit must not end the interval
     put(2, t, stats_word(0, 0, 2));
     void'(put_switch(t + 600));
+
+    // Own all three slots and queue a narrow symbol of X behind its slot head
+    t = put_third_slot(t + 700);
+    void'(put_switch(t + 400));
+  endfunction
+
+  // The running context owns one slot and the idle one, quiet after a single symbol, the slot
+  // nine clocks later, so X takes the slot nine clocks ahead of the running one. X's narrow
+  // symbol arrives while X's first wide symbol still waits for its phase, and the running
+  // context's issue in between must not free it. The running context first waits 12 to 20
+  // clocks, so words sent four clocks after one of its symbols arrive 11 to 19 clocks after its
+  // phase, four clocks inside the window on either side. Each round puts one entry into the
+  // narrow FIFO, so 18 rounds place X's narrow symbol at every position.
+  function automatic int put_third_slot(int at);
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int running;
+    int idle;
+    int x;
+    int start;
+    int frames;
+    int sent;
+
+    // Map the idle context of every lane
+    for (int l = 0; l < 4; l++) begin
+      globals.push_back(l * 32 + 14);
+      lanes.push_back(l);
+      contexts.push_back(14);
+    end
+    start = put_maps(at, globals, lanes, contexts);
+    frames = 4 + 5 * 18;
+    for (int l = 0; l < 4; l++) begin
+      running = l * 32 + 12;
+      idle = l * 32 + 14;
+      x = l * 32 + 10;
+
+      // Start the running and the idle context
+      new_channel(idle, 1, 1);
+      put(l, start, settings_word(12, constellation_of[running], step_of[running], 1));
+      put(l, start + 2, settings_word(14, constellation_of[idle], 1, 1));
+      for (int j = 0; j < frames; j++) put_symbol(running, start + 20 + 27 * j);
+      put_symbol(idle, start + 20 + 27 + 4);
+
+      // Take X to wide and back for one symbol in every round
+      for (int round = 0; round < 18; round++) begin
+        sent = start + 20 + 27 * (4 + 5 * round) + 4;
+        put(l, sent - 2, settings_word(10, constellation_of[x], step_of[x], 1));
+        put_symbol(x, sent);
+        put(l, sent + 1, settings_word(10, constellation_of[x], step_of[x], 0));
+        put_symbol(x, sent + 3);
+      end
+
+      // Release both slots
+      put(l, start + 20 + 27 * frames, settings_word(12, constellation_of[running], step_of[running], 0));
+      put(l, start + 21 + 27 * frames, settings_word(14, constellation_of[idle], 1, 0));
+    end
+    return start + 40 + 27 * frames;
   endfunction
 
   // Assert both resets just after time zero, so that their falling edges act before the first clock edge
@@ -1337,6 +1455,10 @@ module mawenzi_icf_tb;
     $display("INFO %0d symbols into idle lanes, each %0d clocks to its decision", board.quiet_checked, board.quiet_latency);
     $display("INFO slicer error power reduced by the canceller: %0.1f dB over %0d burst decisions",
              board.meter.gain_db(), board.meter.count);
+    if (ties_planned > 0) begin
+      $display("INFO %0d of %0d symbols meet an early product within two of the rounding tie", tie_count, ties_planned);
+      if (8 * tie_count < 7 * ties_planned) bench_fail("plan: too few early products at the rounding tie");
+    end
 
     // Figures
     if (print_loop) begin
