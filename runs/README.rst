@@ -121,3 +121,4 @@ Records
 * `07 First whole sign-off run of the top <07_top_signoff.rst>`_
 * `08 Top with its SRAM read nets held <08_top_read_registers.rst>`_
 * `09 Clock skew ECO on the routed top <09_top_skew_eco.rst>`_
+* `10 Whole sign-off run of the top's final layout <10_top_signoff.rst>`_
