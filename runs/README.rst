@@ -122,3 +122,4 @@ Records
 * `08 Top with its SRAM read nets held <08_top_read_registers.rst>`_
 * `09 Clock skew ECO on the routed top <09_top_skew_eco.rst>`_
 * `10 Whole sign-off run of the top's final layout <10_top_signoff.rst>`_
+* `11 Top signed off <11_top_signoff.rst>`_
