@@ -29,10 +29,10 @@ modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 1.2]
 
-# One order-16 update every eight clocks
+# One order-16 update every 16 clocks with one stage unit
 [[goal]]
 figure = "bench_lane_rate_ksps"
-min = 17280
+min = 8640
 
 # Decision to next slicer input on a 5.12 Msym/s channel
 [[goal]]

@@ -60,10 +60,10 @@ name = "cap_out*"
 modes = ["func"]
 output_ns = [0.0, 4.9]
 
-# One order-16 update every eight clocks in every lane
+# One order-16 update every 16 clocks with one stage unit in every lane
 [[goal]]
 figure = "bench_lane_rate_ksps"
-min = 17280
+min = 8640
 
 # Decision to next slicer input on every 5.12 Msym/s channel
 [[goal]]
