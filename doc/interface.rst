@@ -162,13 +162,13 @@ until the read-out ends.
 Decision word
 ~~~~~~~~~~~~~
 
-.. list-table:: ``decN_data``, kind 0 (decision)
+.. list-table:: ``decN_data``, kind 0 (decision) and kind 3 (uncancelled decision)
    :header-rows: 1
 
    * - Bits
      - Field
    * - 39:38
-     - kind: 0 decision, 1 statistics, 2 status
+     - kind: 0 decision, 1 statistics, 2 status, 3 uncancelled decision
    * - 37:31
      - global context
    * - 30
@@ -199,13 +199,22 @@ Decision word
      - Field
    * - 37:36
      - input
-   * - 35:16
+   * - 35:32
      - 0
+   * - 31:16
+     - uncancelled decisions of lane N since the last status word,
+       saturating
    * - 15:0
      - words dropped at this input since the last status word, saturating
 
 ``decN`` carries the decisions of lane N, and the statistics and status
-words of the global contexts of input N. A decision word leaves two clocks
+words of the global contexts of input N. A decision of kind 3 is a symbol
+that the lane sliced without a prediction and without training, because it
+could not be cancelled beside the lane's wide channel (Specification, Issue
+calendar). Its fields are those of kind 0, with the soft value taken from the
+symbol itself. With one stage unit, the release, a lane cancels one wide
+channel or up to 8.64 Msym/s of narrow channels, and the block four wide
+channels in all. A decision word leaves two clocks
 after the lane's ``out_valid``, a fixed time after its symbol issues, so
 statistics and status words go only into clocks without a decision.
 ``decN_data`` is zero in clocks with ``decN_valid`` low.
@@ -280,15 +289,16 @@ high. ``in_ready`` comes straight from a register and is low during reset.
    * - Bits
      - Field
    * - 39:38
-     - kind: 0 decision, 3 marker
+     - kind: 0 decision, 1 uncancelled decision, 3 marker
    * - 37:36
      - 0
    * - 35:31
      - lane context
    * - 30:0
-     - decision: as in the decision word; marker: 0
+     - decision and uncancelled decision: as in the decision word; marker: 0
 
-Each symbol gives one decision word and each marker one marker word.
+Each symbol gives one decision word, of kind 0 or 1, and each marker one
+marker word.
 Settings and clears give none.
 
 Tables and registers
@@ -324,7 +334,7 @@ Tables and registers
      - all set
    * - Slot owners
      - scheduler
-     - 3 of {valid, context}
+     - 1 of {valid, context} (3 with two stage units)
      - first wide symbol, release rule
      - all free
    * - Predictions
@@ -346,6 +356,11 @@ Tables and registers
      - router
      - 4 of 16 bits
      - each dropped word
+     - 0
+   * - Uncancelled counters
+     - top
+     - 4 of 16 bits
+     - each uncancelled decision of the lane
      - 0
    * - Statistics control
      - statistics unit
@@ -376,10 +391,11 @@ Where requests meet
    * - Lattice memory word
      - read and write of one address in one clock
      - never happens, by the scheduler's 24-clock rule
-   * - Stage unit 0
+   * - Stage unit
      - a slot's phase and a narrow head
-     - the slot wins; a narrow start never falls within seven clocks before
-       an owned phase
+     - the slot wins; a narrow start never falls within 15 clocks before an
+       owned phase (7 with two stage units); with every slot owned the
+       narrow head issues uncancelled in a clock without a slot issue
    * - Statistics word
      - updates in consecutive clocks to one context, from one or several
        lanes

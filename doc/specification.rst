@@ -42,10 +42,11 @@ Levels and units
    * - Slicer
      - ``icf_slicer``
      - Subtracts the stored prediction, slices, forms the noise sample
-   * - Stage unit (two, chained)
+   * - Stage unit (one in the release, ``u_su0``)
      - ``icf_stage_unit``
-     - Runs eight lattice stages, one stage a clock, on its own memory
-   * - Lattice memory
+     - Runs the sixteen lattice stages of a symbol in two passes of eight,
+       one stage a clock
+   * - Lattice memory (one for each pass)
      - ``icf_lattice_mem``
      - 256 words of 64 bits on two 256x32 macros, one read and one write a
        clock
@@ -272,7 +273,8 @@ Lane pipeline and the loop
 
 Timing is counted in clocks from the issue clock I, in which the scheduler
 selects a symbol and the corrected value z is registered at the end of the
-clock.
+clock. A cancelled symbol starts the stage unit in its issue clock; an
+uncancelled one (see Issue calendar) starts nothing.
 
 .. list-table::
    :header-rows: 1
@@ -280,14 +282,14 @@ clock.
    * - Clock
      - Step
    * - I
-     - Issue, prediction read, z registered; stage unit 0 reads stage 1
+     - Issue, prediction read, z registered; the stage unit reads stage 1
    * - I+1
      - Decision registered
    * - I+2
      - Noise sample registered
    * - I+m-1
-     - Stage m read from the lattice memory (stage unit 0 for m up to 8,
-       stage unit 1 from m = 9)
+     - Stage m read, from the pass 0 memory for m up to 8 and from the
+       pass 1 memory from m = 9
    * - I+3+m
      - Forward error f(m) registered
    * - I+4+m
@@ -302,12 +304,19 @@ clock.
 The RTL names these clocks as local parameters and checks them with
 assertions. Two rules hold whatever the exact clocks.
 
-* A context's next symbol issues no earlier than 24 clocks after its previous
-  issue. This puts every write of the previous symbol before every read of the
+* A context's next symbol starts no earlier than 24 clocks after its
+  previous start. This puts every write of the previous symbol before every read of the
   next, and the stored prediction before its use.
 * A read and a write of one lattice memory address never fall in one clock.
   Reads of a symbol issued at I and writes of one issued at J meet only if
   both are of one context and ``J = I - 8``, which the first rule excludes.
+
+One stage unit runs stages 1 to 8 (pass 0) and then stages 9 to 16 (pass 1)
+of a symbol on sixteen consecutive clocks, and feeds its stage-8 forward and
+backward errors back to its own input for stage 9. The clocks above are the
+same with two stage units, where the second unit runs pass 1 on its own
+memory from the issue clock plus eight. Each pass memory takes at most one
+read and one write a clock at any start spacing the calendar allows.
 
 The loop runs from the clock in which the slicer registers the decision of a
 symbol to the clock in which the corrected value of the next symbol of the
@@ -322,26 +331,32 @@ top's outputs, minus one.
 Issue calendar
 ~~~~~~~~~~~~~~
 
-Stage unit 0 can start a symbol on any clock at least eight clocks after its
-previous start. A free-running counter counts a 27-clock frame (phases 0 to
-26). Wide contexts use three issue slots, at phases 0, 9 and 18.
+The sizing parameter ``STAGE_UNITS`` (S, 1 in the release, 2 in the
+variant) sets the start spacing and the issue slots. The first stage unit
+can start a symbol on any clock at least ``16 / S`` clocks after its
+previous start: 16 clocks with one stage unit, 8 with two. A free-running
+counter counts a 27-clock frame (phases 0 to 26). Wide contexts use issue
+slots at fixed phases: one slot at phase 0 with one stage unit, three at
+phases 0, 9 and 18 with two.
 
 * When a symbol of a context marked wide arrives and the context owns no
   slot, it takes the free slot s that makes ``(s - a - 12) mod 27`` smallest,
-  where a is the phase at arrival. With no free slot the context is served as
-  narrow, and its loop is not bounded.
+  where a is the phase at arrival. With no free slot the symbol goes to the
+  narrow FIFO.
 * At phase s, the owned slot issues the head of its queue if that symbol has
   waited at least 12 clocks (the first symbol after the slot is taken) or 2
   clocks (later symbols). Otherwise the phase passes unused.
-* A settings word that marks a slot's owner narrow starts the slot's
-  release, which completes in the clock its queue is empty. A wide symbol of
-  the context that arrives before then joins the old slot and cancels the
-  release. A released slot is free in the clock of its release.
-* Narrow symbols wait in one FIFO in arrival order. The head issues in a
-  clock where stage unit 0 is free, no owned slot phase falls in this or the
-  next seven clocks, its context issued no symbol in the last 23 clocks, and
-  no older symbol of its context waits in a slot queue. Otherwise it waits
-  at the head.
+* A settings word that marks a slot's owner narrow, or a clear word for the
+  owner, starts the slot's release, which completes in the clock its queue
+  is empty. A wide symbol of the context that arrives before then joins the
+  old slot and cancels the release. A released slot is free in the clock of
+  its release.
+* Narrow symbols, and wide symbols that found no free slot, wait in one FIFO
+  in arrival order. The head starts in a clock where the stage unit is free,
+  no owned slot phase falls in this or the next ``16 / S - 1`` clocks, its
+  context started no symbol in the last 23 clocks, and no older symbol of
+  its context waits in a slot queue. Otherwise it waits at the head, unless
+  it is uncancelled (below).
 * A slot head also waits for older entries of its context in the narrow FIFO
   and for the 24-clock rule. Both can only happen when a context changes
   between narrow and wide, and the phase then passes unused.
@@ -350,6 +365,36 @@ Each entry records how many older entries of its context wait in the other
 queue, so the two queues never wait for each other and every context keeps
 its stream order.
 
+Uncancelled symbols
+^^^^^^^^^^^^^^^^^^^
+
+While every slot is owned, a narrow start can never fit between the owned
+phases: with one stage unit a wide symbol holds the unit for 16 of the 27
+clocks, and every 16-clock window after it runs into the next. A symbol at
+the head of the narrow FIFO whose context owns no slot, in a clock in which
+every slot is owned, is therefore issued uncancelled in any clock without a
+slot issue.
+
+* It is sliced with ``p = 0``: ``z = y``, with the decision and soft value of
+  z as for any symbol.
+* It forms no noise sample and starts no stage: the stored prediction and
+  lattice state of its context stay as they were.
+* If it carries its context's clear, the clear passes to the next symbol of
+  the context that issues cancelled.
+* It leaves the lane as a decision word of kind 1 (uncancelled), and the top
+  sends it as a decision word of kind 3 with its global context. It adds to
+  the error statistics like any decision.
+* The top counts the uncancelled decisions of each lane and reports the
+  count in the status word of the stream that carries the lane's decisions
+  (Interface specification, Decision word).
+
+An uncancelled symbol leaves the lane in stream order with the other words
+of its context, at the same fixed number of clocks after its issue as any
+decision, and ``in_ready`` never falls because of it.
+
+Rates
+^^^^^
+
 A context can start at most once a frame. A wide context must therefore
 deliver at most one symbol in any 27 clocks, also around a settings word,
 and a narrow context at most one in any 24 clocks. Every symbol beyond that,
@@ -357,16 +402,26 @@ and every phase that passes unused at a change between narrow and wide, adds
 a frame of queueing that does not drain while the channel runs. Enough of
 them fill a slot queue, and ``in_ready`` then stops the whole lane.
 
-Fixed slots make the three wide channels fit whatever their arrival phases.
-The first wait of at least 12 clocks allows a later symbol to arrive up to 10
-clocks late through the router and still meet its phase, so the wait, and the
-loop, are the same for every symbol. Three wide channels use 24 of 27 clocks,
-so a lane carries three 5.12 Msym/s channels (15.36 Msym/s), or 17.28 Msym/s
-of narrow channels alone. With w wide channels a lane starts at most 3 - w
-narrow symbols a frame, so it carries 15.36 Msym/s in all. Narrow traffic
-above that fills the narrow FIFO, ``in_ready`` falls for every context and a
-wide symbol can miss its phase. The configuration must keep a lane with wide
-channels within that rate.
+Fixed slots make the wide channels fit whatever their arrival phases. The
+first wait of at least 12 clocks allows a later symbol to arrive up to 10
+clocks late through the router and still meet its phase, so the wait, and
+the loop, are the same for every symbol.
+
+With one stage unit, the release, a lane cancels one 5.12 Msym/s channel, or
+up to 8.64 Msym/s of narrow channels alone (one start every 16 clocks). A
+lane whose slot is owned cancels that channel alone, and every other symbol
+of the lane, of a narrow context or of a second wide one, leaves
+uncancelled. The block therefore cancels four wide channels in all, one a
+lane, against the twelve of the receiver at full wide load.
+
+With two stage units, the variant, three wide channels use 24 of 27 clocks,
+so a lane cancels three 5.12 Msym/s channels (15.36 Msym/s), or 17.28 Msym/s
+of narrow channels alone. With w wide channels, w below three, a lane starts
+at most 3 - w narrow symbols a frame, so it carries 15.36 Msym/s in all.
+Narrow traffic above that fills the narrow FIFO, ``in_ready`` falls for
+every context and a wide symbol can miss its phase. The configuration must
+keep such a lane within that rate. With all three slots owned, further
+symbols leave uncancelled as above.
 
 Queue sizes are 16 entries for the narrow FIFO and three for each slot queue.
 ``in_ready`` is low while any queue could not take one more word.
@@ -383,12 +438,14 @@ remap.
 Sizing parameter
 ~~~~~~~~~~~~~~~~
 
-``STAGE_UNITS`` is the number of stage units in a lane and is 2. The locked
-figure limits (a lane rate of at least 17,280 ksym/s and three 5.12 Msym/s
-channels with a loop of at most 27 clocks) need two stage units, because one
-unit busy for 16 clocks a symbol carries only 8.64 Msym/s. The first
-synthesis counts the cells per unit and sets the planned lane size, see
-Size.
+``STAGE_UNITS`` is the number of stage units in a lane, 1 or 2, and a
+parameter of ``icf_lane`` and ``mawenzi_icf``. The release sets 1, the value
+nearest the size estimate (see Size): one stage unit ``u_su0`` runs both
+passes over the two pass memories. The variant with 2 chains ``u_su0`` (pass
+0) and ``u_su1`` (pass 1), each on its own pass memory. The RTL, the model
+and the testbench take either value, and the testbench's checks and figures
+follow it. The testbench runs at both values; only the release value is laid
+out and signed off.
 
 Top
 ---
@@ -412,21 +469,28 @@ context g runs as follows, one command at a time.
 
 1. g and the global context that owns the target lane context (if any) are
    marked unmapped, so their further words are dropped and counted.
-2. For each lane context that one of them used, a marker is written into the
-   FIFO of the owner's input and that lane, behind the owner's last word.
+2. For each lane context that one of them used, a settings word that marks
+   it narrow (QPSK, step code 0, narrow) and then a marker are written into
+   the FIFO of the owner's input and that lane, behind the owner's last word.
+   The settings word frees a wide slot that the old channel owned.
 3. The decoder waits for each marker to come back out of its lane.
 4. The table and the merge's reverse table are written, and g's new words
    are admitted.
 
 The old channel's decisions therefore leave with its own tag and update its
 own statistics, and the new channel's settings and clears can't overtake its
-symbols.
+symbols. The settings word goes ahead of the drain marker rather than behind
+it: the marker's return then shows that the lane has applied it, so no word
+of the new owner, which may come through another input's FIFO, can reach the
+lane before it. The old channel's queued symbols ahead of both still issue
+with its wide slot, because a release completes only when the slot's queue
+is empty.
 
 Statistics
 ~~~~~~~~~~
 
 The statistics macro holds two intervals of 128 words, addressed by
-``{interval, global context}``. Each burst decision adds ``(eI**2 + eQ**2)
+``{interval, global context}``. Each burst decision, cancelled or not, adds ``(eI**2 + eQ**2)
 >> 4`` to its context's word of the current interval, saturating at
 ``2**31 - 1``. A valid bit for each word and interval makes a word that has
 not been written in its interval read as zero, so the macro is never
@@ -437,8 +501,9 @@ An interval ends when its length passes (``2**(n+10)`` clocks, n set by the
 statistics command, when automatic intervals are on) or on a switch command.
 Two clocks after the switch the unit reads out the previous interval, 128
 words, each as a statistics word on the output stream of the context's input.
-A switch that comes during a read-out waits until it ends. Each stream then
-carries a status word with its input's drop count, which restarts from zero.
+A switch that comes during a read-out waits until it ends. Each stream N then
+carries a status word with input N's drop count and lane N's count of
+uncancelled decisions, both of which restart from zero.
 
 Capture pipe
 ~~~~~~~~~~~~
@@ -537,12 +602,12 @@ Memories
      - Where
      - Macros
      - Word
-   * - Stage unit 0 state
-     - each lane, ``u_su0``
+   * - Lattice state, stages 1 to 8 (pass 0 memory)
+     - each lane, ``u_su0/u_mem0``
      - bank A and bank B
      - A: k; B: bd and pw
-   * - Stage unit 1 state
-     - each lane, ``u_su1``
+   * - Lattice state, stages 9 to 16 (pass 1 memory)
+     - each lane, ``u_su0/u_mem1``
      - bank A and bank B
      - as above
    * - Error statistics
@@ -554,7 +619,9 @@ All 17 macros are RM_IHPSG13_2P_256x32_c2_bm_bist, the released two-port
 256x32 (702.83 x 136.97 um). The lattice word of 64 bits is split over a pair
 with one address, read on port A of both and written on port B of both in the
 same clock, so the split adds no latency. Bank A holds ``{kI, kQ}``, bank B
-``{bdI, bdQ, pw}``. The address is ``{stage[2:0], context[4:0]}``. A_DLY and
+``{bdI, bdQ, pw}``. The address is ``{stage[2:0], context[4:0]}``, the stage
+counted within the pass. In the two-unit variant the pass 1 memory is
+``u_su1/u_mem1``. A_DLY and
 B_DLY are tied to 1, the bit masks high and the BIST inputs inactive. Every
 read output goes straight into a register at the macro's pins. The build
 takes its macro list from the installed kit and a check holds each netlist to
@@ -573,11 +640,13 @@ lane's south edge into the merge and the south pins. The capture bus runs
 along the south strip, with its first register at the west edge and its
 second at the east edge, so it never crosses a lane.
 
-Inside a lane the four macros stack along the west side in two pairs. Each
-stage unit is a sandwich of bank A at the top with its pins facing down (R0),
-its logic, and bank B below with its pins facing up (MX). Stage unit 0 is the
-northern pair. The scheduler, slicer, accumulator and output logic fill a
-column along the east side next to both stage units. The lane's input pins
+Inside a lane the four macros stack along the west side in two pairs, one
+for each pass. Each pair is a sandwich of bank A at the top with its pins
+facing down (R0), a channel for its read and write registers, and bank B
+below with its pins facing up (MX). The pass 0 pair is the northern one. The
+stage unit's datapath sits between the two pairs' channels, so that both pin
+rows are equally near. The scheduler, slicer, accumulator and output logic
+fill a column along the east side. The lane's input pins
 sit at the north end of that column and its output pins at the south end.
 Lanes route signals on Metal1 to Metal5 and the top up to TopMetal1.
 
