@@ -79,8 +79,20 @@ keep every output load near 10 fF, or rebudget.
 
 The input streams have no ready signal. A word that the block cannot store
 is dropped and counted, and the count is reported in a status word after each
-statistics interval. Keep a lane that carries wide channels within 15.36
-Msym/s, as the specification's Issue calendar explains.
+statistics interval.
+
+Capacity
+--------
+
+The block as released has one stage unit in each lane (``STAGE_UNITS`` = 1).
+A lane cancels one 5.12 Msym/s channel, or up to 8.64 Msym/s of narrow
+channels, so the block cancels four wide channels in all against the twelve
+of the receiver at full wide load. Map at most one wide channel to each lane.
+While a lane's wide channel runs, every other symbol of that lane is sliced
+without cancellation and leaves as a decision of kind 3, so the receiver
+keeps every decision, and the status word counts them for each lane. A
+variant with two stage units cancels three wide channels a lane. It is
+tested but not laid out or signed off in this release.
 
 Power
 -----

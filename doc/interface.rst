@@ -212,7 +212,8 @@ words of the global contexts of input N. A decision of kind 3 is a symbol
 that the lane sliced without a prediction and without training, because it
 could not be cancelled beside the lane's wide channel (Specification, Issue
 calendar). Its fields are those of kind 0, with the soft value taken from the
-symbol itself. With one stage unit, the release, a lane cancels one wide
+symbol itself. It adds nothing to the statistics, and the status word
+counts it. With one stage unit, the release, a lane cancels one wide
 channel or up to 8.64 Msym/s of narrow channels, and the block four wide
 channels in all. A decision word leaves two clocks
 after the lane's ``out_valid``, a fixed time after its symbol issues, so

@@ -382,8 +382,11 @@ slot issue.
 * If it carries its context's clear, the clear passes to the next symbol of
   the context that issues cancelled.
 * It leaves the lane as a decision word of kind 1 (uncancelled), and the top
-  sends it as a decision word of kind 3 with its global context. It adds to
-  the error statistics like any decision.
+  sends it as a decision word of kind 3 with its global context. It adds
+  nothing to the error statistics. A lane can deliver an uncancelled decision
+  in every clock, four lanes four a clock, while the statistics unit adds one
+  update a clock; cancelled decisions come at most once in ``16 / S`` clocks
+  a lane.
 * The top counts the uncancelled decisions of each lane and reports the
   count in the status word of the stream that carries the lane's decisions
   (Interface specification, Decision word).
@@ -490,7 +493,7 @@ Statistics
 ~~~~~~~~~~
 
 The statistics macro holds two intervals of 128 words, addressed by
-``{interval, global context}``. Each burst decision, cancelled or not, adds ``(eI**2 + eQ**2)
+``{interval, global context}``. Each cancelled burst decision (kind 0) adds ``(eI**2 + eQ**2)
 >> 4`` to its context's word of the current interval, saturating at
 ``2**31 - 1``. A valid bit for each word and interval makes a word that has
 not been written in its interval read as zero, so the macro is never
