@@ -360,6 +360,9 @@ phases 0, 9 and 18 with two.
 * A slot head also waits for older entries of its context in the narrow FIFO
   and for the 24-clock rule. Both can only happen when a context changes
   between narrow and wide, and the phase then passes unused.
+* With one stage unit a slot head also waits for the stage unit, which a
+  narrow start just before the slot was taken can still hold at the first
+  phase. That phase then passes unused.
 
 Each entry records how many older entries of its context wait in the other
 queue, so the two queues never wait for each other and every context keeps
@@ -426,8 +429,11 @@ every context and a wide symbol can miss its phase. The configuration must
 keep such a lane within that rate. With all three slots owned, further
 symbols leave uncancelled as above.
 
-Queue sizes are 16 entries for the narrow FIFO and three for each slot queue.
-``in_ready`` is low while any queue could not take one more word.
+Queue sizes are 16 entries for the narrow FIFO, and four for the slot queue
+with one stage unit or three for each slot queue with two. With one slot a
+wide symbol waits 12 to 38 clocks for its phase, so two of the channel's
+symbols can wait at once. ``in_ready`` is low while any queue could not take
+one more word.
 
 Markers
 ~~~~~~~
@@ -445,7 +451,7 @@ Sizing parameter
 parameter of ``icf_lane`` and ``mawenzi_icf``. The release sets 1, the value
 nearest the size estimate (see Size): one stage unit ``u_su0`` runs both
 passes over the two pass memories. The variant with 2 chains ``u_su0`` (pass
-0) and ``u_su1`` (pass 1), each on its own pass memory. The RTL, the model
+0) and ``g_second/u_su1`` (pass 1), each on its own pass memory. The RTL, the model
 and the testbench take either value, and the testbench's checks and figures
 follow it. The testbench runs at both values; only the release value is laid
 out and signed off.
@@ -624,7 +630,7 @@ with one address, read on port A of both and written on port B of both in the
 same clock, so the split adds no latency. Bank A holds ``{kI, kQ}``, bank B
 ``{bdI, bdQ, pw}``. The address is ``{stage[2:0], context[4:0]}``, the stage
 counted within the pass. In the two-unit variant the pass 1 memory is
-``u_su1/u_mem1``. A_DLY and
+``g_second/u_su1/u_mem1``. A_DLY and
 B_DLY are tied to 1, the bit masks high and the BIST inputs inactive. Every
 read output goes straight into a register at the macro's pins. The build
 takes its macro list from the installed kit and a check holds each netlist to
