@@ -1,12 +1,15 @@
 // Lane context scheduler
 
-module icf_ctx_sched (
+module icf_ctx_sched #(
+  parameter int STAGE_UNITS = 1
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        in_valid,
   input  logic [31:0] in_data,
   output logic        in_ready,
   output logic        issue_valid,
+  output logic        issue_start,
   output logic        issue_marker,
   output logic [4:0]  issue_ctx,
   output logic        issue_clear,
@@ -19,15 +22,23 @@ module icf_ctx_sched (
 
   localparam int CONTEXTS = 32;
   localparam int FRAME = 27;
-  localparam int SLOTS = 3;
-  localparam int SLOT_SPACING = 9;
-  localparam int SLOT_DEPTH = 3;
   localparam int NARROW_DEPTH = 16;
   localparam int FIRST_WAIT = 12;
   localparam int LATER_WAIT = 2;
-  localparam int START_GAP = 8;
   localparam int CONTEXT_GAP = 24;
   localparam int AGE_LIMIT = 15;
+
+  // Space the starts and the slots by the number of stage units
+  localparam int SLOTS = (STAGE_UNITS == 2) ? 3 : 1;
+  localparam int SLOT_SPACING = FRAME / SLOTS;
+  localparam int START_GAP = 16 / STAGE_UNITS;
+
+  // Hold two waiting symbols of a wide channel besides the arriving one,
+  // because with one slot a symbol waits up to 38 clocks for its phase.
+  localparam int SLOT_DEPTH = (STAGE_UNITS == 2) ? 3 : 4;
+  localparam int COUNT_BITS = $clog2(SLOT_DEPTH + 1);
+  localparam int ROOM_BITS = COUNT_BITS + 1;
+  localparam int GAP_BITS = $clog2(START_GAP + 1);
 
   localparam logic [1:0] KIND_SYMBOL = 2'd0;
   localparam logic [1:0] KIND_SETTINGS = 2'd1;
@@ -85,18 +96,20 @@ module icf_ctx_sched (
     end
   end
 
-  // Context settings and clear flags
+  // Context settings and clear flags. A clear that an uncancelled symbol took
+  // waits in its carry flag for the context's next start.
   logic [2:0] context_const [CONTEXTS];
   logic [2:0] context_step [CONTEXTS];
   logic       context_wide [CONTEXTS];
   logic       clear_pending [CONTEXTS];
+  logic       clear_carry [CONTEXTS];
 
   // Slot owners and slot queues, entry 0 at the head
   logic       slot_owned [SLOTS];
   logic [4:0] slot_owner [SLOTS];
   logic       slot_first [SLOTS];
   logic       slot_leaving [SLOTS];
-  logic [1:0] slot_count [SLOTS];
+  logic [COUNT_BITS-1:0] slot_count [SLOTS];
   symbol_t    slot_symbol [SLOTS][SLOT_DEPTH];
   logic [3:0] slot_age [SLOTS][SLOT_DEPTH];
   logic [4:0] slot_narrow_ahead [SLOTS][SLOT_DEPTH];
@@ -106,22 +119,27 @@ module icf_ctx_sched (
   logic       narrow_marker [NARROW_DEPTH];
   logic [4:0] narrow_ctx [NARROW_DEPTH];
   symbol_t    narrow_symbol [NARROW_DEPTH];
-  logic [1:0] narrow_slot_ahead [NARROW_DEPTH];
+  logic [COUNT_BITS-1:0] narrow_slot_ahead [NARROW_DEPTH];
   logic [3:0] narrow_read_ptr;
   logic [3:0] narrow_write_ptr;
   logic [4:0] narrow_count;
 
-  // Recent starts, newest first. Two are enough, because starts are at least
-  // eight clocks apart and an older one is always 24 or more clocks old.
-  logic [3:0] start_age;
-  logic [4:0] recent_ctx [2];
-  logic [4:0] recent_age [2];
+  // Recent starts, newest first. Only starts of the last 23 clocks count, so
+  // two are kept with starts eight clocks apart and one with starts 16 apart.
+  localparam int RECENT = (CONTEXT_GAP - 1) / START_GAP;
 
-  function automatic logic recently_issued(input logic [4:0] ctx, input logic [4:0] ctx_newer,
-                                           input logic [4:0] age_newer, input logic [4:0] ctx_older,
-                                           input logic [4:0] age_older);
-    recently_issued = (ctx == ctx_newer && age_newer < 5'(CONTEXT_GAP))
-                   || (ctx == ctx_older && age_older < 5'(CONTEXT_GAP));
+  logic [GAP_BITS-1:0] start_age;
+  logic [4:0]          recent_ctx [RECENT];
+  logic [4:0]          recent_age [RECENT];
+
+  function automatic logic recently_started(input logic [4:0] ctx, input logic [4:0] ctxs [RECENT],
+                                            input logic [4:0] ages [RECENT]);
+    recently_started = 1'b0;
+    for (int k = 0; k < RECENT; k++) begin
+      if (ctx == ctxs[k] && ages[k] < 5'(CONTEXT_GAP)) begin
+        recently_started = 1'b1;
+      end
+    end
   endfunction
 
   // Decode the arriving word
@@ -151,18 +169,21 @@ module icf_ctx_sched (
     arrival_entry.clear = clear_pending[arrival_ctx];
   end
 
-  // Release slots of narrow contexts. A settings word that clears the wide
-  // flag of the owner marks the slot as leaving, and the slot is released
+  // Release slots. A settings word that clears the wide flag of the owner, or
+  // a clear word for it, marks the slot as leaving, and the slot is released
   // once its queue is empty. The current wide flag is not used, because a
   // later settings word can set it again before the queue drains, and the
   // context would then keep a phase chosen for its old arrival phase.
+  logic             arrival_leave;
   logic [SLOTS-1:0] slot_release;
   logic [SLOTS-1:0] slot_leave;
+
+  assign arrival_leave = (arrival_settings && !arrival_data[18]) || arrival_clear;
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
       slot_release[s] = slot_owned[s] && slot_leaving[s] && slot_count[s] == '0;
-      slot_leave[s] = arrival_settings && !arrival_data[18] && slot_owned[s] && slot_owner[s] == arrival_ctx;
+      slot_leave[s] = arrival_leave && slot_owned[s] && slot_owner[s] == arrival_ctx;
     end
   end
 
@@ -170,7 +191,6 @@ module icf_ctx_sched (
   // the first symbol after the return to wide takes a slot of its own.
   logic [SLOTS-1:0] owner_hit;
   logic             owner_any;
-  logic [1:0]       owner_slot;
   logic             free_any;
   logic [1:0]       free_slot;
   logic [4:0]       free_distance;
@@ -178,7 +198,6 @@ module icf_ctx_sched (
 
   always_comb begin
     owner_any = 1'b0;
-    owner_slot = '0;
     free_any = 1'b0;
     free_slot = '0;
     free_distance = '0;
@@ -188,7 +207,6 @@ module icf_ctx_sched (
                                            (s * SLOT_SPACING + FRAME - FIRST_WAIT) % FRAME);
       if (owner_hit[s]) begin
         owner_any = 1'b1;
-        owner_slot = 2'(s);
       end
       if ((!slot_owned[s] || slot_release[s]) && (!free_any || arrival_distance[s] < free_distance)) begin
         free_any = 1'b1;
@@ -212,7 +230,10 @@ module icf_ctx_sched (
   assign narrow_push = arrival_marker || (arrival_symbol && slot_push == '0);
 
   // Pick the start of this clock. A slot head also keeps the 24-clock rule,
-  // which only holds it after its context turns from narrow to wide.
+  // which only holds it after its context turns from narrow to wide. With one
+  // stage unit it also waits for the unit, because a slot taken just after a
+  // narrow start reaches its phase 12 to 15 clocks later. The phase then
+  // passes unused.
   logic [4:0] narrow_head_ctx;
   logic       narrow_head_marker;
   logic       narrow_head_blocked;
@@ -236,37 +257,59 @@ module icf_ctx_sched (
                    && slot_count[s] != '0
                    && slot_age[s][0] >= (slot_first[s] ? 4'(FIRST_WAIT) : 4'(LATER_WAIT))
                    && slot_narrow_ahead[s][0] == '0
-                   && !recently_issued(slot_owner[s], recent_ctx[0], recent_age[0], recent_ctx[1],
-                                       recent_age[1]);
+                   && !recently_started(slot_owner[s], recent_ctx, recent_age)
+                   && (FIRST_WAIT >= START_GAP || start_age >= GAP_BITS'(START_GAP));
       if (slot_owned[s] && phase_distance(frame_phase, s * SLOT_SPACING) < 5'(START_GAP)) begin
         slot_window = 1'b1;
       end
     end
   end
 
+  // Issue the narrow head uncancelled while every slot is owned and its
+  // context owns none, because no narrow start fits between the phases then
+  logic [SLOTS-1:0] slot_held;
+  logic [SLOTS-1:0] head_holds;
+  logic             head_uncancelled;
+
+  always_comb begin
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_held[s] = slot_owned[s] && !slot_release[s];
+      head_holds[s] = slot_held[s] && slot_owner[s] == narrow_head_ctx;
+    end
+  end
+
+  assign head_uncancelled = slot_held == '1 && head_holds == '0;
+
   logic narrow_issue;
+  logic uncancelled_issue;
   logic marker_issue;
-  logic symbol_select;
+  logic start_select;
+  logic narrow_select;
 
   assign narrow_issue = narrow_head_used
                      && !narrow_head_marker
                      && !narrow_head_blocked
-                     && start_age >= 4'(START_GAP)
+                     && !head_uncancelled
+                     && start_age >= GAP_BITS'(START_GAP)
                      && !slot_window
-                     && !recently_issued(narrow_head_ctx, recent_ctx[0], recent_age[0], recent_ctx[1],
-                                         recent_age[1]);
+                     && !recently_started(narrow_head_ctx, recent_ctx, recent_age);
+  assign uncancelled_issue = narrow_head_used
+                          && !narrow_head_marker
+                          && head_uncancelled
+                          && slot_issue == '0;
   assign marker_issue = narrow_head_used
                      && narrow_head_marker
                      && !narrow_head_blocked
                      && slot_issue == '0;
-  assign symbol_select = narrow_issue || slot_issue != '0;
+  assign start_select = narrow_issue || slot_issue != '0;
+  assign narrow_select = narrow_issue || uncancelled_issue;
 
   logic    narrow_pop;
   logic    slot_pop_any;
   logic [4:0] slot_pop_ctx;
   symbol_t slot_pop_symbol;
 
-  assign narrow_pop = narrow_issue || marker_issue;
+  assign narrow_pop = narrow_select || marker_issue;
 
   always_comb begin
     slot_pop_any = 1'b0;
@@ -287,7 +330,7 @@ module icf_ctx_sched (
   // deadlock once a marker or a mode change put a younger one in the other
   // queue.
   logic [4:0] arrival_narrow_ahead;
-  logic [1:0] arrival_slot_ahead;
+  logic [COUNT_BITS-1:0] arrival_slot_ahead;
 
   always_comb begin
     arrival_narrow_ahead = '0;
@@ -303,19 +346,21 @@ module icf_ctx_sched (
 
   always_comb begin
     arrival_slot_ahead = '0;
-    if (owner_any) begin
-      arrival_slot_ahead = slot_count[owner_slot] - {1'b0, slot_issue[owner_slot]};
+    for (int s = 0; s < SLOTS; s++) begin
+      if (owner_hit[s]) begin
+        arrival_slot_ahead = slot_count[s] - COUNT_BITS'(slot_issue[s]);
+      end
     end
   end
 
   // Update the slot queues
-  logic [1:0] slot_count_next [SLOTS];
+  logic [COUNT_BITS-1:0] slot_count_next [SLOTS];
   symbol_t    slot_symbol_next [SLOTS][SLOT_DEPTH];
   logic [3:0] slot_age_next [SLOTS][SLOT_DEPTH];
   logic [4:0] slot_narrow_ahead_next [SLOTS][SLOT_DEPTH];
   logic [3:0] slot_age_counted [SLOTS][SLOT_DEPTH];
   logic [4:0] slot_ahead_counted [SLOTS][SLOT_DEPTH];
-  logic [1:0] slot_write_index [SLOTS];
+  logic [COUNT_BITS-1:0] slot_write_index [SLOTS];
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
@@ -345,16 +390,16 @@ module icf_ctx_sched (
       end
 
       // Append the arriving symbol
-      slot_write_index[s] = slot_count[s] - {1'b0, slot_issue[s]};
+      slot_write_index[s] = slot_count[s] - COUNT_BITS'(slot_issue[s]);
       for (int e = 0; e < SLOT_DEPTH; e++) begin
-        if (slot_push[s] && slot_write_index[s] == 2'(e)) begin
+        if (slot_push[s] && slot_write_index[s] == COUNT_BITS'(e)) begin
           slot_symbol_next[s][e] = arrival_entry;
           slot_age_next[s][e] = 4'd1;
           slot_narrow_ahead_next[s][e] = arrival_narrow_ahead;
         end
       end
 
-      slot_count_next[s] = slot_write_index[s] + {1'b0, slot_push[s]};
+      slot_count_next[s] = slot_write_index[s] + COUNT_BITS'(slot_push[s]);
     end
   end
 
@@ -436,12 +481,18 @@ module icf_ctx_sched (
         narrow_symbol[i] <= arrival_marker ? '0 : arrival_entry;
         narrow_slot_ahead[i] <= arrival_slot_ahead;
       end else if (slot_pop_any && narrow_ctx[i] == slot_pop_ctx && narrow_slot_ahead[i] != '0) begin
-        narrow_slot_ahead[i] <= narrow_slot_ahead[i] - 2'd1;
+        narrow_slot_ahead[i] <= narrow_slot_ahead[i] - COUNT_BITS'(1);
       end
     end
   end
 
   // Apply settings and clears
+  logic [4:0] select_ctx;
+  symbol_t    select_symbol;
+
+  assign select_ctx = narrow_select ? narrow_head_ctx : slot_pop_ctx;
+  assign select_symbol = narrow_select ? narrow_head_symbol : slot_pop_symbol;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int c = 0; c < CONTEXTS; c++) begin
@@ -449,8 +500,15 @@ module icf_ctx_sched (
         context_step[c] <= '0;
         context_wide[c] <= 1'b0;
         clear_pending[c] <= 1'b1;
+        clear_carry[c] <= 1'b0;
       end
     end else begin
+      if (uncancelled_issue && select_symbol.clear) begin
+        clear_carry[select_ctx] <= 1'b1;
+      end
+      if (start_select) begin
+        clear_carry[select_ctx] <= 1'b0;
+      end
       if (arrival_settings) begin
         context_const[arrival_ctx] <= arrival_data[24:22];
         context_step[arrival_ctx] <= arrival_data[21:19];
@@ -465,29 +523,27 @@ module icf_ctx_sched (
     end
   end
 
-  // Track recent starts
-  logic [4:0] select_ctx;
-
-  assign select_ctx = narrow_issue ? narrow_head_ctx : slot_pop_ctx;
-
+  // Track recent starts. An uncancelled issue is no start.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_age <= 4'(START_GAP);
-      for (int k = 0; k < 2; k++) begin
+      start_age <= GAP_BITS'(START_GAP);
+      for (int k = 0; k < RECENT; k++) begin
         recent_ctx[k] <= '0;
         recent_age[k] <= 5'(CONTEXT_GAP);
       end
-    end else if (symbol_select) begin
-      start_age <= 4'd1;
+    end else if (start_select) begin
+      start_age <= GAP_BITS'(1);
       recent_ctx[0] <= select_ctx;
       recent_age[0] <= 5'd1;
-      recent_ctx[1] <= recent_ctx[0];
-      recent_age[1] <= (recent_age[0] == 5'(CONTEXT_GAP)) ? recent_age[0] : recent_age[0] + 5'd1;
-    end else begin
-      if (start_age != 4'(START_GAP)) begin
-        start_age <= start_age + 4'd1;
+      for (int k = 1; k < RECENT; k++) begin
+        recent_ctx[k] <= recent_ctx[k-1];
+        recent_age[k] <= (recent_age[k-1] == 5'(CONTEXT_GAP)) ? recent_age[k-1] : recent_age[k-1] + 5'd1;
       end
-      for (int k = 0; k < 2; k++) begin
+    end else begin
+      if (start_age != GAP_BITS'(START_GAP)) begin
+        start_age <= start_age + GAP_BITS'(1);
+      end
+      for (int k = 0; k < RECENT; k++) begin
         if (recent_age[k] != 5'(CONTEXT_GAP)) begin
           recent_age[k] <= recent_age[k] + 5'd1;
         end
@@ -495,10 +551,12 @@ module icf_ctx_sched (
     end
   end
 
-  // Register the issue
+  // Register the issue. A start takes a clear carried by an uncancelled symbol
+  // before it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issue_valid <= 1'b0;
+      issue_start <= 1'b0;
       issue_marker <= 1'b0;
       issue_ctx <= '0;
       issue_clear <= 1'b0;
@@ -508,16 +566,17 @@ module icf_ctx_sched (
       issue_const <= '0;
       issue_step <= '0;
     end else begin
-      issue_valid <= symbol_select;
+      issue_valid <= start_select || uncancelled_issue;
+      issue_start <= start_select;
       issue_marker <= marker_issue;
-      if (symbol_select) begin
+      if (start_select || uncancelled_issue) begin
         issue_ctx <= select_ctx;
-        issue_clear <= narrow_issue ? narrow_head_symbol.clear : slot_pop_symbol.clear;
-        issue_gap <= narrow_issue ? narrow_head_symbol.gap : slot_pop_symbol.gap;
-        issue_i <= narrow_issue ? narrow_head_symbol.sample_i : slot_pop_symbol.sample_i;
-        issue_q <= narrow_issue ? narrow_head_symbol.sample_q : slot_pop_symbol.sample_q;
-        issue_const <= narrow_issue ? narrow_head_symbol.const_code : slot_pop_symbol.const_code;
-        issue_step <= narrow_issue ? narrow_head_symbol.step : slot_pop_symbol.step;
+        issue_clear <= select_symbol.clear || clear_carry[select_ctx];
+        issue_gap <= select_symbol.gap;
+        issue_i <= select_symbol.sample_i;
+        issue_q <= select_symbol.sample_q;
+        issue_const <= select_symbol.const_code;
+        issue_step <= select_symbol.step;
       end else if (marker_issue) begin
         issue_ctx <= narrow_head_ctx;
         issue_clear <= 1'b0;
@@ -537,7 +596,7 @@ module icf_ctx_sched (
 
   always_comb begin
     for (int s = 0; s < SLOTS; s++) begin
-      slot_room[s] = {1'b0, slot_count_next[s]} + {2'd0, accepted} < 3'(SLOT_DEPTH);
+      slot_room[s] = ROOM_BITS'(slot_count_next[s]) + ROOM_BITS'(accepted) < ROOM_BITS'(SLOT_DEPTH);
     end
   end
 
@@ -555,38 +614,68 @@ module icf_ctx_sched (
   // Check the rules out of reset. The checks sample rst_n on the clock, which
   // the lint would otherwise report.
   /* verilator lint_off SYNCASYNCNET */
+
+  // Look back over the start spacing, up to 15 clocks with one stage unit
+  /* verilator lint_off TICKCOUNT */
   for (genvar gap = 1; gap < START_GAP; gap++) begin : g_start_gap
     always_ff @(posedge clk) begin
-      if (rst_n && $past(rst_n, gap) && issue_valid) begin
-        assert (!$past(issue_valid, gap));
+      if (rst_n && $past(rst_n, gap) && issue_start) begin
+        assert (!$past(issue_start, gap));
       end
     end
   end
+  /* verilator lint_on TICKCOUNT */
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      if (symbol_select) begin
-        assert (!recently_issued(select_ctx, recent_ctx[0], recent_age[0], recent_ctx[1],
-                                 recent_age[1]));
-        assert (recent_age[1] >= 5'(CONTEXT_GAP - START_GAP));
+      // Keep the 24-clock rule and forget no start that it still needs
+      if (start_select) begin
+        assert (!recently_started(select_ctx, recent_ctx, recent_age));
+        assert (recent_age[RECENT-1] >= 5'(CONTEXT_GAP - START_GAP));
       end
+
+      // Issue each slot at its phase after its wait, with the unit free
       for (int s = 0; s < SLOTS; s++) begin
         if (slot_issue[s]) begin
           assert (frame_phase == 5'(s * SLOT_SPACING));
-          assert (start_age >= 4'(START_GAP));
+          assert (slot_age[s][0] >= (slot_first[s] ? 4'(FIRST_WAIT) : 4'(LATER_WAIT)));
+          assert (start_age >= GAP_BITS'(START_GAP));
         end
         if (slot_push[s]) begin
-          assert (slot_count[s] < 2'(SLOT_DEPTH) || slot_issue[s]);
+          assert (slot_count[s] < COUNT_BITS'(SLOT_DEPTH) || slot_issue[s]);
         end
         if (slot_owned[s] && slot_count[s] == '0 && !context_wide[slot_owner[s]]) begin
           assert (slot_leaving[s]);
         end
       end
+
+      // Start no narrow symbol within the window before an owned phase
+      if (narrow_issue) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          assert (!slot_owned[s] || phase_distance(frame_phase, s * SLOT_SPACING) >= 5'(START_GAP));
+        end
+      end
+
+      // Issue uncancelled only while every slot is owned, by other contexts
+      if (uncancelled_issue) begin
+        for (int s = 0; s < SLOTS; s++) begin
+          assert (slot_owned[s] && slot_owner[s] != narrow_head_ctx);
+        end
+      end
+
+      // Hold a narrow head behind a slot queue only for the slot's owner
+      if (narrow_head_used && narrow_head_blocked) begin
+        assert (head_holds != '0);
+      end
+
       if (narrow_push) begin
         assert (narrow_count < 5'(NARROW_DEPTH) || narrow_pop);
       end
       if (issue_valid) begin
         assert (!issue_marker);
+      end
+      if (issue_start) begin
+        assert (issue_valid);
       end
     end
   end

@@ -1,7 +1,7 @@
 // Canceller lane
 
 module icf_lane #(
-  parameter int STAGE_UNITS = 2
+  parameter int STAGE_UNITS = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
@@ -23,10 +23,11 @@ module icf_lane #(
   localparam int NOISE = 3;
   localparam int PREDICTION = 22;
 
-  // Reject other unit counts, because the scheduler spaces its starts for two
-  // stage units.
-  if (STAGE_UNITS != 2) begin : g_units
-    $fatal(1, "icf_lane supports STAGE_UNITS = 2 only");
+  // Run both passes in one stage unit, or one pass in each of two
+  localparam int UNIT_PASSES = 2 / STAGE_UNITS;
+
+  if (STAGE_UNITS != 1 && STAGE_UNITS != 2) begin : g_units
+    $fatal(1, "icf_lane takes STAGE_UNITS = 1 or 2");
   end
 
   assign scan_out = 4'd0;
@@ -45,6 +46,7 @@ module icf_lane #(
 
   // Scheduler
   logic        issue_valid;
+  logic        issue_start;
   logic        issue_marker;
   logic [4:0]  issue_ctx;
   logic        issue_clear;
@@ -54,13 +56,16 @@ module icf_lane #(
   logic [2:0]  issue_const;
   logic [2:0]  issue_step;
 
-  icf_ctx_sched u_sched (
+  icf_ctx_sched #(
+    .STAGE_UNITS (STAGE_UNITS)
+  ) u_sched (
     .clk          (clk),
     .rst_n        (lane_rst_n),
     .in_valid     (in_valid),
     .in_data      (in_data),
     .in_ready     (in_ready),
     .issue_valid  (issue_valid),
+    .issue_start  (issue_start),
     .issue_marker (issue_marker),
     .issue_ctx    (issue_ctx),
     .issue_clear  (issue_clear),
@@ -82,6 +87,7 @@ module icf_lane #(
     .clk          (clk),
     .rst_n        (lane_rst_n),
     .issue_valid  (issue_valid),
+    .issue_start  (issue_start),
     .issue_marker (issue_marker),
     .issue_ctx    (issue_ctx),
     .issue_clear  (issue_clear),
@@ -110,7 +116,10 @@ module icf_lane #(
     end
   end
 
-  // Stage unit 0, stages 1 to 8
+  // Stage unit 0, stages 1 to 8 and with one unit also 9 to 16
+  // With one unit the hand-off goes nowhere, and with two the terms of unit 0
+  // need no context, because unit 1 stores the sum.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic               su0_next_valid;
   logic [4:0]         su0_next_ctx;
   logic               su0_next_clear;
@@ -119,19 +128,22 @@ module icf_lane #(
   logic signed [11:0] su0_f_q;
   logic signed [11:0] su0_b_i;
   logic signed [11:0] su0_b_q;
+  logic [4:0]         su0_term_ctx;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic               su0_term_valid;
-  logic [2:0]         su0_term_stage;
+  logic [3:0]         su0_term_stage;
   logic signed [13:0] su0_term_i;
   logic signed [13:0] su0_term_q;
 
-  // Unit 0 terms need no context, because unit 1 stores the sum.
-  /* verilator lint_off PINCONNECTEMPTY */
-  icf_stage_unit u_su0 (
+  icf_stage_unit #(
+    .FIRST_PASS (0),
+    .PASSES     (UNIT_PASSES)
+  ) u_su0 (
     .clk         (clk),
     .rst_n       (lane_rst_n),
     .scan_en     (scan_en),
     .test_mode   (test_mode),
-    .start_valid (issue_valid),
+    .start_valid (issue_start),
     .start_ctx   (issue_ctx),
     .start_clear (issue_clear),
     .start_step  (issue_step),
@@ -149,78 +161,90 @@ module icf_lane #(
     .b_out_q     (su0_b_q),
     .term_valid  (su0_term_valid),
     .term_stage  (su0_term_stage),
-    .term_ctx    (),
+    .term_ctx    (su0_term_ctx),
     .term_i      (su0_term_i),
     .term_q      (su0_term_q)
   );
 
-  // Stage unit 1, stages 9 to 16
-  logic               su1_term_valid;
-  logic [2:0]         su1_term_stage;
-  logic [4:0]         su1_term_ctx;
-  logic signed [13:0] su1_term_i;
-  logic signed [13:0] su1_term_q;
+  // Steer the terms of stages 9 to 16 to the accumulator's last port
+  logic               last_valid;
+  logic [3:0]         last_stage;
+  logic [4:0]         last_ctx;
+  logic signed [13:0] last_i;
+  logic signed [13:0] last_q;
 
-  // Unit 1 is the last in the chain and hands nothing on.
-  icf_stage_unit u_su1 (
-    .clk         (clk),
-    .rst_n       (lane_rst_n),
-    .scan_en     (scan_en),
-    .test_mode   (test_mode),
-    .start_valid (su0_next_valid),
-    .start_ctx   (su0_next_ctx),
-    .start_clear (su0_next_clear),
-    .start_step  (su0_next_step),
-    .f_in_i      (su0_f_i),
-    .f_in_q      (su0_f_q),
-    .b_in_i      (su0_b_i),
-    .b_in_q      (su0_b_q),
-    .next_valid  (),
-    .next_ctx    (),
-    .next_clear  (),
-    .next_step   (),
-    .f_out_i     (),
-    .f_out_q     (),
-    .b_out_i     (),
-    .b_out_q     (),
-    .term_valid  (su1_term_valid),
-    .term_stage  (su1_term_stage),
-    .term_ctx    (su1_term_ctx),
-    .term_i      (su1_term_i),
-    .term_q      (su1_term_q)
-  );
-  /* verilator lint_on PINCONNECTEMPTY */
+  if (STAGE_UNITS == 2) begin : g_second
+    // Unit 1 is the last in the chain and hands nothing on.
+    /* verilator lint_off PINCONNECTEMPTY */
+    icf_stage_unit #(
+      .FIRST_PASS (1),
+      .PASSES     (1)
+    ) u_su1 (
+      .clk         (clk),
+      .rst_n       (lane_rst_n),
+      .scan_en     (scan_en),
+      .test_mode   (test_mode),
+      .start_valid (su0_next_valid),
+      .start_ctx   (su0_next_ctx),
+      .start_clear (su0_next_clear),
+      .start_step  (su0_next_step),
+      .f_in_i      (su0_f_i),
+      .f_in_q      (su0_f_q),
+      .b_in_i      (su0_b_i),
+      .b_in_q      (su0_b_q),
+      .next_valid  (),
+      .next_ctx    (),
+      .next_clear  (),
+      .next_step   (),
+      .f_out_i     (),
+      .f_out_q     (),
+      .b_out_i     (),
+      .b_out_q     (),
+      .term_valid  (last_valid),
+      .term_stage  (last_stage),
+      .term_ctx    (last_ctx),
+      .term_i      (last_i),
+      .term_q      (last_q)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end else begin : g_single
+    assign last_valid = su0_term_valid && su0_term_stage[3];
+    assign last_stage = su0_term_stage;
+    assign last_ctx = su0_term_ctx;
+    assign last_i = su0_term_i;
+    assign last_q = su0_term_q;
+  end
 
   // Prediction accumulator
   icf_pred_acc u_pred (
     .clk         (clk),
     .rst_n       (lane_rst_n),
-    .first_valid (su0_term_valid),
-    .first_stage (su0_term_stage),
+    .first_valid (su0_term_valid && !su0_term_stage[3]),
+    .first_stage (su0_term_stage[2:0]),
     .first_i     (su0_term_i),
     .first_q     (su0_term_q),
-    .last_valid  (su1_term_valid),
-    .last_stage  (su1_term_stage),
-    .last_ctx    (su1_term_ctx),
-    .last_i      (su1_term_i),
-    .last_q      (su1_term_q),
+    .last_valid  (last_valid),
+    .last_stage  (last_stage[2:0]),
+    .last_ctx    (last_ctx),
+    .last_i      (last_i),
+    .last_q      (last_q),
     .read_ctx    (issue_ctx),
     .read_i      (pred_i),
     .read_q      (pred_q)
   );
 
-  // Check each noise sample against its issue
+  // Check each noise sample against its start
   assert property (@(posedge clk) disable iff (!lane_rst_n)
-    noise_valid |-> $past(issue_valid, NOISE));
+    noise_valid |-> $past(issue_start, NOISE));
 
   // Look back over a whole loop, which is longer than the usual history.
   /* verilator lint_off TICKCOUNT */
 
-  // Check the last term against its issue, stored at the end of that clock
+  // Check the last term against its start, stored at the end of that clock
   // The check looks back from the term, because a reset inside the window
-  // clears the pipeline and leaves an earlier issue without its term.
+  // clears the pipeline and leaves an earlier start without its term.
   assert property (@(posedge clk) disable iff (!lane_rst_n)
-    su1_term_valid && su1_term_stage == 3'd7 |-> $past(issue_valid, PREDICTION) && su1_term_ctx == $past(issue_ctx, PREDICTION));
+    last_valid && last_stage == 4'd15 |-> $past(issue_start, PREDICTION) && last_ctx == $past(issue_ctx, PREDICTION));
   /* verilator lint_on TICKCOUNT */
 
 endmodule

@@ -4,6 +4,7 @@ module icf_slicer (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        issue_valid,
+  input  logic        issue_start,
   input  logic        issue_marker,
   input  logic [4:0]  issue_ctx,
   input  logic        issue_clear,
@@ -26,6 +27,7 @@ module icf_slicer (
 );
 
   localparam logic [1:0] KIND_DECISION = 2'd0;
+  localparam logic [1:0] KIND_UNCANCELLED = 2'd1;
   localparam logic [1:0] KIND_MARKER = 2'd3;
 
   localparam logic [2:0] CONST_QPSK = 3'd0;
@@ -109,14 +111,15 @@ module icf_slicer (
     signed_level = negative ? -$signed(size) : $signed(size);
   endfunction
 
-  // Subtract the prediction
+  // Subtract the prediction, none for an uncancelled symbol
   logic [11:0] prediction_i;
   logic [11:0] prediction_q;
 
-  assign prediction_i = issue_clear ? 12'd0 : pred_i;
-  assign prediction_q = issue_clear ? 12'd0 : pred_q;
+  assign prediction_i = (issue_clear || !issue_start) ? 12'd0 : pred_i;
+  assign prediction_q = (issue_clear || !issue_start) ? 12'd0 : pred_q;
 
   logic        corrected_valid;
+  logic        corrected_start;
   logic        corrected_marker;
   logic [4:0]  corrected_ctx;
   logic        corrected_gap;
@@ -129,6 +132,7 @@ module icf_slicer (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       corrected_valid <= 1'b0;
+      corrected_start <= 1'b0;
       corrected_marker <= 1'b0;
       corrected_ctx <= '0;
       corrected_gap <= 1'b0;
@@ -139,6 +143,7 @@ module icf_slicer (
       symbol_q <= '0;
     end else begin
       corrected_valid <= issue_valid;
+      corrected_start <= issue_start;
       corrected_marker <= issue_marker;
       if (issue_valid || issue_marker) begin
         corrected_ctx <= issue_ctx;
@@ -220,7 +225,7 @@ module icf_slicer (
   assign soft_i = sat11(difference(corrected_i, decision_i));
   assign soft_q = sat11(difference(corrected_q, decision_q));
 
-  // Register the output word
+  // Register the output word. Only a start forms a noise sample.
   logic        decided_valid;
   logic        decided_gap;
   logic [11:0] decided_i;
@@ -240,10 +245,10 @@ module icf_slicer (
       delayed_q <= '0;
     end else begin
       out_valid <= corrected_valid || corrected_marker;
-      decided_valid <= corrected_valid;
+      decided_valid <= corrected_start;
       if (corrected_valid) begin
-        out_data <= {KIND_DECISION, 2'b00, corrected_ctx, corrected_gap, index_i, index_q,
-                     soft_i, soft_q};
+        out_data <= {corrected_start ? KIND_DECISION : KIND_UNCANCELLED, 2'b00, corrected_ctx,
+                     corrected_gap, index_i, index_q, soft_i, soft_q};
         decided_gap <= corrected_gap;
         decided_i <= decision_i;
         decided_q <= decision_q;

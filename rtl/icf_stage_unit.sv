@@ -1,6 +1,9 @@
 // Lattice stage unit
 
-module icf_stage_unit (
+module icf_stage_unit #(
+  parameter int FIRST_PASS = 0,
+  parameter int PASSES = 2
+) (
   input  logic               clk,
   // The assertions also take the reset as their disable condition.
   /* verilator lint_off SYNCASYNCNET */
@@ -21,7 +24,7 @@ module icf_stage_unit (
   input  logic signed [11:0] b_in_i,
   input  logic signed [11:0] b_in_q,
 
-  // Hand-off to the next unit, whose J is this unit's J+8
+  // Hand-off to the next unit, whose J is this unit's J+8 with one pass each
   output logic               next_valid,
   output logic [4:0]         next_ctx,
   output logic               next_clear,
@@ -31,16 +34,15 @@ module icf_stage_unit (
   output logic signed [11:0] b_out_i,
   output logic signed [11:0] b_out_q,
 
-  // Prediction terms, one stage a clock
+  // Prediction terms, one stage a clock, numbered 0 to 15 over both passes
   output logic               term_valid,
-  output logic [2:0]         term_stage,
+  output logic [3:0]         term_stage,
   output logic [4:0]         term_ctx,
   output logic signed [13:0] term_i,
   output logic signed [13:0] term_q
 );
 
   // Clocks after the read clock of a stage
-  localparam int READ_DATA = 2;
   localparam int EARLY = 3;
   localparam int FORWARD = 4;
   localparam int BACKWARD = 5;
@@ -48,7 +50,17 @@ module icf_stage_unit (
   localparam int UPDATE = 7;
   localparam int WRITE = 8;
 
-  localparam logic [2:0] LAST_STAGE = 3'd7;
+  // Count stages over the passes that the unit runs
+  localparam int LAST_PASS = FIRST_PASS + PASSES - 1;
+  localparam int STAGE_BITS = (PASSES == 2) ? 4 : 3;
+  localparam logic [STAGE_BITS-1:0] LAST_STAGE = STAGE_BITS'(8 * PASSES - 1);
+
+  function automatic logic pass_of(input logic [STAGE_BITS-1:0] stage);
+    if (PASSES == 2) begin
+      return stage[STAGE_BITS-1];
+    end
+    return 1'(FIRST_PASS);
+  endfunction
 
   // Clamp, round and take the power level
   function automatic logic signed [11:0] clamp12(input logic signed [25:0] value);
@@ -89,19 +101,19 @@ module icf_stage_unit (
   endfunction
 
   // Sequence the reads of a symbol
-  logic       read_busy;
-  logic [2:0] read_stage;
-  logic [4:0] read_ctx;
-  logic       read_clear;
-  logic [2:0] read_step;
-  logic       lookup_valid;
-  logic [2:0] lookup_stage;
-  logic [4:0] lookup_ctx;
-  logic       lookup_clear;
-  logic [2:0] lookup_step;
+  logic                  read_busy;
+  logic [STAGE_BITS-1:0] read_stage;
+  logic [4:0]            read_ctx;
+  logic                  read_clear;
+  logic [2:0]            read_step;
+  logic                  lookup_valid;
+  logic [STAGE_BITS-1:0] lookup_stage;
+  logic [4:0]            lookup_ctx;
+  logic                  lookup_clear;
+  logic [2:0]            lookup_step;
 
   assign lookup_valid = start_valid || read_busy;
-  assign lookup_stage = read_busy ? read_stage : 3'd0;
+  assign lookup_stage = read_busy ? read_stage : '0;
   assign lookup_ctx = read_busy ? read_ctx : start_ctx;
   assign lookup_clear = read_busy ? read_clear : start_clear;
   assign lookup_step = read_busy ? read_step : start_step;
@@ -109,7 +121,7 @@ module icf_stage_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       read_busy <= 1'b0;
-      read_stage <= 3'd0;
+      read_stage <= '0;
       read_ctx <= 5'd0;
       read_clear <= 1'b0;
       read_step <= 3'd0;
@@ -119,7 +131,7 @@ module icf_stage_unit (
       next_step <= 3'd0;
     end else begin
       read_busy <= lookup_valid && lookup_stage != LAST_STAGE;
-      read_stage <= lookup_stage + 3'd1;
+      read_stage <= lookup_stage + STAGE_BITS'(1);
       read_ctx <= lookup_ctx;
       read_clear <= lookup_clear;
       read_step <= lookup_step;
@@ -130,19 +142,25 @@ module icf_stage_unit (
     end
   end
 
-  // Carry each stage's control along the pipeline
-  logic [WRITE:1] pipe_valid;
-  logic [2:0]     pipe_stage [1:WRITE];
-  logic [4:0]     pipe_ctx [1:WRITE];
-  logic [2:1]     pipe_clear;
-  logic [2:0]     pipe_step [1:EARLY];
+  // Carry each stage's control along the pipeline. The first stage of the
+  // unit travels as its own flag, to keep the error selects off the stage
+  // compare.
+  logic [WRITE:1]              pipe_valid;
+  logic [STAGE_BITS-1:0]       pipe_stage [1:WRITE];
+  logic [4:0]                  pipe_ctx [1:WRITE];
+  logic [BACKWARD:1]           pipe_first;
+  logic                        pipe_clear;
+  logic [LAST_PASS:FIRST_PASS] read_pick;
+  logic [2:0]                  pipe_step [1:EARLY];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pipe_valid <= '0;
-      pipe_clear <= '0;
+      pipe_first <= '0;
+      pipe_clear <= 1'b0;
+      read_pick <= '0;
       for (int delay = 1; delay <= WRITE; delay++) begin
-        pipe_stage[delay] <= 3'd0;
+        pipe_stage[delay] <= '0;
         pipe_ctx[delay] <= 5'd0;
       end
       for (int delay = 1; delay <= EARLY; delay++) begin
@@ -150,7 +168,11 @@ module icf_stage_unit (
       end
     end else begin
       pipe_valid <= {pipe_valid[WRITE-1:1], lookup_valid};
-      pipe_clear <= {pipe_clear[1], lookup_clear};
+      pipe_first <= {pipe_first[BACKWARD-1:1], !read_busy};
+      pipe_clear <= lookup_clear;
+      for (int pass = FIRST_PASS; pass <= LAST_PASS; pass++) begin
+        read_pick[pass] <= !pipe_clear && pass_of(pipe_stage[1]) == 1'(pass);
+      end
       pipe_stage[1] <= lookup_stage;
       pipe_ctx[1] <= lookup_ctx;
       pipe_step[1] <= lookup_step;
@@ -175,28 +197,51 @@ module icf_stage_unit (
     .gclk      (pipe_clk)
   );
 
-  // Read and write the stage state
-  logic [63:0] mem_rd_data;
+  // Read and write each stage in the memory of its pass. Both memories sit in
+  // every unit, so that the macros keep their floorplan names without a
+  // generate level, and one of a pass that the unit does not run is empty.
+  logic        lookup_pass;
+  logic        write_pass;
+  logic [63:0] mem_rd_data [2];
   logic [63:0] mem_wr_data;
 
-  icf_lattice_mem u_mem (
+  assign lookup_pass = pass_of(lookup_stage);
+  assign write_pass = pass_of(pipe_stage[WRITE]);
+
+  icf_lattice_mem #(
+    .USED (FIRST_PASS == 0)
+  ) u_mem0 (
     .clk     (clk),
-    .rd_en   (lookup_valid),
-    .rd_addr ({lookup_stage, lookup_ctx}),
-    .rd_data (mem_rd_data),
-    .wr_en   (pipe_valid[WRITE]),
-    .wr_addr ({pipe_stage[WRITE], pipe_ctx[WRITE]}),
+    .rd_en   (lookup_valid && !lookup_pass),
+    .rd_addr ({lookup_stage[2:0], lookup_ctx}),
+    .rd_data (mem_rd_data[0]),
+    .wr_en   (pipe_valid[WRITE] && !write_pass),
+    .wr_addr ({pipe_stage[WRITE][2:0], pipe_ctx[WRITE]}),
+    .wr_data (mem_wr_data)
+  );
+
+  icf_lattice_mem #(
+    .USED (LAST_PASS == 1)
+  ) u_mem1 (
+    .clk     (clk),
+    .rd_en   (lookup_valid && lookup_pass),
+    .rd_addr ({lookup_stage[2:0], lookup_ctx}),
+    .rd_data (mem_rd_data[1]),
+    .wr_en   (pipe_valid[WRITE] && write_pass),
+    .wr_addr ({pipe_stage[WRITE][2:0], pipe_ctx[WRITE]}),
     .wr_data (mem_wr_data)
   );
 
   // Register the read data at the macro pins
-  logic [63:0] pin_data;
+  logic [63:0] pin_data [FIRST_PASS:LAST_PASS];
 
   always_ff @(posedge pipe_clk) begin
-    pin_data <= mem_rd_data;
+    for (int pass = FIRST_PASS; pass <= LAST_PASS; pass++) begin
+      pin_data[pass] <= mem_rd_data[pass];
+    end
   end
 
-  // Force the state to zero on a clear
+  // Take the word of the stage's pass, or zero on a clear
   logic        [63:0] stored;
   logic signed [15:0] k2_i;
   logic signed [15:0] k2_q;
@@ -204,7 +249,13 @@ module icf_stage_unit (
   logic signed [11:0] bd2_q;
   logic        [7:0]  pw2;
 
-  assign stored = pipe_clear[READ_DATA] ? 64'd0 : pin_data;
+  always_comb begin
+    stored = '0;
+    for (int pass = FIRST_PASS; pass <= LAST_PASS; pass++) begin
+      stored = stored | ({64{read_pick[pass]}} & pin_data[pass]);
+    end
+  end
+
   assign k2_i = stored[63:48];
   assign k2_q = stored[47:32];
   assign bd2_i = stored[31:20];
@@ -271,8 +322,8 @@ module icf_stage_unit (
   logic        [7:0]  pw5;
   logic        [4:0]  shift5;
 
-  assign f_prev_i = (pipe_stage[FORWARD] == 3'd0) ? f_in_i : f_i;
-  assign f_prev_q = (pipe_stage[FORWARD] == 3'd0) ? f_in_q : f_q;
+  assign f_prev_i = pipe_first[FORWARD] ? f_in_i : f_i;
+  assign f_prev_q = pipe_first[FORWARD] ? f_in_q : f_q;
 
   always_ff @(posedge pipe_clk) begin
     f_i <= clamp12(26'(f_prev_i) + 26'(early_i));
@@ -312,8 +363,8 @@ module icf_stage_unit (
   logic        [7:0]  pw6;
   logic        [4:0]  shift6;
 
-  assign b_prev_i = (pipe_stage[BACKWARD] == 3'd0) ? b_in_i : b_i;
-  assign b_prev_q = (pipe_stage[BACKWARD] == 3'd0) ? b_in_q : b_q;
+  assign b_prev_i = pipe_first[BACKWARD] ? b_in_i : b_i;
+  assign b_prev_q = pipe_first[BACKWARD] ? b_in_q : b_q;
 
   always_ff @(posedge pipe_clk) begin
     b_i <= clamp12(26'(bd5_i) + 26'(round15(back_re)));
@@ -393,7 +444,7 @@ module icf_stage_unit (
   assign b_out_i = b_i;
   assign b_out_q = b_q;
   assign term_valid = pipe_valid[TERM];
-  assign term_stage = pipe_stage[TERM];
+  assign term_stage = {pass_of(pipe_stage[TERM]), pipe_stage[TERM][2:0]};
   assign term_ctx = pipe_ctx[TERM];
   assign term_i = term_round_i;
   assign term_q = term_round_q;
@@ -401,8 +452,9 @@ module icf_stage_unit (
   // Check the start spacing
   assert property (@(posedge clk) disable iff (!rst_n) !(start_valid && read_busy));
 
-  // Check that a read and a write never meet on one address
+  // Check that a read and a write never meet on one address of one memory
   assert property (@(posedge clk) disable iff (!rst_n)
-    !(lookup_valid && pipe_valid[WRITE] && {lookup_stage, lookup_ctx} == {pipe_stage[WRITE], pipe_ctx[WRITE]}));
+    !(lookup_valid && pipe_valid[WRITE] && lookup_pass == write_pass
+      && {lookup_stage[2:0], lookup_ctx} == {pipe_stage[WRITE][2:0], pipe_ctx[WRITE]}));
 
 endmodule

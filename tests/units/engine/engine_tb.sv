@@ -1,12 +1,15 @@
 // Lattice engine testbench
 
-module engine_tb;
+module engine_tb #(
+  parameter int STAGE_UNITS = 1
+);
 
   localparam int CONTEXTS = 32;
   localparam int STAGES = 16;
-  localparam int UNIT_STAGES = 8;
+  localparam int PASS_STAGES = 8;
   localparam int REISSUE = 24;
-  localparam int START_SPACING = 8;
+  localparam int START_SPACING = 16 / STAGE_UNITS;
+  localparam int ROTATION = (REISSUE + START_SPACING - 1) / START_SPACING;
   localparam int NOISE = 3;
   localparam int WRITE = 8;
   localparam int SYMBOLS = 4000;
@@ -35,7 +38,7 @@ module engine_tb;
     end
   end
 
-  // Instantiate the engine
+  // Instantiate the engine as the lane does
   logic               su0_next_valid;
   logic [4:0]         su0_next_ctx;
   logic               su0_next_clear;
@@ -45,27 +48,22 @@ module engine_tb;
   logic signed [11:0] su0_b_i;
   logic signed [11:0] su0_b_q;
   logic               su0_term_valid;
-  logic [2:0]         su0_term_stage;
+  logic [3:0]         su0_term_stage;
   logic [4:0]         su0_term_ctx;
   logic signed [13:0] su0_term_i;
   logic signed [13:0] su0_term_q;
-  logic               su1_next_valid;
-  logic [4:0]         su1_next_ctx;
-  logic               su1_next_clear;
-  logic [2:0]         su1_next_step;
-  logic signed [11:0] su1_f_i;
-  logic signed [11:0] su1_f_q;
-  logic signed [11:0] su1_b_i;
-  logic signed [11:0] su1_b_q;
-  logic               su1_term_valid;
-  logic [2:0]         su1_term_stage;
-  logic [4:0]         su1_term_ctx;
-  logic signed [13:0] su1_term_i;
-  logic signed [13:0] su1_term_q;
+  logic               last_valid;
+  logic [3:0]         last_stage;
+  logic [4:0]         last_ctx;
+  logic signed [13:0] last_i;
+  logic signed [13:0] last_q;
   logic signed [11:0] pred_i;
   logic signed [11:0] pred_q;
 
-  icf_stage_unit u_su0 (
+  icf_stage_unit #(
+    .FIRST_PASS (0),
+    .PASSES     (2 / STAGE_UNITS)
+  ) u_su0 (
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (1'b0),
@@ -93,46 +91,110 @@ module engine_tb;
     .term_q      (su0_term_q)
   );
 
-  icf_stage_unit u_su1 (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (1'b0),
-    .test_mode   (1'b0),
-    .start_valid (su0_next_valid),
-    .start_ctx   (su0_next_ctx),
-    .start_clear (su0_next_clear),
-    .start_step  (su0_next_step),
-    .f_in_i      (su0_f_i),
-    .f_in_q      (su0_f_q),
-    .b_in_i      (su0_b_i),
-    .b_in_q      (su0_b_q),
-    .next_valid  (su1_next_valid),
-    .next_ctx    (su1_next_ctx),
-    .next_clear  (su1_next_clear),
-    .next_step   (su1_next_step),
-    .f_out_i     (su1_f_i),
-    .f_out_q     (su1_f_q),
-    .b_out_i     (su1_b_i),
-    .b_out_q     (su1_b_q),
-    .term_valid  (su1_term_valid),
-    .term_stage  (su1_term_stage),
-    .term_ctx    (su1_term_ctx),
-    .term_i      (su1_term_i),
-    .term_q      (su1_term_q)
-  );
+  // Reach the pass 1 memory in either unit. The probes show each memory's
+  // ports, and the words are loaded into its banks once pass1_loading is set.
+  logic [63:0] pass1_words [256];
+  bit          pass1_loading = 1'b0;
+  logic        probe_rd_en [2];
+  logic [7:0]  probe_rd_addr [2];
+  logic        probe_wr_en [2];
+  logic [7:0]  probe_wr_addr [2];
+  logic [63:0] probe_wr_data [2];
+
+  assign probe_rd_en[0] = u_su0.u_mem0.rd_en;
+  assign probe_rd_addr[0] = u_su0.u_mem0.rd_addr;
+  assign probe_wr_en[0] = u_su0.u_mem0.wr_en;
+  assign probe_wr_addr[0] = u_su0.u_mem0.wr_addr;
+  assign probe_wr_data[0] = u_su0.u_mem0.wr_data;
+
+  if (STAGE_UNITS == 2) begin : g_units
+    logic               su1_next_valid;
+    logic [4:0]         su1_next_ctx;
+    logic               su1_next_clear;
+    logic [2:0]         su1_next_step;
+    logic signed [11:0] su1_f_i;
+    logic signed [11:0] su1_f_q;
+    logic signed [11:0] su1_b_i;
+    logic signed [11:0] su1_b_q;
+
+    icf_stage_unit #(
+      .FIRST_PASS (1),
+      .PASSES     (1)
+    ) u_su1 (
+      .clk         (clk),
+      .rst_n       (rst_n),
+      .scan_en     (1'b0),
+      .test_mode   (1'b0),
+      .start_valid (su0_next_valid),
+      .start_ctx   (su0_next_ctx),
+      .start_clear (su0_next_clear),
+      .start_step  (su0_next_step),
+      .f_in_i      (su0_f_i),
+      .f_in_q      (su0_f_q),
+      .b_in_i      (su0_b_i),
+      .b_in_q      (su0_b_q),
+      .next_valid  (su1_next_valid),
+      .next_ctx    (su1_next_ctx),
+      .next_clear  (su1_next_clear),
+      .next_step   (su1_next_step),
+      .f_out_i     (su1_f_i),
+      .f_out_q     (su1_f_q),
+      .b_out_i     (su1_b_i),
+      .b_out_q     (su1_b_q),
+      .term_valid  (last_valid),
+      .term_stage  (last_stage),
+      .term_ctx    (last_ctx),
+      .term_i      (last_i),
+      .term_q      (last_q)
+    );
+
+    assign probe_rd_en[1] = u_su1.u_mem1.rd_en;
+    assign probe_rd_addr[1] = u_su1.u_mem1.rd_addr;
+    assign probe_wr_en[1] = u_su1.u_mem1.wr_en;
+    assign probe_wr_addr[1] = u_su1.u_mem1.wr_addr;
+    assign probe_wr_data[1] = u_su1.u_mem1.wr_data;
+
+    initial begin
+      wait (pass1_loading);
+      for (int addr = 0; addr < 256; addr++) begin
+        u_su1.u_mem1.u_bank_a.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = pass1_words[addr][63:32];
+        u_su1.u_mem1.u_bank_b.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = pass1_words[addr][31:0];
+      end
+    end
+  end else begin : g_units
+    assign last_valid = su0_term_valid && su0_term_stage[3];
+    assign last_stage = su0_term_stage;
+    assign last_ctx = su0_term_ctx;
+    assign last_i = su0_term_i;
+    assign last_q = su0_term_q;
+
+    assign probe_rd_en[1] = u_su0.u_mem1.rd_en;
+    assign probe_rd_addr[1] = u_su0.u_mem1.rd_addr;
+    assign probe_wr_en[1] = u_su0.u_mem1.wr_en;
+    assign probe_wr_addr[1] = u_su0.u_mem1.wr_addr;
+    assign probe_wr_data[1] = u_su0.u_mem1.wr_data;
+
+    initial begin
+      wait (pass1_loading);
+      for (int addr = 0; addr < 256; addr++) begin
+        u_su0.u_mem1.u_bank_a.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = pass1_words[addr][63:32];
+        u_su0.u_mem1.u_bank_b.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = pass1_words[addr][31:0];
+      end
+    end
+  end
 
   icf_pred_acc u_pred (
     .clk         (clk),
     .rst_n       (rst_n),
-    .first_valid (su0_term_valid),
-    .first_stage (su0_term_stage),
+    .first_valid (su0_term_valid && !su0_term_stage[3]),
+    .first_stage (su0_term_stage[2:0]),
     .first_i     (su0_term_i),
     .first_q     (su0_term_q),
-    .last_valid  (su1_term_valid),
-    .last_stage  (su1_term_stage),
-    .last_ctx    (su1_term_ctx),
-    .last_i      (su1_term_i),
-    .last_q      (su1_term_q),
+    .last_valid  (last_valid),
+    .last_stage  (last_stage[2:0]),
+    .last_ctx    (last_ctx),
+    .last_i      (last_i),
+    .last_q      (last_q),
     .read_ctx    (read_ctx),
     .read_i      (pred_i),
     .read_q      (pred_q)
@@ -190,7 +252,7 @@ module engine_tb;
   int hits_shift;
   int hits_prediction_clamp;
 
-  // Expect lattice writes by unit and clock
+  // Expect lattice writes by pass memory and clock
   typedef struct packed {
     logic [7:0]  addr;
     logic [63:0] data;
@@ -241,7 +303,7 @@ module engine_tb;
     longint energy;
     longint pwn;
     write_t entry;
-    int     unit;
+    int     pass;
     f_i = v_i;
     f_q = v_q;
     b_i = v_i;
@@ -308,10 +370,10 @@ module engine_tb;
       model_bd_i[ctx][m] = b_i;
       model_bd_q[ctx][m] = b_q;
       model_pw[ctx][m] = pwn;
-      unit = m / UNIT_STAGES;
-      entry.addr = {3'(m % UNIT_STAGES), 5'(ctx)};
+      pass = m / PASS_STAGES;
+      entry.addr = {3'(m % PASS_STAGES), 5'(ctx)};
       entry.data = {16'(kn_i), 16'(kn_q), 12'(b_i), 12'(b_q), 8'(pwn)};
-      expected_write[unit][issue_clock + m + WRITE] = entry;
+      expected_write[pass][issue_clock + m + WRITE] = entry;
 
       f_i = fn_i;
       f_q = fn_q;
@@ -350,17 +412,17 @@ module engine_tb;
         model_pw[ctx][m] = longint'($urandom_range(255));
         word_a = {16'(model_k_i[ctx][m]), 16'(model_k_q[ctx][m])};
         word_b = {12'(model_bd_i[ctx][m]), 12'(model_bd_q[ctx][m]), 8'(model_pw[ctx][m])};
-        addr = {3'(m % UNIT_STAGES), 5'(ctx)};
-        if (m < UNIT_STAGES) begin
-          u_su0.u_mem.u_bank_a.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = word_a;
-          u_su0.u_mem.u_bank_b.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = word_b;
+        addr = {3'(m % PASS_STAGES), 5'(ctx)};
+        if (m < PASS_STAGES) begin
+          u_su0.u_mem0.u_bank_a.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = word_a;
+          u_su0.u_mem0.u_bank_b.u_sram.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = word_b;
         end else begin
-          u_su1.u_mem.u_bank_a.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = word_a;
-          u_su1.u_mem.u_bank_b.u_macro.i_SRAM_2P_behavioral_bm_bist.mem_arr[addr] = word_b;
+          pass1_words[addr] = {word_a, word_b};
         end
       end
       state_known[ctx] = 1'b1;
     end
+    pass1_loading = 1'b1;
   endtask
 
   // Draw noise that is wideband, narrowband, quiet, a carrier flipping its
@@ -433,39 +495,27 @@ module engine_tb;
 
   task automatic check_clock();
     write_t seen;
-    logic   write_en [2];
-    logic   read_en [2];
-    logic [7:0] write_addr [2];
-    logic [7:0] read_addr [2];
-    logic [63:0] write_data [2];
-    write_en[0] = u_su0.u_mem.wr_en;
-    write_en[1] = u_su1.u_mem.wr_en;
-    read_en[0] = u_su0.u_mem.rd_en;
-    read_en[1] = u_su1.u_mem.rd_en;
-    write_addr[0] = u_su0.u_mem.wr_addr;
-    write_addr[1] = u_su1.u_mem.wr_addr;
-    read_addr[0] = u_su0.u_mem.rd_addr;
-    read_addr[1] = u_su1.u_mem.rd_addr;
-    write_data[0] = u_su0.u_mem.wr_data;
-    write_data[1] = u_su1.u_mem.wr_data;
-    for (int unit = 0; unit < 2; unit++) begin
-      assert (!(read_en[unit] && write_en[unit] && read_addr[unit] == write_addr[unit]))
-        else report_error($sformatf("unit %0d reads and writes address %02x in one clock", unit, read_addr[unit]));
-      if (write_en[unit]) begin
-        if (!expected_write[unit].exists(now)) begin
-          report_error($sformatf("unit %0d writes address %02x with no write due", unit, write_addr[unit]));
+    for (int pass = 0; pass < 2; pass++) begin
+      assert (!(probe_rd_en[pass] && probe_wr_en[pass] && probe_rd_addr[pass] == probe_wr_addr[pass]))
+        else report_error($sformatf("pass %0d memory reads and writes address %02x in one clock", pass,
+                                    probe_rd_addr[pass]));
+      if (probe_wr_en[pass]) begin
+        if (!expected_write[pass].exists(now)) begin
+          report_error($sformatf("pass %0d memory writes address %02x with no write due", pass,
+                                 probe_wr_addr[pass]));
         end else begin
-          seen = expected_write[unit][now];
-          if (seen.addr !== write_addr[unit] || seen.data !== write_data[unit]) begin
-            report_error($sformatf("unit %0d write %02x:%016x, model %02x:%016x", unit, write_addr[unit],
-                                   write_data[unit], seen.addr, seen.data));
+          seen = expected_write[pass][now];
+          if (seen.addr !== probe_wr_addr[pass] || seen.data !== probe_wr_data[pass]) begin
+            report_error($sformatf("pass %0d write %02x:%016x, model %02x:%016x", pass, probe_wr_addr[pass],
+                                   probe_wr_data[pass], seen.addr, seen.data));
           end
-          expected_write[unit].delete(now);
+          expected_write[pass].delete(now);
           writes_checked++;
         end
-      end else if (expected_write[unit].exists(now)) begin
-        report_error($sformatf("unit %0d misses its write of address %02x", unit, expected_write[unit][now].addr));
-        expected_write[unit].delete(now);
+      end else if (expected_write[pass].exists(now)) begin
+        report_error($sformatf("pass %0d memory misses its write of address %02x", pass,
+                               expected_write[pass][now].addr));
+        expected_write[pass].delete(now);
       end
     end
 
@@ -497,8 +547,9 @@ module engine_tb;
 
     case (pattern)
       0: begin
-        // Rotate three contexts, each reissued after exactly 24 clocks
-        ctx = (pattern_ctx + (issued % 3)) % CONTEXTS;
+        // Rotate contexts at the start spacing, each reissued after 24
+        // clocks with two stage units and after 32 with one
+        ctx = (pattern_ctx + (issued % ROTATION)) % CONTEXTS;
         go = eligible(ctx);
       end
       1: begin
@@ -514,9 +565,15 @@ module engine_tb;
         end
       end
       default: begin
-        // Reissue one context as fast as the rule allows
-        ctx = eligible(pattern_ctx) ? pattern_ctx : $urandom_range(CONTEXTS - 1);
-        go = eligible(ctx);
+        // Reissue one context as fast as the rule allows, with other contexts
+        // in the clocks before it where the start spacing leaves room
+        if (eligible(pattern_ctx)) begin
+          ctx = pattern_ctx;
+          go = 1'b1;
+        end else if (last_issue[pattern_ctx] + REISSUE - now >= START_SPACING) begin
+          ctx = $urandom_range(CONTEXTS - 1);
+          go = eligible(ctx);
+        end
       end
     endcase
     if (go) begin
@@ -595,7 +652,7 @@ module engine_tb;
       seed = 1;
     end
     void'($urandom(seed));
-    $display("engine_tb: seed %0d, %0d symbols", seed, SYMBOLS);
+    $display("engine_tb: %0d stage units, seed %0d, %0d symbols", STAGE_UNITS, seed, SYMBOLS);
     for (int ctx = 0; ctx < CONTEXTS; ctx++) begin
       source_kind[ctx] = ctx % 5;
       source_i[ctx] = noise_between(-1500, 1500);
@@ -631,9 +688,9 @@ module engine_tb;
                                model_p_i[ctx], model_p_q[ctx]));
       end
     end
-    for (int unit = 0; unit < 2; unit++) begin
-      if (expected_write[unit].num() != 0) begin
-        report_error($sformatf("unit %0d left %0d writes undone", unit, expected_write[unit].num()));
+    for (int pass = 0; pass < 2; pass++) begin
+      if (expected_write[pass].num() != 0) begin
+        report_error($sformatf("pass %0d memory left %0d writes undone", pass, expected_write[pass].num()));
       end
     end
 

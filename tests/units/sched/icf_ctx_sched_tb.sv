@@ -2,16 +2,18 @@
 
 `timescale 1ns / 1ps
 
-module icf_ctx_sched_tb;
+module icf_ctx_sched_tb #(
+  parameter int STAGE_UNITS = 1
+);
 
   localparam int FRAME = 27;
-  localparam int SLOTS = 3;
-  localparam int SLOT_SPACING = 9;
-  localparam int SLOT_DEPTH = 3;
+  localparam int SLOTS = (STAGE_UNITS == 2) ? 3 : 1;
+  localparam int SLOT_SPACING = FRAME / SLOTS;
+  localparam int SLOT_DEPTH = (STAGE_UNITS == 2) ? 3 : 4;
   localparam int NARROW_DEPTH = 16;
   localparam int FIRST_WAIT = 12;
   localparam int LATER_WAIT = 2;
-  localparam int START_GAP = 8;
+  localparam int START_GAP = 16 / STAGE_UNITS;
   localparam int CONTEXT_GAP = 24;
   localparam int NEVER = -1000;
 
@@ -21,6 +23,7 @@ module icf_ctx_sched_tb;
   logic [31:0] in_data = '0;
   logic        in_ready;
   logic        issue_valid;
+  logic        issue_start;
   logic        issue_marker;
   logic [4:0]  issue_ctx;
   logic        issue_clear;
@@ -30,7 +33,9 @@ module icf_ctx_sched_tb;
   logic [2:0]  issue_const;
   logic [2:0]  issue_step;
 
-  icf_ctx_sched dut (.*);
+  icf_ctx_sched #(
+    .STAGE_UNITS (STAGE_UNITS)
+  ) dut (.*);
 
   always #3.61685 clk = ~clk;
 
@@ -86,10 +91,12 @@ module icf_ctx_sched_tb;
   bit [4:0] model_owner[SLOTS];
   bit       model_first[SLOTS];
   bit       model_leaving[SLOTS];
+  bit       model_left_by_clear[SLOTS];
   bit [2:0] model_const[32];
   bit [2:0] model_step[32];
   bit       model_wide[32];
   bit       model_clear[32];
+  bit       model_carry[32];
   int       last_issue[32];
   int       last_start;
   int       model_phase;
@@ -97,6 +104,7 @@ module icf_ctx_sched_tb;
   logic [31:0] arrival_word;
   int       serial;
   bit       expect_valid;
+  bit       expect_start;
   bit       expect_marker;
   record_t  expect_record;
   bit       expect_ready;
@@ -112,9 +120,17 @@ module icf_ctx_sched_tb;
   int slot_waits = 0;
   int wide_as_narrow = 0;
   int marker_holds = 0;
+  int unit_waits = 0;
+  int uncancelled_issued = 0;
+  int carried_clears = 0;
+  int releases_by_clear = 0;
+  int releases_by_settings = 0;
+  int ready_low_watched = 0;
+  bit watch_ready = 1'b0;
   int dut_last_start;
   int dut_last_issue[32];
   int issue_times[32][$];
+  bit issue_started[32][$];
   int start_times[$];
 
   int shown = 30;
@@ -132,12 +148,14 @@ module icf_ctx_sched_tb;
       model_owner[s] = '0;
       model_first[s] = 1'b0;
       model_leaving[s] = 1'b0;
+      model_left_by_clear[s] = 1'b0;
     end
     for (int c = 0; c < 32; c++) begin
       model_const[c] = '0;
       model_step[c] = '0;
       model_wide[c] = 1'b0;
       model_clear[c] = 1'b1;
+      model_carry[c] = 1'b0;
       last_issue[c] = NEVER;
       dut_last_issue[c] = NEVER;
     end
@@ -146,6 +164,7 @@ module icf_ctx_sched_tb;
     model_phase = 0;
     arrival_pending = 1'b0;
     expect_valid = 1'b0;
+    expect_start = 1'b0;
     expect_marker = 1'b0;
     expect_ready = 1'b0;
   endfunction
@@ -184,18 +203,22 @@ module icf_ctx_sched_tb;
   function automatic void model_cycle(bit accepted_now);
     int      slot_choice = -1;
     bit      narrow_go = 1'b0;
+    bit      uncancelled_go = 1'b0;
     bit      marker_go = 1'b0;
     bit      window = 1'b0;
+    bit      every_slot_held = 1'b1;
     bit      release_slot[SLOTS];
     bit      owned_start[SLOTS];
     bit      taken[SLOTS];
     int      total;
 
-    // Choose the start. A slot whose owner was marked narrow is released once
-    // its queue is empty, and is free for an arriving symbol in that clock.
+    // Choose the start. A slot whose owner was marked narrow or cleared is
+    // released once its queue is empty, and is free for an arriving symbol in
+    // that clock. A slot head also waits for the stage unit.
     for (int s = 0; s < SLOTS; s++) begin
       release_slot[s] = model_owned[s] && model_leaving[s] && slot_size(s) == 0;
       owned_start[s] = model_owned[s] && !release_slot[s];
+      if (!owned_start[s]) every_slot_held = 1'b0;
       taken[s] = 1'b0;
       if (model_owned[s] && (s * SLOT_SPACING - model_phase + FRAME) % FRAME < START_GAP) begin
         window = 1'b1;
@@ -207,16 +230,26 @@ module icf_ctx_sched_tb;
           if (older_narrow(head)) begin
             slot_waits++;
           end else if (cycle - last_issue[head.ctx] >= CONTEXT_GAP) begin
-            slot_choice = s;
+            if (cycle - last_start >= START_GAP) slot_choice = s;
+            else unit_waits++;
           end
         end
       end
     end
+
+    // The narrow head issues uncancelled while every slot is held by another
+    // context, and otherwise starts under the calendar's rules
     if (narrow_model.size() > 0) begin
       record_t head = narrow_model[0];
       bit behind = older_slot(head);
+      bit head_free = every_slot_held;
       if (behind) narrow_waits++;
-      if (!head.marker) begin
+      for (int s = 0; s < SLOTS; s++) begin
+        if (owned_start[s] && model_owner[s] == head.ctx) head_free = 1'b0;
+      end
+      if (!head.marker && head_free) begin
+        uncancelled_go = slot_choice < 0;
+      end else if (!head.marker) begin
         narrow_go = cycle - last_start >= START_GAP && !window
                  && cycle - last_issue[head.ctx] >= CONTEXT_GAP && !behind;
       end else begin
@@ -225,16 +258,24 @@ module icf_ctx_sched_tb;
       end
     end
 
-    expect_valid = slot_choice >= 0 || narrow_go;
+    expect_valid = slot_choice >= 0 || narrow_go || uncancelled_go;
+    expect_start = slot_choice >= 0 || narrow_go;
     expect_marker = marker_go;
     if (slot_choice >= 0) begin
       expect_record = slot_model[slot_head(slot_choice)];
       slot_model.delete(slot_head(slot_choice));
       model_first[slot_choice] = 1'b0;
-    end else if (narrow_go || marker_go) begin
+    end else if (narrow_go || uncancelled_go || marker_go) begin
       expect_record = narrow_model.pop_front();
     end
+
+    // A start takes a clear that an uncancelled symbol carried before it
     if (expect_valid) begin
+      if (expect_start && model_carry[expect_record.ctx] && !expect_record.clear) carried_clears++;
+      expect_record.clear = expect_record.clear || model_carry[expect_record.ctx];
+      model_carry[expect_record.ctx] = !expect_start && expect_record.clear;
+    end
+    if (expect_start) begin
       last_issue[expect_record.ctx] = cycle;
       last_start = cycle;
     end
@@ -290,11 +331,20 @@ module icf_ctx_sched_tb;
           model_step[ctx] = arrival_word[21:19];
           model_wide[ctx] = arrival_word[18];
           for (int s = 0; s < SLOTS; s++) begin
-            if (owned_start[s] && model_owner[s] == ctx && !arrival_word[18]) model_leaving[s] = 1'b1;
+            if (owned_start[s] && model_owner[s] == ctx && !arrival_word[18]) begin
+              model_leaving[s] = 1'b1;
+              model_left_by_clear[s] = 1'b0;
+            end
           end
         end
         2'd2: begin
           model_clear[ctx] = 1'b1;
+          for (int s = 0; s < SLOTS; s++) begin
+            if (owned_start[s] && model_owner[s] == ctx) begin
+              model_leaving[s] = 1'b1;
+              model_left_by_clear[s] = 1'b1;
+            end
+          end
         end
         default: begin
           narrow_model.push_back(entry);
@@ -304,6 +354,10 @@ module icf_ctx_sched_tb;
 
     // Release slots
     for (int s = 0; s < SLOTS; s++) begin
+      if (release_slot[s]) begin
+        if (model_left_by_clear[s]) releases_by_clear++;
+        else releases_by_settings++;
+      end
       if (release_slot[s] && !taken[s]) begin
         model_owned[s] = 1'b0;
         model_leaving[s] = 1'b0;
@@ -325,10 +379,10 @@ module icf_ctx_sched_tb;
       if (in_ready) fail("in_ready high during reset");
       model_reset();
     end else begin
-      if (issue_valid !== expect_valid || issue_marker !== expect_marker) begin
-        fail($sformatf("issue_valid %b issue_marker %b, expected %b %b (context %0d, serial %0d)",
-                       issue_valid, issue_marker, expect_valid, expect_marker, expect_record.ctx,
-                       expect_record.serial));
+      if (issue_valid !== expect_valid || issue_start !== expect_start || issue_marker !== expect_marker) begin
+        fail($sformatf("issue_valid %b issue_start %b issue_marker %b, expected %b %b %b (context %0d, serial %0d)",
+                       issue_valid, issue_start, issue_marker, expect_valid, expect_start, expect_marker,
+                       expect_record.ctx, expect_record.serial));
       end else if (issue_valid) begin
         if (issue_ctx !== expect_record.ctx || issue_clear !== expect_record.clear
             || issue_gap !== expect_record.gap || issue_i !== expect_record.sample_i
@@ -347,24 +401,31 @@ module icf_ctx_sched_tb;
         fail($sformatf("in_ready %b, expected %b", in_ready, expect_ready));
       end
 
-      // Check the rules at the outputs alone
+      // Check the rules at the outputs alone. Uncancelled symbols start
+      // nothing and keep neither rule.
       if (issue_valid && issue_marker) fail("symbol and marker issue in one clock");
-      if (issue_valid) begin
+      if (issue_start && !issue_valid) fail("start without a symbol");
+      if (issue_start) begin
         if (cycle - dut_last_start < START_GAP) begin
           fail($sformatf("start %0d clocks after the last", cycle - dut_last_start));
         end
         if (cycle - dut_last_issue[issue_ctx] < CONTEXT_GAP) begin
-          fail($sformatf("context %0d issued %0d clocks after its last issue", issue_ctx,
+          fail($sformatf("context %0d started %0d clocks after its last start", issue_ctx,
                          cycle - dut_last_issue[issue_ctx]));
         end
         dut_last_start = cycle;
         dut_last_issue[issue_ctx] = cycle;
-        issue_times[issue_ctx].push_back(cycle);
         start_times.push_back(cycle);
+      end
+      if (issue_valid) begin
+        issue_times[issue_ctx].push_back(cycle);
+        issue_started[issue_ctx].push_back(issue_start);
         symbols_issued++;
+        if (!issue_start) uncancelled_issued++;
       end
       if (issue_marker) markers_issued++;
       if (!in_ready) ready_low_cycles++;
+      if (!in_ready && watch_ready) ready_low_watched++;
 
       accepted_now = in_valid && in_ready;
       model_cycle(accepted_now);
@@ -403,6 +464,7 @@ module icf_ctx_sched_tb;
     rst_n <= 1'b1;
     for (int c = 0; c < 32; c++) begin
       issue_times[c].delete();
+      issue_started[c].delete();
     end
     start_times.delete();
   endtask
@@ -417,17 +479,51 @@ module icf_ctx_sched_tb;
     repeat (40) @(posedge clk);
   endtask
 
-  // Check that each symbol issues one frame after the one before
+  // Check that each symbol starts one frame after the one before
   task automatic check_frame_spacing(string name, int ctx, int symbols);
     if (issue_times[ctx].size() != symbols) begin
       fail($sformatf("%s: context %0d issued %0d symbols, expected %0d", name, ctx,
                      issue_times[ctx].size(), symbols));
+    end
+    foreach (issue_started[ctx][n]) begin
+      if (!issue_started[ctx][n]) begin
+        fail($sformatf("%s: context %0d symbol %0d issued uncancelled", name, ctx, n));
+      end
     end
     for (int n = 1; n < issue_times[ctx].size(); n++) begin
       if (issue_times[ctx][n] - issue_times[ctx][n - 1] != FRAME) begin
         fail($sformatf("%s: context %0d symbol %0d issued %0d clocks after the one before", name,
                        ctx, n, issue_times[ctx][n] - issue_times[ctx][n - 1]));
       end
+    end
+  endtask
+
+  // Count the symbols of a context that issued uncancelled
+  function automatic int uncancelled_count(int ctx);
+    int count = 0;
+    foreach (issue_started[ctx][n]) begin
+      if (!issue_started[ctx][n]) count++;
+    end
+    return count;
+  endfunction
+
+  // Check wide channels that compete for the slots. As many as there are
+  // slots own one and start a frame apart, and the others issue every symbol
+  // uncancelled.
+  task automatic check_wide(string name, int first_ctx, int channels, int symbols);
+    int owners = 0;
+    int expected = channels < SLOTS ? channels : SLOTS;
+    for (int ctx = first_ctx; ctx < first_ctx + channels; ctx++) begin
+      if (uncancelled_count(ctx) == 0) begin
+        owners++;
+        check_frame_spacing(name, ctx, symbols);
+      end else if (uncancelled_count(ctx) != symbols || issue_times[ctx].size() != symbols) begin
+        fail($sformatf("%s: context %0d issued %0d symbols, %0d of them uncancelled, expected %0d and all or none",
+                       name, ctx, issue_times[ctx].size(), uncancelled_count(ctx), symbols));
+      end
+    end
+    if (owners != expected) begin
+      fail($sformatf("%s: %0d channels own a slot, expected %0d", name, owners, expected));
     end
   endtask
 
@@ -464,6 +560,8 @@ module icf_ctx_sched_tb;
     model_reset();
     serial = 0;
 
+    $display("sched bench: %0d stage units, %0d slots", STAGE_UNITS, SLOTS);
+
     $display("sched bench: three wide channels at random phases");
     for (int round = 0; round < 6; round++) begin
       apply_reset(4);
@@ -472,7 +570,7 @@ module icf_ctx_sched_tb;
         wide_channel(ctx, base + $urandom_range(0, 40), 12, ctx + 2, 8);
       end
       run_until_drained("random phases", 2000);
-      for (int ctx = 1; ctx <= 3; ctx++) check_frame_spacing("random phases", ctx, 12);
+      check_wide("random phases", 1, 3, 12);
     end
 
     $display("sched bench: three wide channels arriving at phases 26, 0 and 1");
@@ -482,14 +580,14 @@ module icf_ctx_sched_tb;
     wide_channel(5, base - 1, 10, 5, 0);
     wide_channel(6, base, 10, 7, 0);
     run_until_drained("phases 26, 0, 1", 2000);
-    for (int ctx = 4; ctx <= 6; ctx++) check_frame_spacing("phases 26, 0, 1", ctx, 10);
+    check_wide("phases 26, 0, 1", 4, 3, 10);
 
     $display("sched bench: three wide channels arriving together");
     apply_reset(4);
     base = cycle + 20;
     for (int ctx = 7; ctx <= 9; ctx++) wide_channel(ctx, base, 10, 4, 8);
     run_until_drained("together", 2000);
-    for (int ctx = 7; ctx <= 9; ctx++) check_frame_spacing("together", ctx, 10);
+    check_wide("together", 7, 3, 10);
 
     $display("sched bench: a wide channel started beside two running ones");
     for (int round = 0; round < 4; round++) begin
@@ -499,9 +597,9 @@ module icf_ctx_sched_tb;
       wide_channel(11, base + $urandom_range(0, 26), 16, 2, 8);
       wide_channel(12, base + 5 * FRAME + $urandom_range(0, 26), 10, 5, 8);
       run_until_drained("third started", 2000);
-      check_frame_spacing("third started", 10, 16);
-      check_frame_spacing("third started", 11, 16);
-      check_frame_spacing("third started", 12, 10);
+      check_wide("third started", 10, 2, 16);
+      if (SLOTS > 2) check_frame_spacing("third started", 12, 10);
+      else if (uncancelled_count(12) != 10) fail("third started: context 12 was not issued uncancelled");
     end
 
     $display("sched bench: one wide channel with narrow traffic");
@@ -530,15 +628,21 @@ module icf_ctx_sched_tb;
     schedule(base + 9 + FRAME, symbol_word(14, 105, 205, 1'b0));
     run_until_drained("settings and clear", 1000);
 
+    // A clear of an owner releases its slot once the queue is empty, so the
+    // next symbol takes a slot again. Only the model judges the phases here.
     $display("sched bench: clears while three wide channels run");
     apply_reset(4);
     base = cycle + 20;
+    restart = slot_takes;
     for (int ctx = 17; ctx <= 19; ctx++) wide_channel(ctx, base + $urandom_range(0, 26), 14, 4, 7);
     for (int n = 0; n < 14; n++) begin
       schedule(base + n * FRAME + $urandom_range(0, 26), clear_word(17 + n % 3));
     end
     run_until_drained("clears with wide", 2000);
-    for (int ctx = 17; ctx <= 19; ctx++) check_frame_spacing("clears with wide", ctx, 14);
+    for (int ctx = 17; ctx <= 19; ctx++) begin
+      if (issue_times[ctx].size() != 14) fail($sformatf("clears with wide: context %0d lost a symbol", ctx));
+    end
+    if (slot_takes - restart <= SLOTS) fail("clears with wide: no clear gave a slot back");
 
     $display("sched bench: two symbols of one narrow context 8 clocks apart");
     apply_reset(4);
@@ -571,7 +675,7 @@ module icf_ctx_sched_tb;
     for (int ctx = 21; ctx <= 23; ctx++) wide_channel(ctx, base + 3 * (ctx - 21), 12, 5, 0);
     for (int n = 0; n < 27; n++) schedule(base + 3 * FRAME + n * (FRAME + 1) - 2, marker_word(30));
     run_until_drained("markers at phases", 2000);
-    for (int ctx = 21; ctx <= 23; ctx++) check_frame_spacing("markers at phases", ctx, 12);
+    check_wide("markers at phases", 21, 3, 12);
     if (marker_holds == 0) fail("no marker was held back by a slot start");
 
     $display("sched bench: queue-full backpressure");
@@ -654,8 +758,8 @@ module icf_ctx_sched_tb;
 
     // Send the first symbol after the return in the clock before, in and
     // after the release of the old slot. Before it, the symbol joins the old
-    // slot queue. From the release on, it takes the slot 18 phases on, and
-    // the 24-clock rule then holds it for one frame.
+    // slot queue. From the release on, it takes a slot again: with three slots
+    // the one 18 phases on, where the 24-clock rule holds it for one frame.
     $display("sched bench: first symbol after the return at the slot release");
     for (int offset = -1; offset <= 1; offset++) begin
       apply_reset(4);
@@ -668,13 +772,17 @@ module icf_ctx_sched_tb;
         fail($sformatf("release clock, offset %0d: context 15 did not issue", offset));
       end else begin
         restart = issue_times[15][0] + 2 * FRAME - 1 + offset;
+        pick = slot_takes;
         for (int n = 0; n < 3; n++) schedule(restart + n * FRAME, symbol_word(15, n, n, 1'b0));
         run_until_drained("release clock", 2000);
+        if ((slot_takes != pick) != (offset >= 0)) begin
+          fail($sformatf("release clock, offset %0d: %0d slot takes after the return", offset, slot_takes - pick));
+        end
         if (issue_times[15].size() != 6) begin
           fail($sformatf("release clock, offset %0d: context 15 issued %0d symbols, expected 6", offset,
                          issue_times[15].size()));
         end else begin
-          if (((issue_times[15][3] - issue_times[15][2]) % FRAME == 0) != (offset < 0)) begin
+          if (SLOTS > 1 && ((issue_times[15][3] - issue_times[15][2]) % FRAME == 0) != (offset < 0)) begin
             fail($sformatf("release clock, offset %0d: first symbol issued %0d clocks after the last old one",
                            offset, issue_times[15][3] - issue_times[15][2]));
           end
@@ -686,6 +794,103 @@ module icf_ctx_sched_tb;
           end
         end
       end
+    end
+
+    // Hold every slot with a wide channel, then offer narrow symbols, a wide
+    // context that finds no slot and a clear. Each of them must issue
+    // uncancelled while in_ready stays high, and a clear that an uncancelled
+    // symbol took must reach the context's next start once the slots are free.
+    // The wide channels arrive on time 12 clocks before their phases, so that
+    // their own queues never hold two symbols, which takes in_ready low.
+    $display("sched bench: uncancelled symbols beside owned slots");
+    apply_reset(4);
+    base = cycle + 2 * FRAME - model_phase + 14;
+    for (int n = 0; n < SLOTS; n++) wide_channel(1 + n, base + n * SLOT_SPACING, 16, 3, 0);
+    restart = base + 3 * FRAME;
+    schedule(restart - 4, settings_word(20, 5, 1, 1'b1));
+    for (int n = 0; n < 10; n++) schedule(restart + n * FRAME + 13, symbol_word(20, n, n, 1'b0));
+    narrow_traffic(10, 4, restart, restart + 10 * FRAME, 2);
+    schedule(restart + 5 * FRAME + 1, clear_word(11));
+    for (int n = 0; n < SLOTS; n++) schedule(base + 17 * FRAME + n, settings_word(1 + n, 3, 3, 1'b0));
+    schedule(base + 18 * FRAME, symbol_word(11, 5, 5, 1'b0));
+    pick = uncancelled_issued;
+    choice = carried_clears;
+    while (cycle < restart) @(posedge clk);
+    watch_ready = 1'b1;
+    while (cycle < restart + 11 * FRAME) @(posedge clk);
+    watch_ready = 1'b0;
+    run_until_drained("uncancelled", 3000);
+    for (int n = 0; n < SLOTS; n++) check_frame_spacing("uncancelled", 1 + n, 16);
+    if (uncancelled_issued - pick != 10 + 10 * FRAME / 2) begin
+      fail($sformatf("uncancelled: %0d symbols issued uncancelled, expected %0d", uncancelled_issued - pick,
+                     10 + 10 * FRAME / 2));
+    end
+    if (ready_low_watched != 0) fail($sformatf("uncancelled: in_ready low for %0d clocks", ready_low_watched));
+    if (issue_started[11].size() == 0 || !issue_started[11][$]) fail("uncancelled: context 11 did not start at the end");
+    if (carried_clears == choice) fail("uncancelled: no carried clear reached a start");
+
+    // Start each slot's channel at every arrival phase, so that the longest
+    // first waits hold two of its symbols at once. in_ready must stay high,
+    // because the slot queue keeps room for them.
+    $display("sched bench: slot channels at every arrival phase");
+    for (int offset = 0; offset < FRAME; offset++) begin
+      apply_reset(4);
+      base = cycle + 2 * FRAME - model_phase + offset;
+      for (int n = 0; n < SLOTS; n++) wide_channel(1 + n, base + n * SLOT_SPACING, 6, 3, 0);
+      while (cycle < base) @(posedge clk);
+      watch_ready = 1'b1;
+      pick = ready_low_watched;
+      while (cycle < base + 6 * FRAME) @(posedge clk);
+      watch_ready = 1'b0;
+      run_until_drained("arrival phases", 3000);
+      for (int n = 0; n < SLOTS; n++) check_frame_spacing("arrival phases", 1 + n, 6);
+      if (ready_low_watched != pick) begin
+        fail($sformatf("arrival phases, offset %0d: in_ready low for %0d clocks", offset, ready_low_watched - pick));
+      end
+    end
+
+    // Give a slot back by a clear of its owner and then by narrow settings of
+    // the context that took it, each time to a wide context waiting without a
+    // slot
+    $display("sched bench: slot release by a clear and by narrow settings");
+    apply_reset(4);
+    base = cycle + 20;
+    pick = releases_by_clear;
+    choice = releases_by_settings;
+    schedule(base - 5, settings_word(1, 2, 2, 1'b1));
+    for (int n = 0; n < 14; n++) begin
+      if (n < 5 || n >= 9) schedule(base + n * FRAME, symbol_word(1, n, n, 1'b0));
+    end
+    for (int n = 1; n < SLOTS; n++) wide_channel(1 + n, base + n * SLOT_SPACING, 14, 2, 0);
+    schedule(base + 2 * FRAME - 5, settings_word(8, 4, 4, 1'b1));
+    for (int n = 2; n < 9; n++) schedule(base + n * FRAME + 4, symbol_word(8, n, n, 1'b0));
+    schedule(base + 5 * FRAME + 3, clear_word(1));
+    schedule(base + 9 * FRAME + 20, settings_word(8, 4, 4, 1'b0));
+    run_until_drained("slot release", 3000);
+    if (releases_by_clear == pick) fail("slot release: no slot was given back by a clear");
+    if (releases_by_settings == choice) fail("slot release: no slot was given back by narrow settings");
+    if (uncancelled_count(8) == 0 || uncancelled_count(8) == issue_times[8].size()) begin
+      fail("slot release: context 8 did not go from uncancelled to a slot");
+    end
+    if (uncancelled_count(1) == 0 || issue_started[1].size() != 10 || !issue_started[1][$]) begin
+      fail("slot release: context 1 did not lose its slot and take one again");
+    end
+
+    // Take a slot at every phase after a narrow start. With one stage unit
+    // the first slot phase can fall 12 to 15 clocks after that start, and
+    // then passes unused.
+    $display("sched bench: a slot taken just after a narrow start");
+    pick = unit_waits;
+    for (int offset = 0; offset < FRAME; offset++) begin
+      apply_reset(4);
+      base = cycle + 10;
+      schedule(base, settings_word(7, 1, 1, 1'b1));
+      schedule(base + 1, symbol_word(6, 1, 1, 1'b0));
+      for (int n = 0; n < 3; n++) schedule(base + 1 + offset + n * FRAME, symbol_word(7, n, n, 1'b0));
+      run_until_drained("slot after a start", 500);
+    end
+    if ((unit_waits != pick) != (START_GAP > FIRST_WAIT)) begin
+      fail($sformatf("slot after a start: %0d slot phases waited for the stage unit", unit_waits - pick));
     end
 
     $display("sched bench: reset in mid traffic");
@@ -726,6 +931,10 @@ module icf_ctx_sched_tb;
     $display("sched bench: %0d wide symbols served as narrow, %0d slot waits, %0d narrow waits",
              wide_as_narrow, slot_waits, narrow_waits);
     $display("sched bench: %0d markers held back by a slot start", marker_holds);
+    $display("sched bench: %0d symbols issued uncancelled, %0d carried clears, %0d slot phases waiting for the unit",
+             uncancelled_issued, carried_clears, unit_waits);
+    $display("sched bench: %0d slots given back by a clear and %0d by narrow settings", releases_by_clear,
+             releases_by_settings);
     if (slot_waits == 0 || narrow_waits == 0) begin
       fail("an ordering wait between the queues was never seen");
     end

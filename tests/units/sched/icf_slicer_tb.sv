@@ -7,6 +7,7 @@ module icf_slicer_tb;
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
   logic        issue_valid = 1'b0;
+  logic        issue_start = 1'b0;
   logic        issue_marker = 1'b0;
   logic [4:0]  issue_ctx = '0;
   logic        issue_clear = 1'b0;
@@ -90,8 +91,10 @@ module icf_slicer_tb;
     logic [11:0] noise_q;
   } expect_t;
 
+  // An uncancelled symbol (no start) is sliced without prediction and leaves
+  // as kind 1 with no noise sample
   function automatic expect_t model(int y_i, int y_q, int p_i, int p_q, logic clear, logic gap,
-                                    int code, logic [4:0] ctx);
+                                    int code, logic [4:0] ctx, logic start);
     expect_t result;
     int z_i;
     int z_q;
@@ -103,7 +106,7 @@ module icf_slicer_tb;
     int e_q;
     int index_i;
     int index_q;
-    if (clear) begin
+    if (clear || !start) begin
       p_i = 0;
       p_q = 0;
     end
@@ -125,7 +128,7 @@ module icf_slicer_tb;
     index_q = (q_q + levels(code) - 1) / 2;
     e_i = saturate(z_i - d_i, 11);
     e_q = saturate(z_q - d_q, 11);
-    result.word = {2'd0, 2'd0, ctx, gap, 4'(index_i), 4'(index_q), 11'(e_i), 11'(e_q)};
+    result.word = {start ? 2'd0 : 2'd1, 2'd0, ctx, gap, 4'(index_i), 4'(index_q), 11'(e_i), 11'(e_q)};
     result.noise_i = gap ? 12'(y_i) : 12'(saturate(y_i - d_i, 12));
     result.noise_q = gap ? 12'(y_q) : 12'(saturate(y_q - d_q, 12));
     result.cycle = 0;
@@ -137,6 +140,7 @@ module icf_slicer_tb;
   int errors = 0;
   int words_checked = 0;
   int noise_checked = 0;
+  int uncancelled_checked = 0;
   expect_t pending_out[$];
   expect_t pending_noise[$];
 
@@ -144,6 +148,7 @@ module icf_slicer_tb;
 
   task automatic drive_idle();
     issue_valid <= 1'b0;
+    issue_start <= 1'b0;
     issue_marker <= 1'b0;
     issue_i <= 12'(cycle * 37);
     issue_q <= 12'(cycle * 91);
@@ -158,11 +163,12 @@ module icf_slicer_tb;
 
   // Present one symbol in the coming clock and record its results
   task automatic send_symbol(int y_i, int y_q, int p_i, int p_q, logic clear, logic gap,
-                             int code, logic [4:0] ctx);
+                             int code, logic [4:0] ctx, logic start = 1'b1);
     expect_t result;
-    result = model(y_i, y_q, p_i, p_q, clear, gap, code, ctx);
+    result = model(y_i, y_q, p_i, p_q, clear, gap, code, ctx, start);
     @(negedge clk);
     issue_valid <= 1'b1;
+    issue_start <= start;
     issue_marker <= 1'b0;
     issue_ctx <= ctx;
     issue_clear <= clear;
@@ -176,7 +182,9 @@ module icf_slicer_tb;
     result.cycle = cycle + 2;
     pending_out.push_back(result);
     result.cycle = cycle + 3;
-    pending_noise.push_back(result);
+    if (start) begin
+      pending_noise.push_back(result);
+    end
   endtask
 
   task automatic send_marker(logic [4:0] ctx);
@@ -211,6 +219,9 @@ module icf_slicer_tb;
                          pending_out[0].word));
         end
         words_checked++;
+        if (pending_out[0].word[39:38] == 2'd1) begin
+          uncancelled_checked++;
+        end
         void'(pending_out.pop_front());
       end else if (out_valid) begin
         fail("unexpected out_valid");
@@ -258,9 +269,13 @@ module icf_slicer_tb;
       end
     end
 
-    // Check predictions, clears and saturation
+    // Check predictions, clears and saturation, and that an uncancelled
+    // symbol ignores its prediction
     $display("slicer bench: prediction and saturation corners");
     for (int code = 0; code < 8; code++) begin
+      send_symbol(-2048, 2047, 2047, -2048, 1'b0, 1'b0, code, 5'd1, 1'b0);
+      send_symbol(1000, -1000, 2047, -2047, 1'b0, 1'b1, code, 5'd13, 1'b0);
+      send_symbol(-700, 300, -900, 1100, 1'b1, 1'b0, code, 5'd14, 1'b0);
       send_symbol(-2048, 2047, 2047, -2048, 1'b0, 1'b0, code, 5'd1);
       send_symbol(2047, -2048, -2048, 2047, 1'b0, 1'b0, code, 5'd2);
       send_symbol(1000, -1000, 2047, -2047, 1'b0, 1'b0, code, 5'd5);
@@ -270,7 +285,7 @@ module icf_slicer_tb;
       send_symbol(2047, 2047, 100, 100, 1'b1, 1'b0, code, 5'd9);
     end
 
-    // Mix symbols, markers and idle clocks
+    // Mix cancelled and uncancelled symbols, markers and idle clocks
     $display("slicer bench: random symbols, markers and idle clocks");
     for (int n = 0; n < 200000; n++) begin
       choice = $urandom_range(0, 9);
@@ -278,7 +293,7 @@ module icf_slicer_tb;
         send_symbol(to_int12(12'($urandom)), to_int12(12'($urandom)),
                     to_int12(12'($urandom)), to_int12(12'($urandom)),
                     1'($urandom_range(0, 3) == 0), 1'($urandom), $urandom_range(0, 7),
-                    5'($urandom));
+                    5'($urandom), 1'($urandom_range(0, 3) != 0));
       end else if (choice < 9) begin
         send_marker(5'($urandom));
       end else begin
@@ -286,9 +301,10 @@ module icf_slicer_tb;
       end
     end
 
-    // Reset with words in flight
+    // Reset with words in flight, then one word for each symbol and marker
     $display("slicer bench: reset with words in flight");
     send_symbol(100, 200, 0, 0, 1'b1, 1'b0, 3, 5'd10);
+    send_symbol(-100, 20, 7, 7, 1'b0, 1'b0, 3, 5'd15, 1'b0);
     send_marker(5'd11);
     @(negedge clk);
     drive_idle();
@@ -302,14 +318,20 @@ module icf_slicer_tb;
     end
     rst_n <= 1'b1;
     send_symbol(-300, 700, 5, 5, 1'b0, 1'b0, 1, 5'd12);
+    send_symbol(300, -700, 5, 5, 1'b0, 1'b1, 1, 5'd12, 1'b0);
+    send_marker(5'd12);
+    send_symbol(-30, 70, 5, 5, 1'b0, 1'b0, 2, 5'd12);
 
     repeat (6) send_idle();
     if (pending_out.size() != 0 || pending_noise.size() != 0) begin
       fail($sformatf("%0d words and %0d noise samples never came", pending_out.size(),
                      pending_noise.size()));
     end
-    $display("slicer bench: %0d output words and %0d noise samples checked", words_checked,
-             noise_checked);
+    $display("slicer bench: %0d output words, %0d of them uncancelled, and %0d noise samples checked",
+             words_checked, uncancelled_checked, noise_checked);
+    if (uncancelled_checked == 0) begin
+      fail("no uncancelled symbol was checked");
+    end
     if (errors == 0) begin
       $display("PASS icf_slicer_tb");
     end else begin
