@@ -22,8 +22,9 @@ module icf_cfg_decoder (
   output logic [1:0]       table_read_bank,
   input  logic [31:0][7:0] table_read_row,
 
-  // Markers
+  // Drain words: the narrow settings word, then the marker
   output logic             marker_request,
+  output logic             marker_settings,
   output logic [1:0]       marker_input,
   output logic [1:0]       marker_lane,
   output logic [4:0]       marker_context,
@@ -251,6 +252,7 @@ module icf_cfg_decoder (
       table_entry <= '0;
       table_read_bank <= '0;
       marker_request <= 1'b0;
+      marker_settings <= 1'b0;
       marker_input <= '0;
       marker_lane <= '0;
       marker_context <= '0;
@@ -307,12 +309,15 @@ module icf_cfg_decoder (
           state_q <= UNMAP_OWNER;
         end
 
-        // Unmap the owner
+        // Unmap the owner, and drain each lane context with the narrow
+        // settings word and then the marker, so that a wide slot of the old
+        // channel is given back before the new one's words arrive
         UNMAP_OWNER: begin
           table_write <= owner_valid_q;
           table_index <= owner_global_q;
           table_entry <= '0;
           marker_request <= old_valid_q;
+          marker_settings <= 1'b1;
           marker_input <= command_global_q[6:5];
           marker_lane <= old_lane_q;
           marker_context <= old_context_q;
@@ -321,8 +326,11 @@ module icf_cfg_decoder (
         end
 
         MARK_OLD: begin
-          if (!marker_request || marker_done) begin
+          if (marker_request && marker_done && marker_settings) begin
+            marker_settings <= 1'b0;
+          end else if (!marker_request || marker_done) begin
             marker_request <= owner_valid_q;
+            marker_settings <= 1'b1;
             marker_input <= owner_global_q[6:5];
             marker_lane <= command_lane_q;
             marker_context <= command_context_q;
@@ -332,7 +340,9 @@ module icf_cfg_decoder (
         end
 
         MARK_OWNER: begin
-          if (!marker_request || marker_done) begin
+          if (marker_request && marker_done && marker_settings) begin
+            marker_settings <= 1'b0;
+          end else if (!marker_request || marker_done) begin
             marker_request <= 1'b0;
             state_q <= DRAIN;
           end

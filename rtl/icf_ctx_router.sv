@@ -28,8 +28,9 @@ module icf_ctx_router (
   input  logic [1:0]       table_read_bank,
   output logic [31:0][7:0] table_read_row,
 
-  // Markers
+  // Drain words: the narrow settings word, then the marker
   input  logic             marker_request,
+  input  logic             marker_settings,
   input  logic [1:0]       marker_input,
   input  logic [1:0]       marker_lane,
   input  logic [4:0]       marker_context,
@@ -46,8 +47,9 @@ module icf_ctx_router (
   input  logic [3:0]       lane_ready
 );
 
-  localparam int         FIFO_DEPTH  = 4;
-  localparam logic [1:0] KIND_MARKER = 2'd3;
+  localparam int         FIFO_DEPTH    = 4;
+  localparam logic [1:0] KIND_SETTINGS = 2'd1;
+  localparam logic [1:0] KIND_MARKER   = 2'd3;
 
   logic [127:0]           table_valid_q;
   logic [127:0][1:0]      table_lane_q;
@@ -134,12 +136,18 @@ module icf_ctx_router (
     end
   end
 
-  // Push words, and markers in clocks that their input leaves free
+  // Push words, and drain words in clocks that their input leaves free. The
+  // settings word of a drain marks the lane context narrow with QPSK and step
+  // code 0, all of its fields zero.
+  logic [1:0] marker_kind;
+
+  assign marker_kind = marker_settings ? KIND_SETTINGS : KIND_MARKER;
+
   always_comb begin
     marker_done = 1'b0;
     for (int i = 0; i < 4; i++) begin
       drop[i] = route_drop_q[i];
-      fifo_write_data[i] = route_valid_q[i] ? route_word_q[i] : {KIND_MARKER, marker_context, 25'd0};
+      fifo_write_data[i] = route_valid_q[i] ? route_word_q[i] : {marker_kind, marker_context, 25'd0};
       for (int l = 0; l < 4; l++) begin
         logic word_here;
         fifo_full[i][l] = fifo_write_q[i][l] == (fifo_read_q[i][l] ^ 3'(FIFO_DEPTH));

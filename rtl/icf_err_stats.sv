@@ -6,11 +6,12 @@ module icf_err_stats (
   input  logic             scan_en,
   input  logic             test_mode,
 
-  // Burst decisions from the merge
+  // Cancelled burst decisions and uncancelled decisions from the merge
   input  logic [3:0]       update_valid,
   input  logic [3:0][6:0]  update_context,
   input  logic [3:0][10:0] update_soft_i,
   input  logic [3:0][10:0] update_soft_q,
+  input  logic [3:0]       uncancelled_valid,
 
   // Statistics command
   input  logic             command,
@@ -103,6 +104,9 @@ module icf_err_stats (
   logic                   readout_load;
   logic [3:0]             in_flight;
   logic [3:0]             status_pending_q;
+
+  logic [3:0][15:0]       uncancelled_count_q;
+  logic [3:0][15:0]       uncancelled_snapshot_q;
 
   logic [3:0]             output_clock;
   logic [3:0]             output_push;
@@ -366,12 +370,29 @@ module icf_err_stats (
     end
   end
 
+  // Count uncancelled decisions of each lane, restarting with the drop counts
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      uncancelled_count_q <= '0;
+      uncancelled_snapshot_q <= '0;
+    end else begin
+      for (int l = 0; l < 4; l++) begin
+        if (snapshot_request) begin
+          uncancelled_snapshot_q[l] <= uncancelled_count_q[l];
+          uncancelled_count_q[l] <= {15'd0, uncancelled_valid[l]};
+        end else if (uncancelled_valid[l] && uncancelled_count_q[l] != 16'hffff) begin
+          uncancelled_count_q[l] <= uncancelled_count_q[l] + 16'd1;
+        end
+      end
+    end
+  end
+
   // Queue one word per stream
   always_comb begin
     for (int s = 0; s < 4; s++) begin
       if (phase_q == STATUS) begin
         output_push[s] = status_pending_q[s] && !offer_valid[s];
-        output_word[s] = {KIND_STATUS, 2'(s), 20'd0, snapshot_count[s]};
+        output_word[s] = {KIND_STATUS, 2'(s), 4'd0, uncancelled_snapshot_q[s], snapshot_count[s]};
       end else begin
         output_push[s] = c_readout_q && c_address_q[6:5] == 2'(s);
         output_word[s] = {KIND_STATS, c_address_q[6:0], c_word_valid_q ? read_data_q[30:0] : 31'd0};
@@ -405,7 +426,7 @@ module icf_err_stats (
     end
   end
 
-  // Lanes decide at most once in eight clocks, and every held update is picked within four
+  // Lanes start at most once in eight clocks, and every held update is picked within four
   for (genvar l = 0; l < 4; l++) begin : gen_held_check
     assert property (@(posedge clk) disable iff (!rst_n) !(update_valid[l] && held_valid_q[l] && !held_pop[l]));
   end

@@ -18,8 +18,10 @@ module icf_out_merge (
   output logic [3:0]       marker_seen,
   output logic [3:0][4:0]  marker_seen_context,
 
-  // Burst decisions now on the output registers
+  // Cancelled burst decisions and uncancelled decisions now on the output
+  // registers
   output logic [3:0]       update_valid,
+  output logic [3:0]       uncancelled_valid,
 
   // Statistics and status words
   input  logic [3:0]       offer_valid,
@@ -31,14 +33,21 @@ module icf_out_merge (
   output logic [3:0][39:0] dec_data
 );
 
-  localparam logic [1:0] KIND_DECISION = 2'd0;
-  localparam logic [1:0] KIND_MARKER   = 2'd3;
+  // Lane word kinds
+  localparam logic [1:0] LANE_DECISION    = 2'd0;
+  localparam logic [1:0] LANE_UNCANCELLED = 2'd1;
+  localparam logic [1:0] LANE_MARKER      = 2'd3;
+
+  // Output word kinds
+  localparam logic [1:0] KIND_DECISION    = 2'd0;
+  localparam logic [1:0] KIND_UNCANCELLED = 2'd3;
 
   logic [3:0][31:0][6:0] reverse_global_q;
 
   logic [3:0]            lane_valid_q;
   logic [3:0][39:0]      lane_data_q;
   logic [3:0]            decision;
+  logic [3:0]            uncancelled;
   logic [3:0]            marker;
   logic [3:0][39:0]      decision_word;
 
@@ -62,12 +71,15 @@ module icf_out_merge (
     lane_data_q <= lane_data;
   end
 
-  // Restore the global context
+  // Restore the global context. An uncancelled decision of the lane leaves
+  // as kind 3.
   always_comb begin
     for (int l = 0; l < 4; l++) begin
-      decision[l] = lane_valid_q[l] && lane_data_q[l][39:38] == KIND_DECISION;
-      marker[l] = lane_valid_q[l] && lane_data_q[l][39:38] == KIND_MARKER;
-      decision_word[l] = {KIND_DECISION, reverse_global_q[l][lane_data_q[l][35:31]], lane_data_q[l][30:0]};
+      uncancelled[l] = lane_valid_q[l] && lane_data_q[l][39:38] == LANE_UNCANCELLED;
+      decision[l] = (lane_valid_q[l] && lane_data_q[l][39:38] == LANE_DECISION) || uncancelled[l];
+      marker[l] = lane_valid_q[l] && lane_data_q[l][39:38] == LANE_MARKER;
+      decision_word[l] = {uncancelled[l] ? KIND_UNCANCELLED : KIND_DECISION,
+                          reverse_global_q[l][lane_data_q[l][35:31]], lane_data_q[l][30:0]};
       offer_take[l] = offer_valid[l] && !decision[l];
     end
   end
@@ -91,14 +103,17 @@ module icf_out_merge (
     end
   end
 
-  // Report burst decisions and returning markers
+  // Report cancelled burst decisions, uncancelled decisions and returning
+  // markers. An uncancelled decision adds nothing to the error statistics.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       update_valid <= '0;
+      uncancelled_valid <= '0;
       marker_seen <= '0;
     end else begin
       for (int l = 0; l < 4; l++) begin
-        update_valid[l] <= decision[l] && !lane_data_q[l][30];
+        update_valid[l] <= decision[l] && !uncancelled[l] && !lane_data_q[l][30];
+        uncancelled_valid[l] <= uncancelled[l];
         marker_seen[l] <= marker[l];
       end
     end

@@ -1,6 +1,8 @@
 // Mawenzi-ICF top
 
-module mawenzi_icf (
+module mawenzi_icf #(
+  parameter int STAGE_UNITS = 1
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -55,6 +57,7 @@ module mawenzi_icf (
   logic [31:0][7:0] table_read_row;
 
   logic             marker_request;
+  logic             marker_settings;
   logic [1:0]       marker_input;
   logic [1:0]       marker_lane;
   logic [4:0]       marker_context;
@@ -76,6 +79,7 @@ module mawenzi_icf (
   logic [3:0][15:0] snapshot_count;
 
   logic [3:0]       update_valid;
+  logic [3:0]       uncancelled_valid;
   logic [3:0][6:0]  update_context;
   logic [3:0][10:0] update_soft_i;
   logic [3:0][10:0] update_soft_q;
@@ -137,6 +141,7 @@ module mawenzi_icf (
     .table_read_bank  (table_read_bank),
     .table_read_row   (table_read_row),
     .marker_request   (marker_request),
+    .marker_settings  (marker_settings),
     .marker_input     (marker_input),
     .marker_lane      (marker_lane),
     .marker_context   (marker_context),
@@ -165,6 +170,7 @@ module mawenzi_icf (
     .table_read_bank      (table_read_bank),
     .table_read_row       (table_read_row),
     .marker_request       (marker_request),
+    .marker_settings      (marker_settings),
     .marker_input         (marker_input),
     .marker_lane          (marker_lane),
     .marker_context       (marker_context),
@@ -182,7 +188,9 @@ module mawenzi_icf (
   );
 
   // Lanes
-  icf_lane u_lane0 (
+  icf_lane #(
+    .STAGE_UNITS (STAGE_UNITS)
+  ) u_lane0 (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (lane_in_valid[0]),
@@ -196,7 +204,9 @@ module mawenzi_icf (
     .scan_out  (scan_out[3:0])
   );
 
-  icf_lane u_lane1 (
+  icf_lane #(
+    .STAGE_UNITS (STAGE_UNITS)
+  ) u_lane1 (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (lane_in_valid[1]),
@@ -210,7 +220,9 @@ module mawenzi_icf (
     .scan_out  (scan_out[7:4])
   );
 
-  icf_lane u_lane2 (
+  icf_lane #(
+    .STAGE_UNITS (STAGE_UNITS)
+  ) u_lane2 (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (lane_in_valid[2]),
@@ -224,7 +236,9 @@ module mawenzi_icf (
     .scan_out  (scan_out[11:8])
   );
 
-  icf_lane u_lane3 (
+  icf_lane #(
+    .STAGE_UNITS (STAGE_UNITS)
+  ) u_lane3 (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (lane_in_valid[3]),
@@ -250,6 +264,7 @@ module mawenzi_icf (
     .marker_seen          (marker_seen),
     .marker_seen_context  (marker_seen_context),
     .update_valid         (update_valid),
+    .uncancelled_valid    (uncancelled_valid),
     .offer_valid          (offer_valid),
     .offer_data           (offer_data),
     .offer_take           (offer_take),
@@ -258,24 +273,25 @@ module mawenzi_icf (
   );
 
   icf_err_stats u_stats (
-    .clk              (clk),
-    .rst_n            (core_rst_n),
-    .scan_en          (scan_en),
-    .test_mode        (test_mode),
-    .update_valid     (update_valid),
-    .update_context   (update_context),
-    .update_soft_i    (update_soft_i),
-    .update_soft_q    (update_soft_q),
-    .command          (stats_command),
-    .command_switch   (stats_switch),
-    .command_auto     (stats_auto),
-    .command_code     (stats_code),
-    .snapshot_request (snapshot_request),
-    .snapshot_valid   (snapshot_valid),
-    .snapshot_count   (snapshot_count),
-    .offer_valid      (offer_valid),
-    .offer_data       (offer_data),
-    .offer_take       (offer_take)
+    .clk               (clk),
+    .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
+    .test_mode         (test_mode),
+    .update_valid      (update_valid),
+    .update_context    (update_context),
+    .update_soft_i     (update_soft_i),
+    .update_soft_q     (update_soft_q),
+    .uncancelled_valid (uncancelled_valid),
+    .command           (stats_command),
+    .command_switch    (stats_switch),
+    .command_auto      (stats_auto),
+    .command_code      (stats_code),
+    .snapshot_request  (snapshot_request),
+    .snapshot_valid    (snapshot_valid),
+    .snapshot_count    (snapshot_count),
+    .offer_valid       (offer_valid),
+    .offer_data        (offer_data),
+    .offer_take        (offer_take)
   );
 
   icf_capture_pipe u_capture (

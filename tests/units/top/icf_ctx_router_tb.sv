@@ -31,6 +31,7 @@ module icf_ctx_router_tb;
   logic [1:0]       table_read_bank;
   logic [31:0][7:0] table_read_row;
   logic             marker_request;
+  logic             marker_settings;
   logic [1:0]       marker_input;
   logic [1:0]       marker_lane;
   logic [4:0]       marker_context;
@@ -64,6 +65,7 @@ module icf_ctx_router_tb;
     .table_read_bank  (table_read_bank),
     .table_read_row   (table_read_row),
     .marker_request   (marker_request),
+    .marker_settings  (marker_settings),
     .marker_input     (marker_input),
     .marker_lane      (marker_lane),
     .marker_context   (marker_context),
@@ -93,6 +95,7 @@ module icf_ctx_router_tb;
     .table_read_bank      (table_read_bank),
     .table_read_row       (table_read_row),
     .marker_request       (marker_request),
+    .marker_settings      (marker_settings),
     .marker_input         (marker_input),
     .marker_lane          (marker_lane),
     .marker_context       (marker_context),

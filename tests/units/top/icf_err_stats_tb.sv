@@ -13,6 +13,7 @@ module icf_err_stats_tb;
   logic [3:0][6:0]  update_context = '0;
   logic [3:0][10:0] update_soft_i = '0;
   logic [3:0][10:0] update_soft_q = '0;
+  logic [3:0]       uncancelled_valid = '0;
   logic             command = 1'b0;
   logic             command_switch = 1'b0;
   logic             command_auto = 1'b0;
@@ -41,9 +42,15 @@ module icf_err_stats_tb;
   longint       reported [128];
   int           word_index [4];
   int           status_expected [4][$];
+  int           uncancelled_expected [4][$];
+  longint       uncancelled_counted [4];
+  int           uncancelled_rate = 20;
+  bit [3:0]     uncancelled_always = '0;
   int           readouts [4];
   int           take_rate = 100;
   int           errors = 0;
+  int           status_checked = 0;
+  int           saturated_seen = 0;
   longint       clock_count = 0;
   longint       first_word_clock [$];
 
@@ -60,10 +67,12 @@ module icf_err_stats_tb;
     sent[context_number] += power_of(soft_i, soft_q);
   endtask
 
-  // Drive updates, each lane at most one in eight clocks
+  // Drive updates, each lane at most one in eight clocks, and uncancelled
+  // decisions at random
   always @(negedge clk) begin
     clock_count++;
     for (int l = 0; l < 4; l++) begin
+      uncancelled_valid[l] <= rst_n && (uncancelled_always[l] || $urandom_range(99) < uncancelled_rate);
       since_update[l]++;
       if (rst_n && updates[l].size() != 0 && since_update[l] >= SPACING) begin
         logic [28:0] entry;
@@ -91,7 +100,9 @@ module icf_err_stats_tb;
     end
   end
 
-  // Answer a snapshot request like the router
+  // Answer a snapshot request like the router, and count the uncancelled
+  // decisions of each lane up to it. A decision in the clock of the request
+  // belongs to the next status word.
   always @(posedge clk) begin
     snapshot_valid <= snapshot_request;
     if (snapshot_request) begin
@@ -100,6 +111,12 @@ module icf_err_stats_tb;
         count = 16'($urandom());
         snapshot_count[s] <= count;
         status_expected[s].push_back(int'(count));
+        uncancelled_expected[s].push_back(uncancelled_counted[s] > 65535 ? 65535 : int'(uncancelled_counted[s]));
+        uncancelled_counted[s] = longint'(uncancelled_valid[s]);
+      end
+    end else if (rst_n) begin
+      for (int s = 0; s < 4; s++) begin
+        uncancelled_counted[s] += longint'(uncancelled_valid[s]);
       end
     end
   end
@@ -121,15 +138,27 @@ module icf_err_stats_tb;
           reported[word[37:31]] += longint'(word[30:0]);
           word_index[s]++;
         end else begin
-          if (word[39:38] != 2'd2 || word[37:36] != 2'(s) || word[35:16] != 20'd0) begin
+          if (word[39:38] != 2'd2 || word[37:36] != 2'(s) || word[35:32] != 4'd0) begin
             errors++;
             $display("ERROR: stream %0d status word is %h", s, word);
           end else if (status_expected[s].size() == 0 || int'(word[15:0]) != status_expected[s][0]) begin
             errors++;
             $display("ERROR: stream %0d status count %0d is not the snapshot", s, word[15:0]);
+          end else if (uncancelled_expected[s].size() == 0 || int'(word[31:16]) != uncancelled_expected[s][0]) begin
+            errors++;
+            $display("ERROR: stream %0d status shows %0d uncancelled decisions, expected %0d", s, word[31:16],
+                     uncancelled_expected[s].size() == 0 ? -1 : uncancelled_expected[s][0]);
+          end else begin
+            status_checked++;
+            if (word[31:16] == 16'hffff) begin
+              saturated_seen++;
+            end
           end
           if (status_expected[s].size() != 0) begin
             void'(status_expected[s].pop_front());
+          end
+          if (uncancelled_expected[s].size() != 0) begin
+            void'(uncancelled_expected[s].pop_front());
           end
           word_index[s] = 0;
           readouts[s]++;
@@ -331,6 +360,22 @@ module icf_err_stats_tb;
     sent[77] = 0;
     check_sums("saturation");
 
+    // Saturate the count of uncancelled decisions of lane 2
+    $display("stats: uncancelled count saturation");
+    uncancelled_rate = 0;
+    uncancelled_always = 4'b0100;
+    repeat (66000) @(negedge clk);
+    uncancelled_always = '0;
+    uncancelled_rate = 20;
+    send_command(1'b1, 1'b0, 0);
+    readout_count++;
+    wait_readouts(readout_count);
+    if (saturated_seen == 0) begin
+      errors++;
+      $display("ERROR: no status word showed a saturated uncancelled count");
+    end
+    check_sums("uncancelled saturation");
+
     // Automatic intervals of 2**10 and 2**11 clocks
     $display("stats: automatic intervals");
     for (int code = 0; code < 2; code++) begin
@@ -367,6 +412,8 @@ module icf_err_stats_tb;
     wait_readouts(readout_count);
     check_sums("switch during a read-out");
 
+    $display("stats: %0d status words checked, %0d with a saturated uncancelled count", status_checked,
+             saturated_seen);
     $display("stats: %0d errors", errors);
     if (errors == 0) begin
       $display("PASS icf_err_stats_tb");

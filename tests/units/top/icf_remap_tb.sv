@@ -26,6 +26,7 @@ module icf_remap_tb;
   logic [1:0]       table_read_bank;
   logic [31:0][7:0] table_read_row;
   logic             marker_request;
+  logic             marker_settings;
   logic [1:0]       marker_input;
   logic [1:0]       marker_lane;
   logic [4:0]       marker_context;
@@ -44,6 +45,7 @@ module icf_remap_tb;
   logic             snapshot_valid;
   logic [3:0][15:0] snapshot_count;
   logic [3:0]       update_valid;
+  logic [3:0]       uncancelled_valid;
   logic [3:0]       offer_take;
   logic [3:0]       lane_in_valid;
   logic [3:0][31:0] lane_in_data;
@@ -71,6 +73,7 @@ module icf_remap_tb;
     .table_read_bank  (table_read_bank),
     .table_read_row   (table_read_row),
     .marker_request   (marker_request),
+    .marker_settings  (marker_settings),
     .marker_input     (marker_input),
     .marker_lane      (marker_lane),
     .marker_context   (marker_context),
@@ -99,6 +102,7 @@ module icf_remap_tb;
     .table_read_bank      (table_read_bank),
     .table_read_row       (table_read_row),
     .marker_request       (marker_request),
+    .marker_settings      (marker_settings),
     .marker_input         (marker_input),
     .marker_lane          (marker_lane),
     .marker_context       (marker_context),
@@ -127,6 +131,7 @@ module icf_remap_tb;
     .marker_seen          (marker_seen),
     .marker_seen_context  (marker_seen_context),
     .update_valid         (update_valid),
+    .uncancelled_valid    (uncancelled_valid),
     .offer_valid          (4'd0),
     .offer_data           ('0),
     .offer_take           (offer_take),
@@ -169,6 +174,13 @@ module icf_remap_tb;
   int          errors = 0;
   int          markers = 0;
   int          moved_settings = 0;
+  bit          narrow_pending [4][32];
+  int          narrow_drains = 0;
+  int          uncancelled_seen = 0;
+  int          updates_due [4];
+  int          updates_seen [4];
+  int          uncancelled_due [4];
+  int          uncancelled_counted [4];
 
   function automatic logic [31:0] map_word(input logic [6:0] global_context, input logic enable, input logic [1:0] lane, input logic [4:0] context_number);
     return {2'd1, 4'd1, global_context, enable, lane, context_number, 11'd0};
@@ -204,7 +216,30 @@ module icf_remap_tb;
     end
   end
 
-  // Lane side: order within each global_context context, owners and markers
+  // Take a settings word of the owner of a lane context. Only B sends
+  // settings, so a settings word belongs to B or follows a marker into B's
+  // new place.
+  function automatic void owner_settings(input int l, input logic [4:0] lane_context, input logic [31:0] word);
+    int global_context;
+    global_context = owner[l][lane_context];
+    if (marker_between[l][lane_context] && l == 1 && lane_context == 7) begin
+      taken_count[B / 32]++;
+      moved_settings++;
+    end else if (!marker_between[l][lane_context] && global_context >= 0 && sends_settings[global_context]) begin
+      taken_count[global_context / 32]++;
+      if (l == 1) begin
+        moved_settings++;
+      end
+    end else begin
+      errors++;
+      $display("ERROR: lane %0d context %0d took settings %h that its owner %0d never sent", l, lane_context, word, global_context);
+    end
+  endfunction
+
+  // Lane side: order within each global context, owners and markers. A
+  // settings word with every field zero is held until the next word of its
+  // lane context shows whether it is the narrow settings word of a drain,
+  // which every marker must follow.
   always @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
       if (rst_n && lane_in_valid[l] && lane_in_ready[l]) begin
@@ -212,6 +247,10 @@ module icf_remap_tb;
         logic [4:0]  lane_context;
         word = lane_in_data[l];
         lane_context = word[29:25];
+        if (narrow_pending[l][lane_context] && word[31:30] != 2'd3) begin
+          owner_settings(l, lane_context, {2'd1, lane_context, 25'd0});
+          narrow_pending[l][lane_context] = 1'b0;
+        end
         case (word[31:30])
           2'd0: begin
             int global_context;
@@ -234,39 +273,48 @@ module icf_remap_tb;
             end else begin
               void'(sent[global_context].pop_front());
             end
-            decisions[l].push_back({2'd0, word[22:16], word[24], word[23:20], word[11:8], word[22:12], word[10:0]});
+            decisions[l].push_back({word[0] ? 2'd3 : 2'd0, word[22:16], word[24], word[23:20], word[11:8], word[22:12], word[10:0]});
           end
           2'd3: begin
             markers++;
+            if (!narrow_pending[l][lane_context]) begin
+              errors++;
+              $display("ERROR: lane %0d context %0d took a marker without the narrow settings word ahead", l, lane_context);
+            end else begin
+              narrow_drains++;
+            end
+            narrow_pending[l][lane_context] = 1'b0;
             marker_between[l][lane_context] = 1'b1;
           end
-          // Only B sends settings, so a settings word belongs to B or follows a marker into B's new place
-          default: begin
-            int global_context;
-            global_context = owner[l][lane_context];
-            if (marker_between[l][lane_context] && l == 1 && lane_context == 7) begin
-              taken_count[B / 32]++;
-              moved_settings++;
-            end else if (!marker_between[l][lane_context] && global_context >= 0 && sends_settings[global_context]) begin
-              taken_count[global_context / 32]++;
-              if (l == 1) begin
-                moved_settings++;
-              end
+          2'd1: begin
+            if (word[24:0] == '0) begin
+              narrow_pending[l][lane_context] = 1'b1;
             end else begin
-              errors++;
-              $display("ERROR: lane %0d context %0d took settings %h that its owner %0d never sent", l, lane_context, word, global_context);
+              owner_settings(l, lane_context, word);
             end
+          end
+          default: begin
+            errors++;
+            $display("ERROR: lane %0d context %0d took a clear %h that no input sent", l, lane_context, word);
           end
         endcase
       end
     end
   end
 
-  // Output side: every decision once, in lane order, with its own tag
+  // Output side: every decision once, in lane order, with its own tag, and an
+  // uncancelled decision as kind 3. Each cancelled burst decision goes to the
+  // statistics, and each of kind 3 only to the lane's count.
   always @(posedge clk) begin
     for (int l = 0; l < 4; l++) begin
+      if (rst_n && update_valid[l]) begin
+        updates_seen[l]++;
+      end
+      if (rst_n && uncancelled_valid[l]) begin
+        uncancelled_counted[l]++;
+      end
       if (rst_n && dec_valid[l]) begin
-        if (dec_data[l][39:38] != 2'd0) begin
+        if (dec_data[l][39:38] == 2'd1 || dec_data[l][39:38] == 2'd2) begin
           errors++;
           $display("ERROR: dec%0d carried kind %0d", l, dec_data[l][39:38]);
         end else if (decisions[l].size() == 0) begin
@@ -281,6 +329,13 @@ module icf_remap_tb;
           end
           decided[dec_data[l][37:31]]++;
           by_lane[l][dec_data[l][37:31]]++;
+          if (dec_data[l][39:38] == 2'd0 && !dec_data[l][30]) begin
+            updates_due[l]++;
+          end
+          if (dec_data[l][39:38] == 2'd3) begin
+            uncancelled_due[l]++;
+            uncancelled_seen++;
+          end
         end
       end
     end
@@ -424,7 +479,16 @@ module icf_remap_tb;
         $display("ERROR: lane %0d has %0d decisions missing at dec%0d", l, decisions[l].size(), l);
       end
     end
-    if (markers < 5) begin
+    for (int l = 0; l < 4; l++) begin
+      if (updates_seen[l] != updates_due[l] || uncancelled_counted[l] != uncancelled_due[l]) begin
+        errors++;
+        $display("ERROR: lane %0d: %0d statistics updates and %0d uncancelled counts, expected %0d and %0d", l,
+                 updates_seen[l], uncancelled_counted[l], updates_due[l], uncancelled_due[l]);
+      end
+    end
+    $display("remap: %0d decisions of kind 3, %0d drains with the narrow settings word ahead of the marker",
+             uncancelled_seen, narrow_drains);
+    if (markers < 5 || uncancelled_seen == 0) begin
       errors++;
     end
 

@@ -50,10 +50,12 @@ module lane_model #(
           void'(queue.pop_front());
           start = 1'b1;
           since_start = 0;
+          // Leave a symbol with bit 0 set uncancelled, as kind 1
           if (head[31:30] == 2'd3) begin
             word = {2'd3, 2'd0, head[29:25], 31'd0};
           end else begin
-            word = {2'd0, 2'd0, head[29:25], head[24], head[23:20], head[11:8], head[22:12], head[10:0]};
+            word = {head[0] ? 2'd1 : 2'd0, 2'd0, head[29:25], head[24], head[23:20], head[11:8], head[22:12],
+                    head[10:0]};
           end
         end
       end

@@ -18,18 +18,27 @@ passed=0
 failed=0
 mkdir -p "$build"
 
-# Lint each unit and the top with every warning on
+# Lint each unit, and the top at both stage unit counts, with every warning on
 lint() {
     local status=0
     local unit
-    for unit in icf_capture_pipe icf_ctx_router icf_cfg_decoder icf_out_merge icf_err_stats mawenzi_icf; do
-        echo "run.sh: lint $unit"
+    local name
+    local params
+    for unit in icf_capture_pipe icf_ctx_router icf_cfg_decoder icf_out_merge icf_err_stats \
+            mawenzi_icf:1 mawenzi_icf:2; do
+        name=${unit/:/_units}
+        params=()
+        if [ "${unit#*:}" != "$unit" ]; then
+            params=(-GSTAGE_UNITS="${unit#*:}")
+        fi
+        unit=${unit%:*}
+        echo "run.sh: lint $unit ${params[*]:-}"
         if ! verilator --lint-only -Wall -DFUNCTIONAL "$here/lint.vlt" \
                 "$root"/rtl/*.sv "$here/sg13g2_slgcp_1.sv" \
                 "$macros/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
                 "$macros/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v" \
-                --top-module "$unit" > "$build/lint_$unit.log" 2>&1; then
-            cat "$build/lint_$unit.log"
+                --top-module "$unit" "${params[@]}" > "$build/lint_$name.log" 2>&1; then
+            cat "$build/lint_$name.log"
             status=1
         fi
     done
