@@ -448,7 +448,10 @@ Sizing parameter
 ~~~~~~~~~~~~~~~~
 
 ``STAGE_UNITS`` is the number of stage units in a lane, 1 or 2, and a
-parameter of ``icf_lane`` and ``mawenzi_icf``. The release sets 1, the value
+parameter of ``icf_lane``. The block instantiates its lanes without
+overrides, because the lane is signed off as the block instantiates it, so
+the lane's default sets the value: 1, or the value of the define
+``ICF_STAGE_UNITS`` where a build sets it. The release sets 1, the value
 nearest the size estimate (see Size): one stage unit ``u_su0`` runs both
 passes over the two pass memories. The variant with 2 chains ``u_su0`` (pass
 0) and ``g_second/u_su1`` (pass 1), each on its own pass memory. The RTL, the model

@@ -1,7 +1,14 @@
 // Canceller lane
 
+// The block instantiates its lanes without overrides, because the lane is
+// laid out and signed off with the parameters that it has there. Define
+// ICF_STAGE_UNITS to build the variant.
+`ifndef ICF_STAGE_UNITS
+`define ICF_STAGE_UNITS 1
+`endif
+
 module icf_lane #(
-  parameter int STAGE_UNITS = 1
+  parameter int STAGE_UNITS = `ICF_STAGE_UNITS
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,8 +1,6 @@
 // Mawenzi-ICF top
 
-module mawenzi_icf #(
-  parameter int STAGE_UNITS = 1
-) (
+module mawenzi_icf (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -188,9 +186,7 @@ module mawenzi_icf #(
   );
 
   // Lanes
-  icf_lane #(
-    .STAGE_UNITS (STAGE_UNITS)
-  ) u_lane0 (
+  icf_lane u_lane0 (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (lane_in_valid[0]),
@@ -204,9 +200,7 @@ module mawenzi_icf #(
     .scan_out  (scan_out[3:0])
   );
 
-  icf_lane #(
-    .STAGE_UNITS (STAGE_UNITS)
-  ) u_lane1 (
+  icf_lane u_lane1 (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (lane_in_valid[1]),
@@ -220,9 +214,7 @@ module mawenzi_icf #(
     .scan_out  (scan_out[7:4])
   );
 
-  icf_lane #(
-    .STAGE_UNITS (STAGE_UNITS)
-  ) u_lane2 (
+  icf_lane u_lane2 (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (lane_in_valid[2]),
@@ -236,9 +228,7 @@ module mawenzi_icf #(
     .scan_out  (scan_out[11:8])
   );
 
-  icf_lane #(
-    .STAGE_UNITS (STAGE_UNITS)
-  ) u_lane3 (
+  icf_lane u_lane3 (
     .clk       (clk),
     .rst_n     (rst_n),
     .in_valid  (lane_in_valid[3]),

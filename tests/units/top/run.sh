@@ -29,7 +29,7 @@ lint() {
         name=${unit/:/_units}
         params=()
         if [ "${unit#*:}" != "$unit" ]; then
-            params=(-GSTAGE_UNITS="${unit#*:}")
+            params=(+define+ICF_STAGE_UNITS="${unit#*:}")
         fi
         unit=${unit%:*}
         echo "run.sh: lint $unit ${params[*]:-}"
