@@ -1,12 +1,14 @@
 # Layout flow
 
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR
 BUILD := $(PROJECT_DIR)/build
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 THREADS ?= 8
 CONSTRAINTS ?= $(PROJECT_DIR)/constraints
 RTL := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
+export MEMORY_TABLE ?= $(PROJECT_DIR)/flow/memories.tsv
 
 LANE_NETLIST := $(BUILD)/synth-lane/icf_lane.v
 TOP_NETLIST := $(BUILD)/synth-top/mawenzi_icf.v
@@ -29,7 +31,7 @@ FINAL := 6_final
 -include $(BUILD)/macros/macros.mk
 include $(PROJECT_DIR)/tools/tools.mk
 
-.PHONY: routed route-lane handoff-lane picture-lane-routed route-top handoff-top picture-top-routed
+.PHONY: routed route-lane handoff-lane picture-lane-routed route-top handoff-top picture-top-routed picture-block
 
 .PHONY: eco-top views-top handoff handoff-lane-views handoff-top-views
 .PHONY: layout macros synth-lane synth-top check-memories check-memories-lane check-memories-top flow-lane flow-top check-lane check-top \
@@ -40,21 +42,21 @@ include $(PROJECT_DIR)/tools/tools.mk
 layout: flow-lane flow-top
 
 # Both levels to GDS, with the files that sign-off reads
-routed: route-lane flow-top route-top
+routed: route-lane flow-top route-top picture-block
 
 # Macro list from the installed kit
 macros: $(BUILD)/macros/macros.mk
-$(BUILD)/macros/macros.mk $(BUILD)/macros/released.txt: $(PROJECT_DIR)/flow/memories.tsv $(PROJECT_DIR)/scripts/kit_macros.tcl
-	tclsh $(PROJECT_DIR)/scripts/kit_macros.tcl $(KIT_SRAM) $(PROJECT_DIR)/flow/memories.tsv $(BUILD)/macros
+$(BUILD)/macros/macros.mk $(BUILD)/macros/released.txt: $(MEMORY_TABLE) $(PROJECT_DIR)/scripts/kit_macros.tcl $(PROJECT_DIR)/scripts/memory_table.tcl
+	tclsh $(PROJECT_DIR)/scripts/kit_macros.tcl $(KIT_SRAM) $(MEMORY_TABLE) $(BUILD)/macros
 
 # Synthesis and the memory table
 synth-lane: $(LANE_NETLIST)
 synth-top: $(TOP_NETLIST)
 check-memories: check-memories-lane check-memories-top
 check-memories-lane: $(LANE_NETLIST) $(BUILD)/macros/released.txt
-	tclsh $(PROJECT_DIR)/scripts/check_memories.tcl $(BUILD)/macros/released.txt $(PROJECT_DIR)/flow/memories.tsv icf_lane $<
+	tclsh $(PROJECT_DIR)/scripts/check_memories.tcl $(BUILD)/macros/released.txt $(MEMORY_TABLE) icf_lane $<
 check-memories-top: $(TOP_NETLIST) $(BUILD)/macros/released.txt
-	tclsh $(PROJECT_DIR)/scripts/check_memories.tcl $(BUILD)/macros/released.txt $(PROJECT_DIR)/flow/memories.tsv mawenzi_icf $<
+	tclsh $(PROJECT_DIR)/scripts/check_memories.tcl $(BUILD)/macros/released.txt $(MEMORY_TABLE) mawenzi_icf $<
 
 # Hand a netlist and its constraints to the flow. A new netlist or SDC
 # removes the flow's first database, so that every stage after it reruns.
@@ -92,6 +94,7 @@ LANE_ROUTE = cd $(LANE_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow
 route-lane: $(LANE_RESULTS)/$(PLACED).odb
 	$(call restart,$(LANE_RESULTS))
 	$(LANE_ROUTE)
+	grep -h "FLW-09[78]" $(LANE_WORK)/logs/ihp-sg13g2/icf_lane/base/6_report.log
 	$(MAKE) -f $(PROJECT_DIR)/flow.mk handoff-lane picture-lane-routed
 
 # A lane that was never routed, or placed again since, is routed first.
@@ -131,6 +134,7 @@ route-top: $(TOP_RESULTS)/$(PLACED).odb
 	$(call restart,$(TOP_RESULTS))
 	$(TOP_ROUTE)
 	$(MAKE) -f $(PROJECT_DIR)/flow.mk handoff-top picture-top-routed
+	grep -h "FLW-09[78]" $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_report.log
 
 # A top that was never routed, or placed again since, is routed first
 $(TOP_RESULTS)/$(FINAL).odb: $(TOP_RESULTS)/3_5_place_dp.odb
@@ -138,21 +142,20 @@ $(TOP_RESULTS)/$(FINAL).odb: $(TOP_RESULTS)/3_5_place_dp.odb
 
 # Clock skew ECO on the routed top, as a flow variant of its own whose
 # final report and GDS the flow then makes. The lanes' registers are taken
-# at their clock pin's arrival plus the lane's own tree, whose mean at the
-# slow corner the routed lane gives.
-TOP_LANE_CLOCK_LATENCY ?= 1.275
+# at their clock pin's arrival plus the lane's own tree, which the routed
+# lane's slow timing view gives.
 # The router repeats its result exactly only at a fixed thread count, so the
 # ECO keeps the count that the signed-off layout was made with.
 TOP_ECO_THREADS := 4
 TOP_ECO_FLOW = cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk WORK_HOME=$(TOP_WORK) \
     FLOW_VARIANT=eco -o $(TOP_ECO_RESULTS)/6_1_fill.odb -o $(TOP_ECO_RESULTS)/6_1_fill.sdc
 eco-top: $(TOP_ECO_RESULTS)/$(FINAL).odb
-$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/$(FINAL).odb
+$(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/$(FINAL).odb $(LANE_VIEWS)/icf_lane_slow.lib
 	mkdir -p $(TOP_ECO_RESULTS) $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco $(TOP_WORK)/reports/ihp-sg13g2/mawenzi_icf/eco
 	rm -f $@
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	ECO_LIBS="$(SLOW_LIBS) $(LANE_VIEWS)/icf_lane_slow.lib" ECO_DB=$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=$(CONSTRAINTS)/mawenzi_icf_func.sdc \
-	    ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_LANE_LATENCY=$(TOP_LANE_CLOCK_LATENCY) ECO_SKEW_GAP=0.15 \
+	    ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_LANE_VIEW=$(LANE_VIEWS)/icf_lane_slow.lib ECO_SKEW_GAP=0.15 \
 	    ECO_BUFFER=sg13g2_buf_4 ECO_MAX_BUFFERS=6 ECO_THREADS=$(TOP_ECO_THREADS) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	    ECO_DRC=$(TOP_WORK)/reports/ihp-sg13g2/mawenzi_icf/eco/6_eco_drc.rpt ECO_SPEF=$(TOP_ECO_RESULTS)/6_eco.spef ECO_OUT=$@ \
 	    $(PNR_ECO) > $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log 2>&1 || { tail $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log; exit 1; }
@@ -188,7 +191,7 @@ define check_placed
 	for mode in func shift; do \
 	    rm -f $(1)/checks/$$mode.rpt; \
 	    CHECK_DB=$(2)/$(PLACED).odb CHECK_SDC=$(CONSTRAINTS)/$(3)_$$mode.sdc CHECK_REPORT=$(1)/checks/$$mode.rpt \
-	    CHECK_SLOW_LIBS="$(SLOW_LIBS) $(4)" CHECK_FAST_LIBS="$(FAST_LIBS) $(5)" CHECK_RC=$(PLATFORM_DIR)/setRC.tcl \
+	    CHECK_SLOW_LIBS="$(SLOW_LIBS) $(4)" CHECK_FAST_LIBS="$(FAST_LIBS) $(5)" CHECK_RC=$(PROJECT_DIR)/flow/layer_rc.tcl PLATFORM_DIR=$(PLATFORM_DIR) \
 	        $(PNR_CHECK) > $(1)/checks/$$mode.log 2>&1; \
 	    grep -h "^FAIL" $(1)/checks/$$mode.rpt; \
 	    tail -n 1 $(1)/checks/$$mode.rpt | grep -qx "result pass" || { echo "$(3) $$mode: placed checks fail, see $(1)/checks/$$mode.log"; exit 1; }; \
@@ -255,9 +258,9 @@ $(TOP_VIEWS)/mawenzi_icf.lef $(TOP_VIEWS)/mawenzi_icf_slow.lib $(TOP_VIEWS)/mawe
 # Hand-off files of both levels: GDS, abstract, timing views by corner,
 # routed netlist, parasitics by corner and constraints by mode. The
 # constraints are written out resolved at the slow corner, so that they need
-# none of the project's helper procedures. Each corner's parasitics are the
-# nominal extraction with the capacitance unit scaled to sign-off's wire
-# model of that corner, maximum RC at slow and minimum RC at fast.
+# none of the project's helper procedures. Each corner's parasitics are those
+# of its timing view, the nominal extraction with the capacitance unit
+# scaled to sign-off's wire model of that corner.
 HANDOFF := $(BUILD)/handoff
 #   $(call handoff_level,name,results,work folder,views folder,GDS,libraries of the slow corner)
 define handoff_level
@@ -267,7 +270,7 @@ define handoff_level
 	cp $(4)/$(1).lef $(4)/$(1)_slow.lib $(4)/$(1)_typ.lib $(4)/$(1)_fast.lib $(HANDOFF)/$(1)/
 	cp $(2)/$(FINAL).v $(HANDOFF)/$(1)/$(1).v
 	for corner in slow:1.12 typ:1 fast:0.88; do \
-	    sed '1,40s/^\*C_UNIT 1 PF$$/*C_UNIT '$${corner#*:}' PF/' $(3)/views_$${corner%%:*}.spef > $(HANDOFF)/$(1)/$(1)_$${corner%%:*}.spef; \
+	    cp $(3)/views_$${corner%%:*}.spef $(HANDOFF)/$(1)/$(1)_$${corner%%:*}.spef; \
 	    head -n 40 $(HANDOFF)/$(1)/$(1)_$${corner%%:*}.spef | grep -qx "\*C_UNIT $${corner#*:} PF" || exit 1; \
 	done
 	for mode in func shift; do \
@@ -309,3 +312,11 @@ $(TOP_WORK)/mawenzi_icf_placed.png: $(TOP_RESULTS)/$(PLACED).def
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(CELL_LEFS) $(MACRO_LEF) $(LANE_VIEWS)/icf_lane.lef" PICTURE_DEF=$< PICTURE_PNG=$@ \
 	    PICTURE_RESOLUTION=4.0 openroad -exit $(PROJECT_DIR)/flow/picture.tcl > $(TOP_WORK)/picture.log 2>&1
 	test -s $@
+
+# Picture of the whole block from its GDS, into which the flow merged the
+# lanes' own
+PYTHON_EXE ?= python3
+picture-block: $(TOP_HANDOFF)/mawenzi_icf.png
+$(TOP_HANDOFF)/mawenzi_icf.png: $(TOP_HANDOFF)/final.gds $(PROJECT_DIR)/flow/picture_gds.py
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/picture_gds.py $< $@ --width 1600
+	test $$(stat -c %s $@) -lt 300000

@@ -23,6 +23,15 @@ if {$held_test_pins} {
     set_case_analysis 0 [get_ports test_mode]
 }
 
+# SRAM write ports, in layout only
+# Each write register feeds both pass memories over long wires, which read
+# up to 0.13 ns slower at the fast corner on global routes than once routed.
+# The layout flow therefore repairs hold at the macros' write clock pins
+# 0.15 ns beyond the clock's own uncertainty. Sign-off reads none of this.
+if {!$held_test_pins} {
+    set_clock_uncertainty -hold 0.2 [get_pins */B_CLK]
+}
+
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_outputs]

@@ -12,12 +12,14 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
-# Wires as extracted from the routed level
+# Wires as extracted from the routed level, at this corner's wire model
+source $::env(PROJECT_DIR)/flow/corners.tcl
 source $::env(VIEW_RC)
 extract_parasitics -ext_model_file $::env(VIEW_RULES)
 set spef $::env(VIEW_SPEF)
-write_spef $spef
-read_spef $spef
+write_spef $spef.nominal
+read_spef [corner_spef $spef.nominal $::env(VIEW_CORNER) $spef]
+file delete $spef.nominal
 
 # The view carries the level's own arcs and tree; the parent adds the source latency.
 set_clock_latency -source 0 [all_clocks]

@@ -58,10 +58,8 @@ proc stage_input {name} {
     return ""
 }
 
-# Figures of the specification (Size, Outline and Memories)
-set lane_core {1104.00 1840.86}
-set lane_die {1113.60 1855.98}
-set block_die {4593.12 2296.56}
+# Figures of the specification (Memories) and the memory table
+source [file join [file dirname [file normalize [info script]]] memory_table.tcl]
 set macro_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_size {702.83 136.97}
 set lane_macros 4
@@ -397,13 +395,14 @@ proc find_inst {pattern} {
     return $found
 }
 
-# Outline against the specification, to the DEF's grid
-proc check_size {what box expected} {
-    lassign $expected width height
-    set dx [um [$box dx]]
-    set dy [um [$box dy]]
-    verdict [expr {abs($dx - $width) < 0.005 && abs($dy - $height) < 0.005}] \
-        [format "%s %.2f x %.2f um, specified %.2f x %.2f um" $what $dx $dy $width $height]
+# SRAM read registers at their pins, as the flow counts them
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow read_registers.tcl]
+proc read_registers {level keepout} {
+    global block
+    set ::env(DESIGN_NAME) $level
+    set ::env(SRAM_PIN_KEEPOUT) $keepout
+    lassign [count_read_registers $block [expr {$keepout + 15.0}]] near total
+    verdict [expr {$total > 0 && $near == $total}] "$near of $total SRAM read registers at their pins"
 }
 
 # Memory macros: count, shape, released list
@@ -435,9 +434,19 @@ if {$level eq "icf_lane"} {
     verdict [expr {$target == 54}] "utilization target $target%"
     verdict [expr {$utilization >= $target && $utilization <= $target + 14}] \
         [format "%s utilization %.1f%%, between %d%% and %d%%" $stage $utilization $target [expr {$target + 14}]]
-    verdict [expr {abs([um [$core dx]] - [setting LANE_CORE_WIDTH]) < 0.5}] "core width [um [$core dx]] um"
-    check_size "core" $core $lane_core
-    check_size "die" $die $lane_die
+    # The core is the narrowest that stacks into a 2:1 block under the
+    # top's strips, and the die adds the margins
+    set site [[lindex [$block getRows] 0] getSite]
+    set margin_x [expr {[um [$die dx]] - [um [$core dx]]}]
+    set margin_y [expr {[um [$die dy]] - [um [$core dy]]}]
+    set block_width [expr {4 * [um [$die dx]] + 3 * [setting TOP_LANE_CHANNEL] + 2 * [setting TOP_DIE_MARGIN]}]
+    set block_height [expr {[um [$die dy]] + [setting TOP_STRIPS] + 2 * [setting TOP_DIE_MARGIN]}]
+    set spare [expr {$block_width / 2 - $block_height}]
+    verdict [expr {[um [$core dx]] >= [setting LANE_MIN_WIDTH] && $spare >= 0 && $spare < 2 * [um [$site getWidth]] + [um [$site getHeight]]}] \
+        [format "core %.2f x %.2f um, block %.2f um wide with %.2f um of height to spare" [um [$core dx]] [um [$core dy]] $block_width $spare]
+    set extra_y [expr {$margin_y / 2 - [setting LANE_DIE_MARGIN]}]
+    verdict [expr {abs($margin_x - 2 * [setting LANE_DIE_MARGIN]) < 0.5 && $extra_y > -0.005 && $extra_y < [um [$site getHeight]]}] \
+        [format "die %.2f x %.2f um, margins of %s um" [um [$die dx]] [um [$die dy]] [setting LANE_DIE_MARGIN]]
 
     # The specified figure counts the synthesized cells, each plain flop as its
     # scan twin, and the macros. The outline rounds the core up to whole rows,
@@ -476,19 +485,22 @@ if {$level eq "icf_lane"} {
     # Memory macros
     check_macros [find_inst *] $lane_macros
 
-    # Banks: A faces down (R0), B faces up (MX), unit 0 north, all on the west edge
+    # Banks: each pass a pair, A facing down (R0) over B facing up (MX),
+    # pass 0 north, all on the west edge
+    set rows [read_memory_table $::env(MEMORY_TABLE) icf_lane]
+    if {[catch {find_table_macros $block $rows} found]} {
+        verdict 0 "memory table: $found"
+        set found {}
+    }
     set order {}
-    foreach {unit bank orient} {u_su0 a R0 u_su0 b MX u_su1 a R0 u_su1 b MX} {
-        set found [find_inst "${unit}?u_mem?u_bank_${bank}?*"]
-        if {[llength $found] != 1} {
-            verdict 0 "$unit bank $bank: [llength $found] macros"
-            continue
-        }
-        set inst [lindex $found 0]
+    foreach {row inst} $found {
+        set memory [dict get $row memory]
+        set bank [dict get $row bank]
+        set orient [expr {$bank eq "A" ? "R0" : "MX"}]
         lassign [macro_box $inst] x1 y1 x2 y2
-        verdict [expr {[$inst getOrient] eq $orient}] "$unit bank $bank turned [$inst getOrient], wants $orient with pins facing [expr {$orient eq "R0" ? "south" : "north"}]"
-        verdict [expr {abs($x1 - [um [$core xMin]]) < 0.01}] "$unit bank $bank on the core's west edge"
-        lappend order [list $unit $bank $inst $y1 $y2]
+        verdict [expr {[$inst getOrient] eq $orient}] "$memory bank $bank turned [$inst getOrient], wants $orient with pins facing [expr {$orient eq "R0" ? "south" : "north"}]"
+        verdict [expr {abs($x1 - [um [$core xMin]]) < 0.01}] "$memory bank $bank on the core's west edge"
+        lappend order [list $memory $bank $inst $y1 $y2]
 
         # Keep-out: a blockage round the macro, wide on the pin edge, and no cell inside it
         set pin_gap [setting LANE_PIN_KEEPOUT]
@@ -505,7 +517,7 @@ if {$level eq "icf_lane"} {
                 set covered 1
             }
         }
-        verdict $covered "$unit bank $bank keep-out of $want_below um below, $want_above um above, $side_gap um east"
+        verdict $covered "$memory bank $bank keep-out of $want_below um below, $want_above um above, $side_gap um east"
         set inside {}
         foreach cell [$block getInsts] {
             if {[[$cell getMaster] isBlock]} continue
@@ -514,15 +526,23 @@ if {$level eq "icf_lane"} {
                 lappend inside [$cell getName]
             }
         }
-        verdict [expr {![llength $inside]}] "$unit bank $bank keep-out free of cells ([llength $inside] inside)"
+        verdict [expr {![llength $inside]}] "$memory bank $bank keep-out free of cells ([llength $inside] inside)"
     }
     set tops [lmap entry $order {lindex $entry 3}]
-    verdict [expr {[llength $tops] == 4 && $tops eq [lsort -real -decreasing $tops]}] "banks stacked A0, B0, A1, B1 from north to south"
+    set names [lmap entry $order {format "%s %s" [lindex $entry 0] [lindex $entry 1]}]
+    verdict [expr {[llength $tops] == 4 && $tops eq [lsort -real -decreasing $tops]}] "banks stacked north to south as [join $names {, }]"
     if {[llength $order] == 4} {
-        set gap0 [expr {[lindex $order 0 3] - [lindex $order 1 4]}]
-        set gap1 [expr {[lindex $order 2 3] - [lindex $order 3 4]}]
-        verdict [expr {$gap0 > 50 && $gap1 > 50}] [format "logic between the banks of each unit, %.0f and %.0f um" $gap0 $gap1]
+        set channel0 [expr {[lindex $order 0 3] - [lindex $order 1 4]}]
+        set channel1 [expr {[lindex $order 2 3] - [lindex $order 3 4]}]
+        set band [expr {[lindex $order 1 3] - [lindex $order 2 4]}]
+        set wanted [setting LANE_PAIR_CHANNEL]
+        verdict [expr {abs($channel0 - $wanted) < 4 && abs($channel1 - $wanted) < 4}] \
+            [format "register channels of %.2f and %.2f um inside the pairs, %.2f wanted" $channel0 $channel1 $wanted]
+        verdict [expr {$band > 2 * $wanted}] [format "datapath band of %.0f um between the pairs" $band]
     }
+
+    # Read registers at their macro's pins
+    read_registers icf_lane [setting LANE_PIN_KEEPOUT]
 
     # Pins at the ends of the logic column east of the macros
     check_sides {clk north rst_n north in_valid north in_data* north in_ready north scan_en north test_mode north
@@ -565,7 +585,11 @@ if {$level eq "icf_lane"} {
     # Outline
     set ratio [expr {double([$die dx]) / [$die dy]}]
     verdict [expr {abs($ratio - 2.0) < 0.02}] [format "die %.0f x %.0f um, ratio %.3f, long side east-west" [um [$die dx]] [um [$die dy]] $ratio]
-    check_size "die" $die $block_die
+    set lane_master [[ord::get_db] findMaster icf_lane]
+    if {$lane_master ne "NULL"} {
+        set expected [expr {4 * [um [$lane_master getWidth]] + 3 * [setting TOP_LANE_CHANNEL] + 2 * [setting TOP_DIE_MARGIN]}]
+        verdict [expr {abs([um [$die dx]] - $expected) < 0.5}] [format "die %.2f um wide, four lanes, three channels and the margins make %.2f um" [um [$die dx]] $expected]
+    }
 
     # Lanes in one row, lane 0 west, plain channels of at most 40 um
     set lanes {}
@@ -644,6 +668,8 @@ if {$level eq "icf_lane"} {
         verdict [expr {$inside == $lane_macros && $total == $wanted}] \
             "$total memory macros in all, $inside in each of [llength $partitions] lanes and [llength $own] in the top, wants $wanted"
     }
+
+    read_registers mawenzi_icf [setting TOP_PIN_KEEPOUT]
 
     # Statistics macro centred in the south strip, pins facing north
     set found [find_inst "u_stats?*"]

@@ -22,18 +22,24 @@ set released [split [string trim [read $channel]] "\n"]
 close $channel
 
 # Read the rows of this level
-set rows {}
-set channel [open $table]
-while {[gets $channel line] >= 0} {
-    if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    lassign [split $line "\t"] row_level memory instance macro
-    if {$row_level eq $level} {
-        lappend rows [list $memory $instance $macro]
-    }
+source [file join [file dirname [file normalize [info script]]] memory_table.tcl]
+if {[catch {read_memory_table $table $level} rows]} {
+    fail $rows
 }
-close $channel
 if {![llength $rows]} {
     fail "the table has no memory for $level"
+}
+
+# Banks of a pair share their macro and their parent
+dict for {memory members} [memory_pairs $rows] {
+    if {[llength $members] != 2} continue
+    lassign $members first second
+    if {[dict get $first macro] ne [dict get $second macro]} {
+        fail "$memory pairs [dict get $first macro] with [dict get $second macro]"
+    }
+    if {[file dirname [dict get $first instance]] ne [file dirname [dict get $second instance]]} {
+        fail "$memory has its banks under [file dirname [dict get $first instance]] and [file dirname [dict get $second instance]]"
+    }
 }
 
 # List each module's instances as master and name, a statement at a time
@@ -97,7 +103,7 @@ foreach entry $macros {
     }
     set hits {}
     foreach row $rows {
-        lassign $row memory instance macro
+        set instance [dict get $row instance]
         if {$name eq $instance || [string match "$instance/*" $name]} {
             lappend hits $row
         }
@@ -107,24 +113,26 @@ foreach entry $macros {
         incr errors
         continue
     }
-    lassign [lindex $hits 0] memory instance macro
-    if {$master ne $macro} {
-        puts "FAIL $name is $master, the table gives $macro for $memory"
+    set row [lindex $hits 0]
+    set memory [dict get $row memory]
+    set bank [dict get $row bank]
+    set label [expr {$bank eq "-" ? $memory : "$memory, bank $bank"}]
+    if {$master ne [dict get $row macro]} {
+        puts "FAIL $name is $master, the table gives [dict get $row macro] for $label"
         incr errors
         continue
     }
-    if {$instance in $matched} {
-        puts "FAIL $instance holds more than one macro"
+    if {[dict get $row instance] in $matched} {
+        puts "FAIL [dict get $row instance] holds more than one macro"
         incr errors
         continue
     }
-    lappend matched $instance
-    puts "ok   $memory: $name ($master)"
+    lappend matched [dict get $row instance]
+    puts "ok   $label: $name ($master)"
 }
 foreach row $rows {
-    lassign $row memory instance macro
-    if {$instance ni $matched} {
-        puts "FAIL $memory: no macro at $instance"
+    if {[dict get $row instance] ni $matched} {
+        puts "FAIL [dict get $row memory]: no macro at [dict get $row instance]"
         incr errors
     }
 }
@@ -132,4 +140,4 @@ foreach row $rows {
 if {$errors} {
     fail "$errors errors in $netlist"
 }
-puts "check_memories: $level passes"
+puts "check_memories: $level passes, [dict size [memory_pairs $rows]] memories on [llength $matched] macros"

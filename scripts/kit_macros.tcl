@@ -51,25 +51,20 @@ if {![llength $released]} {
 puts "kit_macros: [llength $released] released shapes, [llength $withheld] withheld"
 
 # Read the memory table
+source [file join [file dirname [file normalize [info script]]] memory_table.tcl]
+if {[catch {read_memory_table $table} rows]} {
+    fail $rows
+}
 set used {}
-set channel [open $table]
-set line_number 0
-while {[gets $channel line] >= 0} {
-    incr line_number
-    if {[string match "#*" $line] || [string trim $line] eq ""} continue
-    set fields [split $line "\t"]
-    if {[llength $fields] != 4} {
-        fail "$table:$line_number: expected level, memory, instance and macro"
-    }
-    set shape [lindex $fields 3]
+foreach row $rows {
+    set shape [dict get $row macro]
     if {$shape ni $released} {
-        fail "$table:$line_number: $shape is not a released shape of the kit"
+        fail "$table: $shape of [dict get $row memory] is not a released shape of the kit"
     }
     if {$shape ni $used} {
         lappend used $shape
     }
 }
-close $channel
 
 # Write the list and the views
 file mkdir $out_dir

@@ -1,5 +1,7 @@
 # Lane macro placement
 
+source $::env(PROJECT_DIR)/scripts/memory_table.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -7,21 +9,6 @@ set core_left [$core xMin]
 set core_bottom [$core yMin]
 set core_top [$core yMax]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-
-# Find the lattice banks by master and instance path
-proc find_bank {block unit bank} {
-    set found {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "RM_IHPSG13_2P_256x32_c2_bm_bist"} continue
-        if {[string match "${unit}?u_mem?u_bank_${bank}?*" [$inst getName]]} {
-            lappend found $inst
-        }
-    }
-    if {[llength $found] != 1} {
-        utl::error FLW 921 "macro placement: [llength $found] macros for $unit bank $bank"
-    }
-    return [lindex $found 0]
-}
 
 # Place one bank with its lower left corner at x y
 proc place_bank {inst x y orient} {
@@ -32,34 +19,60 @@ proc place_bank {inst x y orient} {
     $inst setPlacementStatus FIRM
 }
 
-set height [[[find_bank $block u_su0 a] getMaster] getHeight]
-set middle [expr {$core_bottom + (($core_top - $core_bottom) / 2 / $row_height) * $row_height}]
-set channel [expr {int($::env(LANE_MACRO_CHANNEL) * $dbu / $row_height + 0.5) * $row_height}]
+# Find the pass memories' banks from the memory table
+set rows [read_memory_table $::env(MEMORY_TABLE) $::env(DESIGN_NAME)]
+if {[catch {find_table_macros $block $rows} found]} {
+    utl::error FLW 921 "macro placement: $found"
+}
+set pairs {}
+foreach {row inst} $found {
+    dict set pairs [dict get $row memory] [dict get $row bank] $inst
+}
+dict for {memory banks} $pairs {
+    if {[lsort [dict keys $banks]] ne {A B}} {
+        utl::error FLW 923 "macro placement: $memory is not a pair of banks A and B"
+    }
+}
 
-# Stage unit 0 in the north half, stage unit 1 in the south half. Bank A
-# faces its pins down and bank B faces them up, so that each unit's logic
-# sits between its two banks. The two sandwiches meet back to back.
-set places [list \
-    u_su0 a [expr {$core_top - $height}] R0 \
-    u_su0 b [expr {$middle + $channel / 2}] MX \
-    u_su1 a [expr {$middle - $channel / 2 - $height}] R0 \
-    u_su1 b $core_bottom MX]
+# Stack the pairs from north to south in table order, the first at the
+# core's top edge and the last at its bottom edge, with equal bands of
+# logic between them. Within a pair, bank A faces its pins down (R0) and
+# bank B faces them up (MX) across the channel that holds their registers.
+set height [[[dict get [lindex [dict values $pairs] 0] A] getMaster] getHeight]
+set channel [expr {int($::env(LANE_PAIR_CHANNEL) * $dbu / $row_height + 0.5) * $row_height}]
+set count [dict size $pairs]
+set stack [expr {2 * $height + $channel}]
+set band [expr {$count > 1 ? ($core_top - $core_bottom - $count * $stack) / ($count - 1) : 0}]
+if {$band < 0} {
+    utl::error FLW 924 "macro placement: the core is too low for $count pairs"
+}
+set index 0
+set places {}
+dict for {memory banks} $pairs {
+    set pair_top [expr {$core_top - $index * ($stack + $band)}]
+    if {$index == $count - 1 && $count > 1} {
+        set pair_top [expr {$core_bottom + $stack}]
+    }
+    lappend places [dict get $banks A] $memory A [expr {$pair_top - $height}] R0
+    lappend places [dict get $banks B] $memory B [expr {$pair_top - $stack}] MX
+    incr index
+}
 
-foreach {unit bank y orient} $places {
-    set inst [find_bank $block $unit $bank]
+foreach {inst memory bank y orient} $places {
     set y [expr {$core_bottom + (($y - $core_bottom) / $row_height) * $row_height}]
     place_bank $inst $core_left $y $orient
     set box [$inst getBBox]
 
     # Keep-out ring, wider on the pin edge
-    set pin_side [expr {$orient eq "R0" ? "bottom" : "top"}]
     set wide [expr {int($::env(LANE_PIN_KEEPOUT) * $dbu)}]
     set narrow [expr {int($::env(LANE_KEEPOUT) * $dbu)}]
-    set below [expr {$pin_side eq "bottom" ? $wide : $narrow}]
-    set above [expr {$pin_side eq "top" ? $wide : $narrow}]
+    set below [expr {$orient eq "R0" ? $wide : $narrow}]
+    set above [expr {$orient eq "MX" ? $wide : $narrow}]
     odb::dbBlockage_create $block [$box xMin] [expr {max($core_bottom, [$box yMin] - $below)}] \
         [expr {[$box xMax] + $narrow}] [expr {min($core_top, [$box yMax] + $above)}]
 
-    utl::info FLW 922 [format "macro placement: %s bank %s at %.2f %.2f %s" \
-        $unit [string toupper $bank] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $orient]
+    utl::info FLW 922 [format "macro placement: %s bank %s (%s) at %.2f %.2f %s" $memory $bank [$inst getName] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] $orient]
 }
+utl::info FLW 925 [format "macro placement: %d pairs, channels of %.2f um, bands of %.2f um between pairs" \
+    $count [expr {double($channel) / $dbu}] [expr {double($band) / $dbu}]]

@@ -10,6 +10,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Cell rails and TopMetal1 straps, which are also the lane's supply pins
+# Over the logic the rails join the TopMetal1 straps by via stacks, with no
+# Metal5 straps between. Metal5 runs horizontally here, as the rails do, so
+# a Metal5 strap reaches only the rail under it, every other rail still
+# needs its own stack, and the grid generator could not close such a grid.
+# Alone, with no TopMetal2 straps of the top to feed it every 40 um, the
+# routed one-unit lane drops 0.39 mV on average and 64 mV at worst on the
+# flow's vectorless estimate at the slow corner (209 mW), the worst at a
+# few hundred supply nodes in the datapath. Metal5, the lane's top routing
+# layer, is 19% used at global routing.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $::env(LANE_STRAP_WIDTH) -spacing $::env(LANE_STRAP_SPACING) \

@@ -20,6 +20,7 @@ export ADDITIONAL_GDS = $(MACRO_GDS) $(PROJECT_DIR)/build/icf_lane/final.gds
 export ADDITIONAL_SLOW_LIBS = $(MACRO_SLOW) $(LANE_VIEWS)/icf_lane_slow.lib
 export ADDITIONAL_FAST_LIBS = $(MACRO_FAST) $(LANE_VIEWS)/icf_lane_fast.lib
 export ADDITIONAL_TYP_LIBS = $(MACRO_TYP) $(LANE_VIEWS)/icf_lane_typ.lib
+export LAYER_PARASITICS_FILE = $(PROJECT_DIR)/flow/layer_rc.tcl
 
 # Cells that repair must not use
 # sg13g2_buf_1 is left out too. Repair put it on long wires across the
@@ -31,10 +32,10 @@ export DONT_USE_CELLS = sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1
 # Floorplan
 export TOP_LANE_CHANNEL = 39.84
 export TOP_DIE_MARGIN = 9.6
-# The south strip takes 54% of the height left beside the lanes. The router
-# and decoder hold 356,000 um2 of cells before scan, which need a north strip
-# of about 190 um. With 0.67 the north strip was 140 um, the placer moved
-# 7,000 router cells south, and the lane channels overflowed.
+# The south strip takes 54% of the height left beside the lanes, whose
+# width the lane's outline sets for strips of 460 um together. With 0.67
+# the north strip of the two-unit block was 140 um, the placer moved 7,000
+# router cells south, and the lane channels overflowed.
 export TOP_SOUTH_SHARE = 0.54
 export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/mawenzi_icf/outline.tcl
 export MAKE_TRACKS = $(PROJECT_DIR)/flow/tracks.tcl
@@ -64,19 +65,19 @@ export TOP_SRAM_STRAP_OFFSET = 6.0
 # Placement
 export SCAN_CHAINS = clk {16 17 18} cap_clk {19}
 export SCAN_DIRECTION = clk south cap_clk east
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/sram_registers.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/mawenzi_icf/pins.tcl
 export IO_PLACER_H = Metal3
 export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.55
 export SRAM_PIN_KEEPOUT = $(TOP_PIN_KEEPOUT)
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/sram_registers.tcl
 export TNS_END_PERCENT = 100
-# Hold repair keeps 0.35 ns in hand. The routed tree moves the input
-# registers' clocks away from the register that the port budgets count
-# from, and the eq* inputs missed hold once routed by 0.19 ns with 0.1 ns
-# and by 0.045 ns with 0.25 ns.
-export HOLD_SLACK_MARGIN = 0.35
+# Hold repair keeps 0.15 ns in hand for the eq* inputs, whose budgets
+# count from the mean clock arrival. Flat timing takes that mean over the
+# lanes' registers too, 0.05 ns earlier than the top's alone, and with
+# 0.1 ns it missed hold at eq0_data by 0.02 ns.
+export HOLD_SLACK_MARGIN = 0.15
 
 # Clock tree
 # The lanes' views carry their own insertion delay, which the tree builder
@@ -86,15 +87,13 @@ export CTS_CLUSTER_DIAMETER = 60
 export CTS_MAX_SKEW = 0.15
 export CTS_MAX_SLEW = 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
-# Repair keeps the buffers at the ports, which it took off eq0_data inputs
-# on its way to the wider setup margin below.
+# Repair keeps the buffers at the ports, which setup repair once took off
+# eq0_data inputs.
 export SKIP_BUFFER_REMOVAL = 1
-# Setup repair keeps 0.5 ns in hand. The flow times both corners on
-# nominal wires, but sign-off extracts the slow corner at maximum RC (12%
-# more capacitance) and the fast corner at minimum RC (12% less). On the
-# router's long nets between the strips that read 0.4 to 0.6 ns below the
-# flow, and a margin of 0.15 ns missed by 0.15 ns.
-export SETUP_SLACK_MARGIN = 0.5
+# Setup repair keeps 0.1 ns in hand, because sign-off's own extraction
+# read the top 0.07 ns slower at the slow corner than the flow did with
+# the same corner model.
+export SETUP_SLACK_MARGIN = 0.1
 export BUDGET_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
 
@@ -113,3 +112,4 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Finishing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export POST_FINAL_REPORT_TCL = $(PROJECT_DIR)/flow/final_corners.tcl

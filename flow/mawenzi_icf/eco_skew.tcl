@@ -5,7 +5,9 @@
 # 0.35 ns ahead of the lanes' once routed and extracted, while the tree
 # balanced them at placement. This stage measures the routed tree, finds the
 # largest branch of the top's own registers that runs early, and delays it
-# with buffers at its root until its mean arrival meets the lanes'.
+# with buffers at its root until its mean arrival meets the lanes'. It then
+# delays the four lanes' clock pins alike while that narrows the spread,
+# because the lanes' macros are clocked earliest of all sinks.
 
 set_thread_count $::env(ECO_THREADS)
 foreach lib $::env(ECO_LIBS) {
@@ -14,21 +16,66 @@ foreach lib $::env(ECO_LIBS) {
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set lane_latency $::env(ECO_LANE_LATENCY)
 set gap $::env(ECO_SKEW_GAP)
 set buffer_cell $::env(ECO_BUFFER)
 set most_buffers $::env(ECO_MAX_BUFFERS)
 
-# Time the routed tree on extracted wires
+# Time the routed tree on extracted wires, at the slow corner's wire model
+source $::env(PROJECT_DIR)/flow/corners.tcl
 set ::clock_tree_built 1
 read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 proc extract {} {
     extract_parasitics -ext_model_file $::env(ECO_RULES)
-    write_spef $::env(ECO_SPEF)
-    read_spef $::env(ECO_SPEF)
+    write_spef $::env(ECO_SPEF).nominal
+    read_spef [corner_spef $::env(ECO_SPEF).nominal slow $::env(ECO_SPEF)]
+    file delete $::env(ECO_SPEF).nominal
 }
 extract
+
+# Tree of the lane from its slow view: the earliest and latest register
+# clock arrivals behind its clk pin (min and max_clock_tree_path), rising,
+# at the transition that the top gives that pin
+proc view_tree_arcs {view} {
+    set channel [open $view]
+    set text [read $channel]
+    close $channel
+    if {![regexp {lu_table_template\(template_2\)\s*\{[^\}]*index_1\("([^"]+)"\)} $text -> index]} {
+        error "$view has no template_2"
+    }
+    set start [string first {pin("clk")} $text]
+    if {$start < 0} {
+        error "$view has no pin clk"
+    }
+    set arcs {}
+    foreach kind {min max} {
+        set at [string first "timing_type : ${kind}_clock_tree_path;" $text $start]
+        if {$at < 0} {
+            error "$view has no ${kind}_clock_tree_path on clk"
+        }
+        regexp -start $at {cell_rise\(template_2\)\s*\{\s*values\("([^"]+)"\)} $text -> values
+        dict set arcs $kind [list [split $index ,] [split $values ,]]
+    }
+    return $arcs
+}
+proc table_at {table slew} {
+    lassign $table index values
+    set last [expr {[llength $index] - 1}]
+    for {set i 0} {$i < $last - 1 && $slew > [lindex $index $i+1]} {incr i} {}
+    set x0 [lindex $index $i]
+    set x1 [lindex $index $i+1]
+    set y0 [lindex $values $i]
+    set y1 [lindex $values $i+1]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+set tree_arcs [view_tree_arcs $::env(ECO_LANE_VIEW)]
+proc lane_tree {pin} {
+    global tree_arcs
+    set slew [get_property $pin slew_max_rise]
+    set early [table_at [dict get $tree_arcs min] $slew]
+    set late [table_at [dict get $tree_arcs max] $slew]
+    return [expr {($early + $late) / 2.0}]
+}
 
 # Arrival at a clock pin, midway between its early and late edges
 proc arrival {pin} {
@@ -43,13 +90,12 @@ proc mean {values} {
 # Sinks of clk: the top's registers, and the lanes' registers as their clock
 # pin's arrival plus the lane's own tree
 proc sink_arrivals {} {
-    global lane_latency
     set top {}
     set lanes {}
     foreach pin [all_registers -clock clk -clock_pins] {
         set name [get_full_name $pin]
         if {[string match u_lane*/clk $name]} {
-            dict set lanes $name [expr {[arrival $pin] + $lane_latency}]
+            dict set lanes $name [expr {[arrival $pin] + [lane_tree $pin]}]
         } elseif {![get_property [$pin instance] is_macro]} {
             dict set top $name [arrival $pin]
         }
@@ -112,6 +158,9 @@ proc branches {top} {
 # Find the largest early branch that holds no lane
 lassign [sink_arrivals] top lanes
 set lane_mean [mean [dict values $lanes]]
+foreach lane [lsort [dict keys $lanes]] {
+    puts [format "eco: %s tree %.3f ns from %s" [file dirname $lane] [lane_tree [get_pins $lane]] [file tail $::env(ECO_LANE_VIEW)]]
+}
 set top_times [dict values $top]
 puts [format "eco: %d top registers %.3f to %.3f ns, lanes' registers at %.3f ns on average" \
     [llength $top_times] [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times] $lane_mean]
@@ -169,6 +218,54 @@ if {$chosen ne ""} {
         puts [format "eco: %d buffers, branch at %.3f ns on average" $count $branch_mean]
         if {$branch_mean >= $lane_mean - $gap / 2.0} break
     }
+}
+
+# Delay the lanes, one buffer at each clock pin a round, while that narrows
+# the spread over all sinks. Each lane's sinks span its view's earliest and
+# latest tree, and the lanes' macros are the earliest sinks of the block.
+proc lane_span {pin} {
+    global tree_arcs
+    set slew [get_property $pin slew_max_rise]
+    set at [arrival $pin]
+    return [list [expr {$at + [table_at [dict get $tree_arcs min] $slew]}] [expr {$at + [table_at [dict get $tree_arcs max] $slew]}]]
+}
+proc block_spread {lane_names} {
+    lassign [sink_arrivals] top lanes
+    set times [dict values $top]
+    foreach name $lane_names {
+        lappend times {*}[lane_span [get_pins $name]]
+    }
+    return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+set lane_names [lsort [dict keys $lanes]]
+set spread [block_spread $lane_names]
+puts [format "eco: spread over all sinks %.3f ns, lanes' trees from their views" $spread]
+for {set round 1} {$round <= $most_buffers} {incr round} {
+    set round_buffers {}
+    foreach name $lane_names {
+        set pin [get_pins $name]
+        set inst [$block findInst [file dirname $name]]
+        set pin_box [[$inst findITerm [file tail $name]] getBBox]
+        set location [list [expr {double([$pin_box xMin]) / $dbu}] [expr {double([$pin_box yMax]) / $dbu + 12.0}]]
+        lappend touched [get_full_name [get_nets -of_objects $pin]]
+        set buffer [insert_buffer -buffer_cell $buffer_cell -load_pins $pin -location $location \
+            -buffer_name eco_lane_buffer -net_name eco_lane_net]
+        lappend round_buffers [get_full_name $buffer]
+        lappend touched [get_full_name [get_nets -of_objects $pin]]
+    }
+    set wider [block_spread $lane_names]
+    # Take the round back when it widened the spread. An empty or unknown
+    # name would have the command strip every buffer, the clock tree too,
+    # so the names are checked first.
+    if {$wider >= $spread} {
+        if {[llength [get_cells -quiet $round_buffers]] == [llength $round_buffers]} {
+            remove_buffers {*}$round_buffers
+        }
+        break
+    }
+    lappend added {*}$round_buffers
+    set spread $wider
+    puts [format "eco: %d buffers at each lane's clock pin, spread over all sinks %.3f ns" $round $spread]
 }
 
 # Place the new buffers, and move nothing else

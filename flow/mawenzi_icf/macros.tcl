@@ -1,5 +1,7 @@
 # Block macro placement
 
+source $::env(PROJECT_DIR)/scripts/memory_table.tcl
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -52,8 +54,13 @@ for {set index 0} {$index < 4} {incr index} {
     }
 }
 
-# Statistics macro centred on the south edge, pins facing north (MX)
-set stats [find_macro $block RM_IHPSG13_2P_256x32_c2_bm_bist u_stats?*]
+# Statistics macro from the memory table, centred on the south edge, pins
+# facing north (MX)
+set rows [read_memory_table $::env(MEMORY_TABLE) $::env(DESIGN_NAME)]
+if {[llength $rows] != 1 || [catch {find_table_macros $block $rows} found]} {
+    utl::error FLW 944 "macro placement: the table must give the top exactly one macro"
+}
+set stats [lindex $found 1]
 set width [[$stats getMaster] getWidth]
 set height [[$stats getMaster] getHeight]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
