@@ -736,23 +736,51 @@ Size
      - Ceiling of the limits
    * - Lane
      - 19,000 instances, 4 macros
-     - 50,500 instances, 4 macros
+     - 30,750 instances, 4 macros
      - 38,000
    * - Top
      - 13,000 instances, 1 macro
-     - 22,100 instances, 1 macro
+     - 22,800 instances, 1 macro
      - 26,000
 
 The first estimate counted multipliers at the size of a Booth-coded 12x16
-array. The first synthesis counted 18,800 cells in each stage unit, 7,400 in
-the scheduler, 3,500 in the accumulator and 1,700 in the slicer. A complex
-16x12 product costs about 3,000 cells in this kit in any bit-exact form, and
-each stage unit holds three of them beside two complex 12x12 products and
-four squares. The planned sizes are therefore the synthesized ones. The lane
-stays within 1.5 times its ceiling, the bar that the sign-off size check
-applies. ``STAGE_UNITS`` stays at 2, because one stage unit would still leave
-the lane near 32,000 instances and would halve its rate below the figure
-limits.
+array. A complex 16x12 product costs about 3,000 cells in this kit in any
+bit-exact form, and a stage unit holds three of them beside two complex
+12x12 products and four squares. The first synthesis, with two stage units,
+counted 50,430 cells in the lane. The release therefore builds one stage
+unit, the sizing parameter's value nearest the estimate. With one stage unit
+the lane's synthesis counts these cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+   * - Stage unit
+     - ``u_su0``
+     - 19,070
+   * - Context scheduler
+     - ``u_sched``
+     - 6,211
+   * - Prediction accumulator
+     - ``u_pred``
+     - 3,493
+   * - Slicer
+     - ``u_slicer``
+     - 1,704
+   * - Memory wrappers, clock gate, reset synchronizer and lane glue
+     -
+     - 270
+   * - Lane
+     -
+     - 30,748
+
+The planned sizes are these synthesized counts, and the design is neither
+padded nor cut to reach the estimate. The block holds about 146,000
+synthesized instances (four lanes and the top) against the first estimate of
+89,000. The variant with two stage units (about 50,000 cells a lane) is over
+the lane's ceiling and is not laid out.
 
 Outline
 ~~~~~~~
@@ -765,25 +793,26 @@ Outline
      - Height (um)
      - Area (mm2)
    * - Lane core
-     - 1104.00
-     - 1840.86
-     - 2.032
+     - 995.52
+     - 1583.82
+     - 1.577
    * - Lane die
-     - 1113.60
-     - 1855.98
-     - 2.067
+     - 1005.12
+     - 1598.94
+     - 1.607
    * - Block die
-     - 4593.12
-     - 2296.56
-     - 10.548
+     - 4159.20
+     - 2079.60
+     - 8.649
 
-The lane core width is set so that four lanes, three channels of 40 um and
-the two strips make a 2:1 die. The lane height then follows from 54%
-utilization of the core, cells with their scan flops and macros over core
-area. The die height is the lane's plus a north strip of 193 um and a south
-strip of 223 um, which hold the router, decoder, merge, statistics macro and
-capture pipe. The north strip is wider than the router alone would suggest,
-because the router and decoder hold about 356,000 um2 of cells before scan,
-and a north strip of 140 um let them spill into the south strip and overflow
-the lane channels. These figures come from the synthesized netlists of the
-frozen RTL.
+The lane height follows from 54% utilization of the core, synthesized cells
+with their scan flops and macros over core area, and the lane core width is
+set so that four lanes, three channels of 39.84 um (at most 40 um) and the
+two strips make a 2:1 die. The strips are 212 um along the north edge and
+246 um along the south edge. They hold the router, decoder, merge,
+statistics macro and capture pipe, about 356,000 um2 of cells before scan
+with the router and decoder alone. With strips of 416 um in all, the router
+and statistics cells spilled into the other strip on this narrower die and
+global routing overflowed beside the statistics macro and between lanes 2
+and 3, so the strips were widened to 458 um in all. These figures come from the
+synthesized netlists and the layout of run 13.
