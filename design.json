@@ -55,9 +55,9 @@
     "seconds": 40,
     "plusargs": [
       "+test=wide_phases",
-      "+test=wide_phases +seed=7",
       "+test=wide_late +seed=2",
       "+test=wide_narrow",
+      "+test=handover",
       "+test=workload",
       "+test=config",
       "+test=stats",

@@ -19,6 +19,35 @@ package icf_model_pkg;
   localparam int OUT_DECISION = 0;
   localparam int OUT_STATISTICS = 1;
   localparam int OUT_STATUS = 2;
+  localparam int OUT_UNCANCELLED = 3;
+
+  // Lane word kinds
+  localparam int LANE_SYMBOL = 0;
+  localparam int LANE_SETTINGS = 1;
+  localparam int LANE_CLEAR = 2;
+  localparam int LANE_MARKER = 3;
+  localparam int LANE_OUT_DECISION = 0;
+  localparam int LANE_OUT_UNCANCELLED = 1;
+  localparam int LANE_OUT_MARKER = 3;
+
+  // Issue calendar
+  localparam int FRAME = 27;
+  localparam int CONTEXT_SPACING = 24;
+  localparam int SLOT_SPACING = 9;
+  localparam int FIRST_WAIT = 12;
+
+  function automatic int slot_count(int stage_units);
+    return (stage_units == 1) ? 1 : 3;
+  endfunction
+
+  function automatic int start_spacing(int stage_units);
+    return 16 / stage_units;
+  endfunction
+
+  // Narrow starts per second of one lane with no wide channel, in ksym/s
+  function automatic int lane_rate_ksps(int stage_units);
+    return 138240 / start_spacing(stage_units);
+  endfunction
 
   typedef struct {
     int z_re;
@@ -187,12 +216,38 @@ package icf_model_pkg;
       clear_pending = 1;
     endfunction
 
-    // Slice one symbol and run the lattice update
-    function decision_t process(int y_re, int y_im, bit gap);
+    // Slice a corrected symbol with the context's constellation
+    function decision_t decide(int y_re, int y_im, bit gap, int prediction_re, int prediction_im);
       decision_t result;
       int level_i;
       int level_q;
       int levels;
+      result.gap = gap;
+      result.z_re = sat(longint'(y_re) - prediction_re, 12);
+      result.z_im = sat(longint'(y_im) - prediction_im, 12);
+      slice(constellation, result.z_re, result.z_im, level_i, level_q);
+      levels = levels_of(constellation);
+      result.d_re = level_i <<< half_spacing_log2(constellation);
+      result.d_im = level_q <<< half_spacing_log2(constellation);
+      result.index_i = (level_i + levels - 1) / 2;
+      result.index_q = (level_q + levels - 1) / 2;
+      result.e_re = sat(longint'(result.z_re) - result.d_re, 11);
+      result.e_im = sat(longint'(result.z_im) - result.d_im, 11);
+      result.power = gap ? 0 : (result.e_re * result.e_re + result.e_im * result.e_im) >> 4;
+      result.v_re = 0;
+      result.v_im = 0;
+      return result;
+    endfunction
+
+    // Slice a symbol without prediction or training. A pending clear stays for the next
+    // cancelled symbol.
+    function decision_t process_uncancelled(int y_re, int y_im, bit gap);
+      return decide(y_re, y_im, gap, 0, 0);
+    endfunction
+
+    // Slice one symbol and run the lattice update
+    function decision_t process(int y_re, int y_im, bit gap);
+      decision_t result;
       int f_re;
       int f_im;
       int b_re;
@@ -234,18 +289,7 @@ package icf_model_pkg;
       end
 
       // Correct and slice
-      result.gap = gap;
-      result.z_re = sat(longint'(y_re) - p_re, 12);
-      result.z_im = sat(longint'(y_im) - p_im, 12);
-      slice(constellation, result.z_re, result.z_im, level_i, level_q);
-      levels = levels_of(constellation);
-      result.d_re = level_i <<< half_spacing_log2(constellation);
-      result.d_im = level_q <<< half_spacing_log2(constellation);
-      result.index_i = (level_i + levels - 1) / 2;
-      result.index_q = (level_q + levels - 1) / 2;
-      result.e_re = sat(longint'(result.z_re) - result.d_re, 11);
-      result.e_im = sat(longint'(result.z_im) - result.d_im, 11);
-      result.power = gap ? 0 : (result.e_re * result.e_re + result.e_im * result.e_im) >> 4;
+      result = decide(y_re, y_im, gap, p_re, p_im);
 
       // Form the noise sample
       if (gap) begin

@@ -120,6 +120,79 @@ module icf_model_tb;
     expect_equal("cleared e Q", result.e_im, 212);
   endtask
 
+  // Uncancelled symbols slice y itself and leave the context as it was
+  task automatic check_uncancelled();
+    icf_context state;
+    icf_context saved;
+    icf_context twin;
+    icf_channel_source source;
+    decision_t result;
+    decision_t expected;
+    int y_re;
+    int y_im;
+    bit gap;
+
+    $display("checking uncancelled symbols");
+    state = new();
+    state.apply_settings(3, 2, 1);
+    source = new(3, 200.0, 0.09, 4, 0);
+    for (int n = 0; n < 60; n++) begin
+      source.next(y_re, y_im, gap);
+      void'(state.process(y_re, y_im, gap));
+    end
+    expect_equal("trained prediction is not zero", (state.p_re != 0 || state.p_im != 0), 1);
+
+    // Slice with p = 0 and keep the stored state
+    saved = state.clone();
+    result = state.process_uncancelled(700, -1900, 0);
+    expect_equal("uncancelled z I", result.z_re, 700);
+    expect_equal("uncancelled z Q", result.z_im, -1900);
+    expect_equal("uncancelled d I", result.d_re, 768);
+    expect_equal("uncancelled d Q", result.d_im, -1792);
+    expect_equal("uncancelled e I", result.e_re, -68);
+    expect_equal("uncancelled e Q", result.e_im, -108);
+    expect_equal("uncancelled power", result.power, (68 * 68 + 108 * 108) >> 4);
+    expect_equal("uncancelled gap power", state.process_uncancelled(700, -1900, 1).power, 0);
+    expect_equal("prediction kept", state.p_re == saved.p_re && state.p_im == saved.p_im, 1);
+    for (int m = 0; m < STAGES; m++) begin
+      expect_equal($sformatf("stage %0d kept", m + 1),
+                   state.k_re[m] == saved.k_re[m] && state.k_im[m] == saved.k_im[m]
+                   && state.bd_re[m] == saved.bd_re[m] && state.bd_im[m] == saved.bd_im[m]
+                   && state.pw[m] == saved.pw[m], 1);
+    end
+
+    // A cancelled symbol after an uncancelled one sees the state as before it
+    source.next(y_re, y_im, gap);
+    twin = saved.clone();
+    expected = twin.process(y_re, y_im, gap);
+    result = state.process(y_re, y_im, gap);
+    expect_equal("cancelled after uncancelled", decision_field(result) == decision_field(expected), 1);
+
+    // A clear carried by an uncancelled symbol waits for the next cancelled one
+    state.apply_clear();
+    void'(state.process_uncancelled(100, 100, 0));
+    void'(state.process_uncancelled(-100, 300, 1));
+    expect_equal("clear still pending", state.clear_pending, 1);
+    twin = new();
+    twin.apply_settings(3, 2, 1);
+    source.next(y_re, y_im, gap);
+    expected = twin.process(y_re, y_im, gap);
+    result = state.process(y_re, y_im, gap);
+    expect_equal("cleared after uncancelled", decision_field(result) == decision_field(expected), 1);
+    expect_equal("clear taken", state.clear_pending, 0);
+  endtask
+
+  // Check the calendar figures of both sizes
+  task automatic check_calendar();
+    $display("checking calendar figures");
+    expect_equal("slots, one unit", slot_count(1), 1);
+    expect_equal("slots, two units", slot_count(2), 3);
+    expect_equal("spacing, one unit", start_spacing(1), 16);
+    expect_equal("spacing, two units", start_spacing(2), 8);
+    expect_equal("rate, one unit", lane_rate_ksps(1), 8640);
+    expect_equal("rate, two units", lane_rate_ksps(2), 17280);
+  endtask
+
   // Run one channel and measure the slicer error
   task automatic run_channel(string name, int constellation, int step, real amplitude, real frequency,
                              int mode, real minimum_db);
@@ -155,6 +228,8 @@ module icf_model_tb;
     check_helpers();
     check_slicer();
     check_first_symbol();
+    check_uncancelled();
+    check_calendar();
     run_channel("QPSK, tone at 0.07", 0, 2, 400.0, 0.07, 1, 10.0);
     run_channel("64-QAM, tone at -0.19", 3, 2, 150.0, -0.19, 1, 6.0);
     run_channel("256-QAM, tone at 0.31", 5, 3, 60.0, 0.31, 1, 3.0);

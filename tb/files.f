@@ -20,4 +20,5 @@ rtl/mawenzi_icf.sv
 model/icf_model_pkg.sv
 tb/icf_stimulus_pkg.sv
 tb/icf_scoreboard_pkg.sv
+tb/icf_lane_port_check.sv
 tb/mawenzi_icf_tb.sv

@@ -9,6 +9,15 @@ module mawenzi_icf_tb;
 
   localparam real CAP_PERIOD_NS = 9.765625;
 
+  // The lanes take their size from the same define, 1 where a build leaves it out
+`ifdef ICF_STAGE_UNITS
+  localparam int STAGE_UNITS = `ICF_STAGE_UNITS;
+`else
+  localparam int STAGE_UNITS = 1;
+`endif
+  localparam int SLOTS = slot_count(STAGE_UNITS);
+  localparam int SPACING = start_spacing(STAGE_UNITS);
+
   logic clk = 1'b0;
   logic cap_clk = 1'b0;
   logic rst_n = 1'b1;
@@ -85,6 +94,11 @@ module mawenzi_icf_tb;
   int quiet_to = -1;
   int tie_count = 0;
   int ties_planned = 0;
+  int steady_uncancelled = 0;
+  int loops_planned [GLOBAL_CONTEXTS];
+  int ready_from = -1;
+  bit [3:0] ready_lanes = 4'b1111;
+  int ready_to = -1;
 
   function automatic void bench_fail(string message);
     bench_errors++;
@@ -231,6 +245,10 @@ module mawenzi_icf_tb;
     int release_at[$];
     int wide[$];
 
+    if (STAGE_UNITS == 1) begin
+      plan_wide_single(variant);
+      return;
+    end
     if (!$value$plusargs("frames=%d", frames)) frames = 240;
     print_loop = 1;
 
@@ -333,29 +351,231 @@ module mawenzi_icf_tb;
     void'(put_switch(stimulus_end + 400));
   endfunction
 
-  // One wide channel per lane beside narrow traffic
+  // One wide channel per lane, the lane's only slot. Words of the other three inputs meet the
+  // channel's words at the lane in the same clock and leave uncancelled.
+  function automatic void plan_wide_single(string variant);
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int channel[4];
+    int second[4];
+    int base[4];
+    int offset[4];
+    int wide[$];
+    int narrow[$];
+    int collision[4][4];
+    int start;
+    int frames;
+    int restart_from;
+    int t;
+    int g;
+    int phase;
+    int round;
+    int switch_at[$];
+    int meet_lane[$];
+    int meet_at[$];
+    int meet_frame[$];
+    bit clash;
+    bit meets;
+    logic [31:0] word;
+
+    if (!$value$plusargs("frames=%d", frames)) frames = 240;
+    print_loop = 1;
+    meets = (variant == "wide_phases");
+
+    // Channels and the contexts whose words meet them
+    for (int l = 0; l < 4; l++) begin
+      channel[l] = ((l + 1) % 4) * 32 + l;
+      globals.push_back(channel[l]);
+      lanes.push_back(l);
+      contexts.push_back($urandom_range(0, 9));
+      wide.push_back(channel[l]);
+      second[l] = ((l + 2) % 4) * 32 + 4 + l;
+      globals.push_back(second[l]);
+      lanes.push_back(l);
+      contexts.push_back(10 + l);
+      for (int n = 0; n < 4; n++) begin
+        if (n == (l + 1) % 4) continue;
+        collision[l][n] = n * 32 + 12 + l;
+        globals.push_back(collision[l][n]);
+        lanes.push_back(l);
+        contexts.push_back(20 + n);
+        narrow.push_back(collision[l][n]);
+      end
+    end
+    if (variant == "wide_late") wide.push_back(second[2]);
+
+    // Lane 0 at a random phase, lanes 1 to 3 at phases 0, 1 and 26 from a common one
+    phase = $urandom_range(0, 26);
+    base[1] = phase;
+    base[2] = (phase + 1) % 27;
+    base[3] = (phase + 26) % 27;
+    do begin
+      base[0] = $urandom_range(0, 26);
+    end while (base[0] == base[1] || base[0] == base[2] || base[0] == base[3]);
+    if (variant == "wide_late") begin
+      do begin
+        clash = 0;
+        foreach (base[l]) base[l] = $urandom_range(0, 26);
+        foreach (base[l]) for (int k = 0; k < l; k++) if (base[k] == base[l]) clash = 1;
+      end while (clash);
+    end
+    foreach (offset[l]) offset[l] = 0;
+
+    add_probes(globals, lanes, contexts);
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_all_settings(start, wide, 1, 1);
+    start = put_all_settings(start, narrow, 1, 0);
+    start = put_probe_symbols(start);
+    restart_from = frames / 3;
+
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int l = 0; l < 4; l++) begin
+        g = channel[l];
+        round = (frame - restart_from) / 20;
+
+        // Restart every channel at new phases, so that the lanes together meet all 27. The
+        // channel skips two frames, going narrow in the first and wide in the second.
+        if (meets && frame >= restart_from && round < 7) begin
+          if ((frame - restart_from) % 20 == 0) begin
+            void'(put_settings(g, start + frame * 27 + base[l] + offset[l], constellation_of[g], step_of[g], 0));
+            continue;
+          end
+          if ((frame - restart_from) % 20 == 1) begin
+            void'(put_settings(g, start + frame * 27 + base[l] + offset[l], constellation_of[g], step_of[g], 1));
+            offset[l] = (phase + l + 4 * round - base[l] + 54) % 27;
+            continue;
+          end
+        end
+
+        // Restart lane 3's channel at another phase every nine frames
+        if (!meets && l == 3) begin
+          if (frame % 9 == 0) begin
+            offset[l] = (7 * (frame / 9) + 1) % 27;
+            void'(put_settings(g, start + frame * 27, constellation_of[g], step_of[g], 1));
+          end
+          if (frame % 9 == 8) void'(put_settings(g, start + frame * 27, constellation_of[g], step_of[g], 0));
+          if (frame % 9 == 0 || frame % 9 >= 7) continue;
+        end
+
+        t = start + frame * 27 + base[l] + offset[l];
+        if (!is_free(g / 32, t)) bench_fail($sformatf("plan: wide clash in lane %0d", l));
+        put_symbol(g, t);
+
+        // Leave the first symbol after a restart alone, so that its slot choice can be judged
+        if (meets && frame >= 8 && !(frame >= restart_from && round < 7 && (frame - restart_from) % 20 == 2)) begin
+          meet_lane.push_back(l);
+          meet_at.push_back(t);
+          meet_frame.push_back(frame);
+        end
+
+        // Clear lane 1's channel now and then, between its symbols
+        if (!meets && l == 1 && frame % 37 == 20) void'(put_free(g / 32, t + 9, clear_word(g % 32)));
+
+        // Lane 2's channel goes narrow and wide again beside a second one started late
+        if (!meets && l == 2 && frame >= frames / 2 && frame % (frames / 8) == 0) switch_at.push_back(t);
+      end
+    end
+
+    // Words of the other three inputs in the channel's clock, once it owns the slot
+    foreach (meet_at[i]) begin
+      for (int n = 0; n < 4; n++) begin
+        if (n == (meet_lane[i] + 1) % 4) continue;
+        g = collision[meet_lane[i]][n];
+        case (meet_frame[i] % 3)
+          0: word = next_symbol(g);
+          1: word = settings_word(g % 32, constellation_of[g], step_of[g], 0);
+          default: word = clear_word(g % 32);
+        endcase
+        void'(put_free(n, meet_at[i], word));
+      end
+    end
+
+    // Second wide channel of lane 2 on a phase free on its input in every frame
+    if (!meets) begin
+      g = second[2];
+      phase = 13;
+      do begin
+        clash = 0;
+        for (int frame = frames / 3; frame < frames; frame++) if (!is_free(g / 32, start + frame * 27 + base[2] + phase)) clash = 1;
+        if (clash) phase++;
+      end while (clash && phase < 40);
+      for (int frame = frames / 3; frame < frames; frame++) put_symbol(g, start + frame * 27 + base[2] + phase);
+      foreach (switch_at[i]) begin
+        g = channel[2];
+        t = switch_at[i] - 1;
+        while (!is_free(g / 32, t)) t--;
+        void'(put_settings(g, t, constellation_of[g], step_of[g], i % 2));
+      end
+    end
+    ready_from = start;
+    ready_to = start + frames * 27;
+    void'(put_switch(start + frames * 27 / 2));
+    void'(put_switch(stimulus_end + 400));
+  endfunction
+
+  // Every slot of each lane owned by a running wide channel, beside narrow traffic and one more
+  // wide channel, all of whose symbols leave uncancelled
   function automatic void plan_wide_narrow();
     int globals[$];
     int lanes[$];
     int contexts[$];
+    int running[4][$];
+    int offset[4][$];
+    int extra[4];
+    int extra_offset[4];
+    int follower[4];
+    int followers[$];
+    int first_context[4] = '{26, 5, 13, 21};
+    int trained[4];
     int narrow[$];
-    int wide[4];
+    int wide[$];
+    int used[4][27];
     int base[4];
     int start;
+    int first;
     int frames;
+    int stop_frame;
+    int release_frame;
+    int end_frame;
     int t;
     int g;
+    int input_number;
     int rotation;
+    int tries;
+    bit clash;
 
     if (!$value$plusargs("frames=%d", frames)) frames = 360;
     print_loop = 1;
+    stop_frame = frames - 60;
+    release_frame = frames - 50;
+    end_frame = frames - 20;
 
+    // Running channels on the inputs after the lane's own, and one more wide channel. The first
+    // channels sit at lane contexts spread over the table, beside narrow contexts that get
+    // settings words.
     for (int l = 0; l < 4; l++) begin
-      wide[l] = ((l + 1) % 4) * 32 + l;
-      globals.push_back(wide[l]);
+      for (int j = 0; j < SLOTS; j++) begin
+        g = ((l + j + 1) % 4) * 32 + l;
+        running[l].push_back(g);
+        wide.push_back(g);
+        globals.push_back(g);
+        lanes.push_back(l);
+        contexts.push_back((j == 0) ? first_context[l] : j * 10 + $urandom_range(0, 9));
+      end
+      extra[l] = ((l + 2) % 4) * 32 + 4 + l;
+      wide.push_back(extra[l]);
+      globals.push_back(extra[l]);
       lanes.push_back(l);
-      contexts.push_back($urandom_range(0, 31));
+      contexts.push_back(30);
+      follower[l] = ((l + 1) % 4) * 32 + 16 + l;
+      followers.push_back(follower[l]);
+      globals.push_back(follower[l]);
+      lanes.push_back(l);
+      contexts.push_back(29);
     end
+
+    // Narrow contexts on the three inputs other than the first channel's
     for (int l = 0; l < 4; l++) begin
       for (int n = 0; n < 4; n++) begin
         if (n == (l + 1) % 4) continue;
@@ -363,12 +583,12 @@ module mawenzi_icf_tb;
           g = n * 32 + 8 + 2 * l + m;
           globals.push_back(g);
           lanes.push_back(l);
-          contexts.push_back($urandom_range(0, 31));
+          contexts.push_back($urandom_range(0, 29));
           narrow.push_back(g);
         end
       end
+      trained[l] = narrow[l * 6];
     end
-
     add_probes(globals, lanes, contexts);
 
     // Distinct lane contexts within each lane
@@ -382,36 +602,78 @@ module mawenzi_icf_tb;
       end
     end
 
-    start = put_maps(first_accepted(8), globals, lanes, contexts);
-    start = put_all_settings(start, globals[0:3], 1, 1);
-    start = put_all_settings(start, narrow, 1, 0);
-    start = put_probe_symbols(start);
-    foreach (base[l]) base[l] = $urandom_range(0, 26);
-
-    // Wide words first, so their clocks are exact
-    for (int frame = 0; frame < frames; frame++) begin
+    // Lane bases and slot offsets with no two running words on one input in one clock
+    tries = 0;
+    do begin
+      clash = 0;
+      foreach (used[n, p]) used[n][p] = 0;
       for (int l = 0; l < 4; l++) begin
-        if (is_free(wide[l] / 32, start + frame * 27 + base[l])) put_symbol(wide[l], start + frame * 27 + base[l]);
-        else bench_fail("plan: wide clash");
+        base[l] = $urandom_range(0, 26);
+        offset[l].delete();
+        for (int j = 0; j < SLOTS; j++) begin
+          offset[l].push_back(9 * j + $urandom_range(0, 2));
+          t = (base[l] + offset[l][j]) % 27;
+          input_number = running[l][j] / 32;
+          if (used[input_number][t]) clash = 1;
+          used[input_number][t] = 1;
+        end
+      end
+      tries++;
+    end while (clash && tries < 10000);
+    if (clash) bench_fail("plan: no clash-free lane bases");
+
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_all_settings(start, wide, 1, 1);
+    start = put_all_settings(start, narrow, 1, 0);
+    start = put_all_settings(start, followers, 1, 0);
+    start = put_probe_symbols(start);
+
+    // Train one narrow context per lane while no slot is owned
+    for (int k = 0; k < 30; k++) begin
+      foreach (trained[l]) void'(put_symbol_free(trained[l], start + 30 * k + 3 * l));
+    end
+    start += 30 * 30 + 100;
+
+    // Running channels first, so that their clocks are exact
+    for (int frame = 0; frame < end_frame; frame++) begin
+      for (int l = 0; l < 4; l++) begin
+        for (int j = 0; j < SLOTS; j++) begin
+          if (j == 0 && frame >= release_frame - 2) continue;
+          put_symbol(running[l][j], start + frame * 27 + base[l] + offset[l][j]);
+        end
       end
     end
 
-    for (int frame = 0; frame < frames; frame++) begin
+    // The extra channel on a phase free on its input from frame 8 on
+    for (int l = 0; l < 4; l++) begin
+      extra_offset[l] = 13;
+      do begin
+        clash = 0;
+        for (int frame = 8; frame < end_frame; frame++) if (!is_free(extra[l] / 32, start + frame * 27 + base[l] + extra_offset[l])) clash = 1;
+        if (clash) extra_offset[l]++;
+      end while (clash && extra_offset[l] < 60);
+      for (int frame = 8; frame < end_frame; frame++) begin
+        put_symbol(extra[l], start + frame * 27 + base[l] + extra_offset[l]);
+        if (frame >= 14 && frame < release_frame) steady_uncancelled++;
+      end
+    end
+
+    for (int frame = 8; frame < stop_frame; frame++) begin
       for (int l = 0; l < 4; l++) begin
-        t = start + frame * 27 + base[l];
+        t = start + frame * 27 + base[l] + offset[l][0];
         rotation = (frame / 4) % 3;
         case (frame % 4)
-          // Words on the other three inputs in the wide word's clock, then a close pair
+          // Words on the other three inputs in the first channel's clock, then a close pair
           0: begin
             for (int n = 0; n < 4; n++) begin
               if (n == (l + 1) % 4) continue;
               g = n * 32 + 8 + 2 * l + (frame / 4) % 2;
-              if (is_free(n, t)) put_symbol(g, t);
-              else void'(put_symbol_free(g, t + 1));
+              void'(put_symbol_free(g, t));
             end
             g = narrow[l * 6 + rotation * 2 + 1];
             void'(put_symbol_free(g, t + 1));
             void'(put_symbol_free(g, t + 2));
+            if (frame >= 14) steady_uncancelled += 5;
           end
 
           // Settings and clear right behind a symbol of the same context
@@ -423,28 +685,208 @@ module mawenzi_icf_tb;
             if (frame % 8 == 2) void'(put_free(g / 32, t + 1, clear_word(g % 32)));
             void'(put_settings(g, t + 1, constellation_of[g], $urandom_range(0, 5), 0));
             if (frame % 8 == 6) void'(put_free(g / 32, t + 1, clear_word(g % 32)));
+            if (frame >= 14) steady_uncancelled++;
           end
 
-          // A lone symbol at a random phase, which can find the slot just ahead
-          3: void'(put_symbol_free(l * 32 + 20, t + $urandom_range(0, 26)));
+          // A lone symbol at a random phase, which can find a slot issue beside it
+          3: begin
+            void'(put_symbol_free(l * 32 + 20, t + $urandom_range(0, 26)));
+            if (frame >= 14) steady_uncancelled++;
+          end
           default: ;
         endcase
       end
     end
+
+    // The first channel stops, released by a clear in lanes 0 and 2 and by a narrow settings
+    // word in lanes 1 and 3 once its queue is empty, and the extra channel takes its slot with
+    // its next symbol. A narrow symbol right behind the release word on the same input finds
+    // the slot free.
+    for (int l = 0; l < 4; l++) begin
+      g = running[l][0];
+      t = start + release_frame * 27 + base[l] + extra_offset[l] + 10;
+      if (l % 2 == 0) t = put_free(g / 32, t, clear_word(g % 32));
+      else t = put_settings(g, t, constellation_of[g], step_of[g], 0);
+      void'(put_symbol_free(follower[l], t + 1));
+      loops_planned[extra[l]] += end_frame - release_frame - 4;
+    end
+
+    // Every channel goes narrow, and the trained contexts are cancelled again, starting from
+    // the clear they carried through their uncancelled symbols
+    for (int l = 0; l < 4; l++) begin
+      t = start + end_frame * 27;
+      void'(put_settings(extra[l], t, constellation_of[extra[l]], step_of[extra[l]], 0));
+      void'(put_settings(running[l][0], t + 1, constellation_of[running[l][0]], step_of[running[l][0]], 0));
+      for (int j = 1; j < SLOTS; j++) void'(put_settings(running[l][j], t, constellation_of[running[l][j]], step_of[running[l][j]], 0));
+      for (int k = 0; k < 10; k++) void'(put_symbol_free(trained[l], t + SETTLE_TIME + 100 + 30 * k + 3 * l));
+    end
+    ready_from = start + 8 * 27;
+    ready_to = start + end_frame * 27;
+    void'(put_switch(start + stop_frame * 27 / 2));
     void'(put_switch(stimulus_end + 400));
   endfunction
 
-  // Thirty-two narrow contexts per lane at 17.28 Msym/s
+  // Slots handed over in every lane: a narrow channel turns wide, a wide one turns narrow while
+  // another waits for its slot, and two pairs of lanes swap their wide channels by remaps. With
+  // two stage units, two more channels in each lane keep the other slots owned.
+  function automatic void plan_handover();
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int moving[4];
+    int waiting[4];
+    int background[4];
+    int fillers[4][$];
+    int wide[$];
+    int narrow[$];
+    int base[4];
+    int used[4][27];
+    int partner[4];
+    int swap_at[4];
+    int settle_at[4];
+    int start;
+    int frames;
+    int t;
+    int g;
+    int tries;
+    bit clash;
+
+    if (!$value$plusargs("frames=%d", frames)) frames = 210;
+    print_loop = 1;
+
+    for (int l = 0; l < 4; l++) begin
+      moving[l] = l * 32 + 1;
+      waiting[l] = ((l + 1) % 4) * 32 + 2;
+      background[l] = ((l + 2) % 4) * 32 + 3;
+      globals.push_back(moving[l]);
+      lanes.push_back(l);
+      contexts.push_back(1);
+      globals.push_back(waiting[l]);
+      lanes.push_back(l);
+      contexts.push_back(2);
+      globals.push_back(background[l]);
+      lanes.push_back(l);
+      contexts.push_back(3);
+      narrow.push_back(moving[l]);
+      narrow.push_back(waiting[l]);
+      narrow.push_back(background[l]);
+      for (int k = 1; k < SLOTS; k++) begin
+        g = ((l + k + 1) % 4) * 32 + 4 + k;
+        fillers[l].push_back(g);
+        wide.push_back(g);
+        globals.push_back(g);
+        lanes.push_back(l);
+        contexts.push_back(4 + k);
+      end
+    end
+    partner = '{1, 0, 3, 2};
+
+    // Lane bases with no two channel words on one input in one clock
+    tries = 0;
+    do begin
+      clash = 0;
+      foreach (used[n, p]) used[n][p] = 0;
+      foreach (base[l]) begin
+        base[l] = $urandom_range(0, 26);
+        used[moving[l] / 32][base[l]]++;
+        used[waiting[l] / 32][(base[l] + 13) % 27]++;
+        for (int k = 0; k < fillers[l].size(); k++) used[fillers[l][k] / 32][(base[l] + 9 * (k + 1) + 4) % 27]++;
+      end
+      foreach (used[n, p]) if (used[n][p] > 1) clash = 1;
+      tries++;
+    end while (clash && tries < 10000);
+    if (clash) bench_fail("plan: no clash-free lane bases");
+
+    add_probes(globals, lanes, contexts);
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_all_settings(start, wide, 1, 1);
+    start = put_all_settings(start, narrow, 1, 0);
+    start = put_probe_symbols(start);
+
+    // Fillers hold the slots that the handover leaves alone
+    for (int l = 0; l < 4; l++) begin
+      for (int k = 0; k < fillers[l].size(); k++) begin
+        for (int frame = 0; frame < frames; frame++) put_symbol(fillers[l][k], start + frame * 27 + base[l] + 9 * (k + 1) + 4);
+      end
+    end
+
+    // Lanes 0 and 2 move their channels onto fresh contexts of lanes 1 and 3, where they wait
+    // for the slot until lanes 1 and 3 move theirs the other way. Each moved channel turns wide
+    // once its drain must be over.
+    swap_at = '{start + 90 * 27 + 5, start + 140 * 27 + 5, start + 90 * 27 + 45 + DRAIN_TIME,
+                start + 140 * 27 + 45 + DRAIN_TIME};
+
+    // Channel words first, so that their clocks are exact. The moving channel sends in every
+    // frame while it is wide and in every other frame while it is narrow, because with two
+    // stage units and two slots owned a lane starts only one narrow symbol a frame. It sends
+    // nothing in the clocks after its own map word, where a symbol may or may not still reach
+    // its old place and so hold the old slot.
+    for (int l = 0; l < 4; l++) begin
+      for (int frame = 0; frame < frames; frame++) begin
+        t = start + frame * 27 + base[l];
+        if (t >= swap_at[l] - 2 && t <= swap_at[l] + UNMAP_TIME + 4) continue;
+        if ((frame >= 10 && frame < 40) || (frame >= 70 && t < swap_at[l])
+            || t > swap_at[l] + DRAIN_TIME + 80 || frame % 2 == 0) begin
+          put_symbol(moving[l], t);
+        end
+      end
+      for (int frame = 20; frame < 60; frame++) put_symbol(waiting[l], start + frame * 27 + base[l] + 13);
+    end
+
+    for (int l = 0; l < 4; l++) begin
+      // The moving channel turns wide, narrow while the waiting channel takes its slot, and
+      // wide again
+      g = moving[l];
+      void'(put_settings(g, start + 10 * 27 + base[l] - 1, constellation_of[g], step_of[g], 1));
+      void'(put_settings(g, start + 40 * 27 + base[l] - 1, constellation_of[g], step_of[g], 0));
+      void'(put_settings(g, start + 70 * 27 + base[l] - 1, constellation_of[g], step_of[g], 1));
+      loops_planned[g] += (40 - 10 - 3) + (90 - 70 - 3);
+
+      // The waiting channel from frame 20 and narrow and silent from frame 60
+      g = waiting[l];
+      void'(put_settings(g, start + 20 * 27 + base[l] + 12, constellation_of[g], step_of[g], 1));
+      void'(put_settings(g, start + 60 * 27 + base[l] + 13, constellation_of[g], step_of[g], 0));
+      loops_planned[g] += 60 - 40 - 3;
+
+      // Narrow background every fourth frame
+      for (int frame = 0; frame < frames; frame += 4) void'(put_symbol_free(background[l], start + frame * 27 + base[l] + 6));
+    end
+
+    // Remaps of the moving channels
+    foreach (swap_at[l]) begin
+      g = moving[l];
+      t = put_free(l, swap_at[l], map_word(g, 1, partner[l], 20 + l));
+      void'(put_settings(g, t + DRAIN_TIME + 20, constellation_of[g], step_of[g], 1));
+      settle_at[l] = (l % 2 == 0) ? swap_at[partner[l]] : t + DRAIN_TIME + 20;
+    end
+    foreach (moving[l]) loops_planned[moving[l]] += (start + frames * 27 - settle_at[l]) / 27 - 3;
+
+    // Every channel narrow at the end
+    t = start + frames * 27;
+    for (int l = 0; l < 4; l++) begin
+      void'(put_settings(moving[l], t + l, constellation_of[moving[l]], step_of[moving[l]], 0));
+      for (int k = 0; k < fillers[l].size(); k++) void'(put_settings(fillers[l][k], t + 4 + l, constellation_of[fillers[l][k]], step_of[fillers[l][k]], 0));
+    end
+    void'(put_switch(start + 80 * 27));
+    void'(put_switch(stimulus_end + 400));
+  endfunction
+
+  // Thirty-two narrow contexts per lane at the lane rate, behind a backlog of a few symbols in
+  // every lane, so that each lane starts a symbol as often as its calendar allows
   function automatic void plan_workload();
     int globals[$];
     int lanes[$];
     int contexts[$];
     int start;
     int steps;
+    int backlog;
     int g;
+    int t;
 
     if (!$value$plusargs("steps=%d", steps)) steps = 1500;
+    if (!$value$plusargs("backlog=%d", backlog)) backlog = 8;
     print_rate = 1;
+    board.record_rate = 1;
 
     for (int n = 0; n < 4; n++) begin
       for (int x = 0; x < 32; x++) begin
@@ -456,16 +898,16 @@ module mawenzi_icf_tb;
     start = put_maps(first_accepted(8), globals, lanes, contexts);
     start = put_all_settings(start, globals, 1, 0) + 40;
 
-    // Input n serves lane (n + k) mod 4 at step k, so every lane gets one word every eight clocks
+    // Input n serves lane (n + k) mod 4 at step k, so every lane gets one word a step. The
+    // first steps come a clock apart and build the backlog, the others one start spacing apart.
     for (int k = 0; k < steps; k++) begin
+      t = (k < backlog) ? start + k : start + backlog + SPACING * (k - backlog);
       for (int n = 0; n < 4; n++) begin
         g = n * 32 + k % 32;
-        put_symbol(g, start + 8 * k);
+        put_symbol(g, t);
       end
     end
-    board.rate_from = start + 2000;
-    board.rate_to = start + 8 * steps;
-    void'(put_switch(start + 8 * (steps / 2) + 3));
+    void'(put_switch(start + SPACING * (steps / 2) + 3));
     void'(put_switch(stimulus_end + 600));
   endfunction
 
@@ -540,8 +982,9 @@ module mawenzi_icf_tb;
     foreach (remap_at[r]) stop_at[old_owner[r]] = remap_at[r] + 4;
     end_at = remap_at[1] + 3000;
 
-    // Background traffic, one symbol per context every 512 clocks, held back from a filled lane
-    // around its remap so that only the fillers can overflow
+    // Background traffic at half the lane rate, one symbol per context every 1024 clocks with one
+    // stage unit and every 512 with two, held back from a filled lane around its remap so that
+    // only the fillers can overflow
     for (int now = start; now < end_at; now++) begin
       for (int n = 0; n < 4; n++) begin
         for (int x = 0; x < 32; x++) begin
@@ -552,7 +995,7 @@ module mawenzi_icf_tb;
             if ((n + x) % 4 == fill_lane[r] && now > remap_at[r] - 300 && now < remap_at[r] + 400) quiet_lane = 1;
           end
           if (now < stop_at[g] && !quiet_lane) void'(put_symbol_free(g, now));
-          next_at[g] = now + 512;
+          next_at[g] = now + 32 * 2 * SPACING;
         end
       end
     end
@@ -637,7 +1080,7 @@ module mawenzi_icf_tb;
         if (tie_ahead(trial)) tie_count++;
       end
       probe.copy_from(trial);
-      slot = put_free(g / 32, slot + 40, symbol_word(g % 32, gap, y_re, y_im));
+      slot = put_free(g / 32, slot + 5 * SPACING, symbol_word(g % 32, gap, y_re, y_im));
     end
     return slot;
   endfunction
@@ -737,7 +1180,11 @@ module mawenzi_icf_tb;
       contexts.push_back(g / 4);
     end
     start = put_maps(first_accepted(8), globals, lanes, contexts);
-    start = put_all_settings(start, globals, 1, 0) + 40;
+    start = put_all_settings(start, globals, 1, 0) + QUIET_TIME + 40;
+
+    // One symbol into each idle lane, for the idle-lane latency
+    for (int l = 0; l < 4; l++) put_symbol((l == 0) ? 4 : l, start + 200 * l);
+    start += 1000;
 
     // Every input serves a different lane in the same clock
     for (int k = 0; k < steps; k++) begin
@@ -747,8 +1194,37 @@ module mawenzi_icf_tb;
       end
     end
 
-    // Context 0 as dense as its lane allows
-    for (t = start + 5; t < start + 16 * steps; t += 25) void'(put_symbol_free(0, t));
+    // Context 0 as dense as its lane allows. With one stage unit, context 16 of lane 0 owns the
+    // slot with its own symbols every 128 clocks, and context 0 sends bursts of uncancelled
+    // symbols in consecutive clocks.
+    if (STAGE_UNITS == 1) begin
+      g = 16;
+      void'(put_settings(g, start - 20, constellation_of[g], step_of[g], 1));
+      for (t = start + 5; t < start + 16 * steps; t += 50) begin
+        for (int i = 0; i < 4; i++) void'(put_symbol_free(0, t + i));
+      end
+      ready_lanes = 4'b0001;
+      ready_from = start + 200;
+      ready_to = start + 16 * steps;
+
+      // Every lane decides an uncancelled burst symbol in nearly every clock for a while, behind
+      // an idle owner of its slot. Input n serves lane (n + k) mod 4 in clock k, so that no
+      // context sends twice in 24 clocks.
+      t = start + 16 * steps + 400;
+      for (int l = 1; l < 4; l++) begin
+        g = l * 32 + 16 + l;
+        void'(put_settings(g, t - 300, constellation_of[g], step_of[g], 1));
+        void'(put_symbol_free(g, t - 250));
+      end
+      for (int k = 0; k < 96; k++) begin
+        for (int n = 0; n < 4; n++) begin
+          if (n == (n + k) % 4 && (k / 4) % 8 == 4) continue;
+          put_symbol(n * 32 + 4 * ((k / 4) % 8) + (n + k) % 4, t + k);
+        end
+      end
+    end else begin
+      for (t = start + 5; t < start + 16 * steps; t += 25) void'(put_symbol_free(0, t));
+    end
 
     first_switch = start + 1500 + $urandom_range(0, 63);
     void'(put_switch(first_switch));
@@ -768,6 +1244,12 @@ module mawenzi_icf_tb;
     quiet_to = put_free(0, quiet_from + 4500, stats_word(0, 0, 0));
   endfunction
 
+  // Context j of input n that the saturation flood sends into lane l
+  function automatic int flood_context(int l, int n, int j);
+    if (l == 0) return n * 32 + ((j + 3) % 8);
+    return n * 32 + 2 + 7 * l + j;
+  endfunction
+
   // Four inputs into one lane until its FIFOs overflow
   function automatic void plan_overflow();
     int globals[$];
@@ -777,6 +1259,7 @@ module mawenzi_icf_tb;
     int g;
     int flood;
     int saturate;
+    int j;
 
     if (!$value$plusargs("saturate=%d", saturate)) saturate = 0;
     for (int n = 0; n < 4; n++) begin
@@ -805,6 +1288,46 @@ module mawenzi_icf_tb;
     // Lane 1 again after the flood
     for (int k = 0; k < 40; k++) put_symbol((k % 4) * 32 + 8, flood + 800 + 20 * k);
     void'(put_switch(stimulus_end + 800));
+
+    // Saturate every lane's count of uncancelled symbols behind idle owners of all its slots.
+    // Input n serves lane (n + k) mod 4 in clock k, each with seven or eight contexts, so that
+    // every lane takes a word in nearly every clock and no context sends twice in 24 clocks.
+    // Lane 0 keeps the contexts of the flood, and the other lanes get fresh ones.
+    if (saturate > 0) begin
+      globals.delete();
+      lanes.delete();
+      contexts.delete();
+      for (int l = 1; l < 4; l++) begin
+        for (int n = 0; n < 4; n++) begin
+          for (int j = 0; j < 7; j++) begin
+            globals.push_back(n * 32 + 2 + 7 * l + j);
+            lanes.push_back(l);
+            contexts.push_back(4 + n * 7 + j);
+          end
+        end
+      end
+      start = put_maps(stimulus_end + 400, globals, lanes, contexts);
+      start = put_all_settings(start, globals, 1, 0);
+      for (int l = 0; l < 4; l++) begin
+        for (int k = 0; k < SLOTS; k++) begin
+          g = flood_context(l, k, 0);
+          void'(put_settings(g, start + 4 * k + l, constellation_of[g], 1, 1));
+          void'(put_symbol_free(g, start + 40 + 4 * k + l));
+        end
+      end
+
+      // Gap symbols add nothing to the statistics, so all four lanes can run at once
+      start += 40 + SETTLE_TIME + 100;
+      for (int k = 0; k < saturate + saturate / 6; k++) begin
+        for (int n = 0; n < 4; n++) begin
+          j = (k / 4) % (((n + k) % 4 == 0) ? 8 : 7);
+          if (j == 0 && n < SLOTS) continue;
+          g = flood_context((n + k) % 4, n, j);
+          put(n, start + k, symbol_word(g % 32, 1, 300 - k % 600, k % 512 - 256));
+        end
+      end
+      void'(put_switch(stimulus_end + 400));
+    end
 
     // Saturate every drop counter
     if (saturate > 0) begin
@@ -852,18 +1375,28 @@ module mawenzi_icf_tb;
     for (int k = 0; k < count; k++) void'(put_symbol_free(small_context(k), from + 200 * k));
   endfunction
 
+  // Symbols of the first context that a batch of maps routes, one clock before and in the
+  // clock in which its map admits it
+  function automatic void put_admission_probe(int map_at);
+    new_channel(small_context(0), 0, 0);
+    put_symbol(small_context(0), map_at + MAP_ADMIT - 1);
+    put_symbol(small_context(0), map_at + MAP_ADMIT);
+  endfunction
+
   // Each reset alone in mid-traffic
   function automatic void plan_resets();
     int release_at;
     int settled;
 
     void'(put_small_settings(put_small_maps(first_accepted(8))));
+    put_admission_probe(first_accepted(8));
 
     // Core reset for ten clocks while the inputs keep sending
     release_at = 2410;
     core_reset_pulse(2400, release_at);
     for (int n = 0; n < 4; n++) put(n, release_at + 2, {2'd2, 30'h5a5a5a5});
     settled = put_small_maps(first_accepted(release_at));
+    put_admission_probe(first_accepted(release_at));
     small_traffic(first_accepted(8) + 400, 2600);
     void'(put_small_settings(settled));
     put_isolated(2900, 4);
@@ -873,6 +1406,18 @@ module mawenzi_icf_tb;
 
     // Capture reset alone
     cap_reset_pulse(3000, 3012);
+
+    // Core resets of four clocks during the drains of four remaps, one clock later each round,
+    // so that a reset falls in every clock of a marker's way through each lane
+    release_at = 8000;
+    for (int l = 0; l < 4; l++) new_channel(l * 32 + 28, 0, 1);
+    for (int delay = 1; delay <= 64; delay++) begin
+      for (int l = 0; l < 4; l++) put(l, first_accepted(release_at), map_word(l * 32 + 28, 1, l, 9));
+      for (int l = 0; l < 4; l++) put_symbol(l * 32 + 28, first_accepted(release_at) + 70);
+      for (int l = 0; l < 4; l++) put(l, first_accepted(release_at) + 75, map_word(l * 32 + 29, 1, l, 9));
+      core_reset_pulse(first_accepted(release_at) + 75 + delay, first_accepted(release_at) + 79 + delay);
+      release_at = first_accepted(release_at) + 79 + delay;
+    end
   endfunction
 
   // Minimum resets from a random start
@@ -1006,24 +1551,50 @@ module mawenzi_icf_tb;
     o = g + 1;
     filler = '{i * 32 + 20 + a, i * 32 + 24 + a};
     put_symbol(g, at - 60);
-    put_symbol(o, at - 50);
     put_symbol(g, at - 8);
     for (int m = 0; m < 6; m++) put_symbol(filler[m % 2], at - 7 + m);
+
+    // The displaced owner runs wide, so its drain must free the slot for the new owner
+    void'(put_settings(o, at - 240, constellation_of[o], 2, 1));
+    for (int t = at - 229; t < at + 130; t += 27) void'(put_symbol_free(o, t));
     put(i, at, map_word(g, 1, b, context_of[o]));
 
+    // Other contexts of the target lane are cancelled once the drain has freed the slot
+    for (int m = 0; m < 4; m++) void'(put_symbol_free(narrow_of(b, m), at + 250 + 90 * m));
+
     // The displaced owner's words are dropped and the new owner's are admitted after the drain
-    put_symbol(o, at + 3);
-    put_symbol(o, at + 60);
-    put_symbol(o, at + 120);
-    put(i, at + 650, settings_word(g % 32, constellation_of[g], 2, 0));
-    for (int m = 0; m < 4; m++) put_symbol(g, at + 700 + 30 * m);
+    put(i, at + 650, settings_word(g % 32, constellation_of[g], 2, 1));
+    step_of[g] = 2;
+    for (int m = 0; m < 8; m++) put_symbol(g, at + 700 + 27 * m);
+    put(i, at + 700 + 27 * 8, settings_word(g % 32, constellation_of[g], 2, 0));
+    loops_planned[g] += 8 - 3;
   endfunction
 
-  // A map of a fresh context, with its settings once the map has settled
+  // With one stage unit X owns the only slot for one symbol, and its narrow symbol waits behind
+  // that slot head while other contexts' symbols pass it. Each round puts a different number of
+  // other symbols into the narrow FIFO ahead of X's narrow symbol.
+  function automatic int put_last_slot(int at);
+    int x;
+    int t;
+    for (int l = 0; l < 4; l++) begin
+      x = l * 32 + 10;
+      for (int round = 0; round < 18; round++) begin
+        t = put_free(l, at + 27 * 5 * round + 2 * l, settings_word(10, constellation_of[x], step_of[x], 1));
+        t = put_symbol_free(x, t + 2);
+        t = put_free(l, t + 1, settings_word(10, constellation_of[x], step_of[x], 0));
+        for (int k = 0; k < round % 6; k++) t = put_symbol_free(narrow_of(l, k), t + 1);
+        t = put_symbol_free(x, t + 1);
+        for (int k = round % 6; k < 5; k++) t = put_symbol_free(narrow_of(l, k), t + 1);
+      end
+    end
+    return at + 27 * 5 * 18 + 40;
+  endfunction
+
+  // A map of a fresh context, which keeps the settings that a drain leaves (QPSK, step code 0,
+  // narrow), so that its symbols show whether the drain reached the place it took
   function automatic void put_fresh_map(int g, int at, int lane, int lane_context);
-    new_channel(g, 1, 1);
+    new_channel(g, 0, 1);
     put(g / 32, at, map_word(g, 1, lane, lane_context));
-    void'(put_settings(g, at + 100, 1, 1, 0));
   endfunction
 
   // Mode changes, the 24-clock rule across two queued contexts, and remap ordering
@@ -1177,8 +1748,17 @@ module mawenzi_icf_tb;
     for (int m = 0; m < 4; m++) put_symbol(early, t + 700 + 30 * m);
     t += 800;
 
+    // A fresh context onto the place of a busy narrow context at another lane context than the
+    // fresh one's table entry, whose drain must still reach that place. Context 4 of input 3
+    // stays unmapped for the owner below.
+    put_symbol(narrow_of(1, 7), t - 50);
+    put_fresh_map(0 * 32 + 4, t, 1, narrow_of(1, 7) % 32);
+    for (int m = 0; m < 4; m++) put_symbol(0 * 32 + 4, t + 700 + 30 * m);
+    t += 800;
+
     // A fresh context onto the place of an owner whose context in the other half of the table
-    // is unmapped
+    // is unmapped. The owner is mapped again next, and a fresh context after that must leave it
+    // mapped, so no other map may come between these three.
     put_symbol(owner_four, t - 50);
     put_fresh_map(2 * 32 + 4, t, 3, 28);
     put_symbol(owner_four, t + 60);
@@ -1202,8 +1782,9 @@ module mawenzi_icf_tb;
     put(2, t, stats_word(0, 0, 2));
     void'(put_switch(t + 600));
 
-    // Own all three slots and queue a narrow symbol of X behind its slot head
-    t = put_third_slot(t + 700);
+    // Own every slot and queue a narrow symbol of X behind its slot head
+    if (STAGE_UNITS == 1) t = put_last_slot(t + 700);
+    else t = put_third_slot(t + 700);
     void'(put_switch(t + 400));
   endfunction
 
@@ -1330,6 +1911,7 @@ module mawenzi_icf_tb;
       end
     end
 
+    if (board.record_rate) board.backlog_tick(cycle);
     if (cycle % 256 == 0) board.check_hang(cycle);
     if (cycle % 4096 == 0) $display("INFO clock %0d: %0d decisions matched, %0d pending", cycle, board.matched, board.pending());
   end
@@ -1395,7 +1977,7 @@ module mawenzi_icf_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     trace = $test$plusargs("trace");
     void'($urandom(seed));
-    board = new();
+    board = new(STAGE_UNITS);
     board.trace = trace;
     if (test_mode) board.sync_clocks = 0;
     stimulus_end = 0;
@@ -1422,6 +2004,7 @@ module mawenzi_icf_tb;
     case (test_name)
       "wide_phases", "wide_late": plan_wide(test_name);
       "wide_narrow": plan_wide_narrow();
+      "handover": plan_handover();
       "workload": plan_workload();
       "config": plan_config();
       "stats": plan_stats();
@@ -1432,7 +2015,8 @@ module mawenzi_icf_tb;
       "order": plan_order();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
-    $display("INFO test %s, seed %0d, clock period %0.4f ns, stimulus to clock %0d", test_name, seed, period_ns, stimulus_end);
+    $display("INFO test %s, seed %0d, STAGE_UNITS %0d, clock period %0.4f ns, stimulus to clock %0d", test_name, seed,
+             STAGE_UNITS, period_ns, stimulus_end);
 
     // Run until the plan is done and every decision is back
     limit = stimulus_end + 20000;
@@ -1455,10 +2039,18 @@ module mawenzi_icf_tb;
     $display("INFO %0d symbols into idle lanes, each %0d clocks to its decision", board.quiet_checked, board.quiet_latency);
     $display("INFO slicer error power reduced by the canceller: %0.1f dB over %0d burst decisions",
              board.meter.gain_db(), board.meter.count);
+    $display("INFO %0d decisions cancelled and %0d uncancelled; kind required of %0d and %0d of them, free for %0d",
+             board.kind_seen[0], board.kind_seen[1], board.kind_required[0], board.kind_required[1], board.kind_free);
+    if (board.uncancelled_latency.size() > 0) begin
+      $display("INFO %0d uncancelled symbols alone in their lane, %0d to %0d clocks to their decision", board.uncancelled_latency.size(),
+               board.uncancelled_latency.min()[0], board.uncancelled_latency.max()[0]);
+    end
     if (ties_planned > 0) begin
       $display("INFO %0d of %0d symbols meet an early product within two of the rounding tie", tie_count, ties_planned);
       if (8 * tie_count < 7 * ties_planned) bench_fail("plan: too few early products at the rounding tie");
     end
+    check_run();
+    check_lane_ports();
 
     // Figures
     if (print_loop) begin
@@ -1467,15 +2059,17 @@ module mawenzi_icf_tb;
       if (board.max_loop > 27) bench_fail($sformatf("loop of %0d clocks", board.max_loop));
     end
     if (print_rate) begin
+      $display("INFO every lane holds a backlog from clock %0d to %0d", board.best_start, board.best_end);
+      if (board.best_end - board.best_start < 4000) bench_fail("backlog window shorter than 4000 clocks");
       lowest_rate = 1 << 30;
       for (int l = 0; l < 4; l++) begin
-        if (board.rate_count[l] < 2) rate = 0;
-        else rate = int'(longint'(board.rate_count[l] - 1) * 138240 / (board.rate_last[l] - board.rate_first[l]));
-        $display("INFO lane %0d: %0d decisions in the window, %0d ksym/s", l, board.rate_count[l], rate);
+        int count;
+        rate = board.lane_rate(l, count);
+        $display("INFO lane %0d: %0d decisions in the window, %0d ksym/s", l, count, rate);
         if (rate < lowest_rate) lowest_rate = rate;
       end
       $display("FIGURE lane_rate_ksps %0d", lowest_rate);
-      if (lowest_rate < 17280) bench_fail($sformatf("lane rate %0d ksym/s", lowest_rate));
+      if (lowest_rate < lane_rate_ksps(STAGE_UNITS)) bench_fail($sformatf("lane rate %0d ksym/s", lowest_rate));
     end
     latency = -1;
     for (int d = 1; d <= 4; d++) if (cap_matches[d] > 100) latency = d;
@@ -1491,6 +2085,70 @@ module mawenzi_icf_tb;
     end
     $finish;
   end
+
+  // Checks that only some runs can make
+  task automatic check_run();
+    int low;
+
+    // Uncancelled symbols beside running wide channels, with in_ready high all the while
+    if (steady_uncancelled > 0) begin
+      $display("INFO %0d symbols planned uncancelled while every slot is owned", steady_uncancelled);
+      if (board.kind_required[1] < steady_uncancelled) begin
+        bench_fail($sformatf("only %0d symbols judged as due uncancelled, %0d planned", board.kind_required[1], steady_uncancelled));
+      end
+      if (board.uncancelled_latency.size() == 0) bench_fail("no uncancelled symbol alone in its lane");
+    end
+    // With two stage units a slot queue of three can hold two symbols of a channel that waits
+    // beyond a frame, and in_ready may then fall, so only the release is held to it
+    if (ready_from >= 0 && lane_port_checks > 0) begin
+      for (int l = 0; l < 4; l++) begin
+        if (!ready_lanes[l]) continue;
+        low = lane_ready_low_between(l, ready_from, ready_to);
+        $display("INFO lane %0d: in_ready low in %0d clocks from clock %0d to %0d", l, low, ready_from, ready_to);
+        if (low > 0 && STAGE_UNITS == 1) begin
+          bench_fail($sformatf("lane %0d in_ready low in %0d clocks while every slot is owned, first at clock %0d", l, low,
+                               first_ready_low(l, ready_from, ready_to)));
+          if (trace) foreach (lane_ready_low[l][i]) $display("TRACE lane %0d in_ready low at clock %0d", l, lane_ready_low[l][i]);
+        end
+      end
+    end
+
+    // New slot owners run their loop
+    foreach (loops_planned[g]) begin
+      if (loops_planned[g] == 0) continue;
+      if (board.loops_of[g] < loops_planned[g]) begin
+        bench_fail($sformatf("context %0d ran %0d loops as a slot owner, %0d planned", g, board.loops_of[g], loops_planned[g]));
+      end
+    end
+
+    // Every lane's count of uncancelled decisions saturates
+    if (test_name == "overflow" && $test$plusargs("saturate")) begin
+      for (int n = 0; n < 4; n++) begin
+        bit saturated;
+        saturated = 0;
+        for (int k = 0; k < board.readouts[n].size(); k++) if (board.readouts[n][k].uncancelled == 65535) saturated = 1;
+        if (!saturated) bench_fail($sformatf("lane %0d count of uncancelled decisions never saturated", n));
+      end
+    end
+  endtask
+
+  // Words at the lanes' own ports, where the build binds their check
+  task automatic check_lane_ports();
+    int youngest;
+    int oldest;
+    if (lane_port_checks == 0) begin
+      $display("INFO lane ports not checked in this build");
+      return;
+    end
+    $display("INFO lane ports: %0d symbols and %0d markers taken, %0d words out", lane_symbols_taken, lane_markers_taken,
+             lane_words_out);
+    if (lane_reset_markers.size() > 0) begin
+      $display("INFO %0d markers in a lane at a reset, taken %0d to %0d clocks before it", lane_reset_markers.size(),
+               lane_reset_markers.min()[0], lane_reset_markers.max()[0]);
+    end
+    if (lane_port_checks != 4) bench_fail($sformatf("%0d lane port checks bound, expected 4", lane_port_checks));
+    if (lane_port_errors > 0) bench_fail($sformatf("%0d errors at the lane ports", lane_port_errors));
+  endtask
 
   // Automatic intervals of 1024 and then 2048 clocks beside decisions, which can delay the
   // start of a read-out, and of 1024 clocks without them
