@@ -44,7 +44,8 @@ bench run or layout run that covers it. Bench runs are named by their
    * - R4
      - One stage unit can't meet the figure limits
      - minor
-     - Two stage units, the value the locked figure limits need
+     - Two stage units at first. The release now builds one, which the
+       figure limits accept at 8,640 ksym/s a lane (rows D1 to D5)
      - ``wide_phases``, ``workload``
    * - R5
      - A settings change on a separate bus lands before a waiting symbol of
@@ -110,3 +111,73 @@ bench run or layout run that covers it. Bench runs are named by their
      - serious
      - Remaps drain the lane context by a marker before the tables change
      - ``config`` (two remaps with old words held in the router)
+
+One stage unit
+--------------
+
+The first synthesis counted 50,430 cells in a lane with two stage units,
+against an estimate of 19,000, so the release builds one stage unit, the
+value of ``STAGE_UNITS`` nearest the estimate, and keeps two as a tested
+variant. A review of that change by a reviewer without a part in it found
+cases D1 to D5. It also worked through the pass memories (at most one read
+and one write a clock each at any start spacing of 16 or more), the 20-clock
+compute path inside the 26-clock loop, the accumulator and the narrow start
+window, and found them sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - One stage unit starts at most once in 16 clocks, so 8,640 ksym/s is
+       both the ceiling and the limit. A rate counted from the first symbol
+       loses every idle clock before the queues fill
+     - minor
+     - The lane rate is counted over a window in which every lane holds a
+       backlog
+     - ``workload`` at both values of ``STAGE_UNITS`` (8,640 and 17,280
+       ksym/s)
+   * - D2
+     - A wide channel moved to another lane keeps its old slot owned, so the
+       next wide channel of that lane is never cancelled and narrow traffic
+       gets only the clocks the stale slot leaves
+     - serious
+     - A slot is freed when its owner is marked narrow or cleared, and a
+       remap sends the drained lane context a narrow settings word ahead of
+       its marker (Issue calendar, Remap)
+     - ``handover`` (narrow to wide, wide to narrow, two wide channels
+       swapped between lanes in mid-traffic), ``wide_narrow`` (release by
+       a clear and by narrow settings), ``order`` (remaps that displace a
+       running wide owner); unit benches of the scheduler and the remap
+   * - D3
+     - With a wide channel owning the only slot, a symbol of any other
+       context in that lane can never start, so its decisions are lost
+     - serious
+     - Such a symbol issues uncancelled (p = 0, no training) in stream order,
+       leaves as decision kind 3 and is counted in the status word, and
+       ``in_ready`` stays high. The block cancels four wide channels in all
+     - ``wide_narrow`` (narrow traffic and a second wide context beside a
+       running channel: kind 3 in order, the count, ``in_ready`` high, the
+       loop), ``stats`` and ``overflow`` (statistics and count); unit
+       benches of the scheduler, slicer, merge and statistics unit
+   * - D4
+     - Reusing a lane context across inputs lets the new owner's settings
+       overtake the old owner's queued symbols, which with one stage unit
+       wait about twice as long
+     - serious, already fixed
+     - The remap drains the lane context by a marker before the tables
+       change (S5)
+     - ``config``, ``order`` and ``resets`` at one stage unit
+   * - D5
+     - A variant that only the release value exercises breaks unseen, and
+       its lane of about 50,000 cells is over the 38,000 ceiling
+     - minor
+     - The testbench runs at both values in ``make bench`` and in the landing
+       checks; only the release value is laid out and signed off
+     - ``tb/run.sh`` at ``STAGE_UNITS`` = 2 (seven runs), the unit benches
+       at both values
