@@ -429,10 +429,9 @@ every context and a wide symbol can miss its phase. The configuration must
 keep such a lane within that rate. With all three slots owned, further
 symbols leave uncancelled as above.
 
-Queue sizes are 16 entries for the narrow FIFO, and four for the slot queue
-with one stage unit or three for each slot queue with two. With one slot a
-wide symbol waits 12 to 38 clocks for its phase, so two of the channel's
-symbols can wait at once. ``in_ready`` is low while any queue could not take
+Queue sizes are 16 entries for the narrow FIFO and four for each slot queue.
+A wide symbol that takes the last free slot waits 12 to 38 clocks for its
+phase, so two of the channel's symbols can wait at once. ``in_ready`` is low while any queue could not take
 one more word.
 
 Markers

@@ -34,8 +34,9 @@ module icf_ctx_sched #(
   localparam int START_GAP = 16 / STAGE_UNITS;
 
   // Hold two waiting symbols of a wide channel besides the arriving one,
-  // because with one slot a symbol waits up to 38 clocks for its phase.
-  localparam int SLOT_DEPTH = (STAGE_UNITS == 2) ? 3 : 4;
+  // because a symbol that takes the last free slot waits up to 38 clocks
+  // for its phase.
+  localparam int SLOT_DEPTH = 4;
   localparam int COUNT_BITS = $clog2(SLOT_DEPTH + 1);
   localparam int ROOM_BITS = COUNT_BITS + 1;
   localparam int GAP_BITS = $clog2(START_GAP + 1);

@@ -9,7 +9,7 @@ module icf_ctx_sched_tb #(
   localparam int FRAME = 27;
   localparam int SLOTS = (STAGE_UNITS == 2) ? 3 : 1;
   localparam int SLOT_SPACING = FRAME / SLOTS;
-  localparam int SLOT_DEPTH = (STAGE_UNITS == 2) ? 3 : 4;
+  localparam int SLOT_DEPTH = 4;
   localparam int NARROW_DEPTH = 16;
   localparam int FIRST_WAIT = 12;
   localparam int LATER_WAIT = 2;
