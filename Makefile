@@ -13,7 +13,8 @@ TOP_CONFIG := signoff/mawenzi_icf.toml
 
 all: layout
 
-# Top-level testbench, every run
+# Top-level testbench, every run at both stage unit counts, with the
+# lane-port check that the sign-off bench cannot hold
 bench:
 	tb/run.sh
 
@@ -30,6 +31,7 @@ ci: ci-function ci-layout ci-equiv ci-early
 ci-function:
 	signoff run $(LANE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
 	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	$(MAKE) bench units
 
 ci-layout:
 	$(MAKE) -f flow.mk flow-lane
