@@ -51,13 +51,15 @@ ci-early: ci-layout
 # check passes.
 OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-tm2-spacing check-targets
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
+# SIGNOFF_FLAGS passes options to both runs, such as --record.
+SIGNOFF_FLAGS ?=
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
 	status=0; \
 	$(MAKE) -f flow.mk routed handoff || exit 1; \
 	for config in $(LANE_CONFIG) $(TOP_CONFIG); do \
 	    log=$(SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
-	    signoff run $$config -j $(SIGNOFF_JOBS) 2>&1 | tee $$log; \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $$log; \
 	    tail -n 1 $$log | grep -q '^SIGNOFF PASS' || { echo "signoff: $$config is not signed off"; status=1; }; \
 	done; \
 	$(MAKE) own-checks || status=1; \
