@@ -616,16 +616,14 @@ module icf_ctx_sched #(
   // the lint would otherwise report.
   /* verilator lint_off SYNCASYNCNET */
 
-  // Look back over the start spacing, up to 15 clocks with one stage unit
-  /* verilator lint_off TICKCOUNT */
-  for (genvar gap = 1; gap < START_GAP; gap++) begin : g_start_gap
-    always_ff @(posedge clk) begin
-      if (rst_n && $past(rst_n, gap) && issue_start) begin
-        assert (!$past(issue_start, gap));
-      end
+  // Keep every start at least the start spacing after the previous one. The
+  // check reads the start counter rather than looking back over the window,
+  // because a reset inside the window clears the stage unit and the counter.
+  always_ff @(posedge clk) begin
+    if (rst_n && start_select) begin
+      assert (start_age >= GAP_BITS'(START_GAP));
     end
   end
-  /* verilator lint_on TICKCOUNT */
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
