@@ -55,6 +55,13 @@ sdc = ["constraints/icf_lane_func.sdc"]
 name = "shift"
 sdc = ["constraints/icf_lane_shift.sdc"]
 
+# Lane-level bench on the lane's own ports: one word for each symbol and
+# marker, also across resets, which the block's bench cannot see
+[[extra_bench]]
+top = "icf_lane_tb"
+files = ["tests/lane/icf_lane_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4"]
+
 # Scan chains are stitched after placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
