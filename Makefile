@@ -18,11 +18,12 @@ all: layout
 bench:
 	tb/run.sh
 
-# Unit testbenches of the lane and the top
+# Unit testbenches of the lane and the top, and the lane-level bench
 units:
 	tests/units/engine/run.sh
 	tests/units/sched/run.sh
 	tests/units/top/run.sh
+	tests/lane/run.sh
 
 # Checks on every landing: function, the lane through placement with its
 # equivalence, and the early timing checks of both levels
