@@ -108,6 +108,50 @@ record says otherwise. A dash means the run did not reach that stage.
      - 0 (router)
      - 38,941 placed
      - cells 743,487
+   * - 12
+     - b94ac9e
+     - lane
+     - synthesis, one stage unit
+     - (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 30,748
+     - 803,069
+   * - 12
+     - b94ac9e
+     - top
+     - synthesis
+     - (estimate)
+     - -
+     - -
+     - -
+     - -
+     - 22,764
+     -
+   * - 13
+     - b94ac9e
+     - lane
+     - routed, GDS, corner wire models
+     - 0.000 (worst +0.150 at sign-off)
+     - 0.000
+     - 0.000 (worst +0.082 at sign-off)
+     - 0
+     - 0 (router), 0 (sign-off deck)
+     - 35,656 placed
+     - 898,977 (57%)
+   * - 13
+     - b94ac9e
+     - top
+     - routed, GDS, skew ECO
+     - 0.000 (worst +0.713 at sign-off)
+     - 0.000
+     - 0.000 (worst +0.052 at sign-off)
+     - 0
+     - 0 (router), 0 (sign-off deck)
+     - 32,453 placed with the lanes
+     - 7,161,640 with the lanes (84%)
 
 Records
 -------
@@ -123,3 +167,5 @@ Records
 * `09 Clock skew ECO on the routed top <09_top_skew_eco.rst>`_
 * `10 Whole sign-off run of the top's final layout <10_top_signoff.rst>`_
 * `11 Top signed off <11_top_signoff.rst>`_
+* `12 Synthesis with one stage unit <12_one_unit_synthesis.rst>`_
+* `13 Layout with one stage unit and each corner's wires <13_one_unit_layout.rst>`_
