@@ -35,11 +35,10 @@ register by pin, so it needs no procedure of the project's.
 
 Sign-off reads the slow corner at maximum RC (12% more wire capacitance
 than nominal) and the fast corner at minimum RC (12% less). Each corner's
-SPEF is the nominal extraction with its capacitance unit scaled so. Note
-that the timing views of every corner were written from the nominal
-extraction, so they are a little fast at slow and a little slow at fast on
-wire-heavy arcs. The block's flat timing, at the corners' wire models and
-with the lanes' netlists in place of their views, passed at every corner.
+SPEF is the nominal extraction with its capacitance unit scaled so, and
+each corner's timing view is written from that corner's SPEF, in a session
+of its own. The block's flat timing, at the corners' wire models and with
+the lanes' netlists in place of their views, passed at every corner.
 
 Clocks and resets
 -----------------

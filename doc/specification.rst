@@ -669,7 +669,11 @@ Power
 -----
 
 Lanes use Metal1 rails, Metal5 straps across the macros' Metal4 supply pins,
-and TopMetal1 straps as their supply pins. The top carries the chip supply on
+and TopMetal1 straps as their supply pins. Outside the macros the Metal1
+rails join the TopMetal1 straps directly. Metal5 runs east-west in this kit,
+parallel to the rails, so a Metal5 strap over the logic would join only the
+rail beneath it. The lane's static drop with this grid is 0.04% of its 2%,
+and global routing uses 19% of Metal5 (run 13). The top carries the chip supply on
 TopMetal2 straps, joined to the lanes' TopMetal1 pins by vias. TopMetal2
 lines keep 5 um apart wherever one is wider than 5 um and they run side by
 side for over 50 um (TM2.bR), in rings too. The static drop limit of 3% per
