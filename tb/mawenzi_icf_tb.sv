@@ -2098,14 +2098,13 @@ module mawenzi_icf_tb;
       end
       if (board.uncancelled_latency.size() == 0) bench_fail("no uncancelled symbol alone in its lane");
     end
-    // With two stage units a slot queue of three can hold two symbols of a channel that waits
-    // beyond a frame, and in_ready may then fall, so only the release is held to it
+    // Hold in_ready high while every slot is owned, at both stage unit counts
     if (ready_from >= 0 && lane_port_checks > 0) begin
       for (int l = 0; l < 4; l++) begin
         if (!ready_lanes[l]) continue;
         low = lane_ready_low_between(l, ready_from, ready_to);
         $display("INFO lane %0d: in_ready low in %0d clocks from clock %0d to %0d", l, low, ready_from, ready_to);
-        if (low > 0 && STAGE_UNITS == 1) begin
+        if (low > 0) begin
           bench_fail($sformatf("lane %0d in_ready low in %0d clocks while every slot is owned, first at clock %0d", l, low,
                                first_ready_low(l, ready_from, ready_to)));
           if (trace) foreach (lane_ready_low[l][i]) $display("TRACE lane %0d in_ready low at clock %0d", l, lane_ready_low[l][i]);
