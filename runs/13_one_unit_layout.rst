@@ -8,7 +8,9 @@ Both levels were laid out from the netlists of run 12 with::
 
 and compared against sign-off with ``signoff run CONFIG --only
 slack,electrical``. A second build of the same commits gave DEFs equal byte
-for byte.
+for byte. The later RTL commits ded326a and cef2431 (the variant's slot
+queues and an assertion) synthesize to the same lane netlist, byte for
+byte, so the layout stands for the frozen RTL.
 
 Three changes of the flow came with it. Each corner's wire capacitance is
 now priced in placement, tree, global route, the final report and the lane's

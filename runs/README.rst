@@ -153,6 +153,29 @@ record says otherwise. A dash means the run did not reach that stage.
      - 32,453 placed with the lanes
      - 7,161,640 with the lanes (84%)
 
+   * - 14
+     - cef2431
+     - lane
+     - make signoff from a clean clone, SIGNOFF PASS
+     - 0.000 (worst +0.150)
+     - 0.000
+     - 0.000 (worst +0.082)
+     - 0
+     - 0 in 862 rules
+     - 29,778 at sign-off
+     - 513,910
+   * - 14
+     - cef2431
+     - top
+     - make signoff from a clean clone, SIGNOFF PASS
+     - 0.000 (worst +0.713)
+     - 0.000
+     - 0.000 (worst +0.052)
+     - 0
+     - 0 in 590 rules
+     - 21,397 at sign-off
+     - 636,950
+
 Records
 -------
 
@@ -169,3 +192,4 @@ Records
 * `11 Top signed off <11_top_signoff.rst>`_
 * `12 Synthesis with one stage unit <12_one_unit_synthesis.rst>`_
 * `13 Layout with one stage unit and each corner's wires <13_one_unit_layout.rst>`_
+* `14 make signoff from a clean clone <14_make_signoff.rst>`_

@@ -1,33 +1,33 @@
 name,figure,value
 icf_lane,bench_capture_latency_cycles,2
-icf_lane,bench_lane_rate_ksps,17280
+icf_lane,bench_lane_rate_ksps,8640
 icf_lane,bench_loop_clocks,26
-icf_lane,cell_area_um2,755901
-icf_lane,core_area_um2,2.03231e+06
-icf_lane,die_area_um2,2.06682e+06
-icf_lane,excepted_endpoints,1598
+icf_lane,cell_area_um2,513911
+icf_lane,core_area_um2,1.57672e+06
+icf_lane,die_area_um2,1.60713e+06
+icf_lane,excepted_endpoints,1428
 icf_lane,exceptions,8
-icf_lane,hold_slack_ns,0.038996
+icf_lane,hold_slack_ns,0.082062
 icf_lane,max_delays_ns,15
 icf_lane,period_ns,7.2337
-icf_lane,power_mw,73.4066
-icf_lane,setup_slack_ns,0.354831
-icf_lane,synth_cells,50430
-icf_lane,timed_endpoints,19507
-icf_lane,wire_length_um,2.2234e+06
+icf_lane,power_mw,50.1826
+icf_lane,setup_slack_ns,0.149681
+icf_lane,synth_cells,30744
+icf_lane,timed_endpoints,15123
+icf_lane,wire_length_um,1.65625e+06
 mawenzi_icf,bench_capture_latency_cycles,2
-mawenzi_icf,bench_lane_rate_ksps,17280
+mawenzi_icf,bench_lane_rate_ksps,8640
 mawenzi_icf,bench_loop_clocks,26
-mawenzi_icf,cell_area_um2,743487
-mawenzi_icf,core_area_um2,1.03909e+07
-mawenzi_icf,die_area_um2,1.05484e+07
-mawenzi_icf,excepted_endpoints,2416
+mawenzi_icf,cell_area_um2,636954
+mawenzi_icf,core_area_um2,8.51316e+06
+mawenzi_icf,die_area_um2,8.64947e+06
+mawenzi_icf,excepted_endpoints,2682
 mawenzi_icf,exceptions,12
-mawenzi_icf,hold_slack_ns,0.16129
+mawenzi_icf,hold_slack_ns,0.052118
 mawenzi_icf,max_delays_ns,15
 mawenzi_icf,period_ns,7.2337
-mawenzi_icf,power_mw,339.643
-mawenzi_icf,setup_slack_ns,0.474026
-mawenzi_icf,synth_cells,22090
-mawenzi_icf,timed_endpoints,28024
-mawenzi_icf,wire_length_um,3.53239e+06
+mawenzi_icf,power_mw,241.134
+mawenzi_icf,setup_slack_ns,0.713301
+mawenzi_icf,synth_cells,22759
+mawenzi_icf,timed_endpoints,28822
+mawenzi_icf,wire_length_um,3.27595e+06
