@@ -39,7 +39,7 @@ its commit message.
 | Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 | bench, runs 14 and 15 |
 | Lane rate, sustained narrow workload over a backlog window | at least 8,640 ksym/s | 8,640 | bench, runs 14 and 15 |
 | Capture bus latency | exactly 2 cycles | 2 | bench, runs 14 and 15 |
-| Lane rate and loop of the two-unit variant | 17,280 ksym/s, 27 clocks | 17,280, 26 | `make bench` |
+| Lane rate and loop of the two-unit variant | at least 17,280 ksym/s, at most 27 clocks | 17,280, 26 | `make bench` |
 | Lane setup, slow corner, extracted | slack not negative | +0.150 ns | 14 |
 | Lane hold, extracted | slack not negative | +0.082 ns | 14 |
 | Top setup, slow corner, extracted | slack not negative | +0.713 ns | 15 |
