@@ -60,7 +60,8 @@ read_rtl {*}$rtl_options {*}$option(rtl)
 read_sdc -read_dir /opt/signoff $option(sdc)
 
 # Build
-synthesize -effort $option(effort)
+# The inner stages guide the equivalence checker and leave the netlist as it is.
+synthesize -effort $option(effort) -stages $out/stages
 
 # Reports
 report_results > $out/results.txt
