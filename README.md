@@ -26,7 +26,7 @@ run end to end from a clean clone of commit 463d8fd (run 14), rebuilt both
 levels from the RTL, gave SIGNOFF PASS on the lane (29 checks) and on the top
 (30 checks), and passed every own check. The top's DRC ran the kit's main
 rules, as a release of over 10,000 cells does; its extra rules stay on the
-pending list, and the lane passes them in its own run.**
+pending list, and the lane passes them in its own run.
 
 **RTL freeze.** The RTL is frozen at commit cef2431. A later change to
 `rtl/` needs a reason from a report, a review or a failing test, written in
@@ -36,19 +36,19 @@ its commit message.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 | bench, runs 14 and 15 |
-| Lane rate, sustained narrow workload over a backlog window | at least 8,640 ksym/s | 8,640 | bench, runs 14 and 15 |
-| Capture bus latency | exactly 2 cycles | 2 | bench, runs 14 and 15 |
+| Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 | bench, run 14 |
+| Lane rate, sustained narrow workload over a backlog window | at least 8,640 ksym/s | 8,640 | bench, run 14 |
+| Capture bus latency | exactly 2 cycles | 2 | bench, run 14 |
 | Lane rate and loop of the two-unit variant | at least 17,280 ksym/s, at most 27 clocks | 17,280, 26 | `make bench` |
 | Lane setup, slow corner, extracted | slack not negative | +0.150 ns | 14 |
 | Lane hold, extracted | slack not negative | +0.082 ns | 14 |
-| Top setup, slow corner, extracted | slack not negative | +0.713 ns | 15 |
-| Top hold, extracted | slack not negative | +0.052 ns | 15 |
-| Top port skew, slow corner | at most 0.5 ns | 0.190 ns | 15 |
+| Top setup, slow corner, extracted | slack not negative | +0.713 ns | 14 |
+| Top hold, extracted | slack not negative | +0.052 ns | 14 |
+| Top port skew, slow corner | at most 0.5 ns | 0.190 ns | 14 |
 | Block flat, setup and hold, every corner and mode | slack not negative | +0.129 ns, +0.085 ns | 13, flat timing |
 | Block flat clock spread, slow and fast | at most 0.5 ns | 0.433 ns, 0.215 ns | 13, flat timing |
 | Block flat clock insertion | at most 3.0 ns | 2.323 ns | 13, flat timing |
-| Clock-pin slew at typical, lane and top | sign-off bar of 150 ps | 98 ps, 87 ps | 14, 15 |
+| Clock-pin slew at typical, lane and top | sign-off bar of 150 ps | 98 ps, 87 ps | 14 |
 | Lane utilization, synthesized cells with scan flops and macros | 54% | 53.98% | 13, own targets check |
 | Lane die | from 54% | 1005.12 x 1598.94 um, 1.607 mm2 | 13 |
 | Block die | 2:1, long side east-west | 4159.20 x 2079.60 um, 8.649 mm2 | 13, own targets check |
@@ -60,9 +60,9 @@ its commit message.
 | TopMetal2 spacing beside wide lines (TM2.bR) | 5 um | no line wider than 5 um | own TopMetal2 check |
 | Lane static IR drop | 2% | 0.041% | 14 |
 | Lane DRC with the extra rules, LVS | clean, no waiver | 0 markers in 862 rules, LVS clean | 14 |
-| Top static IR drop | 1% | 0.039% | 15 |
-| Top DRC, main rules, and LVS | clean, no waiver | 0 markers in 590 rules, LVS clean | 15 |
-| Block power, sustained workload | not bounded | 241.1 mW, each lane at 50.2 mW | 15 |
+| Top static IR drop | 1% | 0.039% | 14 |
+| Top DRC, main rules, and LVS | clean, no waiver | 0 markers in 590 rules, LVS clean | 14 |
+| Block power, sustained workload | not bounded | 241.1 mW, each lane at 50.2 mW | 14 |
 | Hold buffers, lane and top | as few as sign-off allows | 129 and 708 (386 and 6,956 before) | 13 |
 
 Every figure comes from the RTL of commit cef2431 and the layout that the
