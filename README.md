@@ -54,7 +54,7 @@ its commit message.
 | Block die | 2:1, long side east-west | 4159.20 x 2079.60 um, 8.649 mm2 | 13, own targets check |
 | Channels between lanes | at most 40 um | 39.84 um | 13, own targets check |
 | Lane cells | 38,000, 1.5 times at sign-off | 30,748 synthesized | 12, 14 |
-| Top cells, without the lanes | 26,000, 1.5 times at sign-off | 22,764 synthesized | 12, 15 |
+| Top cells, without the lanes | 26,000, 1.5 times at sign-off | 22,764 synthesized | 12, 14 |
 | Macros | released shapes only | 17 of RM_IHPSG13_2P_256x32_c2_bm_bist | own targets check |
 | SRAM read registers at the macros' pins | every one | 128 of 128 a lane, 32 of 32 at the top | 13 |
 | TopMetal2 spacing beside wide lines (TM2.bR) | 5 um | no line wider than 5 um | own TopMetal2 check |
