@@ -38,3 +38,8 @@ min = 8640
 [[goal]]
 figure = "bench_loop_clocks"
 max = 27
+
+# Outline at 54% utilization: 1005.12 x 1598.94 um, with room for the row grid
+[[goal]]
+figure = "die_area_um2"
+max = 1615000

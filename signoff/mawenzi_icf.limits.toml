@@ -75,3 +75,9 @@ max = 27
 figure = "bench_capture_latency_cycles"
 min = 2
 max = 2
+
+# Outline: 2:1 around four lanes at 54% utilization with 40 um channels,
+# 4159.20 x 2079.60 um, with room for the row grid
+[[goal]]
+figure = "die_area_um2"
+max = 8693000
