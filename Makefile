@@ -74,3 +74,22 @@ own-checks:
 	    $(MAKE) --no-print-directory $$check || { echo "own check: $$check FAILED"; status=1; }; \
 	done; \
 	exit $$status
+
+# The top's DRC with the kit's extra rules, which its configuration leaves
+# out (signoff/pending, extra_drc_top). The run reads a copy of the top's
+# configuration with the extra rules on and a raised patience, which
+# multiplies every time-out of the sign-off command.
+EXTRA_DRC_PATIENCE ?= 5
+EXTRA_DRC_JOBS ?= 4
+EXTRA_DRC := $(BUILD)/extra-drc-top
+.PHONY: extra-drc-top
+extra-drc-top:
+	mkdir -p $(EXTRA_DRC)
+	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
+	    -e '1i patience = $(EXTRA_DRC_PATIENCE)' $(TOP_CONFIG) > $(EXTRA_DRC)/mawenzi_icf.toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC)/mawenzi_icf.toml
+	signoff validate $(EXTRA_DRC)/mawenzi_icf.toml
+	signoff run $(EXTRA_DRC)/mawenzi_icf.toml --only drc --out $(EXTRA_DRC)/report \
+	    -j $(EXTRA_DRC_JOBS) 2>&1 | tee $(EXTRA_DRC)/drc.log
+	tail -n 1 $(EXTRA_DRC)/drc.log | grep -q '^SIGNOFF PARTIAL' && \
+	    grep -q '^PASS  drc' $(EXTRA_DRC)/drc.log
