@@ -33,7 +33,7 @@ include $(PROJECT_DIR)/tools/tools.mk
 
 .PHONY: routed route-lane handoff-lane picture-lane-routed route-top handoff-top picture-top-routed picture-block
 
-.PHONY: eco-top views-top handoff handoff-lane-views handoff-top-views
+.PHONY: eco-top views-top handoff handoff-lane-views handoff-top-views release-views
 .PHONY: layout macros synth-lane synth-top check-memories check-memories-lane check-memories-top flow-lane flow-top check-lane check-top \
     floorplan-lane floorplan-top views-lane picture-lane picture-top
 
@@ -283,6 +283,20 @@ define handoff_level
 endef
 
 handoff: handoff-lane-views handoff-top-views
+	python3 $(PROJECT_DIR)/scripts/handoff_manifest.py $(HANDOFF) icf_lane mawenzi_icf
+
+# Committed copies of the abstracts, timing views and constraints of both
+# levels, which each level's sign-off holds equal to the built ones. The
+# router stamps its name into their first lines, so they stand in tools/.
+RELEASE_VIEWS := $(PROJECT_DIR)/tools/views
+release-views: handoff
+	for level in icf_lane mawenzi_icf; do \
+	    mkdir -p $(RELEASE_VIEWS)/$$level; \
+	    rm -f $(RELEASE_VIEWS)/$$level/$$level*; \
+	    cp $(HANDOFF)/$$level/$$level.lef $(HANDOFF)/$$level/$$level*.lib $(HANDOFF)/$$level/$$level*.sdc \
+	        $(RELEASE_VIEWS)/$$level/; \
+	done
+	ls -l $(RELEASE_VIEWS)/*
 handoff-lane-views: views-lane $(LANE_HANDOFF)/final.gds
 	$(call handoff_level,icf_lane,$(LANE_RESULTS),$(LANE_WORK),$(LANE_VIEWS),$(LANE_HANDOFF)/final.gds,$(SLOW_LIBS))
 handoff-top-views: views-top $(TOP_HANDOFF)/final.gds

@@ -80,3 +80,16 @@ reason = "rst_n asserts asynchronously and releases through a two-flop synchroni
 [[retimed]]
 registers = ["u_sched.*"]
 reason = "synthesis rebuilds the narrow FIFO and the settings table of the scheduler, so their registers no longer pair by name; the equivalence checker proves the placed lane equal to the RTL"
+
+# Committed hand-off views, held equal to the ones just built
+[[rebuilt]]
+committed = "tools/views/icf_lane/*.lef"
+built = "build/handoff/icf_lane/*.lef"
+
+[[rebuilt]]
+committed = "tools/views/icf_lane/*.lib"
+built = "build/handoff/icf_lane/*.lib"
+
+[[rebuilt]]
+committed = "tools/views/icf_lane/*.sdc"
+built = "build/handoff/icf_lane/*.sdc"

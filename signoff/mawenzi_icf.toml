@@ -111,3 +111,16 @@ scheme = "reset"
 from = ["rst_n", "cap_rst_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and releases through a two-flop synchronizer on its own clock"
+
+# Committed hand-off views, held equal to the ones just built
+[[rebuilt]]
+committed = "tools/views/mawenzi_icf/*.lef"
+built = "build/handoff/mawenzi_icf/*.lef"
+
+[[rebuilt]]
+committed = "tools/views/mawenzi_icf/*.lib"
+built = "build/handoff/mawenzi_icf/*.lib"
+
+[[rebuilt]]
+committed = "tools/views/mawenzi_icf/*.sdc"
+built = "build/handoff/mawenzi_icf/*.sdc"
