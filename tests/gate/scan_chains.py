@@ -161,6 +161,7 @@ class Chains:
         self.blocks = blocks
         self.loads = {}
         self.flops = set()
+        self.ends = {}
 
         # Index every pin by its net
         for cell, instance, pins in module.instances:
@@ -247,6 +248,8 @@ class Chains:
                 length += inner[0]
                 parity ^= inner[1]
                 members.append(f"{instance}/chain {block_chain}")
+                self.ends[f"{instance}/chain {block_chain}"] = (f"{instance}/{inner[2][0]}" if inner[2] else None,
+                                                                 f"{instance}/{inner[2][-1]}" if inner[2] else None)
                 position = self.block_bits(cell, "scan_out", 99).index(f"scan_out[{block_chain}]")
                 nets = pins.get("scan_out", [])
                 if position >= len(nets):
@@ -254,6 +257,14 @@ class Chains:
                 net = nets[position]
             if length > 10 * len(self.flops) + 1000:
                 return length, parity, members, "chain loops"
+
+    def first_and_last(self, members):
+        """First and last flop of a chain, inside a hard partition where it starts or ends there."""
+        if not members:
+            return "-", "-"
+        first = self.ends.get(members[0], (members[0], None))[0]
+        last = self.ends.get(members[-1], (None, members[-1]))[1]
+        return first or "-", last or "-"
 
     def run(self, count):
         self.results = [self.follow(number) for number in range(count)]
@@ -280,9 +291,11 @@ def main():
         if name not in modules:
             raise SystemExit(f"scan_chains: {path} holds no module {name}")
         blocks[name] = Chains(modules[name], {})
-        for number, (length, parity, _, problem) in enumerate(blocks[name].run(int(count))):
+        for number, (length, parity, members, problem) in enumerate(blocks[name].run(int(count))):
+            first, last = blocks[name].first_and_last(members)
             print(f"scan_chains: {name} chain {number}: {length} flops, "
-                  f"{'inverting' if parity else 'not inverting'}{', ' + problem if problem else ''}")
+                  f"{'inverting' if parity else 'not inverting'}{', ' + problem if problem else ''}, "
+                  f"from {first} to {last}")
 
     print(f"scan_chains: reading {arguments.top} from {arguments.netlist}", flush=True)
     modules = read_modules(arguments.netlist)
@@ -296,8 +309,9 @@ def main():
     covered = {}
     for number, (length, parity, members, problem) in enumerate(chains.run(arguments.chains)):
         state = f"FAIL {problem}" if problem else "ok"
+        first, last = chains.first_and_last(members)
         print(f"scan_chains: {arguments.top} chain {number}: {length} flops, "
-              f"{'inverting' if parity else 'not inverting'}, {state}")
+              f"{'inverting' if parity else 'not inverting'}, {state}, from {first} to {last}")
         failures += bool(problem) or length == 0
         for member in members:
             covered[member] = covered.get(member, 0) + 1
