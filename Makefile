@@ -50,7 +50,7 @@ ci-early: ci-layout
 # both levels are built, every step runs even after one has failed, and the
 # target fails at the end unless each level reads SIGNOFF PASS and every own
 # check passes.
-OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-tm2-spacing check-targets
+OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-tm2-spacing check-supply-feed check-targets
 SIGNOFF_LOGS := $(BUILD)/signoff-logs
 # SIGNOFF_FLAGS passes options to both runs, such as --record.
 SIGNOFF_FLAGS ?=

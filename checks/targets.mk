@@ -2,10 +2,11 @@
 
 TARGETS_LOGS := $(BUILD)/targets
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+KIT_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 RELEASED_MACROS := $(BUILD)/macros/released.txt
 PYTHON_EXE ?= python3
 
-.PHONY: check-tm2-spacing check-tm2-spacing-top check-tm2-spacing-lane check-targets check-targets-lane check-targets-top
+.PHONY: check-tm2-spacing check-tm2-spacing-top check-tm2-spacing-lane check-supply-feed check-targets check-targets-lane check-targets-top
 
 # Fail on a layout that is not there, rather than build one from a check
 define need_files
@@ -29,6 +30,16 @@ check-tm2-spacing-lane:
 	$(PYTHON_EXE) $(PROJECT_DIR)/checks/tm2_spacing.py $(LANE_HANDOFF)/final.gds --top icf_lane \
 	    --layers $(KIT_LAYERS) --expect-none 2>&1 | tee $(TARGETS_LOGS)/tm2_spacing_lane.log
 	tail -n 1 $(TARGETS_LOGS)/tm2_spacing_lane.log | grep -qx "tm2_spacing: PASS icf_lane"
+
+# The top's TopMetal2 supply straps reach the TopMetal1 supply pins of every
+# lane through a TopVia2 at each crossing, as the lane's signed-off drop
+# assumes
+check-supply-feed:
+	mkdir -p $(TARGETS_LOGS)
+	$(call need_files,$(TOP_HANDOFF)/final.def $(LANE_VIEWS)/icf_lane.lef $(KIT_TECH_LEF))
+	$(PYTHON_EXE) $(PROJECT_DIR)/checks/supply_feed.py $(TOP_HANDOFF)/final.def --lef $(LANE_VIEWS)/icf_lane.lef \
+	    --tech $(KIT_TECH_LEF) 2>&1 | tee $(TARGETS_LOGS)/supply_feed.log
+	tail -n 1 $(TARGETS_LOGS)/supply_feed.log | grep -qx "supply_feed: PASS mawenzi_icf"
 
 # Floorplan, macro and scan targets on the routed DEF of each level. The
 # lane's utilization is judged from its synthesized netlist as the

@@ -14,10 +14,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Metal5 straps between. Metal5 runs horizontally here, as the rails do, so
 # a Metal5 strap reaches only the rail under it, every other rail still
 # needs its own stack, and the grid generator could not close such a grid.
-# Alone, with no TopMetal2 straps of the top to feed it every 40 um, the
-# routed one-unit lane drops 0.39 mV on average and 64 mV at worst on the
-# flow's vectorless estimate at the slow corner (209 mW), the worst at a
-# few hundred supply nodes in the datapath. Metal5, the lane's top routing
+# The flow's vectorless estimate of the lane alone at the slow corner
+# (209 mW), with no feed from above, reads 0.39 mV on average and 64 mV at
+# worst, which is not the lane's drop. The signed-off drop is at most 0.041%
+# of the supply, with the lane fed along its TopMetal1 pins as the top's
+# TopMetal2 straps feed them every 40 um. Metal5, the lane's top routing
 # layer, is 19% used at global routing.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
