@@ -4,6 +4,7 @@ include flow.mk
 include tools/gate.mk
 include checks/targets.mk
 include checks/flat_timing.mk
+include checks/worst_paths.mk
 
 SIGNOFF_JOBS ?= 8
 LANE_CONFIG := signoff/icf_lane.toml
