@@ -47,7 +47,8 @@ ci-early: ci-layout
 	signoff run $(TOP_CONFIG) --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS)
 
 # Sign-off: both levels from the RTL to GDS and hand-off files, the sign-off
-# command's whole run on each level, then the project's own checks. Once
+# command's whole run on each level, the project's own checks, then the
+# worst paths of both runs, which must be read before the lane's views change. Once
 # both levels are built, every step runs even after one has failed, and the
 # target fails at the end unless each level reads SIGNOFF PASS and every own
 # check passes.
@@ -65,6 +66,7 @@ signoff:
 	    tail -n 1 $$log | grep -q '^SIGNOFF PASS' || { echo "signoff: $$config is not signed off"; status=1; }; \
 	done; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) worst-paths || status=1; \
 	exit $$status
 
 # The project's own checks on the routed levels, every one run
