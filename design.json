@@ -65,7 +65,8 @@
       "+test=resets",
       "+test=reset_min +seed=3",
       "+test=test_mode",
-      "+test=order"
+      "+test=order",
+      "+test=release"
     ],
     "timescale": "1ns/1ps"
   },

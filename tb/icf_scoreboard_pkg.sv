@@ -31,6 +31,16 @@ package icf_scoreboard_pkg;
   // Clocks on either side of an uncancelled symbol in which its lane takes no other word
   localparam int LONE_TIME = 4;
 
+  // Words into a lane are replayed over this many clocks. The router can hold 17 words of a lane
+  // from before the window (four FIFOs of four entries and the lane's input register), so the
+  // window must leave that many clocks to take them.
+  localparam int REPLAY_TIME = 24;
+  localparam int UNSEEN_WORDS = 17;
+
+  // Symbols of a lane context, and of a whole lane, that a lane can hold with in_ready high
+  localparam int ROOM_CONTEXT = 2;
+  localparam int ROOM_LANE = 12;
+
   // Kinds of a decision that the calendar allows
   localparam int EITHER_KIND = -1;
 
@@ -263,6 +273,9 @@ package icf_scoreboard_pkg;
     bit free_decided[LANES];
     int free_word[LANES];
     int release_word_at[LANES][LANE_CONTEXTS];
+    int release_word_input[LANES][LANE_CONTEXTS];
+    int free_word_input[LANES];
+    int release_heads[LANES];
     int last_candidate[LANES];
     int word_input;
     int lane_anchor[LANES];
@@ -281,6 +294,7 @@ package icf_scoreboard_pkg;
     int owner_sent[LANES][LANE_CONTEXTS];
     int owner_first_serial[LANES][LANE_CONTEXTS];
     int lane_words[LANES][$];
+    int lane_word_input[LANES][$];
     bit lane_word_settled[LANES][$];
     int slot_wait_low;
     int slot_wait_high;
@@ -295,6 +309,9 @@ package icf_scoreboard_pkg;
     // Backlog window and lane rates
     bit record_rate;
     int outstanding[LANES];
+    int waiting[LANES][LANE_CONTEXTS];
+    int crowded_contexts[LANES];
+    int crowded_at[LANES];
     int backlog_start;
     int backlog_end;
     int best_start;
@@ -326,6 +343,7 @@ package icf_scoreboard_pkg;
       kind_seen = '{0, 0};
       kind_required = '{0, 0};
       kind_free = 0;
+      foreach (release_heads[l]) release_heads[l] = 0;
       max_loop = -1;
       loops_seen = 0;
       foreach (loops_of[g]) loops_of[g] = 0;
@@ -380,6 +398,7 @@ package icf_scoreboard_pkg;
         narrow_pending[l][c] = 0;
         drain_at[l][c] = -1;
         last_context_decision[l][c] = -1000000;
+        waiting[l][c] = 0;
       end
       foreach (owners[l]) begin
         owners[l] = 0;
@@ -392,7 +411,10 @@ package icf_scoreboard_pkg;
         last_candidate[l] = -1000000;
         lane_anchor[l] = -1;
         outstanding[l] = 0;
+        crowded_contexts[l] = 0;
+        crowded_at[l] = -1000000;
         lane_words[l].delete();
+        lane_word_input[l].delete();
         lane_word_settled[l].delete();
         last_word_to_lane[l] = when;
         last_lane_decision[l] = -1000000;
@@ -470,6 +492,7 @@ package icf_scoreboard_pkg;
       owner_changed[l][c] = when;
       lane_changed[l] = when;
       release_word_at[l][c] = when;
+      release_word_input[l][c] = word_input;
       if (slot_items[l][c] == 0) begin
         finish_release(l, c, when);
         free_from[l] = when;
@@ -486,6 +509,7 @@ package icf_scoreboard_pkg;
         finish_release(l, c, when);
         free_from[l] = when;
         free_word[l] = release_word_at[l][c];
+        free_word_input[l] = release_word_input[l][c];
         free_decided[l] = 1;
       end
     endfunction
@@ -678,7 +702,7 @@ package icf_scoreboard_pkg;
         // A release waits only for slot symbols that must reach the lane
         if (item.slot && !item.may_drop) slot_items[l][c]++;
         item.quiet = item.quiet && !wide_now[l][c];
-        outstanding[l]++;
+        count_waiting(l, c, 1, when);
         if (place_of[g] >= 0 && place_of[g] != l * LANE_CONTEXTS + c) moved[g] = 1;
         place_of[g] = l * LANE_CONTEXTS + c;
       end else if (opcode == OP_SETTINGS) begin
@@ -694,9 +718,11 @@ package icf_scoreboard_pkg;
       end
       last_word_to_lane[l] = when;
       lane_words[l].push_back(when);
+      lane_word_input[l].push_back(source_input);
       lane_word_settled[l].push_back(item.kind == ITEM_SYMBOL && item.slot && owner_changed[l][c] < when - SETTLE_TIME);
       if (lane_words[l].size() > 64) begin
         void'(lane_words[l].pop_front());
+        void'(lane_word_input[l].pop_front());
         void'(lane_word_settled[l].pop_front());
       end
       items[l][c].push_back(item);
@@ -706,8 +732,47 @@ package icf_scoreboard_pkg;
     function void symbol_gone(int l, int c, icf_item item, int when);
       drop(item.source_input, item.sent, 1);
       dropped_found++;
-      outstanding[l]--;
+      count_waiting(l, c, -1, when);
       if (item.slot && !item.may_drop) slot_item_done(l, c, when);
+    endfunction
+
+    // Count the symbols each lane context holds, and note the last clock in which one context
+    // could fill its slot queue or the lane its narrow FIFO, either of which lowers in_ready
+    function void count_waiting(int l, int c, int step, int when);
+      if (crowded_contexts[l] > 0 || outstanding[l] > ROOM_LANE) crowded_at[l] = when;
+      if (step > 0 && waiting[l][c] == ROOM_CONTEXT) crowded_contexts[l]++;
+      if (step < 0 && waiting[l][c] == ROOM_CONTEXT + 1) crowded_contexts[l]--;
+      waiting[l][c] += step;
+      outstanding[l] += step;
+      if (crowded_contexts[l] > 0 || outstanding[l] > ROOM_LANE) crowded_at[l] = when;
+    endfunction
+
+    // A word reaches the lane's scheduler a fixed time after it is sent where nothing can hold it
+    // on the way: no map in progress, in_ready high, no word of another input in its clock, and no
+    // backlog from the words before it when the lane takes one word a clock
+    function bit word_on_time(int l, int sent, int source_input);
+      int earlier;
+      if (source_input < 0 || sent - REPLAY_TIME <= map_deadline || sent - REPLAY_TIME <= crowded_at[l]) return 0;
+      if (lane_words[l].size() == 0 || lane_words[l][0] >= sent - REPLAY_TIME) return 0;
+      earlier = 0;
+      for (int i = lane_words[l].size() - 1; i >= 0 && lane_words[l][i] >= sent - REPLAY_TIME; i--) begin
+        if (lane_words[l][i] > sent) continue;
+        if (lane_words[l][i] == sent) begin
+          if (lane_word_input[l][i] != source_input) return 0;
+          continue;
+        end
+        earlier++;
+        if (earlier > sent - lane_words[l][i]) return 0;
+      end
+      return earlier <= REPLAY_TIME - UNSEEN_WORDS;
+    endfunction
+
+    // A release word that met nothing on its way reaches the scheduler the idle-lane latency, less
+    // one clock in the FIFO and the issue latency, after it is sent, and the release completes one
+    // clock later at the latest. A symbol decided at least the idle-lane latency after the word
+    // therefore issued after the release.
+    function bit release_reached(int l, int when);
+      return quiet_latency >= 0 && when >= free_word[l] + quiet_latency && word_on_time(l, free_word[l], free_word_input[l]);
     endfunction
 
     // Match one decision word against the model
@@ -796,7 +861,7 @@ package icf_scoreboard_pkg;
       end
 
       matched++;
-      outstanding[l]--;
+      count_waiting(l, c, -1, when);
       check_kind(when, l, c, g, item, uncancelled);
       if (item.slot && !item.may_drop) slot_item_done(l, c, when);
       if (!result.gap && !uncancelled) stats[g].add(when, result.power);
@@ -824,17 +889,26 @@ package icf_scoreboard_pkg;
       settled = item.sent - SETTLE_TIME;
       required = EITHER_KIND;
       // A symbol that issued after a release finds a free slot, unless a wide symbol of another
-      // context reached the lane around it and took the slot. Decisions leave a fixed time after
-      // their issue, so one decided after the owner's last slot symbol, and well after the
-      // release word, issued after the release. A word that releases an empty queue is ahead of
-      // every later word of its input.
+      // context reached the lane around it and took the slot. Decisions of both kinds leave a
+      // fixed time after their issue, so one decided after the owner's last slot symbol issued
+      // after it. The release word must have reached the lane by then, which it has if it was sent
+      // well before the decision, or if it met nothing on its way. A word that releases an empty
+      // queue is ahead of every later word of its input.
       if (owners[l] < slots && !owner[l][c] && owners_changed[l] == free_from[l]
-          && (free_decided[l] ? when > free_from[l] && when > free_word[l] + 20 && last_candidate[l] < free_from[l] - 20
+          && (free_decided[l] ? when > free_from[l] && (when > free_word[l] + 20 || release_reached(l, when))
+                                && last_candidate[l] < free_from[l] - 20
                               : item.sent > free_from[l] && item.source_input == free_input[l]
                                 && last_candidate[l] < free_from[l] - 8)) required = 0;
       else if (owner[l][c] && owner_changed[l][c] < settled) required = 0;
       else if (owners[l] < slots && owners_changed[l] < settled) required = 0;
       else if (owners[l] == slots && !owner[l][c] && owners_changed[l] < settled && owner_changed[l][c] < settled) required = 1;
+
+      // Count the symbols that reached the scheduler in the clock of an owner's last slot issue or
+      // the clock before, which meet the release clock at the head of an empty narrow FIFO
+      if (!item.slot && free_decided[l] && owners_changed[l] == free_from[l] && quiet_latency >= 0
+          && free_from[l] - item.sent >= quiet_latency - 1 && free_from[l] - item.sent <= quiet_latency
+          && word_on_time(l, item.sent, item.source_input)) release_heads[l]++;
+
       kind_seen[uncancelled]++;
       if (required == EITHER_KIND) kind_free++;
       else begin

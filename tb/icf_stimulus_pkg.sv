@@ -86,6 +86,13 @@ package icf_stimulus_pkg;
     endfunction
   endclass
 
+  // Clock of one trial in a sweep that steps a word by one clock from trial to trial. Each
+  // round of trials starts seven clocks later, which moves the trials to another frame phase
+  // when the trial spacing is a whole number of frames.
+  function automatic int sweep_clock(int start, int spacing, int trials, int round, int trial);
+    return start + spacing * (trials * round + trial) + 7 * round;
+  endfunction
+
   // Slicer error with and without the canceller
   class icf_error_meter;
     real with_canceller;

@@ -95,6 +95,7 @@ module mawenzi_icf_tb;
   int tie_count = 0;
   int ties_planned = 0;
   int steady_uncancelled = 0;
+  int release_trials = 0;
   int loops_planned [GLOBAL_CONTEXTS];
   int ready_from = -1;
   bit [3:0] ready_lanes = 4'b1111;
@@ -1842,6 +1843,112 @@ module mawenzi_icf_tb;
     return start + 40 + 27 * frames;
   endfunction
 
+  // Slot releases in every lane, each followed by a narrow symbol of another context that is sent
+  // one clock later in each trial, so that one trial puts it at the head of the narrow FIFO in
+  // the clock of the release. The owner's last symbol waits 12 to 38 clocks for its phase on
+  // its cadence, and 3 to 29 when it is sent nine clocks late, as it is after the first round.
+  // The rounds move the owner by seven clocks each, so that one of them waits less than 11
+  // clocks whatever the lane's frame phase. With two stage units fillers hold the other slots.
+  function automatic void plan_release();
+    int globals[$];
+    int lanes[$];
+    int contexts[$];
+    int owner[4];
+    int other[4];
+    int pair[$];
+    int fillers[$];
+    int offsets;
+    int rounds;
+    int spacing;
+    int start;
+    int first;
+    int last;
+    int phase;
+    int late;
+    int t;
+    int g;
+    bit clash;
+
+    if (!$value$plusargs("offsets=%d", offsets)) offsets = 40;
+    if (!$value$plusargs("rounds=%d", rounds)) rounds = 5;
+    spacing = 7 * FRAME;
+
+    // The owner on the lane's own input and the other context two inputs on. Lanes start 41
+    // clocks apart, so that the other context's words fall between the owner words of its input.
+    // Fillers use the two inputs left.
+    for (int l = 0; l < 4; l++) begin
+      owner[l] = l * 32 + 6;
+      other[l] = ((l + 2) % 4) * 32 + 7;
+      globals.push_back(owner[l]);
+      lanes.push_back(l);
+      contexts.push_back(1);
+      globals.push_back(other[l]);
+      lanes.push_back(l);
+      contexts.push_back(2);
+      pair.push_back(owner[l]);
+      pair.push_back(other[l]);
+      for (int k = 1; k < SLOTS; k++) begin
+        g = ((l + 2 * k - 1) % 4) * 32 + 8 + k;
+        fillers.push_back(g);
+        globals.push_back(g);
+        lanes.push_back(l);
+        contexts.push_back(4 + k);
+      end
+    end
+    add_probes(globals, lanes, contexts);
+    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_all_settings(start, fillers, 1, 1);
+    start = put_all_settings(start, pair, 1, 0);
+    start = put_probe_symbols(start);
+
+    // Owner words first, so that their clocks are exact: wide settings, two symbols a frame
+    // apart or nine clocks more, and right behind the second a narrow settings word or a clear
+    // in turn
+    first = start + 200;
+    for (int round = 0; round < rounds; round++) begin
+      late = (round == 0) ? 0 : 9;
+      for (int k = 0; k < offsets; k++) begin
+        for (int l = 0; l < 4; l++) begin
+          g = owner[l];
+          t = sweep_clock(first, spacing, offsets, round, k) + 41 * l;
+          void'(put_settings(g, t, constellation_of[g], step_of[g], 1));
+          put_symbol(g, t + 5);
+          put_symbol(g, t + 5 + FRAME + late);
+          if (k % 2 == 0) void'(put_settings(g, t + 6 + FRAME + late, constellation_of[g], step_of[g], 0));
+          else put(g / 32, t + 6 + FRAME + late, clear_word(g % 32));
+        end
+      end
+    end
+    last = stimulus_end + spacing;
+
+    // Fillers on a phase free on their input for the whole run
+    foreach (fillers[i]) begin
+      g = fillers[i];
+      phase = 0;
+      do begin
+        clash = 0;
+        for (t = start + phase; t < last; t += FRAME) if (!is_free(g / 32, t)) clash = 1;
+        if (clash) phase++;
+      end while (clash && phase < FRAME);
+      if (clash) bench_fail($sformatf("plan: no free phase for filler %0d", g));
+      for (t = start + phase; t < last; t += FRAME) put_symbol(g, t);
+      void'(put_settings(g, last, constellation_of[g], step_of[g], 0));
+    end
+
+    // The other context's symbol, one clock later in each trial from the owner's last symbol on
+    for (int round = 0; round < rounds; round++) begin
+      late = (round == 0) ? 0 : 9;
+      for (int k = 0; k < offsets; k++) begin
+        for (int l = 0; l < 4; l++) begin
+          t = sweep_clock(first, spacing, offsets, round, k) + 41 * l;
+          void'(put_symbol_free(other[l], t + 5 + FRAME + late + k));
+        end
+      end
+    end
+    release_trials = rounds * offsets;
+    void'(put_switch(stimulus_end + 400));
+  endfunction
+
   // Assert both resets just after time zero, so that their falling edges act before the first clock edge
   initial begin
     #0.1;
@@ -2013,6 +2120,7 @@ module mawenzi_icf_tb;
       "reset_min": plan_minimum_resets();
       "test_mode": plan_test_mode();
       "order": plan_order();
+      "release": plan_release();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     $display("INFO test %s, seed %0d, STAGE_UNITS %0d, clock period %0.4f ns, stimulus to clock %0d", test_name, seed,
@@ -2098,6 +2206,16 @@ module mawenzi_icf_tb;
       end
       if (board.uncancelled_latency.size() == 0) bench_fail("no uncancelled symbol alone in its lane");
     end
+
+    // Symbols that met a release at the head of the narrow FIFO
+    if (release_trials > 0) begin
+      for (int l = 0; l < 4; l++) begin
+        $display("INFO lane %0d: %0d of %0d trials sent the narrow symbol into the scheduler in the clock of the owner's last slot issue or the clock before",
+                 l, board.release_heads[l], release_trials);
+        if (board.release_heads[l] == 0) bench_fail($sformatf("plan: no trial reached the release clock in lane %0d", l));
+      end
+    end
+
     // Hold in_ready high while every slot is owned, at both stage unit counts
     if (ready_from >= 0 && lane_port_checks > 0) begin
       for (int l = 0; l < 4; l++) begin
