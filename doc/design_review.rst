@@ -39,8 +39,8 @@ bench run or layout run that covers it. Bench runs are named by their
      - serious
      - Multipliers listed per stage unit, step normalized by a shift; the
        first synthesis counts cells per unit and sets the planned size
-     - run 01 (first synthesis); the size check of a whole sign-off run,
-       not yet made
+     - run 01 (first synthesis), run 12 (cells per unit at one stage unit),
+       the size check of the release sign-off, run 16
    * - R4
      - One stage unit can't meet the figure limits
      - minor
@@ -70,7 +70,8 @@ bench run or layout run that covers it. Bench runs are named by their
        0.85 ns
      - minor
      - Bit masks tied high, hold margin planned at both corners
-     - hold slack at both corners of the routed runs, not yet made
+     - hold slack at the fast corner in the release sign-off, run 16, with
+       the worst hold paths of each level in its record
    * - R9
      - The loop of a channel's first symbol is not defined
      - minor
