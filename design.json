@@ -65,8 +65,7 @@
       "+test=resets",
       "+test=reset_min +seed=3",
       "+test=test_mode",
-      "+test=order",
-      "+test=release"
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1849,7 +1849,7 @@ module mawenzi_icf_tb;
   // its cadence, and 3 to 29 when it is sent nine clocks late, as it is after the first round.
   // The rounds move the owner by seven clocks each, so that one of them waits less than 11
   // clocks whatever the lane's frame phase. With two stage units fillers hold the other slots.
-  function automatic void plan_release();
+  function automatic void plan_release(int release_at);
     int globals[$];
     int lanes[$];
     int contexts[$];
@@ -1896,7 +1896,7 @@ module mawenzi_icf_tb;
       end
     end
     add_probes(globals, lanes, contexts);
-    start = put_maps(first_accepted(8), globals, lanes, contexts);
+    start = put_maps(first_accepted(release_at), globals, lanes, contexts);
     start = put_all_settings(start, fillers, 1, 1);
     start = put_all_settings(start, pair, 1, 0);
     start = put_probe_symbols(start);
@@ -1947,6 +1947,17 @@ module mawenzi_icf_tb;
     end
     release_trials = rounds * offsets;
     void'(put_switch(stimulus_end + 400));
+  endfunction
+
+  // Handover, then the slot releases after a core reset, once the handover's decisions and
+  // statistics read-out are back
+  function automatic void plan_handover_and_release();
+    int reset_at;
+
+    plan_handover();
+    reset_at = stimulus_end + 3000;
+    core_reset_pulse(reset_at, reset_at + 10);
+    plan_release(reset_at + 10);
   endfunction
 
   // Assert both resets just after time zero, so that their falling edges act before the first clock edge
@@ -2111,7 +2122,7 @@ module mawenzi_icf_tb;
     case (test_name)
       "wide_phases", "wide_late": plan_wide(test_name);
       "wide_narrow": plan_wide_narrow();
-      "handover": plan_handover();
+      "handover": plan_handover_and_release();
       "workload": plan_workload();
       "config": plan_config();
       "stats": plan_stats();
@@ -2120,7 +2131,6 @@ module mawenzi_icf_tb;
       "reset_min": plan_minimum_resets();
       "test_mode": plan_test_mode();
       "order": plan_order();
-      "release": plan_release();
       default: bench_fail($sformatf("unknown test %s", test_name));
     endcase
     $display("INFO test %s, seed %0d, STAGE_UNITS %0d, clock period %0.4f ns, stimulus to clock %0d", test_name, seed,

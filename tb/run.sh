@@ -22,7 +22,6 @@ release_runs=(
   "+test=reset_min +seed=3 +verilator+rand+reset+2 +verilator+seed+3"
   "+test=test_mode"
   "+test=order"
-  "+test=release"
 )
 
 # Runs of the variant with two stage units, where the calendar differs
@@ -34,7 +33,6 @@ variant_runs=(
   "+test=handover"
   "+test=workload"
   "+test=order"
-  "+test=release"
 )
 
 mkdir -p "$build"
