@@ -116,12 +116,12 @@ bench run or layout run that covers it. Bench runs are named by their
 One stage unit
 --------------
 
-The first synthesis counted 50,430 cells in a lane with two stage units,
+The first synthesis counted 50,435 cells in a lane with two stage units,
 against an estimate of 19,000, so the release builds one stage unit, the
 value of ``STAGE_UNITS`` nearest the estimate, and keeps two as a tested
 variant. A review of that change by a reviewer without a part in it found
 cases D1 to D5. It also worked through the pass memories (at most one read
-and one write a clock each at any start spacing of 16 or more), the 20-clock
+and one write a clock each at any start spacing of 16 or more), the 21-clock
 compute path inside the 26-clock loop, the accumulator and the narrow start
 window, and found them sound.
 

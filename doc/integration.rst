@@ -158,7 +158,8 @@ The chip grid's own drop comes on top of it.
 
 The top's sign-off applies the supply along the straps and measures 0.039%
 of drop (run 16). Fed at the two ends only, a strap drops about 8 mV in the
-middle at the workload's 241.1 mW (0.66% of 1.2 V), inside the top's 1%.
+middle at the workload's 241.1 mW (run 16), 0.66% of 1.2 V, inside the
+top's 1%.
 At the lanes' vectorless slow-corner current it would drop about 3%, so if
 your chip can draw that much, feed each strap at least every 2.3 mm.
 
@@ -170,7 +171,7 @@ block, a TopVia2 of two cuts joins each TopMetal2 strap to every lane strap
 of its net that it crosses, so each lane strap is fed every 40 um and at
 most 34.64 um from its ends. ``make check-supply-feed`` holds this on the
 block's layout: 880 fed crossings for each net and lane, 7,040 in all, and
-none without its via. The extra drop between feed points is below 0.3 mV
+none without its via (run 16). The extra drop between feed points is below 0.3 mV
 at the lanes' vectorless slow-corner current, well within the lane's 2%.
 
 Clocks
@@ -240,8 +241,9 @@ corner's wire model (run 16).
 
 The capture bus is registered at the west edge and again at the east edge,
 so ``cap_out`` follows ``cap_in`` by exactly two ``cap_clk`` cycles (bench,
-run 16). The skew of the block's port registers against the clock's mean
-arrival is 0.190 ns at the slow corner (run 16).
+run 16). At the slow corner the clock arrivals at the block's port
+registers lie within 0.015 ns of their mean for ``cap_clk`` and within
+0.190 ns for ``clk``, the mean from which the budgets count (run 16).
 
 Interface timing
 ----------------
@@ -411,8 +413,17 @@ tested but not laid out or signed off in this release.
 Open items
 ----------
 
-* The top has not passed the kit's extra DRC rules. EXTRA_DRC
+* The top has not passed the kit's extra DRC rules. The groups of them
+  that ended found no marker, and the rest did not end (run 15). The lanes
+  pass them in their own run, and the top passes the main rules (run 16).
 * Memory test, as above.
+* The supply straps fed only at their ends stay within the top's 1% at the
+  workload but not at the lanes' vectorless slow-corner current, as above.
+* The sign-off benches leave a few mutants alive, each with its answer in
+  the testbench's notes. At the release bars the lane catches 26 of 30 and
+  18 of 20 in control logic, and the top 29 of 30 and 18 of 20 (run 17).
 * The block's gate-level runs have no delays and do not run the capture
-  mode.
+  mode, and its flat timing uses the layout flow's extraction.
+* When a map command that needs no drain waits behind others, the
+  specification leaves its admission time free.
 * The two-unit variant is not laid out.

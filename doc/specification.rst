@@ -672,8 +672,8 @@ Lanes use Metal1 rails, Metal5 straps across the macros' Metal4 supply pins,
 and TopMetal1 straps as their supply pins. Outside the macros the Metal1
 rails join the TopMetal1 straps directly. Metal5 runs east-west in this kit,
 parallel to the rails, so a Metal5 strap over the logic would join only the
-rail beneath it. Global routing uses 19% of Metal5 (run 13). The static drop limit of 3% per
-rail is shared as 2% in a lane and 1% in the top.
+rail beneath it. Global routing uses 19% of Metal5 (run 16). The static drop
+limit of 3% per rail is shared as 2% in a lane and 1% in the top.
 
 The lane's TopMetal1 straps run north to south, 3.0 um wide, 45.6 um apart
 for each net, 22 for each net. The lane's sign-off applies the supply along
@@ -683,23 +683,23 @@ alone, with no feed at all from above, is not that figure and is not used.
 
 The top carries the chip supply on TopMetal2 straps that run east to west
 across the whole die, 4.0 um wide, one of each net every 40 um, with 6.0 um
-between a VDD and a VSS strap. Where a TopMetal2 strap crosses a lane
-strap of its net, a TopVia2 of two cuts joins them, so each lane strap is
-fed every 40 um along its length and at most 34.64 um from its ends. The
-supply feed check holds this on the block's layout: 880 fed crossings for
-each net and lane, 7,040 in all, and no crossing without its via. Between
+between a VDD and a VSS strap. Where a TopMetal2 strap crosses a lane strap
+of its net, a TopVia2 of two cuts joins them, so each lane strap is fed
+every 40 um along its length and at most 34.64 um from its ends. The supply
+feed check holds this on the block's layout: 880 fed crossings for each net
+and lane, 7,040 in all, and no crossing without its via (run 16). Between
 two fed crossings a lane strap adds at most 8 uV at the slow corner's
-vectorless current (194 mA a lane), and a via at most 0.24 mV, so the
-lane's figure holds inside the block to within 0.03% of the supply.
+vectorless current (194 mA a lane in run 16), and a via at most 0.24 mV, so
+the lane's figure holds inside the block to within 0.03% of the supply.
 
 The top's sign-off applies the supply along its TopMetal2 straps (0.039%,
 run 16). TopMetal2 is the kit's top metal, so the chip feeds the straps at
-their ends on the east and west edges, or along them through pad openings
-or bumps. Fed at the two ends only, a strap of 15.1 ohm that carries its
-share of the block's current drops about 8 mV in the middle at the workload's
-241.1 mW (0.66% of 1.2 V), inside the top's 1%, but about 36 mV (3%) at the
-lanes' vectorless slow-corner current, so straps fed only at their ends
-need a feed point at least every 2.3 mm for the worst case.
+their ends on the east and west edges, or along them through pad openings or
+bumps. Fed at the two ends only, a strap of 15.1 ohm that carries its share
+of the block's current drops about 8 mV in the middle at the workload's
+241.1 mW (run 16), 0.66% of 1.2 V, inside the top's 1%, but about 36 mV (3%)
+at the lanes' vectorless slow-corner current, so straps fed only at their
+ends need a feed point at least every 2.3 mm for the worst case.
 
 TopMetal2 lines keep 5 um apart wherever one is wider than 5 um and they
 run side by side for over 50 um (TM2.bR), in rings too.
@@ -775,9 +775,9 @@ The first estimate counted multipliers at the size of a Booth-coded 12x16
 array. A complex 16x12 product costs about 3,000 cells in this kit in any
 bit-exact form, and a stage unit holds three of them beside two complex
 12x12 products and four squares. The first synthesis, with two stage units,
-counted 50,430 cells in the lane. The release therefore builds one stage
-unit, the sizing parameter's value nearest the estimate. With one stage unit
-the lane's synthesis counts these cells:
+counted 50,435 cells in the lane (run 01). The release therefore builds one
+stage unit, the sizing parameter's value nearest the estimate. With one
+stage unit the lane's synthesis counts these cells (run 16, as in run 12):
 
 .. list-table::
    :header-rows: 1
@@ -806,9 +806,9 @@ the lane's synthesis counts these cells:
 
 The planned sizes are these synthesized counts, and the design is neither
 padded nor cut to reach the estimate. The block holds about 146,000
-synthesized instances (four lanes and the top) against the first estimate of
-89,000. The variant with two stage units (about 50,000 cells a lane) is over
-the lane's ceiling and is not laid out.
+synthesized instances (four lanes and the top, run 16) against the first
+estimate of 89,000. The variant with two stage units (about 50,000 cells a
+lane in run 01) is over the lane's ceiling and is not laid out.
 
 Outline
 ~~~~~~~
@@ -843,4 +843,5 @@ with the router and decoder alone. With strips of 416 um in all, the router
 and statistics cells spilled into the other strip on this narrower die and
 global routing overflowed beside the statistics macro and between lanes 2
 and 3, so the strips were widened to 458 um in all. These figures come from the
-synthesized netlists and the layout of run 13.
+synthesized netlists and the layout of run 13, which run 16 rebuilt
+unchanged.
