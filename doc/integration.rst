@@ -15,8 +15,8 @@ Files
 ``make handoff`` builds every file from the committed sources, in
 ``build/handoff/icf_lane`` and ``build/handoff/mawenzi_icf``, and writes
 ``build/handoff/manifest.tsv`` with the level, kind, corner or mode, size and
-SHA-256 checksum of each file. The release record (Runs, release 1.0) gives
-the checksums of the released build.
+SHA-256 checksum of each file. The record of run 16 gives the checksums
+of the released build.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,7 @@ the checksums of the released build.
      - yes
    * - ``LEVEL.v``
      -
-     - routed netlist, with fill and tap cells
+     - routed netlist, without fill cells
      - no
    * - ``LEVEL_slow.spef``, ``LEVEL_typ.spef``, ``LEVEL_fast.spef``
      - slow, typical, fast

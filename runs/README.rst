@@ -163,7 +163,7 @@ record says otherwise. A dash means the run did not reach that stage.
      - 0
      - 0 in 862 rules
      - 29,778 at sign-off
-     - 513,910
+     - 513,911
    * - 14
      - cef2431
      - top
@@ -174,7 +174,64 @@ record says otherwise. A dash means the run did not reach that stage.
      - 0
      - 0 in 590 rules
      - 21,397 at sign-off
-     - 636,950
+     - 636,954
+   * - 15
+     - cef2431
+     - top
+     - DRC with the kit's extra rules on the layout of run 13, not ended
+     - -
+     - -
+     - -
+     - -
+     - 0 in the three groups that ended
+     - -
+     - -
+   * - 16
+     - cef2431
+     - lane
+     - make signoff from a clean clone of the release commit f62293b,
+       SIGNOFF PASS
+     - 0.000 (worst +0.150)
+     - 0.000
+     - 0.000 (worst +0.082)
+     - 0
+     - 0 in 862 rules
+     - 29,778 at sign-off
+     - 513,911
+   * - 16
+     - cef2431
+     - top
+     - make signoff from a clean clone of the release commit f62293b,
+       SIGNOFF PASS
+     - 0.000 (worst +0.713)
+     - 0.000
+     - 0.000 (worst +0.052)
+     - 0
+     - 0 in 590 rules
+     - 21,397 at sign-off
+     - 636,954
+   * - 17
+     - cef2431
+     - lane
+     - release sign-off, SIGNOFF PASS with the release bars
+     - 0.000 (worst +0.150)
+     - 0.000
+     - 0.000 (worst +0.082)
+     - 0
+     - 0 in 590 rules
+     - 29,778 at sign-off
+     - 513,911
+   * - 17
+     - cef2431
+     - top
+     - release sign-off, SIGNOFF PASS with the release bars
+     - 0.000 (worst +0.713)
+     - 0.000
+     - 0.000 (worst +0.052)
+     - 0
+     - 0 in 590 rules
+     - 21,397 at sign-off
+     - 636,954
 
 Records
 -------
@@ -193,3 +250,6 @@ Records
 * `12 Synthesis with one stage unit <12_one_unit_synthesis.rst>`_
 * `13 Layout with one stage unit and each corner's wires <13_one_unit_layout.rst>`_
 * `14 make signoff from a clean clone <14_make_signoff.rst>`_
+* `15 The top's DRC with the kit's extra rules <15_top_extra_drc.rst>`_
+* `16 Release sign-off: make signoff from a clean clone <16_release_signoff.rst>`_
+* `17 Release runs with the release bars <17_release_bars.rst>`_
