@@ -158,9 +158,9 @@ Open:
   run 13 with a patience of 5. Extra groups 1 and 2 and the wells group
   ended with no marker, after 81, 65 and 21 minutes. Groups 0 and 5 were
   killed for memory while the release sign-off ran beside them, and the
-  others were stopped to give that run its memory, group 4 after
-  EXTRA4_MINUTES minutes. A whole run needs the machine to itself, with two
-  cores, for about six hours. The row `extra_drc_top` stays on
+  others were stopped to give that run its memory. Group 4 ran on alone and
+  had not ended after 303 minutes. A whole run needs the machine to itself
+  and over five hours. The row `extra_drc_top` stays on
   signoff/pending. The lane passes all of them (run 16).
 * Memory test. The 17 macros' BIST ports are tied inactive in the SRAM
   wrapper and scan does not reach the arrays, so the block offers no memory
