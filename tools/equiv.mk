@@ -2,7 +2,7 @@
 
 $(if $(LANE_RESULTS),,$(error equiv.mk needs flow.mk: make -f flow.mk -f tools/equiv.mk equiv-lane))
 
-EQUIV_WORK := $(BUILD)/equiv
+EQUIV_WORK := $(BUILD)/equiv$(BUILD_SUFFIX)
 EQUIV_SCRIPTS := $(PROJECT_DIR)/tools/equiv
 EQUIV_PLACED := $(LANE_RESULTS)/$(PLACED)
 EQUIV_LANE := $(EQUIV_WORK)/lane

@@ -1,6 +1,6 @@
 # Gate-level runs of the routed netlists
 
-GATE_BUILD := $(BUILD)/gate
+GATE_BUILD := $(BUILD)/gate$(BUILD_SUFFIX)
 GATE_THREADS ?= 2
 GATE_SEED ?= 1
 GATE_TESTS := $(PROJECT_DIR)/tests/gate

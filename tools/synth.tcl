@@ -2,6 +2,7 @@
 
 array set option {
     blackbox {}
+    defines {}
     extra_lib {}
     effort medium
     threads 8
@@ -55,6 +56,9 @@ set_thread_count $option(threads)
 set rtl_options [list -top $option(top)]
 foreach module $option(blackbox) {
     lappend rtl_options -blackbox $module
+}
+foreach define $option(defines) {
+    lappend rtl_options -define $define
 }
 read_rtl {*}$rtl_options {*}$option(rtl)
 read_sdc -read_dir /opt/signoff $option(sdc)

@@ -8,14 +8,14 @@ EQUIV_EXE ?= eqcheck
 SYNTH_CELL_LIB := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SYNTH_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 
-# Synthesis of the lane
+# Synthesis of the lane, with the define of the configuration
 $(LANE_NETLIST): $(RTL) $(PROJECT_DIR)/constraints/icf_lane_func.sdc $(PROJECT_DIR)/tools/synth.tcl $(BUILD)/macros/macros.mk
 	mkdir -p $(dir $@)
 	rm -f $@
 	$(SYNTH_EXE) $(PROJECT_DIR)/tools/synth.tcl top icf_lane out $(dir $@) \
 	    rtl "$(RTL)" sdc $(PROJECT_DIR)/constraints/icf_lane_func.sdc \
 	    cell_lib $(SYNTH_CELL_LIB) macro_lib "$(MACRO_SLOW)" tech_lef $(SYNTH_TECH_LEF) \
-	    threads $(THREADS) > $(dir $@)synth.log 2>&1 || { cat $(dir $@)synth.log; exit 1; }
+	    defines "$(RTL_DEFINES)" threads $(THREADS) > $(dir $@)synth.log 2>&1 || { cat $(dir $@)synth.log; exit 1; }
 	grep -h "Warning\|FLOW-04[06]" $(dir $@)synth.log
 	test -s $@
 
@@ -27,7 +27,7 @@ $(TOP_NETLIST): $(RTL) $(PROJECT_DIR)/constraints/mawenzi_icf_func.sdc $(PROJECT
 	    rtl "$(RTL)" sdc $(PROJECT_DIR)/constraints/mawenzi_icf_func.sdc blackbox icf_lane \
 	    cell_lib $(SYNTH_CELL_LIB) extra_lib "$(wildcard $(LANE_VIEWS)/icf_lane_slow.lib)" \
 	    macro_lib "$(MACRO_SLOW)" tech_lef $(SYNTH_TECH_LEF) \
-	    threads $(THREADS) > $(dir $@)synth.log 2>&1 || { cat $(dir $@)synth.log; exit 1; }
+	    defines "$(RTL_DEFINES)" threads $(THREADS) > $(dir $@)synth.log 2>&1 || { cat $(dir $@)synth.log; exit 1; }
 	grep -h "Warning\|FLOW-04[06]" $(dir $@)synth.log
 	test -s $@
 
@@ -49,6 +49,9 @@ PNR_TO_DEF = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/export_def.tcl
 # constants cannot act inside the model, which only leaves the scan arcs
 # timed there too.
 PNR_CHECK = CHECK_EXPECTED='*STA-3793*' $(PNR_EXE) -exit $(PROJECT_DIR)/flow/check_placed.tcl
+
+# Placed paths between the lane's units
+PNR_UNIT_PATHS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/unit_paths.tcl
 
 # Timing views and abstract of a routed level
 PNR_VIEWS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/views.tcl
