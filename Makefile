@@ -7,8 +7,8 @@ include checks/flat_timing.mk
 include checks/worst_paths.mk
 
 SIGNOFF_JOBS ?= 8
-LANE_CONFIG := signoff/icf_lane.toml
-TOP_CONFIG := signoff/mawenzi_icf.toml
+LANE_CONFIG := signoff/$(LANE_LEVEL).toml
+TOP_CONFIG := signoff/$(TOP_LEVEL).toml
 
 .PHONY: all bench units lint-units ci ci-function ci-layout ci-early ci-equiv signoff own-checks
 
@@ -53,7 +53,7 @@ ci-early: ci-layout
 # target fails at the end unless each level reads SIGNOFF PASS and every own
 # check passes.
 OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-tm2-spacing check-supply-feed check-targets
-SIGNOFF_LOGS := $(BUILD)/signoff-logs
+SIGNOFF_LOGS := $(BUILD)/signoff-logs$(BUILD_SUFFIX)
 # SIGNOFF_FLAGS passes options to both runs, such as --record.
 SIGNOFF_FLAGS ?=
 signoff:

@@ -8,17 +8,37 @@ KIT_SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 THREADS ?= 8
 CONSTRAINTS ?= $(PROJECT_DIR)/constraints
 RTL := $(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv))
-export MEMORY_TABLE ?= $(PROJECT_DIR)/flow/memories.tsv
 
-LANE_NETLIST := $(BUILD)/synth-lane/icf_lane.v
-TOP_NETLIST := $(BUILD)/synth-top/mawenzi_icf.v
-LANE_WORK := $(BUILD)/flow-lane
-TOP_WORK := $(BUILD)/flow-top
+# Configuration
+# Release 1.0 builds one stage unit a lane. STAGE_UNITS=2 selects the
+# derivative, whose levels, settings and build folders carry the suffix _su2
+# and whose RTL is read with the define that sets two units.
+STAGE_UNITS ?= 1
+ifeq ($(STAGE_UNITS),1)
+LEVEL_SUFFIX :=
+RTL_DEFINES :=
+else ifeq ($(STAGE_UNITS),2)
+LEVEL_SUFFIX := _su2
+RTL_DEFINES := ICF_STAGE_UNITS=2
+else
+$(error STAGE_UNITS is 1 for the release or 2 for the derivative, not $(STAGE_UNITS))
+endif
+BUILD_SUFFIX := $(subst _,-,$(LEVEL_SUFFIX))
+LANE_LEVEL := icf_lane$(LEVEL_SUFFIX)
+TOP_LEVEL := mawenzi_icf$(LEVEL_SUFFIX)
+LANE_FLOW_CONFIG := $(PROJECT_DIR)/flow/$(LANE_LEVEL)/config.mk
+TOP_FLOW_CONFIG := $(PROJECT_DIR)/flow/$(TOP_LEVEL)/config.mk
+export MEMORY_TABLE ?= $(PROJECT_DIR)/flow/memories$(LEVEL_SUFFIX).tsv
+
+LANE_NETLIST := $(BUILD)/synth-lane$(BUILD_SUFFIX)/icf_lane.v
+TOP_NETLIST := $(BUILD)/synth-top$(BUILD_SUFFIX)/mawenzi_icf.v
+LANE_WORK := $(BUILD)/flow-lane$(BUILD_SUFFIX)
+TOP_WORK := $(BUILD)/flow-top$(BUILD_SUFFIX)
 LANE_RESULTS := $(LANE_WORK)/results/ihp-sg13g2/icf_lane/base
 TOP_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/mawenzi_icf/base
 TOP_ECO_RESULTS := $(TOP_WORK)/results/ihp-sg13g2/mawenzi_icf/eco
-LANE_HANDOFF := $(BUILD)/icf_lane
-TOP_HANDOFF := $(BUILD)/mawenzi_icf
+LANE_HANDOFF := $(BUILD)/$(LANE_LEVEL)
+TOP_HANDOFF := $(BUILD)/$(TOP_LEVEL)
 LANE_VIEWS := $(LANE_HANDOFF)/views
 
 # Stages of the flow, in order
@@ -83,13 +103,13 @@ endef
 
 flow-lane: check-memories-lane $(LANE_RESULTS)/1_2_yosys.v $(LANE_RESULTS)/1_2_yosys.sdc
 	$(call restart,$(LANE_RESULTS))
-	cd $(LANE_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/icf_lane/config.mk WORK_HOME=$(LANE_WORK) \
+	cd $(LANE_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(LANE_FLOW_CONFIG) WORK_HOME=$(LANE_WORK) \
 	    -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc place_repair_timing
-	$(MAKE) -f $(PROJECT_DIR)/flow.mk check-lane floorplan-lane picture-lane
+	$(MAKE) -f $(PROJECT_DIR)/flow.mk check-lane floorplan-lane picture-lane unit-paths picture-units
 
 # Clock tree, routing and finishing of the lane, from its placement, then
 # the files that sign-off and the top read
-LANE_ROUTE = cd $(LANE_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/icf_lane/config.mk WORK_HOME=$(LANE_WORK) \
+LANE_ROUTE = cd $(LANE_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(LANE_FLOW_CONFIG) WORK_HOME=$(LANE_WORK) \
     -o $(LANE_RESULTS)/1_2_yosys.v -o $(LANE_RESULTS)/1_2_yosys.sdc finish
 route-lane: $(LANE_RESULTS)/$(PLACED).odb
 	$(call restart,$(LANE_RESULTS))
@@ -123,12 +143,12 @@ $(TOP_RESULTS)/$(PLACED).odb $(TOP_RESULTS)/3_5_place_dp.odb:
 flow-top: check-memories-top $(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(LANE_VIEWS)/icf_lane.lef
 	$(call restart,$(TOP_RESULTS))
 	mkdir -p $(TOP_WORK)
-	cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk WORK_HOME=$(TOP_WORK) \
+	cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_FLOW_CONFIG) WORK_HOME=$(TOP_WORK) \
 	    -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc place_repair_timing
 	$(MAKE) -f $(PROJECT_DIR)/flow.mk check-top floorplan-top picture-top
 
 # Clock tree, routing and finishing of the top, from its placement
-TOP_ROUTE = cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk WORK_HOME=$(TOP_WORK) \
+TOP_ROUTE = cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_FLOW_CONFIG) WORK_HOME=$(TOP_WORK) \
     -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc finish
 route-top: $(TOP_RESULTS)/$(PLACED).odb
 	$(call restart,$(TOP_RESULTS))
@@ -147,7 +167,7 @@ $(TOP_RESULTS)/$(FINAL).odb: $(TOP_RESULTS)/3_5_place_dp.odb
 # The router repeats its result exactly only at a fixed thread count, so the
 # ECO keeps the count that the signed-off layout was made with.
 TOP_ECO_THREADS := 4
-TOP_ECO_FLOW = cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk WORK_HOME=$(TOP_WORK) \
+TOP_ECO_FLOW = cd $(TOP_WORK) && $(LAYOUT_FLOW) DESIGN_CONFIG=$(TOP_FLOW_CONFIG) WORK_HOME=$(TOP_WORK) \
     FLOW_VARIANT=eco -o $(TOP_ECO_RESULTS)/6_1_fill.odb -o $(TOP_ECO_RESULTS)/6_1_fill.sdc
 eco-top: $(TOP_ECO_RESULTS)/$(FINAL).odb
 $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/$(FINAL).odb $(LANE_VIEWS)/icf_lane_slow.lib
@@ -183,6 +203,7 @@ $(TOP_NETLIST): $(LANE_VIEWS)/icf_lane_slow.lib
 # The placed design against its constraints in each mode. The report must
 # exist and end in a pass.
 CELL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+PYTHON_EXE ?= python3
 SLOW_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(MACRO_SLOW)
 FAST_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(MACRO_FAST)
 TYP_LIBS := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(MACRO_TYP)
@@ -207,14 +228,14 @@ check-top: $(TOP_RESULTS)/$(PLACED).odb
 
 # Floorplan and scan targets, held on the placed DEF by the open tools
 floorplan-lane: $(LANE_RESULTS)/$(PLACED).def
-	CHECK_LEVEL=icf_lane CHECK_DEF=$< CHECK_CONFIG=$(PROJECT_DIR)/flow/icf_lane/config.mk \
+	CHECK_LEVEL=icf_lane CHECK_DEF=$< CHECK_CONFIG=$(LANE_FLOW_CONFIG) \
 	    CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEF)" openroad -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	    > $(LANE_WORK)/checks/floorplan.log 2>&1 || { grep FAIL $(LANE_WORK)/checks/floorplan.log; exit 1; }
 	tail -n 1 $(LANE_WORK)/checks/floorplan.log
 
 floorplan-top: $(TOP_RESULTS)/$(PLACED).def
 	mkdir -p $(TOP_WORK)/checks
-	CHECK_LEVEL=mawenzi_icf CHECK_DEF=$< CHECK_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk \
+	CHECK_LEVEL=mawenzi_icf CHECK_DEF=$< CHECK_CONFIG=$(TOP_FLOW_CONFIG) \
 	    CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEF) $(LANE_VIEWS)/icf_lane.lef" openroad -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl \
 	    > $(TOP_WORK)/checks/floorplan.log 2>&1 || { grep FAIL $(TOP_WORK)/checks/floorplan.log; exit 1; }
 	tail -n 1 $(TOP_WORK)/checks/floorplan.log
@@ -261,7 +282,7 @@ $(TOP_VIEWS)/mawenzi_icf.lef $(TOP_VIEWS)/mawenzi_icf_slow.lib $(TOP_VIEWS)/mawe
 # none of the project's helper procedures. Each corner's parasitics are those
 # of its timing view, the nominal extraction with the capacitance unit
 # scaled to sign-off's wire model of that corner.
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(BUILD_SUFFIX)
 #   $(call handoff_level,name,results,work folder,views folder,GDS,libraries of the slow corner)
 define handoff_level
 	rm -rf $(HANDOFF)/$(1)
@@ -288,7 +309,7 @@ handoff: handoff-lane-views handoff-top-views
 # Committed copies of the abstracts, timing views and constraints of both
 # levels, which each level's sign-off holds equal to the built ones. The
 # router stamps its name into their first lines, so they stand in tools/.
-RELEASE_VIEWS := $(PROJECT_DIR)/tools/views
+RELEASE_VIEWS := $(PROJECT_DIR)/tools/views$(BUILD_SUFFIX)
 release-views: handoff
 	for level in icf_lane mawenzi_icf; do \
 	    mkdir -p $(RELEASE_VIEWS)/$$level; \
@@ -301,6 +322,24 @@ handoff-lane-views: views-lane $(LANE_HANDOFF)/final.gds
 	$(call handoff_level,icf_lane,$(LANE_RESULTS),$(LANE_WORK),$(LANE_VIEWS),$(LANE_HANDOFF)/final.gds,$(SLOW_LIBS))
 handoff-top-views: views-top $(TOP_HANDOFF)/final.gds
 	$(call handoff_level,mawenzi_icf,$(TOP_ECO_RESULTS),$(TOP_WORK),$(TOP_VIEWS),$(TOP_HANDOFF)/final.gds,$(SLOW_LIBS) $(LANE_VIEWS)/icf_lane_slow.lib)
+
+# Placed paths between the lane's units at the slow corner: the hand-off
+# between the stage units, the issue clock and the worst path into each unit
+.PHONY: unit-paths picture-units
+unit-paths: $(LANE_WORK)/checks/unit_paths.rpt
+$(LANE_WORK)/checks/unit_paths.rpt: $(LANE_RESULTS)/$(PLACED).odb $(PROJECT_DIR)/flow/unit_paths.tcl
+	mkdir -p $(dir $@)
+	PATHS_DB=$< PATHS_SDC=$(CONSTRAINTS)/icf_lane_func.sdc PATHS_SLOW_LIBS="$(SLOW_LIBS)" PATHS_FAST_LIBS="$(FAST_LIBS)" \
+	    PATHS_REPORT=$@ PLATFORM_DIR=$(PLATFORM_DIR) $(PNR_UNIT_PATHS) > $(LANE_WORK)/checks/unit_paths.log 2>&1 \
+	    || { rm -f $@; tail $(LANE_WORK)/checks/unit_paths.log; exit 1; }
+	cat $@
+
+# Placed lane with each unit in a colour of its own
+LANE_UNITS := "stage unit 0=u_su0." "stage unit 1=g_second.u_su1." "scheduler=u_sched." "accumulator=u_pred." "slicer=u_slicer."
+picture-units: $(LANE_WORK)/icf_lane_units.png
+$(LANE_WORK)/icf_lane_units.png: $(LANE_RESULTS)/$(PLACED).def $(PROJECT_DIR)/flow/picture_units.py
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/picture_units.py $< $@ --lef $(CELL_LEFS) $(MACRO_LEF) --unit $(LANE_UNITS) --width 600
+	test $$(stat -c %s $@) -lt 200000
 
 # Pictures of the placed levels
 picture-lane: $(LANE_WORK)/icf_lane_placed.png
@@ -329,7 +368,6 @@ $(TOP_WORK)/mawenzi_icf_placed.png: $(TOP_RESULTS)/$(PLACED).def
 
 # Picture of the whole block from its GDS, into which the flow merged the
 # lanes' own
-PYTHON_EXE ?= python3
 picture-block: $(TOP_HANDOFF)/mawenzi_icf.png
 $(TOP_HANDOFF)/mawenzi_icf.png: $(TOP_HANDOFF)/final.gds $(PROJECT_DIR)/flow/picture_gds.py
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/picture_gds.py $< $@ --width 1600

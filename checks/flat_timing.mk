@@ -2,7 +2,7 @@
 
 $(if $(TOP_RESULTS),,$(error flat_timing.mk needs flow.mk ahead of it))
 
-FLAT := $(BUILD)/flat
+FLAT := $(BUILD)/flat$(BUILD_SUFFIX)
 FLAT_SCRIPT := $(PROJECT_DIR)/checks/flat_timing.tcl
 FLAT_CORNERS ?= slow fast typ
 FLAT_MODES ?= func shift

@@ -1,6 +1,6 @@
 # Own checks on the final layouts
 
-TARGETS_LOGS := $(BUILD)/targets
+TARGETS_LOGS := $(BUILD)/targets$(BUILD_SUFFIX)
 KIT_LAYERS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 KIT_TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 RELEASED_MACROS := $(BUILD)/macros/released.txt
@@ -51,7 +51,7 @@ check-targets-lane:
 	mkdir -p $(TARGETS_LOGS)
 	$(call need_files,$(LANE_HANDOFF)/final.def $(LANE_HANDOFF)/synth.v $(RELEASED_MACROS))
 	CHECK_STAGE=final CHECK_LEVEL=icf_lane CHECK_DEF=$(LANE_HANDOFF)/final.def \
-	    CHECK_CONFIG=$(PROJECT_DIR)/flow/icf_lane/config.mk CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEF)" \
+	    CHECK_CONFIG=$(LANE_FLOW_CONFIG) CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEF)" \
 	    CHECK_NETLIST=$(LANE_HANDOFF)/synth.v CHECK_RELEASED=$(RELEASED_MACROS) \
 	    openroad -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(TARGETS_LOGS)/targets_lane.log
 	tail -n 1 $(TARGETS_LOGS)/targets_lane.log | grep -qx "check_floorplan: icf_lane passes"
@@ -60,7 +60,7 @@ check-targets-top:
 	mkdir -p $(TARGETS_LOGS)
 	$(call need_files,$(TOP_HANDOFF)/final.def $(LANE_HANDOFF)/final.def $(LANE_VIEWS)/icf_lane.lef $(RELEASED_MACROS))
 	CHECK_STAGE=final CHECK_LEVEL=mawenzi_icf CHECK_DEF=$(TOP_HANDOFF)/final.def \
-	    CHECK_CONFIG=$(PROJECT_DIR)/flow/mawenzi_icf/config.mk CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEF) $(LANE_VIEWS)/icf_lane.lef" \
+	    CHECK_CONFIG=$(TOP_FLOW_CONFIG) CHECK_LEFS="$(CELL_LEFS) $(MACRO_LEF) $(LANE_VIEWS)/icf_lane.lef" \
 	    CHECK_LANE_DEF=$(LANE_HANDOFF)/final.def CHECK_RELEASED=$(RELEASED_MACROS) \
 	    openroad -exit $(PROJECT_DIR)/scripts/check_floorplan.tcl 2>&1 | tee $(TARGETS_LOGS)/targets_top.log
 	tail -n 1 $(TARGETS_LOGS)/targets_top.log | grep -qx "check_floorplan: mawenzi_icf passes"

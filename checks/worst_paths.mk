@@ -2,10 +2,10 @@
 
 $(if $(BUILD),,$(error worst_paths.mk needs flow.mk ahead of it))
 
-WORST := $(BUILD)/worst-paths
+WORST := $(BUILD)/worst-paths$(BUILD_SUFFIX)
 WORST_SCRIPT := $(PROJECT_DIR)/checks/worst_paths.py
-WORST_LANE_RUN ?= $(BUILD)/signoff/icf_lane
-WORST_TOP_RUN ?= $(BUILD)/signoff/mawenzi_icf
+WORST_LANE_RUN ?= $(BUILD)/signoff/$(LANE_LEVEL)
+WORST_TOP_RUN ?= $(BUILD)/signoff/$(TOP_LEVEL)
 WORST_MODES ?= func shift
 WORST_SETUP_CORNER ?= slow_1p08V_125C
 WORST_HOLD_CORNER ?= fast_1p32V_m40C

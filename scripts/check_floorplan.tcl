@@ -66,15 +66,22 @@ set lane_macros 4
 set top_macros 1
 set lanes_in_top 4
 
-# Read the flow's settings
-set settings [dict create]
-set channel [open $::env(CHECK_CONFIG)]
-while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
-        dict set settings $key $value
+# Read the flow's settings, those of an included file first. A
+# configuration includes another by its path from its own folder.
+proc read_settings {config} {
+    set settings [dict create]
+    set channel [open $config]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\s*include\s+\$\(abspath \$\(dir \$\(lastword \$\(MAKEFILE_LIST\)\)\)/(\S+)\)\s*$} $line -> path]} {
+            set settings [dict merge $settings [read_settings [file join [file dirname $config] $path]]]
+        } elseif {[regexp {^\s*export\s+(\w+)\s*\??=\s*(.*?)\s*$} $line -> key value]} {
+            dict set settings $key $value
+        }
     }
+    close $channel
+    return $settings
 }
-close $channel
+set settings [read_settings $::env(CHECK_CONFIG)]
 proc setting {key} {
     global settings
     if {![dict exists $settings $key]} {
