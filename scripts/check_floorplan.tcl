@@ -538,14 +538,24 @@ if {$level eq "icf_lane"} {
     set tops [lmap entry $order {lindex $entry 3}]
     set names [lmap entry $order {format "%s %s" [lindex $entry 0] [lindex $entry 1]}]
     verdict [expr {[llength $tops] == 4 && $tops eq [lsort -real -decreasing $tops]}] "banks stacked north to south as [join $names {, }]"
+    # Either both pairs whole, a register channel inside each and the
+    # datapath between them, or each pair split round its stage unit, the
+    # two middle banks back to back across one channel
     if {[llength $order] == 4} {
-        set channel0 [expr {[lindex $order 0 3] - [lindex $order 1 4]}]
-        set channel1 [expr {[lindex $order 2 3] - [lindex $order 3 4]}]
-        set band [expr {[lindex $order 1 3] - [lindex $order 2 4]}]
+        set inside0 [expr {[lindex $order 0 3] - [lindex $order 1 4]}]
+        set inside1 [expr {[lindex $order 2 3] - [lindex $order 3 4]}]
+        set between [expr {[lindex $order 1 3] - [lindex $order 2 4]}]
         set wanted [setting LANE_PAIR_CHANNEL]
-        verdict [expr {abs($channel0 - $wanted) < 4 && abs($channel1 - $wanted) < 4}] \
-            [format "register channels of %.2f and %.2f um inside the pairs, %.2f wanted" $channel0 $channel1 $wanted]
-        verdict [expr {$band > 2 * $wanted}] [format "datapath band of %.0f um between the pairs" $band]
+        if {[dict exists $settings LANE_UNITS_BETWEEN_BANKS] && [dict get $settings LANE_UNITS_BETWEEN_BANKS]} {
+            verdict [expr {abs($between - $wanted) < 4}] \
+                [format "register channel of %.2f um between the middle banks, %.2f wanted" $between $wanted]
+            verdict [expr {$inside0 > 2 * $wanted && $inside1 > 2 * $wanted}] \
+                [format "stage unit bands of %.0f and %.0f um inside the pairs" $inside0 $inside1]
+        } else {
+            verdict [expr {abs($inside0 - $wanted) < 4 && abs($inside1 - $wanted) < 4}] \
+                [format "register channels of %.2f and %.2f um inside the pairs, %.2f wanted" $inside0 $inside1 $wanted]
+            verdict [expr {$between > 2 * $wanted}] [format "datapath band of %.0f um between the pairs" $between]
+        }
     }
 
     # Read registers at their macro's pins
