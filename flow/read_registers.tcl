@@ -62,3 +62,81 @@ proc report_read_registers {block stage} {
         $near $total $macros $stage $reach]
     return [list $near $total]
 }
+
+# Release the fixed read registers for a repair, and return where each
+# stood
+proc release_read_registers {block} {
+    set places {}
+    foreach entry [read_pins $block] {
+        set sinks [lindex $entry 3]
+        if {[llength $sinks] != 1} continue
+        set register [[lindex $sinks 0] getInst]
+        if {![is_register $register] || [$register getPlacementStatus] ne "FIRM"} continue
+        set box [$register getBBox]
+        dict set places [$register getName] [list [$register getOrient] [$box xMin] [$box yMin] [$box xMax] \
+            [[$register getMaster] getName]]
+        $register setPlacementStatus PLACED
+    }
+    return $places
+}
+
+# Put the read registers back where they stood and fix them again. A
+# register that repair made wider keeps its left edge, or its right edge
+# where a fixed neighbour stands close, or else its old size.
+proc fix_read_registers {block places} {
+    set spans {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER} || [[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        dict lappend spans [$box yMin] [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+    dict for {name place} $places {
+        lassign $place orient left bottom right master
+        dict lappend spans $bottom [list $left $right $name]
+    }
+
+    set core [$block getCoreArea]
+    set kept 0
+    dict for {name place} $places {
+        lassign $place orient left bottom right master
+        set register [$block findInst $name]
+        if {$register eq "NULL"} {
+            utl::error FLW 977 "SRAM registers: read register $name is gone after repair"
+        }
+        set width [[$register getMaster] getWidth]
+        set others [lsearch -all -inline -not -index 2 -exact [dict get $spans $bottom] $name]
+        set found ""
+        foreach x [list $left [expr {$right - $width}]] {
+            if {$x < [$core xMin] || $x + $width > [$core xMax]} continue
+            set clear 1
+            foreach span $others {
+                if {$x < [lindex $span 1] && [lindex $span 0] < $x + $width} {
+                    set clear 0
+                    break
+                }
+            }
+            if {$clear} {
+                set found $x
+                break
+            }
+        }
+        if {$found eq ""} {
+            $register swapMaster [[ord::get_db] findMaster $master]
+            set width [[$register getMaster] getWidth]
+            set found $left
+            incr kept
+        }
+
+        # Place the box exactly, whatever the orientation
+        $register setOrient $orient
+        $register setLocation $found $bottom
+        set box [$register getBBox]
+        $register setLocation [expr {2 * $found - [$box xMin]}] [expr {2 * $bottom - [$box yMin]}]
+        $register setPlacementStatus FIRM
+        lappend others [list $found [expr {$found + $width}] $name]
+        dict set spans $bottom $others
+    }
+    if {$kept > 0} {
+        utl::warn FLW 978 "SRAM registers: $kept read registers keep their old size for want of room at their pins"
+    }
+}

@@ -86,6 +86,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export SETUP_SLACK_MARGIN = 0
 export BUDGET_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+# The read registers stand fixed at the macro pins, where repair would
+# leave them at the drive that synthesis chose, whatever their wires. The
+# repair after the tree sizes them in place.
+export SIZE_READ_REGISTERS = 1
 
 # Routing
 # Repair keeps a fifth of each capacitance limit in hand, and repairs once
