@@ -176,7 +176,7 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/$(FINAL).odb $(LANE_VIEWS)/icf_l
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	ECO_LIBS="$(SLOW_LIBS) $(LANE_VIEWS)/icf_lane_slow.lib" ECO_DB=$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=$(CONSTRAINTS)/mawenzi_icf_func.sdc \
 	    ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_LANE_VIEW=$(LANE_VIEWS)/icf_lane_slow.lib ECO_SKEW_GAP=0.15 \
-	    ECO_BUFFER=sg13g2_buf_4 ECO_MAX_BUFFERS=6 ECO_THREADS=$(TOP_ECO_THREADS) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    ECO_BUFFER=sg13g2_buf_4 ECO_MAX_BUFFERS=6 ECO_HOLD_MARGIN=0.1 ECO_THREADS=$(TOP_ECO_THREADS) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	    ECO_DRC=$(TOP_WORK)/reports/ihp-sg13g2/mawenzi_icf/eco/6_eco_drc.rpt ECO_SPEF=$(TOP_ECO_RESULTS)/6_eco.spef ECO_OUT=$@ \
 	    $(PNR_ECO) > $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log 2>&1 || { tail $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log; exit 1; }
 	grep "^eco:" $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log

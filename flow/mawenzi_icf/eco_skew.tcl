@@ -7,7 +7,8 @@
 # largest branch of the top's own registers that runs early, and delays it
 # with buffers at its root until its mean arrival meets the lanes'. It then
 # delays the four lanes' clock pins alike while that narrows the spread,
-# because the lanes' macros are clocked earliest of all sinks.
+# because the lanes' macros are clocked earliest of all sinks. Last it
+# repairs hold on the routed wires.
 
 set_thread_count $::env(ECO_THREADS)
 foreach lib $::env(ECO_LIBS) {
@@ -267,6 +268,32 @@ for {set round 1} {$round <= $most_buffers} {incr round} {
     set spread $wider
     puts [format "eco: %d buffers at each lane's clock pin, spread over all sinks %.3f ns" $round $spread]
 }
+
+# Repair hold on the routed wires
+# The flow's last hold repair works on global routes. Once routed, the
+# release top's statistics macro missed hold at its address pins by up to
+# 0.11 ns at sign-off, where the flow had kept 0.15 ns in hand. Repair here
+# works at the slow corner, on this stage's extraction, with a margin for
+# sign-off's own, which read 0.04 ns worse.
+set existing {}
+foreach inst [$block getInsts] {
+    dict set existing [$inst getName] 1
+}
+# Keep every other cell where and as it is, and size only within footprints
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -skip_cell_moves -skip_placing_again -skip_buffer_removal \
+    -match_cell_footprint
+set repaired 0
+foreach inst [$block getInsts] {
+    if {[dict exists $existing [$inst getName]]} continue
+    lappend added [$inst getName]
+    incr repaired
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+            lappend touched [[$iterm getNet] getName]
+        }
+    }
+}
+puts "eco: $repaired cells added by hold repair"
 
 # Place the new buffers, and move nothing else
 set fixed {}
