@@ -46,15 +46,15 @@ MACRO icf_lane
   PIN in_data[10]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 2.140000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.990000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 68.383900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 307.903500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 56.652186 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 259.811843 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 14.294688 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 68.206973 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -82,16 +82,16 @@ MACRO icf_lane
   PIN in_data[12]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 17.411900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 1.594000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 78.529500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 7.353000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 8.759900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 2.650000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 39.595500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 12.105000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 302.153017 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 1363.569453 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 353.254289 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 1593.525180 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -155,16 +155,15 @@ MACRO icf_lane
   PIN in_data[16]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 8.759900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 3.418000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 39.595500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 15.561000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 0.055900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 3.868000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 0.472500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 17.766000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 343.392640 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 1549.147759 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 24.643332 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 115.771998 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -193,15 +192,15 @@ MACRO icf_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 82.031900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 1.978000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.228000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 369.319500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 9.081000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 10.386000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 215.954898 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 975.677920 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 203.525457 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 920.741561 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -247,16 +246,14 @@ MACRO icf_lane
   PIN in_data[20]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 119.215900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 536.647500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 118.937000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 535.396500 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 19.607361 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 92.114002 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 676.929442 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 3049.089652 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  974.78 1598.22 974.98 1598.94 ;
@@ -283,15 +280,15 @@ MACRO icf_lane
   PIN in_data[22]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 128.347900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 129.019900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 577.741500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 580.765500 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 21.998064 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 102.872164 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 20.005811 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 93.907029 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -301,15 +298,15 @@ MACRO icf_lane
   PIN in_data[23]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 71.551900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 0.508000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 322.159500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 2.646000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 97.087900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 0.538000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 437.071500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 2.601000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 34.671002 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 160.896514 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 157.316271 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 711.804096 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -320,15 +317,14 @@ MACRO icf_lane
     DIRECTION INPUT ;
     USE SIGNAL ;
     ANTENNAPARTIALMETALAREA 1.955900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 2.650000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 2.812000 LAYER Metal5 ;
     ANTENNAPARTIALMETALSIDEAREA 8.977500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 12.105000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 13.014000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 395.314749 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 1782.739347 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 29.491146 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 137.587162 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -356,16 +352,14 @@ MACRO icf_lane
   PIN in_data[26]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 53.071900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 238.999500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
-    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNAPARTIALMETALAREA 52.353000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 235.768500 LAYER Metal4 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 10.044549 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 49.081351 LAYER Metal5 ;
-    ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
+    ANTENNAMAXAREACAR 302.607361 LAYER Metal4 ;
+    ANTENNAMAXSIDEAREACAR 1364.640288 LAYER Metal4 ;
+    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
     PORT
       LAYER Metal4 ;
         RECT  969.98 1598.22 970.18 1598.94 ;
@@ -462,15 +456,15 @@ MACRO icf_lane
   PIN in_data[31]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 127.351900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 127.171900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 573.259500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 572.449500 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 20.669895 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 96.895407 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 21.201163 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 99.286110 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -588,15 +582,15 @@ MACRO icf_lane
   PIN in_data[9]
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 64.039900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 63.847900 LAYER Metal4 ;
     ANTENNAPARTIALMETALAREA 0.162000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 288.355500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 287.491500 LAYER Metal4 ;
     ANTENNAPARTIALMETALSIDEAREA 0.909000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNAMODEL OXIDE1 ;
     ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
-    ANTENNAMAXAREACAR 5.263144 LAYER Metal5 ;
-    ANTENNAMAXSIDEAREACAR 27.565025 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 6.325678 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 32.346431 LAYER Metal5 ;
     ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
@@ -1101,14 +1095,17 @@ MACRO icf_lane
   PIN scan_en
     DIRECTION INPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 46.305000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 208.552500 LAYER Metal4 ;
-    ANTENNADIFFAREA 2.015400 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 28.931900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 6.298000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 130.369500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 28.521000 LAYER Metal5 ;
+    ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
+    ANTENNADIFFAREA 2.015400 LAYER Metal5 ;
     ANTENNAMODEL OXIDE1 ;
-    ANTENNAGATEAREA 0.180700 LAYER Metal4 ;
-    ANTENNAMAXAREACAR 260.139181 LAYER Metal4 ;
-    ANTENNAMAXSIDEAREACAR 1173.533481 LAYER Metal4 ;
-    ANTENNAMAXCUTCAR 0.599336 LAYER Via4 ;
+    ANTENNAGATEAREA 0.180700 LAYER Metal5 ;
+    ANTENNAMAXAREACAR 169.734644 LAYER Metal5 ;
+    ANTENNAMAXSIDEAREACAR 767.686774 LAYER Metal5 ;
+    ANTENNAMAXCUTCAR 0.799115 LAYER TopVia1 ;
     PORT
       LAYER Metal4 ;
         RECT  711.74 1598.22 711.94 1598.94 ;
@@ -1180,10 +1177,10 @@ MACRO icf_lane
   PIN scan_out[0]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 31.807900 LAYER Metal4 ;
-    ANTENNAPARTIALMETALAREA 102.778000 LAYER Metal5 ;
-    ANTENNAPARTIALMETALSIDEAREA 143.311500 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 462.681000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALAREA 28.867900 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 116.034000 LAYER Metal5 ;
+    ANTENNAPARTIALMETALSIDEAREA 130.081500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 522.693000 LAYER Metal5 ;
     ANTENNAPARTIALCUTAREA 0.036100 LAYER Via4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal5 ;
     PORT
@@ -1194,8 +1191,8 @@ MACRO icf_lane
   PIN scan_out[1]
     DIRECTION OUTPUT ;
     USE SIGNAL ;
-    ANTENNAPARTIALMETALAREA 5.597000 LAYER Metal4 ;
-    ANTENNAPARTIALMETALSIDEAREA 25.366500 LAYER Metal4 ;
+    ANTENNAPARTIALMETALAREA 5.261000 LAYER Metal4 ;
+    ANTENNAPARTIALMETALSIDEAREA 23.854500 LAYER Metal4 ;
     ANTENNADIFFAREA 0.708600 LAYER Metal4 ;
     PORT
       LAYER Metal4 ;
