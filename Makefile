@@ -30,9 +30,13 @@ units:
 # equivalence, and the early timing checks of both levels
 ci: ci-function ci-layout ci-equiv ci-early
 
+# The derivative with two stage units is held to its own limits in the same
+# function checks
+FUNCTION_CONFIGS := signoff/icf_lane.toml signoff/mawenzi_icf.toml signoff/icf_lane_su2.toml signoff/mawenzi_icf_su2.toml
 ci-function:
-	signoff run $(LANE_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
-	signoff run $(TOP_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS)
+	for config in $(FUNCTION_CONFIGS); do \
+	    signoff run $$config --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) || exit 1; \
+	done
 	$(MAKE) bench units
 
 ci-layout:
