@@ -17,9 +17,16 @@ STAGE_UNITS ?= 1
 ifeq ($(STAGE_UNITS),1)
 LEVEL_SUFFIX :=
 RTL_DEFINES :=
+TOP_ECO_BRANCHES := 1
+TOP_ECO_GAP := 0.15
 else ifeq ($(STAGE_UNITS),2)
 LEVEL_SUFFIX := _su2
 RTL_DEFINES := ICF_STAGE_UNITS=2
+# The wider die leaves many small branches of the top's tree early once
+# routed, and the router's FIFO registers late, so the top's ECO delays
+# every branch that runs 0.1 ns ahead of the lanes, up to twelve
+TOP_ECO_BRANCHES := 12
+TOP_ECO_GAP := 0.1
 else
 $(error STAGE_UNITS is 1 for the release or 2 for the derivative, not $(STAGE_UNITS))
 endif
@@ -175,8 +182,8 @@ $(TOP_ECO_RESULTS)/6_1_fill.odb: $(TOP_RESULTS)/$(FINAL).odb $(LANE_VIEWS)/icf_l
 	rm -f $@
 	cp $(TOP_RESULTS)/6_1_fill.sdc $(TOP_ECO_RESULTS)/6_1_fill.sdc
 	ECO_LIBS="$(SLOW_LIBS) $(LANE_VIEWS)/icf_lane_slow.lib" ECO_DB=$(TOP_RESULTS)/6_1_fill.odb ECO_SDC=$(CONSTRAINTS)/mawenzi_icf_func.sdc \
-	    ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_LANE_VIEW=$(LANE_VIEWS)/icf_lane_slow.lib ECO_SKEW_GAP=0.15 \
-	    ECO_BUFFER=sg13g2_buf_4 ECO_MAX_BUFFERS=6 ECO_HOLD_MARGIN=0.1 ECO_THREADS=$(TOP_ECO_THREADS) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
+	    ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_LANE_VIEW=$(LANE_VIEWS)/icf_lane_slow.lib ECO_SKEW_GAP=$(TOP_ECO_GAP) \
+	    ECO_BUFFER=sg13g2_buf_4 ECO_MAX_BUFFERS=6 ECO_BRANCHES=$(TOP_ECO_BRANCHES) ECO_HOLD_MARGIN=0.1 ECO_THREADS=$(TOP_ECO_THREADS) ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" \
 	    ECO_DRC=$(TOP_WORK)/reports/ihp-sg13g2/mawenzi_icf/eco/6_eco_drc.rpt ECO_SPEF=$(TOP_ECO_RESULTS)/6_eco.spef ECO_OUT=$@ \
 	    $(PNR_ECO) > $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log 2>&1 || { tail $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log; exit 1; }
 	grep "^eco:" $(TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/eco/6_eco.log

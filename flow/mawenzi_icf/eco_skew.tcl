@@ -179,32 +179,47 @@ foreach lane [dict keys $lanes] {
         set net [$input getNet]
     }
 }
-set chosen ""
-set chosen_count 0
-dict for {name names} $below {
-    if {[dict exists $lane_cells $name]} continue
-    if {![string match sg13g2_buf_* [[[$block findInst $name] getMaster] getName]]} continue
-    if {[mean [lmap register $names { dict get $top $register }]] > $lane_mean - $gap} continue
-    set count [llength $names]
-    if {$count > $chosen_count || ($count == $chosen_count && [dict get $depth $name] > [dict get $depth $chosen])} {
-        set chosen $name
-        set chosen_count $count
+proc early_branch {top below depth lane_cells lane_mean delayed} {
+    global block gap
+    set chosen ""
+    set chosen_count 0
+    dict for {name names} $below {
+        if {[dict exists $lane_cells $name]} continue
+        if {![string match sg13g2_buf_* [[[$block findInst $name] getMaster] getName]]} continue
+        if {[mean [lmap register $names { dict get $top $register }]] > $lane_mean - $gap} continue
+        if {[llength [lmap register $names { expr {[dict exists $delayed $register] ? 1 : [continue]} }]]} continue
+        set count [llength $names]
+        if {$count > $chosen_count || ($count == $chosen_count && [dict get $depth $name] > [dict get $depth $chosen])} {
+            set chosen $name
+            set chosen_count $count
+        }
     }
+    return $chosen
 }
+proc report_branch {chosen below} {
+    global block
+    set root [$block findInst $chosen]
+    puts [format "eco: branch %s (%s) drives %d registers at %.3f ns on average" \
+        $chosen [[$root getMaster] getName] [llength [dict get $below $chosen]] [branch_mean [dict get $below $chosen]]]
+}
+set chosen [early_branch $top $below $depth $lane_cells $lane_mean {}]
 if {$chosen eq ""} {
     puts "eco: no branch of the top runs $gap ns or more ahead of the lanes"
 } else {
-    set root [$block findInst $chosen]
-    puts [format "eco: branch %s (%s) drives %d registers at %.3f ns on average" \
-        $chosen [[$root getMaster] getName] $chosen_count [branch_mean [dict get $below $chosen]]]
+    report_branch $chosen $below
 }
 
-# Delay the branch, one buffer at a time, at the root buffer's place
+# Delay each chosen branch, one buffer at a time, at its root buffer's
+# place. Up to ECO_BRANCHES branches are taken, largest first, none that
+# holds registers of a branch already delayed.
 remove_fillers
 global_route -start_incremental
 set added {}
 set touched {}
-if {$chosen ne ""} {
+set delayed {}
+set rounds 0
+while {$chosen ne ""} {
+    set root [$block findInst $chosen]
     set location [$root getLocation]
     set x [expr {double([lindex $location 0]) / $dbu}]
     set y [expr {double([lindex $location 1]) / $dbu}]
@@ -218,6 +233,20 @@ if {$chosen ne ""} {
         set branch_mean [branch_mean [dict get $below $chosen]]
         puts [format "eco: %d buffers, branch at %.3f ns on average" $count $branch_mean]
         if {$branch_mean >= $lane_mean - $gap / 2.0} break
+    }
+    foreach register [dict get $below $chosen] {
+        dict set delayed $register 1
+    }
+    incr rounds
+    if {$rounds >= $::env(ECO_BRANCHES)} break
+
+    # Time the tree again and look for the next branch
+    lassign [sink_arrivals] top lanes
+    set lane_mean [mean [dict values $lanes]]
+    lassign [branches $top] below depth
+    set chosen [early_branch $top $below $depth $lane_cells $lane_mean $delayed]
+    if {$chosen ne ""} {
+        report_branch $chosen $below
     }
 }
 
