@@ -56,8 +56,7 @@ name = "shift"
 sdc = ["constraints/icf_lane_shift.sdc"]
 
 # Lane-level bench on the lane's own ports, built with two stage units
-# because the lane takes its size from the define. Its kind check knows one
-# slot only, so every seed fails at two units.
+# because the bench takes the lane's size from the same define
 [[extra_bench]]
 top = "icf_lane_tb"
 files = ["tests/lane/icf_lane_tb.sv"]

@@ -10,6 +10,14 @@ module icf_lane_tb;
   localparam int WATCHDOG_CLOCKS = 200000;
   localparam int SHOW_ERRORS = 20;
 
+  // Take the lane size from the define that the lane reads
+`ifdef ICF_STAGE_UNITS
+  localparam int STAGE_UNITS = `ICF_STAGE_UNITS;
+`else
+  localparam int STAGE_UNITS = 1;
+`endif
+  localparam int SLOTS = (STAGE_UNITS == 2) ? 3 : 1;
+
   // Word kinds at the lane ports
   localparam logic [1:0] IN_SYMBOL = 2'd0;
   localparam logic [1:0] IN_SETTINGS = 2'd1;
@@ -25,12 +33,13 @@ module icf_lane_tb;
   localparam int EXPECT_EITHER = 2;
   localparam int EXPECT_MARKER = 3;
   localparam int EXPECT_OWNED = 4;
+  localparam int EXPECT_BESIDE_FREE = 5;
+  localparam int EXPECT_NO_SLOT = 6;
 
   // Slot ownership seen from the words taken
   localparam int SLOT_FREE = 0;
   localparam int SLOT_HELD = 1;
   localparam int SLOT_LEAVING = 2;
-  localparam int SLOT_UNKNOWN = 3;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -130,10 +139,13 @@ module icf_lane_tb;
   int pending_gap [CONTEXTS][$];
   int pending_taken [CONTEXTS][$];
 
-  // Lane context state as the taken words set it
+  // Lane context state as the taken words set it. The lane picks a free slot
+  // by its phase, which the ports do not show, so only the number of owned
+  // slots is followed.
   bit context_wide [CONTEXTS];
-  int slot_state = SLOT_FREE;
-  int slot_owner = 0;
+  int slot_state [SLOTS] = '{default: SLOT_FREE};
+  int slot_owner [SLOTS] = '{default: 0};
+  bit slots_unknown = 0;
 
   // Reset control
   int  reset_due = -1;
@@ -154,6 +166,9 @@ module icf_lane_tb;
   int owner_decisions = 0;
   int beside_owner = 0;
   int free_decisions = 0;
+  int beside_free = 0;
+  int no_slot_decisions = 0;
+  int full_owner_decisions = 0;
   int either_kinds = 0;
   int resets = 0;
   int words_lost = 0;
@@ -162,6 +177,7 @@ module icf_lane_tb;
   int swept_resets [1:8];
   int ready_low_clocks = 0;
   int slot_takes = 0;
+  int full_takes = 0;
 
   function automatic bit lane_idle();
     for (int c = 0; c < CONTEXTS; c++) begin
@@ -177,47 +193,122 @@ module icf_lane_tb;
     return 0;
   endfunction
 
-  // Loosen the outstanding symbols of other contexts, which may issue on
-  // either side of an ownership change
+  function automatic int count_slots(int state);
+    int count;
+    count = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state[s] == state) count++;
+    end
+    return count;
+  endfunction
+
+  // Slot of a context that holds one or gives it back, else -1
+  function automatic int slot_of(int context_id);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state[s] != SLOT_FREE && slot_owner[s] == context_id) return s;
+    end
+    return -1;
+  endfunction
+
+  function automatic int free_slot();
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state[s] == SLOT_FREE) return s;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit slots_free();
+    return !slots_unknown && count_slots(SLOT_FREE) == SLOTS;
+  endfunction
+
+  function automatic string owner_names();
+    string names;
+    int count;
+    int owners;
+    owners = SLOTS - count_slots(SLOT_FREE);
+    if (owners == 0) return "no owner";
+    names = (owners == 1) ? "owner" : "owners";
+    count = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slot_state[s] == SLOT_FREE) continue;
+      count++;
+      if (count == 1) names = $sformatf("%s %0d", names, slot_owner[s]);
+      else if (count == owners) names = $sformatf("%s and %0d", names, slot_owner[s]);
+      else names = $sformatf("%s, %0d", names, slot_owner[s]);
+    end
+    return names;
+  endfunction
+
+  // Accept either kind for the outstanding symbols of other contexts once the
+  // last free slot is taken or a full set starts to give one back, because
+  // they may issue on either side of the change. A slot owner's own symbols
+  // issue from its slot and stay cancelled.
   function automatic void loosen_others(int owner);
     for (int c = 0; c < CONTEXTS; c++) begin
       if (c == owner) continue;
       for (int i = 0; i < pending_expect[c].size(); i++) begin
-        if (pending_expect[c][i] != EXPECT_MARKER) pending_expect[c][i] = EXPECT_EITHER;
+        if (pending_expect[c][i] != EXPECT_MARKER && pending_expect[c][i] != EXPECT_OWNED) begin
+          pending_expect[c][i] = EXPECT_EITHER;
+        end
       end
     end
   endfunction
 
+  // Give the kind of a symbol whose context owns no slot. It leaves
+  // uncancelled only if every slot is owned when it issues. Either kind is
+  // accepted while a slot that is given back may already be free.
+  function automatic int expect_beside(bit wide);
+    if (count_slots(SLOT_FREE) == SLOTS) return EXPECT_DECISION;
+    if (count_slots(SLOT_FREE) != 0) return EXPECT_BESIDE_FREE;
+    if (count_slots(SLOT_HELD) == SLOTS) return wide ? EXPECT_NO_SLOT : EXPECT_UNCANCELLED;
+    return EXPECT_EITHER;
+  endfunction
+
   // Follow slot ownership through a symbol taken and give its expected kind
   function automatic int expect_symbol(int context_id);
-    case (slot_state)
-      SLOT_FREE: begin
-        if (context_wide[context_id]) begin
-          slot_state = SLOT_HELD;
-          slot_owner = context_id;
-          slot_takes++;
+    int slot;
+    if (slots_unknown) return EXPECT_EITHER;
+    slot = slot_of(context_id);
+
+    // Join the owned slot, or take it back before its release completes
+    if (slot >= 0 && slot_state[slot] == SLOT_HELD) return EXPECT_OWNED;
+    if (slot >= 0 && context_wide[context_id]) begin
+      slot_state[slot] = SLOT_HELD;
+      return EXPECT_OWNED;
+    end
+
+    // Issue after the queue of the slot given back is empty, with that slot free
+    if (slot >= 0) return (SLOTS - count_slots(SLOT_FREE) > 1) ? EXPECT_BESIDE_FREE : EXPECT_DECISION;
+
+    // Take a free slot
+    if (context_wide[context_id]) begin
+      slot = free_slot();
+      if (slot >= 0) begin
+        slot_state[slot] = SLOT_HELD;
+        slot_owner[slot] = context_id;
+        slot_takes++;
+        if (count_slots(SLOT_FREE) == 0) begin
+          full_takes++;
           loosen_others(context_id);
-          return EXPECT_OWNED;
         end
-        return EXPECT_DECISION;
+        return EXPECT_OWNED;
       end
-      SLOT_HELD: begin
-        return (context_id == slot_owner) ? EXPECT_OWNED : EXPECT_UNCANCELLED;
-      end
-      SLOT_LEAVING: begin
-        if (context_id == slot_owner) begin
-          if (!context_wide[context_id]) return EXPECT_DECISION;
-          slot_state = SLOT_HELD;
-          return EXPECT_OWNED;
-        end
-        if (context_wide[context_id]) begin
-          fail($sformatf("plan: wide context %0d sent while context %0d gives its slot back", context_id, slot_owner));
-          slot_state = SLOT_UNKNOWN;
-        end
+      if (count_slots(SLOT_LEAVING) != 0) begin
+        fail($sformatf("plan: wide context %0d sent while every slot is owned and one is given back", context_id));
+        slots_unknown = 1;
         return EXPECT_EITHER;
       end
-      default: return EXPECT_EITHER;
-    endcase
+    end
+    return expect_beside(context_wide[context_id]);
+  endfunction
+
+  // Start the release of a context's slot
+  function automatic void leave_slot(int context_id);
+    int slot;
+    slot = slot_of(context_id);
+    if (slots_unknown || slot < 0 || slot_state[slot] != SLOT_HELD) return;
+    if (count_slots(SLOT_HELD) == SLOTS) loosen_others(context_id);
+    slot_state[slot] = SLOT_LEAVING;
   endfunction
 
   // Record a word taken by the lane
@@ -234,17 +325,11 @@ module icf_lane_tb;
       end
       IN_SETTINGS: begin
         context_wide[context_id] = word[18];
-        if (slot_state == SLOT_HELD && slot_owner == context_id && !word[18]) begin
-          slot_state = SLOT_LEAVING;
-          loosen_others(context_id);
-        end
+        if (!word[18]) leave_slot(context_id);
         settings_taken++;
       end
       IN_CLEAR: begin
-        if (slot_state == SLOT_HELD && slot_owner == context_id) begin
-          slot_state = SLOT_LEAVING;
-          loosen_others(context_id);
-        end
+        leave_slot(context_id);
         clears_taken++;
       end
       default: begin
@@ -307,20 +392,30 @@ module icf_lane_tb;
           free_decisions++;
         end
       end
+      EXPECT_BESIDE_FREE: begin
+        if (word[39:38] != OUT_DECISION) begin
+          fail($sformatf("word %h for context %0d of kind %0d, symbol taken at clock %0d with a slot free should be cancelled beside %s",
+                         word, context_id, kind, taken, owner_names()));
+        end else begin
+          beside_free++;
+        end
+      end
       EXPECT_OWNED: begin
         if (word[39:38] != OUT_DECISION) begin
           fail($sformatf("word %h for context %0d of kind %0d, symbol taken at clock %0d by the slot owner should be cancelled",
                          word, context_id, kind, taken));
         end else begin
           owner_decisions++;
+          if (count_slots(SLOT_FREE) == 0) full_owner_decisions++;
         end
       end
-      EXPECT_UNCANCELLED: begin
+      EXPECT_UNCANCELLED, EXPECT_NO_SLOT: begin
         if (word[39:38] != OUT_UNCANCELLED) begin
-          fail($sformatf("word %h for context %0d of kind %0d, symbol taken at clock %0d should be uncancelled beside owner %0d",
-                         word, context_id, kind, taken, slot_owner));
+          fail($sformatf("word %h for context %0d of kind %0d, symbol taken at clock %0d should be uncancelled beside %s",
+                         word, context_id, kind, taken, owner_names()));
         end else begin
           beside_owner++;
+          if (expected == EXPECT_NO_SLOT) no_slot_decisions++;
         end
       end
       default: either_kinds++;
@@ -352,7 +447,8 @@ module icf_lane_tb;
       pending_taken[c].delete();
       context_wide[c] = 0;
     end
-    slot_state = SLOT_FREE;
+    for (int s = 0; s < SLOTS; s++) slot_state[s] = SLOT_FREE;
+    slots_unknown = 0;
     send_word.delete();
     send_at.delete();
     send_reset.delete();
@@ -398,7 +494,9 @@ module icf_lane_tb;
       end
 
       // Free a slot once its leaving owner has nothing left in the lane
-      if (slot_state == SLOT_LEAVING && !has_symbols(slot_owner)) slot_state = SLOT_FREE;
+      for (int s = 0; s < SLOTS; s++) begin
+        if (slot_state[s] == SLOT_LEAVING && !has_symbols(slot_owner[s])) slot_state[s] = SLOT_FREE;
+      end
 
       if (in_valid === 1'b1 && in_ready === 1'b1) begin
         if (send_word.size() == 0 || send_word[0] !== in_data) begin
@@ -530,21 +628,23 @@ module icf_lane_tb;
     settle();
   endtask
 
-  // Pick a context that is not among the excluded ones
-  function automatic int other_context(int first, int second = -1);
+  // Pick a context that is not wide in this episode
+  bit episode_wide [CONTEXTS];
+
+  function automatic int other_context();
     int c;
-    do c = pick(0, CONTEXTS - 1); while (c == first || c == second);
+    do c = pick(0, CONTEXTS - 1); while (episode_wide[c]);
     return c;
   endfunction
 
   // Plan narrow traffic of every kind between two clocks
-  task automatic plan_narrow(int from, int to, int spacing, int first = -1, int second = -1);
+  task automatic plan_narrow(int from, int to, int spacing);
     int at;
     int c;
     int choice;
     at = from;
     while (at < to) begin
-      c = other_context(first, second);
+      c = other_context();
       choice = pick(0, 99);
       if (choice < 70) plan(at, symbol_word(c));
       else if (choice < 78) plan(at, settings_word(c, 0));
@@ -564,23 +664,55 @@ module icf_lane_tb;
     play((pick(0, 5) == 0) ? pick(0, length) : -1);
   endtask
 
-  // One wide context owns the slot at one symbol a frame, beside narrow
-  // traffic, maybe a second wide context that finds no slot, and maybe a
-  // clear or a narrow and wide settings pair that gives the slot back
-  // between two of its symbols
+  // Plan a wide context that sends one symbol a frame between two clocks and
+  // then turns narrow, and give the clock of its first symbol
+  task automatic plan_wide(int context_id, int from, int to, output int first_symbol);
+    int at;
+    plan(from, settings_word(context_id, 1));
+    first_symbol = from + pick(1, 26);
+    for (at = first_symbol; at < to; at += FRAME) plan(at, symbol_word(context_id));
+    plan(to, settings_word(context_id, 0));
+  endtask
+
+  // Give the slot back between two symbols of the owner by a clear, or by
+  // narrow settings followed by wide ones
+  task automatic plan_pause(int owner, int first, int symbols);
+    int pause;
+    int at;
+    pause = first + FRAME * pick(1, symbols - 3);
+    pause += pick(1, 12);
+    if (pick(0, 1) == 0) begin
+      plan(pause, clear_word(owner));
+    end else begin
+      plan(pause, settings_word(owner, 0));
+      at = pause + pick(1, 8);
+      plan(at, settings_word(owner, 1));
+    end
+  endtask
+
+  // One wide context owns a slot at one symbol a frame, beside narrow
+  // traffic, further wide contexts and maybe a pause of the owner. With one
+  // slot a second wide context finds no slot. With three, up to three
+  // further contexts start in nested windows, so that the second and third
+  // take the other slots and the fourth finds none.
   task automatic wide_episode();
     int owner;
-    int second;
     int symbols;
     int first;
     int last;
+    int further;
+    int extra;
     int extra_from;
     int extra_to;
-    int pause;
+    int window_from;
+    int window_to;
+    int full_from;
+    int full_to;
     int at;
+    for (int c = 0; c < CONTEXTS; c++) episode_wide[c] = 0;
     owner = pick(0, CONTEXTS - 1);
-    second = -1;
-    symbols = pick(8, 20);
+    episode_wide[owner] = 1;
+    symbols = (SLOTS == 1) ? pick(8, 20) : pick(12, 24);
     first = pick(2, 12);
     last = first + FRAME * (symbols - 1);
 
@@ -595,28 +727,53 @@ module icf_lane_tb;
       end
     end
 
-    pause = -1;
-    if (pick(0, 2) == 0) begin
-      second = other_context(owner);
-      extra_from = first + FRAME + pick(1, 20);
-      extra_to = extra_from + FRAME * pick(2, symbols - 4);
-      plan(extra_from, settings_word(second, 1));
-      for (at = extra_from + pick(1, 26); at < extra_to; at += FRAME) plan(at, symbol_word(second));
-      plan(extra_to, settings_word(second, 0));
-    end else if (pick(0, 1) == 0) begin
-      pause = first + FRAME * pick(1, symbols - 3);
-      pause += pick(1, 12);
-      if (pick(0, 1) == 0) begin
-        plan(pause, clear_word(owner));
-      end else begin
-        plan(pause, settings_word(owner, 0));
-        at = pause + pick(1, 8);
-        plan(at, settings_word(owner, 1));
+    full_from = -1;
+    full_to = -1;
+    if (SLOTS == 1) begin
+      if (pick(0, 2) == 0) begin
+        extra = other_context();
+        episode_wide[extra] = 1;
+        extra_from = first + FRAME + pick(1, 20);
+        extra_to = extra_from + FRAME * pick(2, symbols - 4);
+        plan_wide(extra, extra_from, extra_to, at);
+      end else if (pick(0, 1) == 0) begin
+        plan_pause(owner, first, symbols);
       end
+    end else begin
+      // Start each further context after the first symbol of the one before
+      // and stop it a frame before that one turns narrow
+      further = pick(0, 3);
+      window_from = first;
+      window_to = last;
+      for (int k = 0; k < further; k++) begin
+        extra_from = window_from + pick(1, 26);
+        extra_to = window_to - FRAME - pick(0, 20);
+        if (extra_to - extra_from < 2 * FRAME) break;
+        extra = other_context();
+        episode_wide[extra] = 1;
+        plan_wide(extra, extra_from, extra_to, window_from);
+        window_to = extra_to;
+        if (k == 1) begin
+          full_from = window_from;
+          full_to = extra_to;
+        end
+      end
+
+      // Pause the owner only while no context waits for a slot, because a
+      // wide symbol that finds no free slot while the owner gives its slot
+      // back could go either way
+      if (further < 3 && pick(0, 1) == 0) plan_pause(owner, first, symbols);
     end
 
+    // Keep narrow symbols beside fewer than three owners near the rate that
+    // the free phases allow, and send them densely while every slot is owned
     at = pick(0, 6);
-    plan_narrow(at, last, pick(2, 12), owner, second);
+    if (SLOTS == 1) begin
+      plan_narrow(at, last, pick(2, 12));
+    end else begin
+      plan_narrow(at, last, pick(8, 24));
+      if (full_from >= 0) plan_narrow(full_from + 1, full_to, pick(2, 8));
+    end
 
     // Give the slot back with narrow settings, or with a clear followed by them
     if (pick(0, 1) == 0) begin
@@ -627,10 +784,11 @@ module icf_lane_tb;
       at = last + pick(21, 30);
       plan(at, settings_word(owner, 0));
     end
+    for (int c = 0; c < CONTEXTS; c++) episode_wide[c] = 0;
     play((pick(0, 5) == 0) ? pick(0, last) : -1);
 
-    // Let the release complete before another context turns wide
-    while (slot_state != SLOT_FREE && !in_reset) next_clock();
+    // Let every release complete before another context turns wide
+    while (!slots_free() && !in_reset) next_clock();
   endtask
 
   // Reset an idle lane in each clock of a lone word's flight, from the
@@ -658,7 +816,8 @@ module icf_lane_tb;
     if (!$value$plusargs("reset_min=%d", reset_min)) reset_min = 4;
     random_state = 32'(seed) * 32'd2654435761 + 32'd12345;
     if (random_state == 0) random_state = 1;
-    $display("INFO icf_lane_tb seed %0d, period %.4f ns", seed, period_ns);
+    $display("INFO icf_lane_tb seed %0d, period %.4f ns, %0d stage %s", seed, period_ns, STAGE_UNITS,
+             (STAGE_UNITS == 1) ? "unit" : "units");
 
     // Start the clock and the watchdog
     fork
@@ -685,7 +844,7 @@ module icf_lane_tb;
     episode = 0;
     start_time = 0;
     while (cycle < RUN_CLOCKS) begin
-      if (slot_state != SLOT_FREE) fail("bench: an episode starts with the slot owned");
+      if (!slots_free()) fail("bench: an episode starts with a slot owned");
       choice = pick(0, 9);
       if (episode == 0 || episode == 9) sweep_episode(1);
       else if (episode == 5) sweep_episode(0);
@@ -710,6 +869,10 @@ module icf_lane_tb;
     $display("INFO kinds checked: %0d owner decisions, %0d uncancelled beside an owner, %0d with no owner, %0d left free",
              owner_decisions, beside_owner, free_decisions, either_kinds);
     $display("INFO %0d slot takes, %0d clocks with in_ready low out of reset", slot_takes, ready_low_clocks);
+    if (SLOTS > 1) begin
+      $display("INFO slots: %0d takes of the last free slot, %0d owner decisions with every slot owned, %0d cancelled beside an owner with a slot free, %0d uncancelled wide symbols that found no free slot",
+               full_takes, full_owner_decisions, beside_free, no_slot_decisions);
+    end
     $display("INFO %0d resets, %0d words lost in them (%0d markers), %0d right after a marker word",
              resets, words_lost, markers_lost, marker_word_resets);
     $display("INFO resets in clock 1 to 8 after a take: %0d %0d %0d %0d %0d %0d %0d %0d", swept_resets[1],
@@ -720,6 +883,11 @@ module icf_lane_tb;
     if (owner_decisions < 50) fail($sformatf("only %0d owner decisions checked", owner_decisions));
     if (beside_owner < 50) fail($sformatf("only %0d uncancelled decisions checked", beside_owner));
     if (free_decisions < 50) fail($sformatf("only %0d decisions with no owner checked", free_decisions));
+    if (SLOTS > 1) begin
+      if (full_owner_decisions < 50) fail($sformatf("only %0d owner decisions with every slot owned checked", full_owner_decisions));
+      if (beside_free < 50) fail($sformatf("only %0d decisions beside an owner with a slot free checked", beside_free));
+      if (no_slot_decisions < 10) fail($sformatf("only %0d wide symbols with no free slot checked", no_slot_decisions));
+    end
     if (markers_lost < 4) fail($sformatf("only %0d markers lost to a reset", markers_lost));
     if (marker_word_resets < 1) fail("no reset right after a marker word");
     if (ready_low_clocks < 10) fail($sformatf("in_ready low in only %0d clocks out of reset", ready_low_clocks));
