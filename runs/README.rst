@@ -233,6 +233,95 @@ record says otherwise. A dash means the run did not reach that stage.
      - 21,397 at sign-off
      - 636,954
 
+   * - 18
+     - cef2431
+     - lane, two units
+     - synthesis
+     - (estimate met, +0.15)
+     - 0
+     - -
+     - -
+     - -
+     - 51,885
+     - 1,053,648 with macros
+   * - 18
+     - cef2431
+     - top, two units
+     - synthesis
+     - (estimate met, +0.04)
+     - 0
+     - -
+     - -
+     - -
+     - 22,749
+     -
+   * - 19
+     - cef2431
+     - lane, two units, whole pairs with unit regions
+     - placement and repair, global route stopped
+     - 0.000 (worst +0.186 placed)
+     - 0.000
+     - 0.000
+     - 4,442 after 18 passes
+     - -
+     - -
+     - core 1125.60 x 1844.64
+   * - 19
+     - cef2431
+     - lane, two units, split pairs
+     - placement and repair, global route
+     - 0.000 (worst +0.449 placed)
+     - 0.000
+     - 0.000
+     - 0
+     - -
+     - 57,443 placed
+     - core 1125.60 x 1844.64
+   * - 20
+     - cef2431
+     - lane
+     - routed, read registers sized, sign-off timing groups
+     - 0.000 (worst +0.250 at sign-off)
+     - 0.000
+     - 0.000 (worst +0.080 at sign-off)
+     - 0
+     - 0 (router)
+     - 35,615 placed
+     - 512,708 cells
+   * - 20
+     - cef2431
+     - top
+     - routed, ECO with hold repair, sign-off timing groups
+     - 0.000 (worst +0.600 at sign-off)
+     - 0.000
+     - 0.000 (worst +0.020 at sign-off; -0.113 before the hold repair)
+     - 0
+     - 0 (router)
+     - 32,908 placed with the lanes
+     - 642,162 cells
+   * - 21
+     - cef2431
+     - lane
+     - make signoff from a clean clone of 9c285c2, SIGNOFF PASS
+     - 0.000 (worst +0.250)
+     - 0.000
+     - 0.000 (worst +0.080)
+     - 0
+     - 0 with the extra rules
+     - 29,778 at sign-off
+     - 512,708
+   * - 21
+     - cef2431
+     - top
+     - make signoff from a clean clone of 9c285c2, SIGNOFF PASS
+     - 0.000 (worst +0.600)
+     - 0.000
+     - 0.000 (worst +0.020)
+     - 0
+     - 0, main rules
+     - 21,486 at sign-off
+     - 642,162
+
 Records
 -------
 
@@ -253,3 +342,7 @@ Records
 * `15 The top's DRC with the kit's extra rules <15_top_extra_drc.rst>`_
 * `16 Release sign-off: make signoff from a clean clone <16_release_signoff.rst>`_
 * `17 Release runs with the release bars <17_release_bars.rst>`_
+* `18 Synthesis and outline with two stage units <18_two_unit_synthesis.rst>`_
+* `19 First placement with two stage units <19_two_unit_placement.rst>`_
+* `20 SRAM read registers sized after the clock tree <20_read_registers.rst>`_
+* `21 Release 1.0 signed off again: make signoff from a clean clone <21_release_signoff.rst>`_
