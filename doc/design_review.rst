@@ -182,3 +182,61 @@ window, and found them sound.
        checks; only the release value is laid out and signed off
      - ``tb/run.sh`` at ``STAGE_UNITS`` = 2 (seven runs), the unit benches
        at both values
+
+The derivative builds the frozen RTL with two stage units as levels of its
+own (``icf_lane_su2`` and ``mawenzi_icf_su2``). A reviewer without a part in
+it read the requirements, the plan with the derivative and its limits, and
+found cases V1 to V4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The plan took the two-unit lane core of runs 03 and 06, sized before
+       scan insertion and on older RTL. About 4,900 flops add about
+       72,000 um2 of scan area, so that core comes out near 56% and fails
+       the layout targets check
+     - serious
+     - The lane core is sized at 54% from the synthesis of the frozen RTL at
+       two units, scan twins and macros included, by the release's outline
+       script; the strips start from the release's
+     - Run 18 (cells by unit and the outline), the layout targets check on
+       the derivative (run 22)
+   * - V2
+     - With no die-area goal the derivative signs off at any utilization,
+       and the loop is bound only in the run that prints it first
+     - serious
+     - The lane and block dies of run 18 become die-area goals of the locked
+       limits before the derivative closes; ``bench_max_loop_clocks`` at
+       most 27 binds the loop over every run
+     - The ``goals`` check of both derivative levels (run 22); the die-area
+       goals are not yet in the limits
+   * - V3
+     - Fed at their east and west ends only, the top's TopMetal2 straps drop
+       about 0.66% at the release's 241 mW. A derivative lane draws more,
+       which brings the drop near the top's 1%, while the top's own drop
+       check feeds the straps along their length
+     - serious
+     - The limits stay counted from the TopMetal2 straps; the derivative's
+       feed pitch for the chip is derived from its own workload power and
+       vectorless current (specification, Derivative with two stage units)
+     - The derivative's power run and the supply feed check's count
+       (run 22)
+   * - V4
+     - Unit 0 in the north half and unit 1 in the south half of an 1,880 um
+       lane put some 900 um of wire on the stage-8 hand-off, which has no
+       spare register, beyond the release's setup margin
+     - serious
+     - Both units meet at the hand-off in the middle; the first placement
+       reports the hand-off and issue paths with their wire, and the
+       arrangement of runs 03 and 06 is the fallback. The whole pairs left
+       the hand-off as the worst placed path and did not route, so the
+       derivative takes the fallback
+     - Run 19 (both arrangements placed and globally routed), the sign-off
+       worst paths (run 22)

@@ -455,8 +455,9 @@ nearest the size estimate (see Size): one stage unit ``u_su0`` runs both
 passes over the two pass memories. The variant with 2 chains ``u_su0`` (pass
 0) and ``g_second/u_su1`` (pass 1), each on its own pass memory. The RTL, the model
 and the testbench take either value, and the testbench's checks and figures
-follow it. The testbench runs at both values; only the release value is laid
-out and signed off.
+follow it. The testbench runs at both values. The release value is laid out
+and signed off as the levels ``icf_lane`` and ``mawenzi_icf``, and the value
+2 as the derivative's levels (see Derivative with two stage units).
 
 Top
 ---
@@ -845,3 +846,110 @@ global routing overflowed beside the statistics macro and between lanes 2
 and 3, so the strips were widened to 458 um in all. These figures come from the
 synthesized netlists and the layout of run 13, which run 16 rebuilt
 unchanged.
+
+Derivative with two stage units
+-------------------------------
+
+The derivative builds the same RTL with ``STAGE_UNITS`` = 2, through the
+define ``ICF_STAGE_UNITS=2``. A lane then completes one order-16 update
+every eight clocks (17.28 Msym/s), three 5.12 Msym/s channels or up to
+17.28 Msym/s of narrow channels, so the block cancels twelve wide channels.
+Its ports, clocks, modes, resets, port budgets, scan chains and testbench
+figures are the release's. Its lane rate must be at least 17,280 ksym/s and
+the loop at most 27 clocks over every testbench run. You build every target
+of the derivative by adding ``STAGE_UNITS=2`` to the make command, for
+example ``make signoff STAGE_UNITS=2``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Copies
+   * - ``icf_lane_su2``
+     - ``icf_lane`` with two stage units
+     - 4 in the block
+   * - ``mawenzi_icf_su2``
+     - ``mawenzi_icf``
+     - 1
+
+Floorplan
+~~~~~~~~~
+
+The stage-8 forward and backward errors leave unit 0 from a register and
+enter unit 1 in the next clock, in its forward sum and in the first clock of
+stage 9's multiply, with no spare register between. Each pass pair is
+therefore split round its own unit: bank A of pass 0 at the core's north
+edge and its bank B above the middle, bank A of pass 1 below the middle and
+its bank B at the south edge. Unit 0 sits between the pass 0 banks and unit
+1 between the pass 1 banks, each bank's pins facing its unit, and the two
+middle banks stand back to back across one register channel. The
+scheduler, accumulator and slicer fill the column east of the banks, the
+scheduler beside unit 0 and the accumulator and slicer beside unit 1, so
+that the hand-off and the issue clock both cross the middle through that
+column. The release's arrangement, with both pairs whole at the north and
+south edges and the units between them, was placed and routed first: its
+hand-off was the lane's worst placed path, and global routing overflowed in
+the register channels, whose nets can leave a channel only at its east end
+(run 19).
+
+Outline and size
+~~~~~~~~~~~~~~~~
+
+The outline follows the release's rules: the lane core at 54% utilization of
+the synthesized cells with their scan flops and the macros, and a core width
+that makes the block a 2:1 die with four lanes, three channels of 39.84 um
+and the two strips (run 18).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+   * - Lane core
+     - 1125.60
+     - 1844.64
+     - 2.076
+   * - Lane die
+     - 1135.20
+     - 1859.76
+     - 2.111
+   * - Block die
+     - 4679.52
+     - 2339.76
+     - 10.949
+
+The strips are 215 um along the north edge and 242 um along the south edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Cells
+   * - Stage unit 0
+     - ``u_su0``
+     - 19,124
+   * - Stage unit 1
+     - ``g_second.u_su1``
+     - 18,956
+   * - Context scheduler
+     - ``u_sched``
+     - 8,351
+   * - Prediction accumulator
+     - ``u_pred``
+     - 3,448
+   * - Slicer
+     - ``u_slicer``
+     - 1,713
+   * - Memory wrappers, clock gates, reset synchronizer and lane glue
+     -
+     - 293
+   * - Lane
+     -
+     - 51,885
+
+The lane is within 1.5 times its ceiling of 38,000 cells, as the limits
+allow for the size that the requirements plan.
