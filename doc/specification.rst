@@ -673,13 +673,13 @@ Lanes use Metal1 rails, Metal5 straps across the macros' Metal4 supply pins,
 and TopMetal1 straps as their supply pins. Outside the macros the Metal1
 rails join the TopMetal1 straps directly. Metal5 runs east-west in this kit,
 parallel to the rails, so a Metal5 strap over the logic would join only the
-rail beneath it. Global routing uses 19% of Metal5 (run 16). The static drop
+rail beneath it. Global routing uses 19% of Metal5 (run 21). The static drop
 limit of 3% per rail is shared as 2% in a lane and 1% in the top.
 
 The lane's TopMetal1 straps run north to south, 3.0 um wide, 45.6 um apart
 for each net, 22 for each net. The lane's sign-off applies the supply along
-the whole length of these straps, and measures 0.041% of drop on the
-workload (run 16). The layout flow's own vectorless estimate of the lane
+the whole length of these straps, and measures 0.042% of drop on the
+workload (run 21). The layout flow's own vectorless estimate of the lane
 alone, with no feed at all from above, is not that figure and is not used.
 
 The top carries the chip supply on TopMetal2 straps that run east to west
@@ -688,17 +688,18 @@ between a VDD and a VSS strap. Where a TopMetal2 strap crosses a lane strap
 of its net, a TopVia2 of two cuts joins them, so each lane strap is fed
 every 40 um along its length and at most 34.64 um from its ends. The supply
 feed check holds this on the block's layout: 880 fed crossings for each net
-and lane, 7,040 in all, and no crossing without its via (run 16). Between
+and lane, 7,040 in all, and no crossing without its via (run 21). Between
 two fed crossings a lane strap adds at most 8 uV at the slow corner's
-vectorless current (194 mA a lane in run 16), and a via at most 0.24 mV, so
+vectorless current (193 mA a lane in run 21, the flow's vectorless power at
+the slow corner over its 1.08 V), and a via at most 0.24 mV, so
 the lane's figure holds inside the block to within 0.03% of the supply.
 
-The top's sign-off applies the supply along its TopMetal2 straps (0.039%,
-run 16). TopMetal2 is the kit's top metal, so the chip feeds the straps at
+The top's sign-off applies the supply along its TopMetal2 straps (0.044%,
+run 21). TopMetal2 is the kit's top metal, so the chip feeds the straps at
 their ends on the east and west edges, or along them through pad openings or
 bumps. Fed at the two ends only, a strap of 15.1 ohm that carries its share
 of the block's current drops about 8 mV in the middle at the workload's
-241.1 mW (run 16), 0.66% of 1.2 V, inside the top's 1%, but about 36 mV (3%)
+241.5 mW (run 21), 0.66% of 1.2 V, inside the top's 1%, but about 36 mV (3%)
 at the lanes' vectorless slow-corner current, so straps fed only at their
 ends need a feed point at least every 2.3 mm for the worst case.
 
@@ -778,7 +779,7 @@ bit-exact form, and a stage unit holds three of them beside two complex
 12x12 products and four squares. The first synthesis, with two stage units,
 counted 50,435 cells in the lane (run 01). The release therefore builds one
 stage unit, the sizing parameter's value nearest the estimate. With one
-stage unit the lane's synthesis counts these cells (run 16, as in run 12):
+stage unit the lane's synthesis counts these cells (run 21, as in run 12):
 
 .. list-table::
    :header-rows: 1
@@ -807,9 +808,10 @@ stage unit the lane's synthesis counts these cells (run 16, as in run 12):
 
 The planned sizes are these synthesized counts, and the design is neither
 padded nor cut to reach the estimate. The block holds about 146,000
-synthesized instances (four lanes and the top, run 16) against the first
-estimate of 89,000. The variant with two stage units (about 50,000 cells a
-lane in run 01) is over the lane's ceiling and is not laid out.
+synthesized instances (four lanes and the top, run 21) against the first
+estimate of 89,000. The derivative with two stage units (51,885 cells a
+lane, run 18) is over the lane's ceiling but within 1.5 times it, and is laid
+out as levels of its own (see Derivative with two stage units).
 
 Outline
 ~~~~~~~
@@ -844,8 +846,8 @@ with the router and decoder alone. With strips of 416 um in all, the router
 and statistics cells spilled into the other strip on this narrower die and
 global routing overflowed beside the statistics macro and between lanes 2
 and 3, so the strips were widened to 458 um in all. These figures come from the
-synthesized netlists and the layout of run 13, which run 16 rebuilt
-unchanged.
+synthesized netlists and the layout of run 13, whose outline runs 16 and
+21 kept.
 
 Derivative with two stage units
 -------------------------------
@@ -953,3 +955,33 @@ The strips are 215 um along the north edge and 242 um along the south edge.
 
 The lane is within 1.5 times its ceiling of 38,000 cells, as the limits
 allow for the size that the requirements plan.
+
+Clock tree
+~~~~~~~~~~
+
+The top's tree is built as the release's and balanced against the
+derivative lanes' insertion delay from their views, about 1.26 ns at the
+slow corner. On the wider die the routed tree leaves many small branches of
+the top's registers early and the router's FIFO registers in the north
+strip late. The top's ECO stage therefore delays, in turn, every branch
+that runs 0.1 ns or more ahead of the lanes, up to twelve, and then the
+lanes' clock pins while that narrows the spread. The block's flat spread is
+0.490 ns at the slow corner, inside the 0.5 ns of Clocks, scan and clock
+gating (run 22).
+
+Power
+~~~~~
+
+A derivative lane draws 75.9 mW on the workload and the block 348.7 mW
+(run 22). Each of the top's TopMetal2 straps is 4679.52 um long, 16.96 ohm,
+with 58 of each net across the die and 47 across the lanes. Taking the
+current at the slow corner's 1.08 V, shared evenly along the straps, a
+strap fed only at its ends drops 11.8 mV in its middle at the workload,
+0.98% of 1.2 V, just inside the top's 1%. At the lanes' vectorless
+slow-corner power of 504 mW each (1.87 A for the four) it drops 84 mV, 7%.
+The drop falls with the square of the span between feed points, so the chip
+must feed the derivative's straps at least every 1.7 mm to hold the top's
+1% in the worst case, against 2.3 mm for the release. The lanes' own grid
+and its feed from the straps are the release's: the supply feed check
+counts 9,400 fed crossings over the four lanes, at most 40 um apart, and
+the lane's sign-off measures 0.040% of drop (run 22).

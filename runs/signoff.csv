@@ -15,6 +15,22 @@ icf_lane,setup_slack_ns,0.249624
 icf_lane,synth_cells,30744
 icf_lane,timed_endpoints,15123
 icf_lane,wire_length_um,1.66188e+06
+icf_lane_su2,bench_capture_latency_cycles,2
+icf_lane_su2,bench_lane_rate_ksps,17280
+icf_lane_su2,bench_loop_clocks,26
+icf_lane_su2,cell_area_um2,790347
+icf_lane_su2,core_area_um2,2.07633e+06
+icf_lane_su2,die_area_um2,2.1112e+06
+icf_lane_su2,excepted_endpoints,1692
+icf_lane_su2,exceptions,8
+icf_lane_su2,hold_slack_ns,0.086471
+icf_lane_su2,max_delays_ns,15
+icf_lane_su2,period_ns,7.2337
+icf_lane_su2,power_mw,75.8936
+icf_lane_su2,setup_slack_ns,0.163042
+icf_lane_su2,synth_cells,51881
+icf_lane_su2,timed_endpoints,20345
+icf_lane_su2,wire_length_um,2.31825e+06
 mawenzi_icf,bench_capture_latency_cycles,2
 mawenzi_icf,bench_lane_rate_ksps,8640
 mawenzi_icf,bench_loop_clocks,26
@@ -31,3 +47,19 @@ mawenzi_icf,setup_slack_ns,0.600175
 mawenzi_icf,synth_cells,22739
 mawenzi_icf,timed_endpoints,28822
 mawenzi_icf,wire_length_um,3.22575e+06
+mawenzi_icf_su2,bench_capture_latency_cycles,2
+mawenzi_icf_su2,bench_lane_rate_ksps,17280
+mawenzi_icf_su2,bench_loop_clocks,26
+mawenzi_icf_su2,cell_area_um2,643029
+mawenzi_icf_su2,core_area_um2,1.0781e+07
+mawenzi_icf_su2,die_area_um2,1.0949e+07
+mawenzi_icf_su2,excepted_endpoints,2682
+mawenzi_icf_su2,exceptions,12
+mawenzi_icf_su2,hold_slack_ns,0.086541
+mawenzi_icf_su2,max_delays_ns,15
+mawenzi_icf_su2,period_ns,7.2337
+mawenzi_icf_su2,power_mw,348.72
+mawenzi_icf_su2,setup_slack_ns,0.537721
+mawenzi_icf_su2,synth_cells,23014
+mawenzi_icf_su2,timed_endpoints,28822
+mawenzi_icf_su2,wire_length_um,3.3196e+06
