@@ -16,7 +16,10 @@ checks and the sign-off command's whole run on each level::
 The RTL is that of commit cef2431 and the layout scripts those of commit
 d1c3425. Both whole runs ended in SIGNOFF PASS, the lane with 29 checks and
 the top with 30 (frozen, rebuilt, faults and record not applicable, levels
-not applicable at the lane). Every own check passed.
+not applicable at the lane). Every own check passed. A clean clone of
+commit 9f1252e then built both derivative levels again with
+``make -f flow.mk routed handoff STAGE_UNITS=2 THREADS=8`` in 8 minutes,
+and its DEFs and synthesized netlists are byte for byte those judged here.
 
 .. image:: 22_mawenzi_icf_su2_block.png
 

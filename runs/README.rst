@@ -322,6 +322,29 @@ record says otherwise. A dash means the run did not reach that stage.
      - 21,486 at sign-off
      - 642,162
 
+   * - 22
+     - cef2431
+     - lane, two units
+     - routed, GDS, SIGNOFF PASS
+     - 0.000 (worst +0.163)
+     - 0.000
+     - 0.000 (worst +0.086)
+     - 0
+     - 0 with the extra rules
+     - 50,830 at sign-off
+     - 790,347
+   * - 22
+     - cef2431
+     - top, two units
+     - routed, GDS, skew and hold ECO, SIGNOFF PASS
+     - 0.000 (worst +0.538)
+     - 0.000
+     - 0.000 (worst +0.087)
+     - 0
+     - 0, main rules
+     - 21,708 at sign-off
+     - 643,029
+
 Records
 -------
 
@@ -346,3 +369,4 @@ Records
 * `19 First placement with two stage units <19_two_unit_placement.rst>`_
 * `20 SRAM read registers sized after the clock tree <20_read_registers.rst>`_
 * `21 Release 1.0 signed off again: make signoff from a clean clone <21_release_signoff.rst>`_
+* `22 First full pass with two stage units: both derivative levels signed off <22_two_unit_signoff.rst>`_
