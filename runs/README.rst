@@ -345,6 +345,29 @@ record says otherwise. A dash means the run did not reach that stage.
      - 21,708 at sign-off
      - 643,029
 
+   * - 23
+     - cef2431
+     - lane
+     - release sign-off of run 21's build, SIGNOFF PASS with the release bars
+     - 0.000 (worst +0.250)
+     - 0.000
+     - 0.000 (worst +0.080)
+     - 0
+     - 0, main rules
+     - 29,778 at sign-off
+     - 512,708
+   * - 23
+     - cef2431
+     - top
+     - release sign-off of run 21's build, SIGNOFF PASS with the release bars
+     - 0.000 (worst +0.600)
+     - 0.000
+     - 0.000 (worst +0.020)
+     - 0
+     - 0, main rules
+     - 21,486 at sign-off
+     - 642,162
+
 Records
 -------
 
@@ -370,3 +393,4 @@ Records
 * `20 SRAM read registers sized after the clock tree <20_read_registers.rst>`_
 * `21 Release 1.0 signed off again: make signoff from a clean clone <21_release_signoff.rst>`_
 * `22 First full pass with two stage units: both derivative levels signed off <22_two_unit_signoff.rst>`_
+* `23 Release 1.0 with the release bars <23_release_bars.rst>`_
