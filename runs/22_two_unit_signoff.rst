@@ -156,7 +156,15 @@ Sign-off
      - 100% and 100%
      - 99.5% and 98.7%
 
-No check failed, so no failing class is listed. The top's DRC leaves the
+No check failed in these runs. An earlier whole run of the lane, on the
+layout before the read registers were sized and with the lane-level bench
+as the release had it, failed two classes: ``coverage`` and ``mutants``
+ended in ERROR, because the lane-level bench, which knew one wide slot,
+failed every seed at two units (``ERROR clock 223: word 06c4065ee8 for
+context 13 of kind 0, symbol taken at clock 198 should be uncancelled beside
+owner 28``). Its other 25 checks that ended passed, and it was stopped in
+the extra DRC groups when the read-register fix moved the layout. The
+bench now knows the three-slot calendar (tests/lane). The top's DRC leaves the
 kit's extra rules out, as the release's does (``extra_drc_top`` on the
 pending list). The die-area goals are not yet in the derivative's limits,
 so ``goals`` held the lane rate, the loop over every run and the capture
