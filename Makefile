@@ -55,23 +55,25 @@ ci-early: ci-layout
 # worst paths of both runs, which must be read before the lane's views change. Once
 # both levels are built, every step runs even after one has failed, and the
 # target fails at the end unless each level reads SIGNOFF PASS and every own
-# check passes.
+# check passes. The sign-off runs stand on a line of their own, without the
+# sub-make, so that make -n only prints them: make runs every line that
+# calls a sub-make even under -n.
 OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-tm2-spacing check-supply-feed check-targets
 SIGNOFF_LOGS := $(BUILD)/signoff-logs$(BUILD_SUFFIX)
 # SIGNOFF_FLAGS passes options to both runs, such as --record.
 SIGNOFF_FLAGS ?=
 signoff:
 	mkdir -p $(SIGNOFF_LOGS)
-	status=0; \
-	$(MAKE) -f flow.mk routed handoff || exit 1; \
+	rm -f $(SIGNOFF_LOGS)/failed
+	$(MAKE) -f flow.mk routed handoff
 	for config in $(LANE_CONFIG) $(TOP_CONFIG); do \
 	    log=$(SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
 	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $$log; \
-	    tail -n 1 $$log | grep -q '^SIGNOFF PASS' || { echo "signoff: $$config is not signed off"; status=1; }; \
-	done; \
-	$(MAKE) own-checks || status=1; \
-	$(MAKE) worst-paths || status=1; \
-	exit $$status
+	    tail -n 1 $$log | grep -q '^SIGNOFF PASS' || { echo "signoff: $$config is not signed off"; echo $$config >> $(SIGNOFF_LOGS)/failed; }; \
+	done
+	$(MAKE) own-checks || echo own-checks >> $(SIGNOFF_LOGS)/failed
+	$(MAKE) worst-paths || echo worst-paths >> $(SIGNOFF_LOGS)/failed
+	test ! -s $(SIGNOFF_LOGS)/failed || { echo "signoff: failed: $$(cat $(SIGNOFF_LOGS)/failed)"; exit 1; }
 
 # The project's own checks on the routed levels, every one run
 own-checks:
