@@ -51,7 +51,9 @@ message. None was needed for this release or the derivative.
 Every figure of the release comes from the RTL of commit cef2431 and the
 layout that the flow builds at commit 9c285c2 and since. Run 21 built and
 judged it on a clean clone of that commit, and run 23 applied the release
-bars to the same build. The derivative's figures come from run 22.
+bars to the same build. The derivative's figures come from run 22, on the
+layout scripts of commit d1c3425, which a clean clone of commit 9f1252e
+rebuilt byte for byte.
 
 | Target | Specification | Release 1.0 | Run | Derivative, two units (run 22) |
 |---|---|---|---|---|
