@@ -21,6 +21,15 @@ commit 9f1252e then built both derivative levels again with
 ``make -f flow.mk routed handoff STAGE_UNITS=2 THREADS=8`` in 8 minutes,
 and its DEFs and synthesized netlists are byte for byte those judged here.
 
+After run 22 a dry run of ``make signoff STAGE_UNITS=2`` (``make -n``)
+started a real sign-off run of the lane, because make runs every recipe
+line that calls a sub-make even under ``-n``, and the target's sign-off
+runs shared such a line. It was stopped at once, but it had emptied the
+lane's report folder, so the lane's whole run was repeated without
+``--record``: SIGNOFF PASS again, 30 checks, with ``record`` holding all 18
+figures to the row that run 22 wrote. The target now keeps its sign-off
+runs on a line of their own (commit 1ca4c01).
+
 .. image:: 22_mawenzi_icf_su2_block.png
 
 Layout
