@@ -43,3 +43,8 @@ max = 27
 [[goal]]
 figure = "bench_max_loop_clocks"
 max = 27
+
+# Outline at 54% utilization: 1135.20 x 1859.76 um, with room for the row grid
+[[goal]]
+figure = "die_area_um2"
+max = 2122000

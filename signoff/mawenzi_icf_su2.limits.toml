@@ -80,3 +80,9 @@ max = 27
 figure = "bench_capture_latency_cycles"
 min = 2
 max = 2
+
+# Outline: 2:1 around four lanes at 54% utilization with 40 um channels,
+# 4679.52 x 2339.76 um, with room for the row grid
+[[goal]]
+figure = "die_area_um2"
+max = 11004000
