@@ -40,6 +40,12 @@ CTS_TOOL_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size
 LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) PROJECT_DIR=$(PROJECT_DIR) 'CTS_ARGS=$(CTS_TOOL_ARGS)'
 
+# Hooks of a level whose clock tree is built on wires estimated from the
+# extraction rules, and whose repairs then go back to each corner's layer
+# values (TREE_ON_EXTRACTION = 1 in its settings)
+export TREE_WIRES_TCL := $(PROJECT_DIR)/tools/tree_wires.tcl
+export LAYER_WIRES_TCL := $(PROJECT_DIR)/tools/layer_wires.tcl
+
 # Database to DEF for the open tools
 PNR_TO_DEF = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/export_def.tcl
 

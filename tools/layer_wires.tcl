@@ -1,0 +1,3 @@
+# Wire estimates back on layer values
+
+set_extraction_rules_file ""
