@@ -22,9 +22,8 @@ TOP_ECO_GAP := 0.15
 else ifeq ($(STAGE_UNITS),2)
 LEVEL_SUFFIX := _su2
 RTL_DEFINES := ICF_STAGE_UNITS=2
-# The wider die leaves many small branches of the top's tree early once
-# routed, and the router's FIFO registers late, so the top's ECO delays
-# every branch that runs 0.1 ns ahead of the lanes, up to twelve
+# The top's ECO may delay every branch that runs 0.1 ns ahead of the
+# lanes, up to twelve, where the tree leaves strips apart once routed
 TOP_ECO_BRANCHES := 12
 TOP_ECO_GAP := 0.1
 else

@@ -1,5 +1,12 @@
 # Repair after the clock tree
 
+# Return to each corner's layer values where the tree was built on wires
+# from the extraction rules, which know no corner
+if {[env_var_equals TREE_ON_EXTRACTION 1]} {
+    source $::env(LAYER_WIRES_TCL)
+    source $::env(LAYER_PARASITICS_FILE)
+}
+
 # Read the constraints again on the built tree, so that the port delays
 # count from the registers' mean clock arrival.
 set ::clock_tree_built 1
