@@ -65,6 +65,9 @@ PNR_VIEWS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/views.tcl
 # Clock skew ECO on the routed top
 PNR_ECO = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/mawenzi_icf/eco_skew.tcl
 
+# Hold cells of a routed level by cause
+PNR_HOLD_CELLS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/hold_cells.tcl
+
 # Constraints of a routed level for hand-off
 PNR_CONSTRAINTS = $(PNR_EXE) -exit $(PROJECT_DIR)/flow/write_constraints.tcl
 
