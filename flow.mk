@@ -312,18 +312,44 @@ endef
 handoff: handoff-lane-views handoff-top-views
 	python3 $(PROJECT_DIR)/scripts/handoff_manifest.py $(HANDOFF) icf_lane mawenzi_icf
 
+# Hold cells of both routed levels by cause, at the fast and slow corners,
+# with sign-off's uncertainty at the memories' write clocks and no margin.
+# Each cell is put down to the step that placed it: the tree's repair, the
+# repair on global routes, or for the top the ECO.
+HOLD_CELLS := $(BUILD)/hold-cells$(BUILD_SUFFIX)
+#   $(call hold_cells,name,database,results,stage,stages,fast libraries,slow libraries)
+define hold_cells
+	mkdir -p $(HOLD_CELLS)
+	EXPORT_DB=$(3)/4_1_cts.odb EXPORT_DEF=$(HOLD_CELLS)/$(1)_tree.def EXPORT_VERILOG=$(HOLD_CELLS)/$(1)_tree.v \
+	    $(PNR_TO_DEF) > $(HOLD_CELLS)/$(1)_tree.log 2>&1 || { tail $(HOLD_CELLS)/$(1)_tree.log; exit 1; }
+	FLOW_FREE_TEST_PINS=1 HOLD_CORNERS="fast slow" HOLD_FAST_LIBS="$(6)" HOLD_SLOW_LIBS="$(7)" \
+	    HOLD_DB=$(2)/$(FINAL).odb HOLD_FAST_SPEF=$(2)/$(FINAL)_fast.spef HOLD_SLOW_SPEF=$(2)/$(FINAL)_slow.spef \
+	    HOLD_SDC=$(CONSTRAINTS)/$(1)_func.sdc HOLD_EXTRA_SDC=$(PROJECT_DIR)/flow/hold_memories.sdc HOLD_MARGIN=0 \
+	    HOLD_STAGES="tree $(HOLD_CELLS)/$(1)_tree.def $(5)" HOLD_STAGE=$(4) \
+	    HOLD_REPORT=$(HOLD_CELLS)/$(1).rpt HOLD_LIST=$(HOLD_CELLS)/$(1).tsv \
+	    $(PNR_HOLD_CELLS) > $(HOLD_CELLS)/$(1).log 2>&1 || { tail $(HOLD_CELLS)/$(1).log; exit 1; }
+	cat $(HOLD_CELLS)/$(1).rpt
+endef
+.PHONY: hold-cells
+hold-cells: $(LANE_RESULTS)/$(FINAL).odb $(TOP_ECO_RESULTS)/$(FINAL).odb
+	$(call hold_cells,icf_lane,$(LANE_RESULTS),$(LANE_RESULTS),route,,$(FAST_LIBS),$(SLOW_LIBS))
+	$(call hold_cells,mawenzi_icf,$(TOP_ECO_RESULTS),$(TOP_RESULTS),eco,route $(TOP_RESULTS)/$(FINAL).def,\
+	    $(FAST_LIBS) $(LANE_VIEWS)/icf_lane_fast.lib,$(SLOW_LIBS) $(LANE_VIEWS)/icf_lane_slow.lib)
+
 # Committed copies of the abstracts, timing views and constraints of both
 # levels, which each level's sign-off holds equal to the built ones. The
 # router stamps its name into their first lines, so they stand in tools/.
-RELEASE_VIEWS := $(PROJECT_DIR)/tools/views$(BUILD_SUFFIX)
+# Each configuration's level has a folder of its own, named as the level.
+RELEASE_VIEWS := $(PROJECT_DIR)/tools/views
 release-views: handoff
-	for level in icf_lane mawenzi_icf; do \
+	for pair in icf_lane:$(LANE_LEVEL) mawenzi_icf:$(TOP_LEVEL); do \
+	    module=$${pair%%:*}; level=$${pair#*:}; \
 	    mkdir -p $(RELEASE_VIEWS)/$$level; \
-	    rm -f $(RELEASE_VIEWS)/$$level/$$level*; \
-	    cp $(HANDOFF)/$$level/$$level.lef $(HANDOFF)/$$level/$$level*.lib $(HANDOFF)/$$level/$$level*.sdc \
+	    rm -f $(RELEASE_VIEWS)/$$level/$$module*; \
+	    cp $(HANDOFF)/$$module/$$module.lef $(HANDOFF)/$$module/$$module*.lib $(HANDOFF)/$$module/$$module*.sdc \
 	        $(RELEASE_VIEWS)/$$level/; \
 	done
-	ls -l $(RELEASE_VIEWS)/*
+	ls -l $(RELEASE_VIEWS)/$(LANE_LEVEL) $(RELEASE_VIEWS)/$(TOP_LEVEL)
 handoff-lane-views: views-lane $(LANE_HANDOFF)/final.gds
 	$(call handoff_level,icf_lane,$(LANE_RESULTS),$(LANE_WORK),$(LANE_VIEWS),$(LANE_HANDOFF)/final.gds,$(SLOW_LIBS))
 handoff-top-views: views-top $(TOP_HANDOFF)/final.gds

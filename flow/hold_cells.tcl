@@ -19,9 +19,7 @@ foreach corner $corners {
 }
 read_db $::env(HOLD_DB)
 
-# Time the routed level on its own extraction
-# Each corner reads a SPEF already scaled to its wire model, such as the
-# 6_final_fast.spef that the flow's last report writes.
+# Read the constraints on the built tree
 set ::clock_tree_built 1
 read_sdc $::env(HOLD_SDC)
 set extra_sdc [setting HOLD_EXTRA_SDC ""]
@@ -29,8 +27,20 @@ if {$extra_sdc ne ""} {
     source $extra_sdc
 }
 set_propagated_clock [all_clocks]
-foreach corner $corners {
-    read_spef -corner $corner $::env(HOLD_[string toupper $corner]_SPEF)
+
+# Time the wires as extracted, or as a repair step estimated them
+# Each corner reads a SPEF already scaled to its wire model, such as the
+# 6_final_fast.spef that the flow's last report writes. HOLD_ESTIMATE
+# (placement or global_routing) times an earlier saved step instead, with
+# the wire values of HOLD_RC.
+set estimate [setting HOLD_ESTIMATE ""]
+if {$estimate eq ""} {
+    foreach corner $corners {
+        read_spef -corner $corner $::env(HOLD_[string toupper $corner]_SPEF)
+    }
+} else {
+    source $::env(HOLD_RC)
+    estimate_parasitics -$estimate
 }
 foreach corner $corners {
     puts [format "hold_cells: %s corner worst hold slack %.3f ns" $corner [worst_slack -min -corner $corner]]
@@ -79,12 +89,12 @@ if {[llength $delay_buffers]} {
 puts "hold_cells: [llength $delay_buffers] delay buffers ahead of [dict size $delayed] sinks"
 
 # Classify one path
-# Scan comes first, because scan_in ports and scan-data pins have no other
-# cause to share with. Then the memory pins, the input ports and the ECO's
-# delayed branches, in that order.
+# A path takes the first class that fits, in the order scan, memory pins,
+# ports and the ECO's delayed branches. Scan goes first because its paths
+# are timed only while the chains shift.
 set sram_cells [setting HOLD_SRAM_CELLS "RM_IHPSG13*"]
 set scan_pins [setting HOLD_SCAN_PINS "SI SCD scan_in*"]
-set scan_ports [setting HOLD_SCAN_PORTS "scan_in*"]
+set scan_ports [setting HOLD_SCAN_PORTS "scan_in* scan_out*"]
 proc matches {patterns name} {
     foreach pattern $patterns {
         if {[string match $pattern $name]} {
@@ -104,7 +114,7 @@ proc path_class {start end} {
     global sram_cells scan_pins scan_ports
     set start_port [get_property $start is_port]
     set end_port [get_property $end is_port]
-    if {$start_port && [matches $scan_ports [get_name $start]]} {
+    if {($start_port && [matches $scan_ports [get_name $start]]) || ($end_port && [matches $scan_ports [get_name $end]])} {
         return c
     }
     if {!$end_port && [matches $scan_pins [get_name $end]]} {
@@ -115,6 +125,9 @@ proc path_class {start end} {
     }
     if {$start_port} {
         return a
+    }
+    if {$end_port} {
+        return a-out
     }
     set launch [is_delayed $start]
     set capture [is_delayed $end]
@@ -128,6 +141,7 @@ proc path_class {start end} {
 }
 set class_names {
     a "input ports"
+    a-out "output ports"
     b "memory pins"
     c "scan"
     d+ "ECO, capture late"
@@ -156,10 +170,11 @@ foreach cell $hold_cells {
             -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
         if {![llength $ends]} continue
         set end [lindex $ends 0]
+        set points [get_property $end points]
         set on_path {}
         set previous ""
         set previous_arrival 0.0
-        foreach point [get_property $end points] {
+        foreach point $points {
             set pin [get_property $point pin]
             set arrival [get_property $point arrival]
             set owner [get_full_name [get_property $pin instance]]
@@ -181,6 +196,10 @@ foreach cell $hold_cells {
             dict set record start [get_full_name $start_pin]
             dict set record end [get_full_name $end_pin]
             dict set record path_delay [tcl::mathop::+ 0.0 {*}[dict values $on_path]]
+            # The need is the data delay after the startpoint pin that meets
+            # hold. The path end gives the library's hold time in seconds.
+            dict set record need [expr {[get_property $end required] - [get_property [lindex $points 0] arrival]}]
+            dict set record check [expr {[$end margin] * 1e9}]
         }
     }
     dict set records $name $record
@@ -203,17 +222,20 @@ proc removable {records corners margin} {
     set order {}
     dict for {name record} $records {
         if {[dict get $record class] eq "-"} continue
-        lappend order [list $name [dict get $record [lindex $corners 0] delay]]
+        lappend order [list $name [dict get $record $::lead delay]]
         foreach corner $corners {
             if {![dict exists $record $corner]} continue
             set on_path [dict get $record $corner on_path]
             set key [list $corner [dict keys $on_path]]
-            if {![dict exists $budget $key]} {
-                dict set budget $key [expr {[dict get $record $corner slack] - $margin}]
+            set spare [expr {[dict get $record $corner slack] - $margin}]
+            if {[dict exists $budget $key]} {
+                set spare [expr {min($spare, [dict get $budget $key])}]
+            } else {
                 foreach member [dict keys $on_path] {
                     dict lappend paths_of $member $key
                 }
             }
+            dict set budget $key $spare
         }
     }
     set result {}
@@ -228,13 +250,13 @@ proc removable {records corners margin} {
             if {[dict get $record $corner slack] - $delay < $margin - 1e-6} {
                 set alone 0
             }
-            foreach key [dict get $paths_of $name] {
+            foreach key [expr {[dict exists $paths_of $name] ? [dict get $paths_of $name] : {}}] {
                 if {[lindex $key 0] eq $corner && [dict get $budget $key] < $delay - 1e-6} {
                     set fits 0
                 }
             }
         }
-        if {$fits} {
+        if {$fits && [dict exists $paths_of $name]} {
             foreach key [dict get $paths_of $name] {
                 set delay [dict get $record [lindex $key 0] delay]
                 dict set budget $key [expr {[dict get $budget $key] - $delay}]
@@ -311,6 +333,7 @@ line ""
 line "late, early: cells whose path ends (starts) on a sink that the ECO delays and starts (ends) on one it does not"
 line "hold: largest sum of hold cell delays on one path in ns, slack: least hold slack through a cell in ns, at the $lead corner"
 line "last columns: cells that can go alone/together with $margin ns of hold slack kept at the corners named"
+line "need: data delay after the startpoint pin that meets hold, check: library hold time, both in ns at the $lead corner"
 
 # List the endpoints with the most hold delay in each class
 set examples [setting HOLD_EXAMPLES 5]
@@ -322,14 +345,14 @@ foreach {class title} $class_names {
         if {[dict get $record class] ne $class || [dict exists $seen [dict get $record end]]} continue
         dict set seen [dict get $record end] 1
         lappend rows [list [dict get $record end] [dict get $record start] [expr {[llength [dict get $record $lead on_path]] / 2}] \
-            [dict get $record path_delay] [dict get $record $lead slack]]
+            [dict get $record path_delay] [dict get $record need] [dict get $record check] [dict get $record $lead slack]]
     }
     line ""
     line "$class $title: [llength $rows] endpoints"
-    line [format "  %-58s %5s %7s %7s  %s" endpoint cells hold slack startpoint]
+    line [format "  %-58s %5s %6s %6s %6s %6s  %s" endpoint cells hold need check slack startpoint]
     foreach row [lrange [lsort -real -decreasing -index 3 $rows] 0 [expr {$examples - 1}]] {
-        lassign $row end start cells path_delay slack
-        line [format "  %-58s %5d %7.3f %7.3f  %s" $end $cells $path_delay $slack $start]
+        lassign $row end start cells path_delay need check slack
+        line [format "  %-58s %5d %6.3f %6.3f %6.3f %6.3f  %s" $end $cells $path_delay $need $check $slack $start]
     }
 }
 close $report
@@ -338,7 +361,7 @@ close $report
 set list_file [setting HOLD_LIST ""]
 if {$list_file ne ""} {
     set channel [open $list_file w]
-    set heading {cell master stage class late early path_delay startpoint endpoint}
+    set heading {cell master stage class late early path_delay need check startpoint endpoint}
     foreach corner $corners {
         lappend heading ${corner}_delay ${corner}_slack
     }
@@ -350,8 +373,11 @@ if {$list_file ne ""} {
         set record [dict get $records $name]
         set values [list $name [dict get $record master] [dict get $record stage] [dict get $record class]]
         if {[dict get $record class] ne "-"} {
-            lappend values [dict get $record late] [dict get $record early] [format %.4f [dict get $record path_delay]] \
-                [dict get $record start] [dict get $record end]
+            lappend values [dict get $record late] [dict get $record early]
+            foreach field {path_delay need check} {
+                lappend values [format %.4f [dict get $record $field]]
+            }
+            lappend values [dict get $record start] [dict get $record end]
             foreach corner $corners {
                 if {[dict exists $record $corner]} {
                     lappend values [format %.4f [dict get $record $corner delay]] [format %.4f [dict get $record $corner slack]]
