@@ -73,3 +73,35 @@ set wide [expr {int($::env(TOP_PIN_KEEPOUT) * $dbu)}]
 set narrow [expr {int($::env(TOP_KEEPOUT) * $dbu)}]
 odb::dbBlockage_create $block [expr {$x - $narrow}] $y [expr {$x + $width + $narrow}] [expr {$y + $height + $wide}]
 utl::info FLW 943 [format "macro placement: [$stats getName] at %.2f %.2f MX" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+# Capture pipe at the two ends of the south strip
+# Left free, the capture registers were pulled into groups anywhere along
+# the strip, up to 3 mm from their pins, and cap_clk's tree followed them.
+# Where the settings give TOP_CAPTURE_REACH, the first register stands by
+# cap_in at the west end, with the reset synchronizer, and the second by
+# cap_out at the east end.
+if {[env_var_exists_and_non_empty TOP_CAPTURE_REACH]} {
+    set reach [expr {int($::env(TOP_CAPTURE_REACH) * $dbu)}]
+    foreach {name low high patterns} [list \
+            capture_west [$core xMin] [expr {[$core xMin] + $reach}] {u_capture.west_q* u_capture.u_reset_sync*} \
+            capture_east [expr {[$core xMax] - $reach}] [$core xMax] {u_capture.east_q*}] {
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        odb::dbBox_create $region $low [$core yMin] $high $lane_bottom
+        set group [odb::dbGroup_create $region $name]
+        set count 0
+        foreach inst [$block getInsts] {
+            foreach pattern $patterns {
+                if {[string match $pattern [$inst getName]]} {
+                    $group addInst $inst
+                    incr count
+                    break
+                }
+            }
+        }
+        if {$count == 0} {
+            utl::error FLW 945 "macro placement: no capture register for $name"
+        }
+        utl::info FLW 946 "macro placement: $count cells in $name"
+    }
+}

@@ -14,3 +14,8 @@ export ADDITIONAL_GDS = $(MACRO_GDS) $(PROJECT_DIR)/build/icf_lane_su2/final.gds
 # on wires estimated from the extraction rules instead.
 export TREE_ON_EXTRACTION = 1
 export PRE_CTS_TCL = $(TREE_WIRES_TCL)
+
+# Capture pipe
+# The first capture register is placed within 200 um of the west edge and
+# the second within 200 um of the east edge, as the floorplan has them.
+export TOP_CAPTURE_REACH = 200
