@@ -44,8 +44,11 @@ export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scan_swap.tcl
 
-# Macros
+# Macros and the capture pipe
+# The first capture register is placed within 200 um of the west edge and
+# the second within 200 um of the east edge, as the floorplan has them.
 export MACRO_PLACEMENT_TCL = $(PROJECT_DIR)/flow/mawenzi_icf/macros.tcl
+export TOP_CAPTURE_REACH = 200
 export MACRO_PLACE_HALO = 10 10
 export TOP_KEEPOUT = 2.0
 export TOP_PIN_KEEPOUT = 10.0
@@ -96,6 +99,12 @@ export SKIP_BUFFER_REMOVAL = 1
 export SETUP_SLACK_MARGIN = 0.1
 export BUDGET_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/post_cts.tcl
+# The placement estimate priced the trunk down the middle channel to the
+# south strip 0.3 ns slower than it routes, so a tree balanced on it had
+# the south strip's registers early once routed, by up to 0.35 ns. The
+# tree is built on wires estimated from the extraction rules instead.
+export TREE_ON_EXTRACTION = 1
+export PRE_CTS_TCL = $(TREE_WIRES_TCL)
 
 # Routing
 # Repair keeps a fifth of each capacitance limit in hand, because the long
