@@ -67,6 +67,20 @@ set_input_delay {*}$capture -min 0.0 [get_ports {scan_in[19]}]
 set_output_delay {*}$capture -max 4.9 [get_ports {scan_out[19]}]
 set_output_delay {*}$capture -min 0.0 [get_ports {scan_out[19]}]
 
+# Port paths in layout only
+# Flat timing counts each budget from the mean clock arrival over the lanes'
+# registers as well, about 0.05 ns earlier than over the top's own. The
+# layout flow therefore repairs hold on every port path with 0.05 ns beyond
+# its budget, and keeps a hold margin of 0.1 ns elsewhere.
+if {!$held_test_pins} {
+    set core_inputs [concat [get_ports {eq*_valid eq*_data[*]}] $core_chains]
+    set core_outputs [concat [get_ports {dec*_valid dec*_data[*]}] $core_outs]
+    set_input_delay {*}$core -min -0.05 $core_inputs
+    set_output_delay {*}$core -min -0.05 $core_outputs
+    set_input_delay {*}$capture -min -0.05 [get_ports {cap_in[*] scan_in[19]}]
+    set_output_delay {*}$capture -min -0.05 [get_ports {cap_out[*] scan_out[19]}]
+}
+
 # Static test pins
 if {$held_test_pins} {
     set_input_delay {*}$core -max 1.0 [get_ports {scan_en test_mode}]

@@ -76,11 +76,13 @@ export IO_PLACER_V = Metal4
 export PLACE_DENSITY = 0.55
 export SRAM_PIN_KEEPOUT = $(TOP_PIN_KEEPOUT)
 export TNS_END_PERCENT = 100
-# Hold repair keeps 0.15 ns in hand for the eq* inputs, whose budgets
-# count from the mean clock arrival. Flat timing takes that mean over the
-# lanes' registers too, 0.05 ns earlier than the top's alone, and with
-# 0.1 ns it missed hold at eq0_data by 0.02 ns.
-export HOLD_SLACK_MARGIN = 0.15
+# Hold repair keeps 0.1 ns in hand, and 0.15 ns on the port paths, whose
+# budgets count from the mean clock arrival. Flat timing takes that mean
+# over the lanes' registers too, 0.05 ns earlier than the top's alone, and
+# with 0.1 ns it missed hold at eq0_data by 0.02 ns. The functional SDC
+# gives the ports the extra 0.05 ns in layout only, so that the scan paths,
+# which had most of the top's hold cells, keep 0.1 ns.
+export HOLD_SLACK_MARGIN = 0.1
 
 # Clock tree
 # The lanes' views carry their own insertion delay, which the tree builder
