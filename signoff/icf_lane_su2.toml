@@ -82,4 +82,15 @@ reason = "rst_n asserts asynchronously and releases through a two-flop synchroni
 registers = ["u_sched.*"]
 reason = "synthesis rebuilds the narrow FIFO and the settings table of the scheduler, so their registers no longer pair by name; the equivalence checker proves the placed lane equal to the RTL"
 
-# The derivative has no committed hand-off views yet, so no [[rebuilt]] entry
+# Committed hand-off views, held equal to the ones just built
+[[rebuilt]]
+committed = "tools/views/icf_lane_su2/*.lef"
+built = "build/handoff-su2/icf_lane/*.lef"
+
+[[rebuilt]]
+committed = "tools/views/icf_lane_su2/*.lib"
+built = "build/handoff-su2/icf_lane/*.lib"
+
+[[rebuilt]]
+committed = "tools/views/icf_lane_su2/*.sdc"
+built = "build/handoff-su2/icf_lane/*.sdc"

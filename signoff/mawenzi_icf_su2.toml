@@ -112,4 +112,15 @@ from = ["rst_n", "cap_rst_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and releases through a two-flop synchronizer on its own clock"
 
-# The derivative has no committed hand-off views yet, so no [[rebuilt]] entry
+# Committed hand-off views, held equal to the ones just built
+[[rebuilt]]
+committed = "tools/views/mawenzi_icf_su2/*.lef"
+built = "build/handoff-su2/mawenzi_icf/*.lef"
+
+[[rebuilt]]
+committed = "tools/views/mawenzi_icf_su2/*.lib"
+built = "build/handoff-su2/mawenzi_icf/*.lib"
+
+[[rebuilt]]
+committed = "tools/views/mawenzi_icf_su2/*.sdc"
+built = "build/handoff-su2/mawenzi_icf/*.sdc"
