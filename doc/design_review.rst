@@ -207,7 +207,7 @@ found cases V1 to V4.
        two units, scan twins and macros included, by the release's outline
        script; the strips start from the release's
      - Run 18 (cells by unit and the outline), the layout targets check on
-       the derivative (run 22)
+       the derivative (runs 22 and 25)
    * - V2
      - With no die-area goal the derivative signs off at any utilization,
        and the loop is bound only in the run that prints it first
@@ -215,8 +215,8 @@ found cases V1 to V4.
      - The lane and block dies of run 18 become die-area goals of the locked
        limits before the derivative closes; ``bench_max_loop_clocks`` at
        most 27 binds the loop over every run
-     - The ``goals`` check of both derivative levels (run 22); the die-area
-       goals are not yet in the limits
+     - The ``goals`` check of both derivative levels with the die-area goals
+       in the locked limits (run 25)
    * - V3
      - Fed at their east and west ends only, the top's TopMetal2 straps drop
        about 0.66% at the release's 241 mW. A derivative lane draws more,
@@ -227,7 +227,7 @@ found cases V1 to V4.
        feed pitch for the chip is derived from its own workload power and
        vectorless current (specification, Derivative with two stage units)
      - The derivative's power run and the supply feed check's count
-       (run 22)
+       (runs 22 and 25)
    * - V4
      - Unit 0 in the north half and unit 1 in the south half of an 1,880 um
        lane put some 900 um of wire on the stage-8 hand-off, which has no
@@ -239,4 +239,4 @@ found cases V1 to V4.
        the hand-off as the worst placed path and did not route, so the
        derivative takes the fallback
      - Run 19 (both arrangements placed and globally routed), the sign-off
-       worst paths (run 22)
+       worst paths (runs 22 and 25)

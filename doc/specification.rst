@@ -591,6 +591,9 @@ enable, ``scan_en`` or ``test_mode`` is high.
 
 The top's tree drives its own registers and the four lane clock pins, and
 balances them against the lanes' insertion delay from their timing views.
+The tree is built on wires estimated from the extraction rules, because the
+placement estimate priced the trunk down the middle channel to the south
+strip 0.3 ns slower than it routes (run 24).
 Read flat, with the lanes' routed netlists and parasitics, the whole block
 must keep the spread of ``clk`` arrivals over all its registers within
 0.5 ns, and the largest arrival within 3.0 ns, at every corner. A register's
@@ -650,7 +653,9 @@ south edge holds the output merge, the statistics unit with its macro
 pins through the router into each lane's north edge. Decisions leave each
 lane's south edge into the merge and the south pins. The capture bus runs
 along the south strip, with its first register at the west edge and its
-second at the east edge, so it never crosses a lane.
+second at the east edge, so it never crosses a lane. Each register group is
+placed within 200 um of its edge, beside its pins, and ``cap_clk``'s tree
+spans the die from the west port to the east registers (run 24).
 
 Inside a lane the four macros stack along the west side in two pairs, one
 for each pass. Each pair is a sandwich of bank A at the top with its pins
@@ -953,21 +958,38 @@ The strips are 215 um along the north edge and 242 um along the south edge.
      -
      - 51,885
 
-The lane is within 1.5 times its ceiling of 38,000 cells, as the limits
-allow for the size that the requirements plan.
+The requirements estimate a lane at 19,000 instances and the top at 13,000,
+with two stage units. Synthesized, each stage unit alone is about that
+estimate, and the lane counts 51,885 cells, 2.7 times it, for the reason
+given under Size. The top counts 23,014 cells on the derivative lanes'
+views, 1.8 times its estimate. The lane is within 1.5 times its ceiling of
+38,000 cells and the top under its ceiling of 26,000, as the limits allow
+for the size that the requirements plan.
 
 Clock tree
 ~~~~~~~~~~
 
-The top's tree is built as the release's and balanced against the
-derivative lanes' insertion delay from their views, about 1.26 ns at the
-slow corner. On the wider die the routed tree leaves many small branches of
-the top's registers early and the router's FIFO registers in the north
-strip late. The top's ECO stage therefore delays, in turn, every branch
-that runs 0.1 ns or more ahead of the lanes, up to twelve, and then the
-lanes' clock pins while that narrows the spread. The block's flat spread is
-0.490 ns at the slow corner, inside the 0.5 ns of Clocks, scan and clock
-gating (run 22).
+The top's tree is built as the release's, on wires estimated from the
+extraction rules, and balanced against the derivative lanes' insertion
+delay from their views, about 1.27 ns at the slow corner. Routed, the top's
+registers arrive within 0.29 ns of each other, and the ECO stage delays no
+branch. It adds one buffer at each lane's clock pin and 32 hold cells. The
+block's flat spread is 0.346 ns at the slow corner, inside the 0.5 ns of
+Clocks, scan and clock gating (run 25). Built on the placement estimate,
+the first pass (run 22) had the south strip 0.3 ns early once routed and
+reached 0.490 ns only after the ECO delayed a branch of 2,293 registers.
+
+Capacity
+~~~~~~~~
+
+A derivative lane takes three wide channels, in the frame's slots at
+phases 0, 9 and 18, or narrow channels up to 17.28 Msym/s. The block
+cancels twelve wide channels, the receiver's full wide load, three in each
+lane. A symbol holds unit 0 for stages 1 to 8 and then unit 1 for stages 9
+to 16 in the next eight clocks, so both units are busy at once on
+different symbols. The testbench's wide-phase runs put all four lanes on
+the three slots with random arrival phases, and the loop stays at 26 clocks
+in every run (run 25).
 
 Power
 ~~~~~

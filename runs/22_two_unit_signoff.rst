@@ -41,9 +41,13 @@ Layout
    * - Figure
      - Lane
      - Top
-   * - Global route, first and last overflow (tracks)
-     - 5,421, then 32
-     - 11,110, then 540
+   * - Global route, tracks over the adjusted capacity: first pass, last
+       pass of the first route, and after the last repair
+     - 5,421, 32, 17
+     - 11,110, 540, 537
+   * - Global route, tracks over the real capacity (overflow) at the end
+     - 0
+     - 0
    * - Router violations
      - 0
      - 0
@@ -68,6 +72,12 @@ Layout
    * - Placed cells
      - 59,021
      - 33,376 with the lanes as macros
+
+The global route's figures count tracks over the capacity that the layer
+adjustments leave, which keep a share of each layer free for pin access and
+the grid's vias. Every gcell edge over it still had free tracks (GRT-9010),
+so neither level had overflow, and detailed routing ended with no
+violation.
 
 The top's tree needed more than the release's ECO. With one branch delayed,
 as in the release, the spread of ``clk`` over all registers came out at

@@ -4,7 +4,10 @@ Runs
 Each row is one run of the flow or of the sign-off command. The RTL column
 names the last commit that changed ``rtl/``. Slack figures are in ns at the
 slow corner, with 5% OCV and the specification's uncertainty, unless the
-record says otherwise. A dash means the run did not reach that stage.
+record says otherwise. Overflow is the global route's at its end, in tracks
+over the layers' real capacity. The records also give the tracks over the
+capacity that the layer adjustments leave, which need not be 0 for a
+routable design. A dash means the run did not reach that stage.
 
 .. list-table::
    :header-rows: 1
