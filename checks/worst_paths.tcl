@@ -99,7 +99,9 @@ while {[gets $handle line] >= 0} {
     lassign [split $line \t] id side start_kind start end edge
     set from [exact [expr {$start_kind eq "port" ? "ports" : "pins"}] $start]
     set to [expr {$edge eq "^" ? "-rise_to" : "-fall_to"}]
-    set target [exact pins $end]
+    # An output port ends a path as a port, every other end as a pin
+    set end_kind [expr {[llength [get_pins -quiet $end]] == 0 && [llength [get_ports -quiet $end]] == 1 ? "ports" : "pins"}]
+    set target [exact $end_kind $end]
     set ends [find_timing_paths -path_delay $side -from $from $to $target]
     if {[llength $ends] != 1} {
         error "$id: [llength $ends] $side paths from $start to $end"
