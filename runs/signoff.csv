@@ -34,19 +34,19 @@ icf_lane_su2,wire_length_um,2.31825e+06
 mawenzi_icf,bench_capture_latency_cycles,2
 mawenzi_icf,bench_lane_rate_ksps,8640
 mawenzi_icf,bench_loop_clocks,26
-mawenzi_icf,cell_area_um2,642162
+mawenzi_icf,cell_area_um2,630439
 mawenzi_icf,core_area_um2,8.51316e+06
 mawenzi_icf,die_area_um2,8.64947e+06
 mawenzi_icf,excepted_endpoints,2682
 mawenzi_icf,exceptions,12
-mawenzi_icf,hold_slack_ns,0.019921
+mawenzi_icf,hold_slack_ns,0.066318
 mawenzi_icf,max_delays_ns,15
 mawenzi_icf,period_ns,7.2337
-mawenzi_icf,power_mw,241.534
-mawenzi_icf,setup_slack_ns,0.600175
+mawenzi_icf,power_mw,240.674
+mawenzi_icf,setup_slack_ns,0.943261
 mawenzi_icf,synth_cells,22739
 mawenzi_icf,timed_endpoints,28822
-mawenzi_icf,wire_length_um,3.22575e+06
+mawenzi_icf,wire_length_um,3.17685e+06
 mawenzi_icf_su2,bench_capture_latency_cycles,2
 mawenzi_icf_su2,bench_lane_rate_ksps,17280
 mawenzi_icf_su2,bench_loop_clocks,26
