@@ -7,7 +7,8 @@ contains four copies of the hard lane ``icf_lane`` (1005.12 x 1598.94 um)
 and one statistics macro. The ports and word formats are in the Interface
 specification. This page is the hand-off document of release 1.0: the files,
 the pins, supply, clocks, budgets, resets, scan, capacity and memory test,
-and what is still open.
+and what is still open. Release 1.1, the derivative with two stage units in
+each lane, has its own section at the end.
 
 Files
 -----
@@ -15,7 +16,7 @@ Files
 ``make handoff`` builds every file from the committed sources, in
 ``build/handoff/icf_lane`` and ``build/handoff/mawenzi_icf``, and writes
 ``build/handoff/manifest.tsv`` with the level, kind, corner or mode, size and
-SHA-256 checksum of each file. Release 1.0 is the build of run 21. Its
+SHA-256 checksum of each file. Release 1.0 is the build of run 26. Its
 manifest holds the full list, and its checksums close this section.
 
 .. list-table::
@@ -55,7 +56,7 @@ manifest holds the full list, and its checksums close this section.
      - yes
 
 The committed copies of the abstracts, timing views and constraints are in
-``tools/views``, and they equal the files of run 21 byte for byte.
+``tools/views``, and they equal the files of run 26 byte for byte.
 ``make release-views`` writes them again from a build, and each level's
 sign-off fails if the built files differ from them. To rebuild one level's
 files, run ``make -f flow.mk handoff-lane-views`` or ``handoff-top-views``.
@@ -63,13 +64,13 @@ Each rebuilds the routed level first when one of its inputs has changed.
 
 Sign-off reads the slow corner at maximum RC and the fast corner at minimum
 RC, as the SPEF files do. The block's flat timing, with the lanes' netlists
-and parasitics in place of their views, passed at every corner (run 21).
+and parasitics in place of their views, passed at every corner (run 26).
 
-The manifest of run 21 gives these checksums and sizes in bytes:
+The manifest of run 26 gives these checksums and sizes in bytes:
 
 .. code-block:: text
 
-   7ab181552795c2416735334b27659e446d175c19f8f2b4d58c76dea5f6d6401f  icf_lane/icf_lane.gds              49893872
+   51ad5c89fe0380ecbcb4768d44ae3962f3c0fc7b73bd50a32a5c75a0324372dd  icf_lane/icf_lane.gds              49893872
    be51f372d351f594cee306a0cd7f366c418f5e41f38ab1e771eda85a5a45abe0  icf_lane/icf_lane.lef              44963
    a8e58dbbcbd5dc30f445202bff74898190f3a6c48765ee0767b033fa6c48327f  icf_lane/icf_lane.v                5004229
    3eb079048a56f641b82765951841b81d9e4dbc081885a8be7c35b8fcab413712  icf_lane/icf_lane_slow.lib         275771
@@ -80,17 +81,17 @@ The manifest of run 21 gives these checksums and sizes in bytes:
    dbf092db5131e4374522db7667d76113a45d755ca7287bbc8527ab69d367c00a  icf_lane/icf_lane_fast.spef        48042908
    bcba24732cea93fcb8304072cd759b48bc8eef10692513292f37823e6732c8ad  icf_lane/icf_lane_func.sdc         35529
    8efa96791b65a704dd5120851fcc4c268441f46f59756bc9e68795d83b28b66f  icf_lane/icf_lane_shift.sdc        34935
-   36921ed2c25384fd877f5698a784401cbca52b7e6726c0f5f56a47479db8a14e  mawenzi_icf/mawenzi_icf.gds        115110288
-   960584a3ed131b03dc8bbcc84df55e33ead8ff93d580292bbb47262ce4d55904  mawenzi_icf/mawenzi_icf.lef        316465
-   6e48daa2a984055cc9cad2a3197f6605e5a65e9515e2ce82c74a4198d69aa3d6  mawenzi_icf/mawenzi_icf.v          5228579
-   539189cad5e2e2f52b82ef86a1f4f54005f9b7da7ff034d563267aac8e7d15f0  mawenzi_icf/mawenzi_icf_slow.lib   1792937
-   10631d7b4535f572f94a62bfffeb44a67dc2804a7a65e0f498965b5d859eb479  mawenzi_icf/mawenzi_icf_slow.spef  55002058
-   3c94a1a7a4da2d720a9c4520ecae1cbff9fe698ce4929e7558fd410f083b2429  mawenzi_icf/mawenzi_icf_typ.lib    1811435
-   156e5262d279a36fd43dffc6c4a5c32d2ac6091864b5dc45bbda8cec2481fe52  mawenzi_icf/mawenzi_icf_typ.spef   55002055
-   03b059da344cc09b01b250d35a3e8009f2de8c6db6a9efae46230571a25a4c10  mawenzi_icf/mawenzi_icf_fast.lib   1819946
-   ebd431f77008197125386efbe9e98d47019eb32942d7ce464a7f80edcd885d4e  mawenzi_icf/mawenzi_icf_fast.spef  55002058
-   f553c342d1ee7a197e44fd47b856c69a2853c65aa0a7d83c0a550e21988b659b  mawenzi_icf/mawenzi_icf_func.sdc   253790
-   52569fbc2a157cb45b754a99eb09029f41041fed5bc464458b6df76e55e3fd94  mawenzi_icf/mawenzi_icf_shift.sdc  253084
+   d00daee6ac97d59d2714d7162f4516ee7758c3945cec0905571592d9520fee11  mawenzi_icf/mawenzi_icf.gds        114526212
+   6c4a562fa2dadf9f19b0518733e7bdedfe23caaa1d4e031e09d9ba07f2fa2a31  mawenzi_icf/mawenzi_icf.lef        331322
+   bb775dc19b98c4df3475016f7b4f83dbee816bd09a80c95638fe52d6adf83676  mawenzi_icf/mawenzi_icf.v          5168265
+   ff5df94bbd39b6c173f7666182eed2afb297a5a9344b7eaaa3363b79b7d48c83  mawenzi_icf/mawenzi_icf_slow.lib   1738394
+   c1d565165707c16bf6857a637c7a21d3e85a6e2ce3e954be2e5cd4c0260e1baa  mawenzi_icf/mawenzi_icf_slow.spef  54206743
+   6bcdd99b4a013777517adbc2211609dc54366d2dd7d4100f05cbb70661908f4c  mawenzi_icf/mawenzi_icf_typ.lib    1774139
+   6180fdbefd8e2787ec39f55b394dd4e02d7c10e3f8d64e10c1ac4cecb944247f  mawenzi_icf/mawenzi_icf_typ.spef   54206740
+   5bd90d6f9aa1b0fd5a50a2ab328e0b91183cca30c3e27d389a0c916442ecc677  mawenzi_icf/mawenzi_icf_fast.lib   1832748
+   d4edd4e5209f302a130f49493b1b85d6efe69299b5e5616a4d97004010d1f1df  mawenzi_icf/mawenzi_icf_fast.spef  54206743
+   17c288169bea6959234f69c24826b501aa2ed70c7036af161923245648d44429  mawenzi_icf/mawenzi_icf_func.sdc   224642
+   489572e488b59a0af7ef3d4639d3fe889b42c4d6d892775525eba41569379db8  mawenzi_icf/mawenzi_icf_shift.sdc  224072
 
 Each GDS carries the time of its build in its header, so a GDS built again
 has another checksum.
@@ -99,7 +100,7 @@ Pins
 ----
 
 Signal pins sit on Metal4 on the north and south edges and on Metal3 on the
-west and east edges, as the LEF gives them. Positions are those of run 21's
+west and east edges, as the LEF gives them. Positions are those of run 26's
 layout, counted from the block's lower left corner.
 
 .. list-table::
@@ -144,13 +145,13 @@ layout, counted from the block's lower left corner.
    * - south
      - Metal4
      - ``dec1_data``, ``dec1_valid``
-     - 1673.76
+     - 1675.68
      - 1717.92
    * - south
      - Metal4
      - ``dec2_data``, ``dec2_valid``
      - 2865.12
-     - 2950.56
+     - 2921.76
    * - south
      - Metal4
      - ``dec3_data``, ``dec3_valid``
@@ -164,16 +165,20 @@ layout, counted from the block's lower left corner.
    * - west
      - Metal3
      - ``cap_in``, ``cap_clk``, ``cap_rst_n``, ``scan_in[19]``
-     - 165.90
-     - 254.94
+     - 9.66
+     - 142.38
    * - east
      - Metal3
      - ``cap_out``, ``scan_out[19]``
-     - 167.58
-     - 254.94
+     - 9.66
+     - 140.70
 
 ``clk`` enters at x = 1980.00 um on the north edge and ``cap_clk`` at
-y = 254.94 um on the west edge.
+y = 61.74 um on the west edge. Against run 21, 308 of the 550 signal pins
+moved: the capture pins down to the south corners of the west and east
+edges, beside their registers, and the order of pins within the ``eq1``,
+``dec1`` and ``dec2`` groups, with a few scan pins, ``scan_en`` and
+``test_mode``, within the spans that the table gives.
 
 Supply
 ------
@@ -187,8 +192,8 @@ counted from those straps and shared as 1% in the top and 2% in each lane.
 The chip grid's own drop comes on top of it.
 
 The top's sign-off applies the supply along the straps and measures at most
-0.044% of drop (run 21). Fed at the two ends only, a strap drops about 8 mV
-in the middle at the workload's 241.5 mW (run 21), 0.66% of 1.2 V, inside
+0.058% of drop (run 26). Fed at the two ends only, a strap drops about 8 mV
+in the middle at the workload's 240.7 mW (run 26), 0.66% of 1.2 V, inside
 the top's 1%.
 At the lanes' vectorless slow-corner current it would drop about 3%, so if
 your chip can draw that much, feed each strap at least every 2.3 mm.
@@ -196,12 +201,12 @@ your chip can draw that much, feed each strap at least every 2.3 mm.
 Each lane brings its grid up to TopMetal1 straps that run north to south,
 3.0 um wide, 22 for each net, 45.6 um apart for each net, and these are the
 lane's supply pins. The lane's sign-off applies the supply along the whole
-length of these straps and measures at most 0.042% of drop (run 21).
+length of these straps and measures at most 0.042% of drop (run 26).
 Inside the block, a TopVia2 of two cuts joins each TopMetal2 strap to every
 lane strap of its net that it crosses, so each lane strap is fed every 40 um
 and at most 34.64 um from its ends. ``make check-supply-feed`` holds this on
 the block's layout: 880 fed crossings for each net and lane, 7,040 in all,
-and none without its via (run 21). The extra drop between feed points is
+and none without its via (run 26). The extra drop between feed points is
 below 0.3 mV at the lanes' vectorless slow-corner current, well within the
 lane's 2%.
 
@@ -215,7 +220,7 @@ you can clock them from unrelated sources.
 
 The insertion delays below are the clock arrivals at the block's registers,
 the lanes' registers included, read flat from the clock port at each
-corner's wire model (run 21).
+corner's wire model (run 26).
 
 .. list-table::
    :header-rows: 1
@@ -230,51 +235,56 @@ corner's wire model (run 21).
    * - ``clk``
      - slow
      - 19,300
-     - 1.961
-     - 2.212
-     - 2.425
-     - 0.464
+     - 1.653
+     - 1.846
+     - 2.071
+     - 0.417
    * - ``clk``
      - typical
      - 19,300
-     - 1.219
-     - 1.369
-     - 1.522
-     - 0.303
+     - 1.031
+     - 1.150
+     - 1.337
+     - 0.306
    * - ``clk``
      - fast
      - 19,300
-     - 0.780
-     - 0.885
-     - 1.014
-     - 0.234
+     - 0.667
+     - 0.758
+     - 0.910
+     - 0.243
    * - ``cap_clk``
      - slow
      - 210
-     - 1.320
-     - 1.333
-     - 1.356
-     - 0.036
+     - 0.990
+     - 0.996
+     - 1.004
+     - 0.014
    * - ``cap_clk``
      - typical
      - 210
-     - 0.819
-     - 0.826
-     - 0.838
-     - 0.019
+     - 0.668
+     - 0.674
+     - 0.680
+     - 0.011
    * - ``cap_clk``
      - fast
      - 210
-     - 0.533
-     - 0.537
-     - 0.542
-     - 0.009
+     - 0.474
+     - 0.479
+     - 0.484
+     - 0.010
 
 The capture bus is registered at the west edge and again at the east edge,
 so ``cap_out`` follows ``cap_in`` by exactly two ``cap_clk`` cycles (bench,
-run 21). At the slow corner the clock arrivals at the block's port
-registers lie within 0.026 ns of their mean for ``cap_clk`` and within
-0.250 ns for ``clk``, the mean from which the budgets count (run 21).
+run 26). Each register group stands within 200 um of its edge, beside its
+pins, so ``cap_clk``'s tree spans the die from the west port to the east
+registers, and its insertion of about 1.0 ns at the slow corner follows from
+the floorplan. Balance your capture clock against the figures above. Run 21
+had the registers in two groups away from their pins, at 1.33 ns, and run
+16 in one group at the west end, at 0.57 ns (run 24). At the slow corner
+the clock arrivals at the block's port registers lie within 0.143 ns of
+their mean, the mean from which the budgets count (run 26).
 
 Interface timing
 ----------------
@@ -346,7 +356,7 @@ Scan
 Every register is a scan flop. The block has twenty chains, which shift
 without inversion. Chains 0 to 15 run through the lanes (lane l, lane chain
 c at ``4*l + c``), 16 to 18 through the top's core logic and 19 through the
-capture pipe. The table gives the chains of run 21's netlists, with the
+capture pipe. The table gives the chains of run 26's netlists, with the
 lanes' chains for lane 0, and the others are the same in ``u_lane1`` to
 ``u_lane3``.
 
@@ -381,23 +391,23 @@ lanes' chains for lane 0, and the others are the same in ``u_lane1`` to
    * - 16
      - ``clk``
      - 2,019
-     - ``u_router.table_context_q[524]``
-     - ``u_merge.reverse_global_q[787]``
+     - ``u_router.table_lane_q[57]``
+     - ``u_merge.reverse_global_q[640]``
    * - 17
      - ``clk``
      - 2,019
-     - ``u_router.gen_input[0].gen_lane[1].gen_entry[1].entry_q[8]``
-     - ``u_stats.gen_held[1].update_q[4]``
+     - ``u_router.word_data[3]``
+     - ``u_merge.dec_data[70]``
    * - 18
      - ``clk``
      - 2,020
-     - ``u_router.gen_input[0].gen_lane[3].gen_entry[0].entry_q[9]``
-     - ``u_merge.dec_data[147]``
+     - ``u_router.gen_input[2].gen_lane[3].gen_entry[1].entry_q[5]``
+     - ``u_merge.dec_data[3]``
    * - 19
      - ``cap_clk``
      - 210
-     - ``u_capture.west_q[54]``
-     - ``u_capture.east_q[16]``
+     - ``u_capture.west_q[21]``
+     - ``u_capture.east_q[89]``
 
 The flop names are the routed netlist's instance names without the
 synthesis suffix. ``make check-scan-shift`` counts the chains from the
@@ -440,43 +450,413 @@ While a lane's wide channel runs, every other symbol of that lane is sliced
 without cancellation and leaves as a decision of kind 3, so the receiver
 keeps every decision, and the status word counts them for each lane. The
 derivative with two stage units cancels three wide channels a lane, twelve
-in all (see Derivative with two stage units).
+in all (see Derivative with two stage units (release 1.1)).
 
-Derivative with two stage units
--------------------------------
+Derivative with two stage units (release 1.1)
+---------------------------------------------
 
-The derivative has the release's ports, pin edges, clocks, modes, resets,
-budgets and scan chains, on a larger die of 4679.52 x 2339.76 um with lanes
-of 1135.20 x 1859.76 um. You build its hand-off files with
-``make handoff STAGE_UNITS=2``, in ``build/handoff-su2``, under the same
-names as the release's. Both levels passed the sign-off command's whole run
-in run 22, with every own check. Its files are not released, and its views
-are not committed.
+Release 1.1 is the derivative with two stage units in each lane, the levels
+``icf_lane_su2`` and ``mawenzi_icf_su2``. The block and lane keep their
+module names (``mawenzi_icf``, ``icf_lane``), so the files below carry the
+release's names. The block is 4679.52 x 2339.76 um and holds four lanes of
+1135.20 x 1859.76 um and the statistics macro. Its ports, pin edges,
+clocks, modes, resets, budgets and scan chain count are those of release
+1.0, and so are the sections above on interface timing, resets and memory
+test. Release 1.1 is the build of run 25, at commit 539c00f.
 
-Its block draws 348.7 mW on the workload, each lane 75.9 mW (run 22).
-Fed at their two ends only, its TopMetal2 straps drop 0.98% in the middle
-at the workload and about 7% at the lanes' vectorless slow-corner current,
-so feed each strap at least every 1.7 mm if your chip can draw that much.
+Files
+~~~~~
+
+``make handoff STAGE_UNITS=2`` builds the same set of files as the release
+(see Files), in ``build/handoff-su2/icf_lane`` and
+``build/handoff-su2/mawenzi_icf``, with ``build/handoff-su2/manifest.tsv``.
+The committed LEF, Liberty and SDC are in ``tools/views/icf_lane_su2`` and
+``tools/views/mawenzi_icf_su2``, written by
+``make release-views STAGE_UNITS=2``, and each derivative level's sign-off
+fails if the built files differ from them. The manifest of run 25 gives
+these checksums and sizes in bytes:
+
+.. code-block:: text
+
+   a97c91856eb22ebae4e4d138ba9a657588bbdb4e903fb56fc8cbf3b59d44ee3e  icf_lane/icf_lane.gds              78937640
+   befdfab3ec7b1c2b85859abcec5f7bf5e1fb93a8c871fcd586668827ecce5b60  icf_lane/icf_lane.lef              43870
+   d690e16fbdd4dc8389a4b8f641ae11671e7fc98ce2f47d75c5393d8cb2251c9d  icf_lane/icf_lane.v                9073480
+   e68db255e44e97ffdf7655ca4bc3ed8f9f626db4732276cf0de871c9df52a261  icf_lane/icf_lane_slow.lib         275627
+   c52813397db227641c0e371763a6ed3d569dcb52088fcdd1f92b77de631eeee7  icf_lane/icf_lane_slow.spef        78748919
+   7ca17b97ded10e090918afb2e839777bdd3e897214383b64e859920b4a328182  icf_lane/icf_lane_typ.lib          277462
+   ec4bcdb363353f7a5670ee97d60dc11cc1b0fa0716926e4cfc4ab2c39bde78b0  icf_lane/icf_lane_typ.spef         78748920
+   38e384e81a7e1e1419556db507997af19b1db434b7f1b2f7b4a8dc4e97677d6f  icf_lane/icf_lane_fast.lib         279794
+   d81c41ba6049278bb758a2527a40812f5a8a716c9fe580c4b2d7e18441456b80  icf_lane/icf_lane_fast.spef        78748928
+   5f10753912b2d10a12035c38645084a23cdf9a98566611a0329a626b599d8d6a  icf_lane/icf_lane_func.sdc         35529
+   b31b3af54ae3b28deaffe1fe5c72c2e9341914c7cc8e44c3904702f01f6631ed  icf_lane/icf_lane_shift.sdc        34935
+   8a02884ace1ffa56ce00777291973d1b3f0aea7d0faffe1cb08080591b9b25c4  mawenzi_icf/mawenzi_icf.gds        149467946
+   4ebf7062a7bcde276d0dd2c8c801c88561395a754590a10f84d20fd1a2d7d3c3  mawenzi_icf/mawenzi_icf.lef        334944
+   a0749228d05a42fffee77504ecd73fb779db10f9021f4992ed3a0c4032346d17  mawenzi_icf/mawenzi_icf.v          5259982
+   d655d49ce3b46b3fd4bbb62f556f7c61a9795cc83a17d7796e108b10a6da71a8  mawenzi_icf/mawenzi_icf_slow.lib   1726998
+   105f51e80a2745cd4c58742e584c3f8778d18d8272e3893dc2a114680cb57f34  mawenzi_icf/mawenzi_icf_slow.spef  57219109
+   25567c9ccefcfdc3c4024325dff7ebd43614f67436fae4ddbafa62be06e1a1a7  mawenzi_icf/mawenzi_icf_typ.lib    1802565
+   9d50e72c53fd195cbd083432db17d64fec10fe6c482d15b71b54f65af63afd08  mawenzi_icf/mawenzi_icf_typ.spef   57219106
+   e278eab19ad44f6416ecb844c91aa5f0303b09033c3bab0e15cc0ef5067e57e5  mawenzi_icf/mawenzi_icf_fast.lib   1823316
+   612422040840d5009eef0762833eccaa88d64e1c2cc32cc11b18a5aefe1a08aa  mawenzi_icf/mawenzi_icf_fast.spef  57219109
+   60687b5f23fd933815e2afeb3dac1f64046a7cf4464e09d7946c0c0f687dd471  mawenzi_icf/mawenzi_icf_func.sdc   224642
+   6a2d462fc9ebccd4d8958e2aa669a573e954758727e9ad7320a189fec9be2805  mawenzi_icf/mawenzi_icf_shift.sdc  224072
+
+Placement
+~~~~~~~~~
+
+The lanes stand in one row with 39.84 um channels, and the macros are
+placed as the table gives, in um from the lower left corner of their level.
+In each lane, stage unit 0 sits between the two banks of pass 0 at the
+north and unit 1 between the banks of pass 1 at the south.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Instance
+     - Cell
+     - x
+     - y
+     - Orientation
+   * - block
+     - ``u_lane0`` to ``u_lane3``
+     - ``icf_lane``
+     - 9.60, 1184.64, 2359.68, 3534.72
+     - 253.26
+     - N
+   * - block
+     - ``u_stats.u_stats_ram.u_macro``
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 1988.16
+     - 11.34
+     - FS
+   * - lane
+     - ``u_su0.u_mem0.u_bank_a.u_sram.u_macro`` (pass 0, bank A)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4.80
+     - 1712.34
+     - N
+   * - lane
+     - ``u_su0.u_mem0.u_bank_b.u_sram.u_macro`` (pass 0, bank B)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4.80
+     - 952.56
+     - FS
+   * - lane
+     - ``g_second.u_su1.u_mem1.u_bank_a.u_sram.u_macro`` (pass 1, bank A)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4.80
+     - 767.34
+     - N
+   * - lane
+     - ``g_second.u_su1.u_mem1.u_bank_b.u_sram.u_macro`` (pass 1, bank B)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4.80
+     - 7.56
+     - FS
+
+The memory table of the derivative is ``flow/memories_su2.tsv``: the pass 0
+memory in ``u_su0/u_mem0`` and the pass 1 memory in
+``g_second/u_su1/u_mem1``, each of two banks, and the statistics memory in
+``u_stats/u_stats_ram``.
+
+Pins
+~~~~
+
+The pins stand on the release's edges and layers, at other positions.
+``python3 scripts/pin_table.py build/mawenzi_icf_su2/final.def`` prints
+this table from the routed block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Pins
+     - From (um)
+     - To (um)
+   * - north
+     - Metal4
+     - ``scan_in[0]`` to ``scan_in[18]``
+     - 719.52
+     - 4598.88
+   * - north
+     - Metal4
+     - ``eq0_data``, ``eq0_valid``
+     - 1109.28
+     - 1140.00
+   * - north
+     - Metal4
+     - ``eq1_data``, ``eq1_valid``
+     - 2212.32
+     - 2315.04
+   * - north
+     - Metal4
+     - ``test_mode``
+     - 2240.16
+     - 2240.16
+   * - north
+     - Metal4
+     - ``scan_en``
+     - 2241.12
+     - 2241.12
+   * - north
+     - Metal4
+     - ``rst_n``
+     - 2242.08
+     - 2242.08
+   * - north
+     - Metal4
+     - ``clk``
+     - 2351.52
+     - 2351.52
+   * - north
+     - Metal4
+     - ``eq2_data``, ``eq2_valid``
+     - 3387.36
+     - 3418.08
+   * - north
+     - Metal4
+     - ``eq3_data``, ``eq3_valid``
+     - 4562.40
+     - 4593.12
+   * - south
+     - Metal4
+     - ``scan_out[0]`` to ``scan_out[18]``
+     - 719.52
+     - 4549.92
+   * - south
+     - Metal4
+     - ``dec0_data``, ``dec0_valid``
+     - 1105.44
+     - 1143.84
+   * - south
+     - Metal4
+     - ``dec1_data``, ``dec1_valid``
+     - 1937.76
+     - 1978.08
+   * - south
+     - Metal4
+     - ``dec2_data``, ``dec2_valid``
+     - 3388.32
+     - 3426.72
+   * - south
+     - Metal4
+     - ``dec3_data``, ``dec3_valid``
+     - 4563.36
+     - 4601.76
+   * - west
+     - Metal3
+     - ``cap_in``
+     - 9.66
+     - 140.70
+   * - west
+     - Metal3
+     - ``scan_in[19]``
+     - 48.30
+     - 48.30
+   * - west
+     - Metal3
+     - ``cap_clk``
+     - 62.58
+     - 62.58
+   * - west
+     - Metal3
+     - ``cap_rst_n``
+     - 141.54
+     - 141.54
+   * - east
+     - Metal3
+     - ``cap_out``
+     - 9.66
+     - 139.86
+   * - east
+     - Metal3
+     - ``scan_out[19]``
+     - 55.86
+     - 55.86
+
+``clk`` enters at x = 2351.52 um on the north edge and ``cap_clk`` at
+y = 62.58 um on the west edge.
+
+Supply
+~~~~~~
+
+The block's ``VDD`` and ``VSS`` straps are the release's, on TopMetal2,
+4.0 um wide, one of each net every 40 um, here 4679.52 um long. Each lane
+brings 25 TopMetal1 straps of each net, and the supply feed check counts
+9,400 fed crossings over the four lanes, at most 40 um apart and 18.08 um
+from a strap end (run 25). The top's sign-off measures 0.141% of drop and
+the lane's 0.040% (run 25).
+
+The block draws 348.8 mW on the workload, each lane 75.9 mW
+(run 25). Fed at their two ends only, the straps drop about 1% in the
+middle at the workload and about 7% at the lanes' vectorless slow-corner
+current, so feed each strap at least every 1.7 mm if your chip can draw
+that much.
+
+Clocks
+~~~~~~
+
+The clocks, their periods and modes are the release's. The insertion
+delays below are read flat, with the lanes' routed netlists and parasitics,
+at each corner's wire model (run 25).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Least (ns)
+     - Mean (ns)
+     - Largest (ns)
+     - Spread (ns)
+   * - ``clk``
+     - slow
+     - 24,256
+     - 1.813
+     - 2.000
+     - 2.159
+     - 0.346
+   * - ``clk``
+     - typical
+     - 24,256
+     - 1.082
+     - 1.233
+     - 1.350
+     - 0.268
+   * - ``clk``
+     - fast
+     - 24,256
+     - 0.678
+     - 0.805
+     - 0.893
+     - 0.215
+   * - ``cap_clk``
+     - slow
+     - 210
+     - 1.083
+     - 1.093
+     - 1.101
+     - 0.018
+   * - ``cap_clk``
+     - typical
+     - 210
+     - 0.723
+     - 0.729
+     - 0.735
+     - 0.011
+   * - ``cap_clk``
+     - fast
+     - 210
+     - 0.515
+     - 0.519
+     - 0.523
+     - 0.007
+
+``cap_clk``'s insertion follows from the floorplan. The first capture
+register stands within 200 um of the west edge beside ``cap_in`` and the
+second within 200 um of the east edge beside ``cap_out``, so the tree spans
+the die from the west port. Balance your capture clock against these
+figures. At the slow corner the arrivals at the block's port registers lie
+within 0.138 ns of their mean for ``clk``, the mean from which the
+budgets count (run 25).
+
+Scan
+~~~~
+
+The chains are the release's in number, clock and order of levels, with
+other lengths. The lanes' chains are given for lane 0, and the others are
+the same in ``u_lane1`` to ``u_lane3``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - First flop
+     - Last flop
+   * - 0, 4, 8, 12
+     - ``clk``
+     - 1,135
+     - ``u_lane0/u_su0.pin_data[0][49]``
+     - ``u_lane0/g_second.u_su1.pin_data[1][17]``
+   * - 1, 5, 9, 13
+     - ``clk``
+     - 1,135
+     - ``u_lane0/u_su0.pin_data[0][63]``
+     - ``u_lane0/g_second.u_su1.pin_data[1][18]``
+   * - 2, 6, 10, 14
+     - ``clk``
+     - 1,135
+     - ``u_lane0/u_sched.context_wide[18]``
+     - ``u_lane0/u_pred.prediction[4][3]``
+   * - 3, 7, 11, 15
+     - ``clk``
+     - 1,136
+     - ``u_lane0/u_sched.context_const[13][1]``
+     - ``u_lane0/u_pred.prediction[4][21]``
+   * - 16
+     - ``clk``
+     - 2,019
+     - ``u_router.gen_input[1].gen_lane[2].gen_entry[0].entry_q[14]``
+     - ``u_merge.reverse_global_q[322]``
+   * - 17
+     - ``clk``
+     - 2,019
+     - ``u_router.word_data[31]``
+     - ``u_merge.reverse_global_q[828]``
+   * - 18
+     - ``clk``
+     - 2,020
+     - ``u_router.table_context_q[404]``
+     - ``u_merge.dec_data[26]``
+   * - 19
+     - ``cap_clk``
+     - 210
+     - ``u_capture.west_q[15]``
+     - ``u_capture.east_q[75]``
+
+Capacity
+~~~~~~~~
+
+A derivative lane cancels three 5.12 Msym/s channels (15.36 Msym/s) or up to
+17.28 Msym/s of narrow channels alone, and the block cancels twelve wide
+channels, the receiver's full wide load. Map the three wide channels of each
+RF port to that port's lane. Each wide context takes one of the lane's three
+issue slots, at phases 0, 9 and 18 of the 27-clock frame, when its first
+symbol arrives, and keeps it until it is marked narrow, cleared or unmapped.
+A fourth wide context in a lane finds no free slot and waits with the
+narrow contexts. While all three slots are owned, those symbols are sliced
+without cancellation and leave as decisions of kind 3, which the status word
+counts, as in the release.
+
+Open items of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The top has not passed the kit's extra DRC rules (see Open items). The
+  lanes pass them in their own run (run 25).
+* Memory test, supply feed and the own checks' limits, as for the release.
 
 Open items
 ----------
 
-* The top has not passed the kit's extra DRC rules. On the layout before
-  the read registers were sized, the groups of them that ended found no
-  marker, and the rest did not end (run 15). They have not been run on the
-  released layout. The lanes pass them in their own run, and the top passes
-  the main rules (run 21).
+* The top has not passed the kit's extra DRC rules in either release. On
+  the layout of run 13 the groups of them that ended found no marker, and
+  the rest did not end (run 15). They have not been run on the released
+  layouts. The lanes pass them in their own runs, and the tops pass the
+  main rules (runs 25 and 26).
 * Memory test, as above.
 * The supply straps fed only at their ends stay within the top's 1% at the
   workload but not at the lanes' vectorless slow-corner current, as above.
 * The sign-off benches leave a few mutants alive, each with its answer in
   the testbench's notes. By the block's own bench, which is what a release
-  counts, the lane catches 26 of 30 and 18 of 20 in control logic, and the
-  top 29 of 30 and 18 of 20 (run 21).
+  counts, the release lane catches 26 of 30 and 18 of 20 in control logic,
+  the derivative lane 29 of 30 and 19 of 20, and both tops 29 of 30 and 18
+  of 20 (runs 25 and 26).
 * The block's gate-level runs have no delays and do not run the capture
   mode, and its flat timing uses the layout flow's extraction.
 * When a map command that needs no drain waits behind others, the
   specification leaves its admission time free.
-* The derivative with two stage units is signed off as a first pass, but
-  its die-area goals are not yet in its limits and it has no release or
-  committed views.

@@ -699,12 +699,12 @@ vectorless current (193 mA a lane in run 21, the flow's vectorless power at
 the slow corner over its 1.08 V), and a via at most 0.24 mV, so
 the lane's figure holds inside the block to within 0.03% of the supply.
 
-The top's sign-off applies the supply along its TopMetal2 straps (0.044%,
-run 21). TopMetal2 is the kit's top metal, so the chip feeds the straps at
+The top's sign-off applies the supply along its TopMetal2 straps (0.058%,
+run 26). TopMetal2 is the kit's top metal, so the chip feeds the straps at
 their ends on the east and west edges, or along them through pad openings or
 bumps. Fed at the two ends only, a strap of 15.1 ohm that carries its share
 of the block's current drops about 8 mV in the middle at the workload's
-241.5 mW (run 21), 0.66% of 1.2 V, inside the top's 1%, but about 36 mV (3%)
+240.7 mW (run 26), 0.66% of 1.2 V, inside the top's 1%, but about 36 mV (3%)
 at the lanes' vectorless slow-corner current, so straps fed only at their
 ends need a feed point at least every 2.3 mm for the worst case.
 
@@ -994,8 +994,8 @@ in every run (run 25).
 Power
 ~~~~~
 
-A derivative lane draws 75.9 mW on the workload and the block 348.7 mW
-(run 22). Each of the top's TopMetal2 straps is 4679.52 um long, 16.96 ohm,
+A derivative lane draws 75.9 mW on the workload and the block 348.8 mW
+(run 25). Each of the top's TopMetal2 straps is 4679.52 um long, 16.96 ohm,
 with 58 of each net across the die and 47 across the lanes. Taking the
 current at the slow corner's 1.08 V, shared evenly along the straps, a
 strap fed only at its ends drops 11.8 mV in its middle at the workload,
@@ -1006,4 +1006,4 @@ must feed the derivative's straps at least every 1.7 mm to hold the top's
 1% in the worst case, against 2.3 mm for the release. The lanes' own grid
 and its feed from the straps are the release's: the supply feed check
 counts 9,400 fed crossings over the four lanes, at most 40 um apart, and
-the lane's sign-off measures 0.040% of drop (run 22).
+the lane's sign-off measures 0.040% of drop and the top's 0.141% (run 25).

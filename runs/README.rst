@@ -371,6 +371,62 @@ routable design. A dash means the run did not reach that stage.
      - 21,486 at sign-off
      - 642,162
 
+   * - 24
+     - cef2431
+     - top, two units
+     - trials of the tree, hold margin and capture placement, routed (build at 273159c)
+     - 0.000 (worst +0.532, flow)
+     - 0.000
+     - 0.000 (worst +0.035, flow, fast)
+     - 0
+     - -
+     - -
+     - -
+   * - 25
+     - cef2431
+     - lane, two units
+     - release 1.1: make signoff from a clean clone, SIGNOFF PASS, then the release bars
+     - 0.000 (worst +0.163)
+     - 0.000
+     - 0.000 (worst +0.086)
+     - 0
+     - 0 with the extra rules
+     - 50,830 at sign-off
+     - 790,347
+   * - 25
+     - cef2431
+     - top, two units
+     - release 1.1: make signoff from a clean clone, SIGNOFF PASS, then the release bars
+     - 0.000 (worst +0.587)
+     - 0.000
+     - 0.000 (worst +0.096)
+     - 0
+     - 0, main rules
+     - 21,708 at sign-off
+     - 639,643
+   * - 26
+     - cef2431
+     - lane
+     - release 1.0 again: make signoff from a clean clone, SIGNOFF PASS, then the release bars
+     - 0.000 (worst +0.250)
+     - 0.000
+     - 0.000 (worst +0.080)
+     - 0
+     - 0 with the extra rules
+     - 29,778 at sign-off
+     - 512,708
+   * - 26
+     - cef2431
+     - top
+     - release 1.0 again: make signoff from a clean clone, SIGNOFF PASS, then the release bars
+     - 0.000 (worst +0.943)
+     - 0.000
+     - 0.000 (worst +0.066)
+     - 0
+     - 0, main rules
+     - 21,486 at sign-off
+     - 630,439
+
 Records
 -------
 
@@ -397,3 +453,6 @@ Records
 * `21 Release 1.0 signed off again: make signoff from a clean clone <21_release_signoff.rst>`_
 * `22 First full pass with two stage units: both derivative levels signed off <22_two_unit_signoff.rst>`_
 * `23 Release 1.0 with the release bars <23_release_bars.rst>`_
+* `24 The top's clock tree, hold cells and capture clock <24_tree_hold_capture.rst>`_
+* `25 Release 1.1: the derivative signed off from a clean clone <25_derivative_release.rst>`_
+* `26 Release 1.0 signed off again after the top's fixes <26_release_signoff.rst>`_
