@@ -50,16 +50,16 @@ mawenzi_icf,wire_length_um,3.17685e+06
 mawenzi_icf_su2,bench_capture_latency_cycles,2
 mawenzi_icf_su2,bench_lane_rate_ksps,17280
 mawenzi_icf_su2,bench_loop_clocks,26
-mawenzi_icf_su2,cell_area_um2,643029
+mawenzi_icf_su2,cell_area_um2,639643
 mawenzi_icf_su2,core_area_um2,1.0781e+07
 mawenzi_icf_su2,die_area_um2,1.0949e+07
 mawenzi_icf_su2,excepted_endpoints,2682
 mawenzi_icf_su2,exceptions,12
-mawenzi_icf_su2,hold_slack_ns,0.086541
+mawenzi_icf_su2,hold_slack_ns,0.096198
 mawenzi_icf_su2,max_delays_ns,15
 mawenzi_icf_su2,period_ns,7.2337
-mawenzi_icf_su2,power_mw,348.72
-mawenzi_icf_su2,setup_slack_ns,0.537721
+mawenzi_icf_su2,power_mw,348.752
+mawenzi_icf_su2,setup_slack_ns,0.587455
 mawenzi_icf_su2,synth_cells,23014
 mawenzi_icf_su2,timed_endpoints,28822
-mawenzi_icf_su2,wire_length_um,3.3196e+06
+mawenzi_icf_su2,wire_length_um,3.53553e+06
