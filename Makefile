@@ -87,18 +87,22 @@ own-checks:
 # The top's DRC with the kit's extra rules, which its configuration leaves
 # out (signoff/pending, extra_drc_top). The run reads a copy of the top's
 # configuration with the extra rules on and a raised patience, which
-# multiplies every time-out of the sign-off command.
-EXTRA_DRC_PATIENCE ?= 5
+# multiplies every time-out of the sign-off command (an hour each). At 8 no
+# group meets its time-out within a working session, which ends at the
+# sixth hour; a group that has not ended by then is stopped and recorded.
+# Each configuration has its own folder, so that one run does not empty
+# the other's report.
+EXTRA_DRC_PATIENCE ?= 8
 EXTRA_DRC_JOBS ?= 4
-EXTRA_DRC := $(BUILD)/extra-drc-top
+EXTRA_DRC := $(BUILD)/extra-drc-top$(BUILD_SUFFIX)
 .PHONY: extra-drc-top
 extra-drc-top:
 	mkdir -p $(EXTRA_DRC)
 	sed -e 's/^extra_rules = false$$/extra_rules = true/' \
-	    -e '1i patience = $(EXTRA_DRC_PATIENCE)' $(TOP_CONFIG) > $(EXTRA_DRC)/mawenzi_icf.toml
-	grep -q '^extra_rules = true$$' $(EXTRA_DRC)/mawenzi_icf.toml
-	signoff validate $(EXTRA_DRC)/mawenzi_icf.toml
-	signoff run $(EXTRA_DRC)/mawenzi_icf.toml --only drc --out $(EXTRA_DRC)/report \
+	    -e '1i patience = $(EXTRA_DRC_PATIENCE)' $(TOP_CONFIG) > $(EXTRA_DRC)/$(TOP_LEVEL).toml
+	grep -q '^extra_rules = true$$' $(EXTRA_DRC)/$(TOP_LEVEL).toml
+	signoff validate $(EXTRA_DRC)/$(TOP_LEVEL).toml
+	signoff run $(EXTRA_DRC)/$(TOP_LEVEL).toml --only drc --out $(EXTRA_DRC)/report \
 	    -j $(EXTRA_DRC_JOBS) 2>&1 | tee $(EXTRA_DRC)/drc.log
 	tail -n 1 $(EXTRA_DRC)/drc.log | grep -q '^SIGNOFF PARTIAL' && \
 	    grep -q '^PASS  drc' $(EXTRA_DRC)/drc.log
