@@ -38,7 +38,10 @@ manifest holds the full list, and its checksums close this section.
    * - ``LEVEL_slow.lib``, ``LEVEL_typ.lib``, ``LEVEL_fast.lib``
      - slow, typical, fast
      - one timing session a corner, from that corner's SPEF and an SDC
-       without driving cells
+       without driving cells, so that the fast view keeps the fast
+       corner's delays: the lane's clock-to-output at ``in_ready`` starts
+       at 0.87 ns in its fast view and 2.23 ns in its slow one (release
+       1.1, run 25)
      - yes
    * - ``LEVEL.v``
      -
