@@ -852,6 +852,12 @@ Open items
   layouts. The lanes pass them in their own runs, and the tops pass the
   main rules (runs 25 and 26).
 * Memory test, as above.
+* Antennas across the lanes' edges. The lanes' abstracts carry no antenna
+  values, so the sign-off command cannot see the gates behind a lane input
+  or the top wires into gates that a lane output drives. The top's flow
+  puts a diode beside every lane input and every such gate, but no antenna
+  reading that counts only a diode reached without a higher metal has been
+  run on either top.
 * The supply straps fed only at their ends stay within the top's 1% at the
   workload but not at the lanes' vectorless slow-corner current, as above.
 * The sign-off benches leave a few mutants alive, each with its answer in

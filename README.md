@@ -231,6 +231,13 @@ Open:
   nets is below sign-off's. The TopMetal2 check measures parallel run one
   edge pair at a time, as the kit's deck does. The hold-cell report reads
   the top's port paths with the layout's extra 0.05 ns.
+* Antennas across the lanes' edges. The lanes' abstracts carry no antenna
+  values, so neither the router's check nor the sign-off command sees the
+  gates behind a lane input or the long top wires into gates that a lane
+  output drives. The top's flow puts a diode beside every lane input and
+  beside every such gate before global routing, but no antenna reading
+  that counts only a diode reached without a higher metal has been run on
+  either top's GDS.
 * When a map command that needs no drain waits in the map queue behind
   others, the specification leaves its admission time free, and the bench
   does not time it.
