@@ -839,17 +839,17 @@ counts, as in the release.
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The top has not passed the kit's extra DRC rules (see Open items). The
-  lanes pass them in their own run (run 25).
+* None on DRC: the top passes the kit's extra rules too, every group with
+  no marker (run 27), and the lanes pass them in their own run (run 25).
 * Memory test, supply feed and the own checks' limits, as for the release.
 
 Open items
 ----------
 
-* The top has not passed the kit's extra DRC rules in either release. On
-  the layout of run 13 the groups of them that ended found no marker, and
-  the rest did not end (run 15). They have not been run on the released
-  layouts. The lanes pass them in their own runs, and the tops pass the
+* Release 1.0's top has not been judged with the kit's extra DRC rules on
+  its released layout; on the layout of run 13 the groups that ended found
+  no marker and the rest did not end (run 15). Release 1.1's top passes
+  them (run 27). The lanes pass them in their own runs, and the tops pass the
   main rules (runs 25 and 26).
 * Memory test, as above.
 * Antennas across the lanes' edges. The lanes' abstracts carry no antenna

@@ -426,6 +426,17 @@ routable design. A dash means the run did not reach that stage.
      - 0, main rules
      - 21,486 at sign-off
      - 630,439
+   * - 27
+     - cef2431
+     - top
+     - derivative top of run 25: DRC with the kit's extra rules, with the machine to itself
+     - -
+     - -
+     - -
+     - -
+     - 0 with the extra rules, every group
+     - -
+     - -
 
 Records
 -------
@@ -456,3 +467,4 @@ Records
 * `24 The top's clock tree, hold cells and capture clock <24_tree_hold_capture.rst>`_
 * `25 Release 1.1: the derivative signed off from a clean clone <25_derivative_release.rst>`_
 * `26 Release 1.0 signed off again after the top's fixes <26_release_signoff.rst>`_
+* `27 The derivative top's DRC with the kit's extra rules <27_top_extra_drc_su2.rst>`_

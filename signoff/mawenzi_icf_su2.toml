@@ -9,8 +9,11 @@ gds = "build/mawenzi_icf_su2/final.gds"
 # The extra rules run two of their groups flat on one core each. On the
 # two-unit die those two met the time-out of three hours, while the other
 # four groups found no marker and the main rules ended in about twenty
-# minutes. A release of over 10,000 cells leaves the extra rules out too,
-# and the lane passes them in its own run.
+# minutes. The released derivative top passes them, with the machine to
+# itself: group 0 in three and a half hours, group 4 (two latch-up rules)
+# in five and a half, the rest in twenty minutes at most. A release of
+# over 10,000 cells leaves the extra rules out too, and the lane passes
+# them in its own run.
 [decks]
 extra_rules = false
 

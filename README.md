@@ -102,7 +102,7 @@ in run 26 and the derivative (release 1.1) in run 25, each judged by
 | Lane DRC, LVS | clean, no waiver | 0 markers with the extra rules, LVS clean | the same |
 | Top static IR drop | 1% | 0.058% | 0.141% |
 | Top DRC, main rules, and LVS | clean, no waiver | 0 markers, LVS clean | the same |
-| Top DRC, extra rules | clean, no waiver | not ended on the layout of run 13 (run 15), not run since | not run |
+| Top DRC, extra rules | clean, no waiver | not ended on the layout of run 13 (run 15), not run since | 0 markers in every group, 333 min (run 27) |
 | Block power, sustained workload | not bounded | 240.7 mW, each lane at 50.2 mW | 348.8 mW, each lane at 75.9 mW |
 | Feed pitch the chip must give the TopMetal2 straps | top's 1% | 2.3 mm | 1.7 mm |
 | Mutants caught, lane, all and control, by the block's own bench as a release counts | at least 85% and 70% | 26 of 30 and 18 of 20 | 29 of 30 and 19 of 20 |
@@ -185,14 +185,14 @@ Closed:
 
 Open:
 
-* The kit's extra DRC rules at the top, in both configurations. Run 15 ran
-  them on the layout of run 13 with a patience of 5: extra groups 1 and 2
-  and the wells group ended with no marker, groups 0 and 5 were killed for
-  memory while a sign-off ran beside them, and group 4 (the latch-up rules
-  LU.c and LU.c1 alone) had not ended after 303 minutes. They have not run
-  on the tops of runs 25 and 26. A whole run needs the machine to itself
-  and over five hours. The row `extra_drc_top` stays on signoff/pending.
-  The lanes pass them (runs 25 and 26).
+* The kit's extra DRC rules on release 1.0's top. Its present layout (run
+  26) has not been judged with them; run 15 ran them on the layout of run
+  13, where extra groups 1 and 2 and the wells group ended with no marker
+  and the rest did not end. The derivative top passes them (run 27: every
+  group ended with no marker, the latch-up group LU.c and LU.c1 last after
+  328 minutes, the whole run 333 minutes with the machine to itself). The
+  row `extra_drc_top` stays on signoff/pending for release 1.0's top. The
+  lanes pass them (runs 25 and 26).
 * Memory test. The 17 macros' BIST ports are tied inactive in the SRAM
   wrapper and scan does not reach the arrays, so the block offers no memory
   test. A march test needs the BIST ports brought out, which changes the RTL
@@ -267,7 +267,7 @@ line, in build folders of its own.
 | `make own-checks` | the project's own checks on the routed levels |
 | `make signoff` | every level from the RTL, the sign-off command's whole run on each, the own checks and the worst paths (`SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of its own) |
 | `make worst-paths` | the worst setup and hold paths of both levels from their last sign-off runs |
-| `make extra-drc-top` | the top's DRC with the kit's extra rules and a raised patience, over five hours, with the machine to itself (run 15) |
+| `make extra-drc-top` | the top's DRC with the kit's extra rules and a raised patience, five and a half hours with the machine to itself (run 27) |
 
 Build results go to `build/`. The documents are in `doc/`: the
 specification (the plan), the interface specification, the integration
