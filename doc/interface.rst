@@ -410,3 +410,123 @@ Where requests meet
    * - Map queue
      - map commands from several inputs in one clock
      - queued in input order; a full queue drops and counts
+
+Memory test (release 1.2)
+-------------------------
+
+The ECO levels ``mawenzi_icf_su2_mbist`` and ``icf_lane_su2_mbist`` add the
+memory test of the specification (Memory test) and three ports at each
+level. Every other port keeps its function and timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Port
+     - Width
+     - Direction
+     - Clock
+     - Edge
+     - Outside delay
+   * - Top
+     - ``mbist_start``
+     - 1
+     - in
+     - ``clk``
+     - north
+     - 3.25 ns
+   * - Top
+     - ``mbist_done``
+     - 1
+     - out
+     - ``clk``
+     - south
+     - 2.9 ns
+   * - Top
+     - ``mbist_fail``
+     - 5
+     - out
+     - ``clk``
+     - south
+     - 2.9 ns
+   * - Lane
+     - ``mbist_start``
+     - 1
+     - in
+     - ``clk``
+     - north
+     - 4.0 ns
+   * - Lane
+     - ``mbist_done``
+     - 1
+     - out
+     - ``clk``
+     - south
+     - 4.0 ns
+   * - Lane
+     - ``mbist_fail``
+     - 1
+     - out
+     - ``clk``
+     - south
+     - 4.0 ns
+
+``mbist_start`` is 0 in functional operation. Its minimum delays are 0 ns,
+as for the other ports.
+
+Normal test
+~~~~~~~~~~~
+
+You start the test by raising ``mbist_start`` and holding it high. The top's
+start register takes it at the next edge (edge 0). ``mbist_done`` rises
+after exactly 5,643 clocks and stays high while ``mbist_start`` stays high.
+While ``mbist_done`` is high, ``mbist_fail[l]`` is 1 if a macro of lane l
+failed and ``mbist_fail[4]`` is 1 if the statistics macro failed. The
+per-macro flags can then be read by a scan unload, before any reset. A lane
+behaves in the same way on its own ports, with ``mbist_done`` after 5,641
+clocks counted from its own start register.
+
+Once a level's start register has taken a 1, the level takes no functional
+input and sends no word until the next reset. A lane holds ``in_ready`` low
+from its edge 1 on. The top ignores every ``eq`` word presented at its edge
+1 or later, and holds ``dec0_valid`` to ``dec3_valid`` low from its edge 1
+on. When ``mbist_start`` falls, ``mbist_done`` falls one clock later at each
+level, and the flags and ``mbist_fail`` keep their values.
+
+Afterwards you must drop ``mbist_start``, assert ``rst_n`` for at least its
+minimum length and configure the block again as after power-up. The reset
+clears the flags, ``mbist_fail`` and the hold on the function.
+
+Special cases
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - ``mbist_start`` high during reset
+     - Ignored while the reset lasts, because the start register is held
+       at 0. If ``mbist_start`` is still high at the first edge after the
+       level's synchronized reset ends, the start register takes it there
+       and the test starts from that edge as edge 0.
+   * - ``mbist_start`` rising in the first cycle after reset
+     - A normal start.
+   * - Start during traffic
+     - Every word accepted by a lane at or before its edge 1, and every
+       ``eq`` word taken by the top before its edge 1, is lost. Decisions,
+       statistics and status words still due are not sent. The FIFOs,
+       counters, tables and statistics keep what they hold, and the reset
+       that must follow the test clears them.
+   * - ``mbist_start`` falling during the test
+     - The test stops. ``active`` is low one clock after the start register
+       falls, no flag changes after that edge, and ``mbist_done`` stays low.
+       The function stays held off until a reset.
+   * - ``mbist_start`` rising again during the test
+     - After a fall of at least one clock, the new rise restarts the test
+       from access 0 with the flags cleared, and ``mbist_done`` rises 5,643
+       clocks after the new edge 0.
+   * - ``rst_n`` asserted during the test
+     - Every test register clears at once with the level's reset, and the
+       block is in reset as usual. After the reset the function runs
+       normally, and the arrays' test patterns need no clearing.

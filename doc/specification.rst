@@ -1007,3 +1007,303 @@ must feed the derivative's straps at least every 1.7 mm to hold the top's
 and its feed from the straps are the release's: the supply feed check
 counts 9,400 fed crossings over the four lanes, at most 40 um apart, and
 the lane's sign-off measures 0.040% of drop and the top's 0.141% (run 25).
+
+Memory test (release 1.2)
+-------------------------
+
+Release 1.2 adds a memory built-in self-test to the derivative with two
+stage units. It is built as a functional ECO on release 1.1's routed lane
+and top, so releases 1.0 and 1.1 keep their RTL, testbench, constraints,
+flow and layouts (ECO method below). The ECO levels are
+``icf_lane_su2_mbist`` (four copies) and ``mawenzi_icf_su2_mbist``.
+
+Each lane holds one test controller ``u_mbist`` (``icf_mbist``) for its
+four macros and the top holds one for the statistics macro. Every macro of
+a level is tested at the same time on one address sequence. The test runs
+at speed on ``clk`` in ``func`` mode, and it reaches each macro through the
+registers, nets and pins that the function uses. The macros' own BIST
+inputs stay tied inactive, because the macro's internal multiplexer would
+bypass the functional pins and BIST_EN has no timing arc.
+
+Ports
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Port
+     - Width
+     - Direction
+     - Edge
+   * - Top
+     - ``mbist_start``
+     - 1
+     - in
+     - north
+   * - Top
+     - ``mbist_done``
+     - 1
+     - out
+     - south
+   * - Top
+     - ``mbist_fail``
+     - 5
+     - out
+     - south
+   * - Lane
+     - ``mbist_start``
+     - 1
+     - in
+     - north
+   * - Lane
+     - ``mbist_done``
+     - 1
+     - out
+     - south
+   * - Lane
+     - ``mbist_fail``
+     - 1
+     - out
+     - south
+
+The top registers ``mbist_start`` (``u_mbist.start_q``) and drives every
+lane's ``mbist_start`` from that register. Each lane registers its input
+again. Bit l of the top's ``mbist_fail`` is lane l's ``mbist_fail``, and bit
+4 is the statistics macro's flag. The top registers the lanes' ``mbist_done``
+and ``mbist_fail`` before its ports. All these ports are timed in ``func``
+on ``clk``. At the top, ``mbist_start`` takes the ``eq*`` budget (3.25 ns
+outside) and ``mbist_done`` and ``mbist_fail`` take the ``dec*`` budget
+(2.9 ns). At the lane, ``mbist_start`` takes the ``in_valid`` budget
+(4.0 ns) and ``mbist_done`` and ``mbist_fail`` the ``out_valid`` budget
+(4.0 ns). No timing exception covers them.
+
+Algorithm
+~~~~~~~~~
+
+The test runs March C- with two data backgrounds and one concurrent element
+a background, in which port A reads one word while port B writes another in
+the same clock. Every read is checked. Each background takes 2,817 access
+clocks, and the whole test 5,634.
+
+The background word of address ``a`` is ``B(a)``: 0x00000000 for the solid
+background (first), and for the checkerboard background (second)
+0xAAAAAAAA at even and 0x55555555 at odd addresses. Writing 0 writes
+``B(a)`` and writing 1 writes its complement. Reading 0 expects ``B(a)`` and
+reading 1 expects the complement. Within a background, access clock ``j``
+(counted from 0) does the following. Up runs over addresses 0 to 255 and
+down from 255 to 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Element
+     - Access clocks ``j``
+     - Order
+     - Accesses
+   * - M0
+     - 0 to 255
+     - up
+     - write 0 at ``a = j``
+   * - M1
+     - 256 to 767
+     - up
+     - read 0 at even ``j - 256``, then write 1 at the next clock, ``a = (j - 256) / 2``
+   * - M2
+     - 768 to 1279
+     - up
+     - read 1, then write 0, ``a = (j - 768) / 2``
+   * - M3
+     - 1280 to 1791
+     - down
+     - read 0, then write 1, ``a = 255 - (j - 1280) / 2``
+   * - M4
+     - 1792 to 2303
+     - down
+     - read 1, then write 0, ``a = 255 - (j - 1792) / 2``
+   * - M5
+     - 2304 to 2560
+     - up
+     - read 0 at ``a = j - 2304`` on port A and, in the same clock, write 1
+       at ``a - 1`` on port B (no read at ``j`` = 2560, no write at
+       ``j`` = 2304)
+   * - M6
+     - 2561 to 2816
+     - up
+     - read 1 at ``a = j - 2561``, which checks every word that M5 wrote
+
+Divisions round down. A read and a write never address the same word in one
+clock. M5 and M6 replace March C-'s last element, read 0 up, so the test
+keeps March C-'s coverage of address, stuck-at, transition and coupling
+faults and adds the reads that the function makes during a write.
+
+The statistics macro is written with bit 31 low in every word, because its
+data pin 31 is tied low in the function. Its expected words have bit 31 low
+too, so the test finds bit 31 stuck at 1 but not stuck at 0, which the
+function never sees either.
+
+Clock count
+~~~~~~~~~~~
+
+Clock edges are counted from edge 0, at which a level's start register
+first holds 1 after holding 0. At each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After edge
+     - State
+   * - 1
+     - ``active`` high, per-macro flags clear, ``done`` low
+   * - 2 + k
+     - write command of access k in the controller's registers
+   * - 3 + k
+     - read command of access k in the controller's registers
+   * - 5 + k
+     - access k made at the macro's pins
+   * - 6 + k
+     - word of read access k in the read register at the macro's pins
+   * - 7 + k
+     - flag of each macro updated with read access k
+   * - 5640
+     - last flag update, ``active`` low
+   * - 5641
+     - ``done`` high and ``fail`` (OR of the level's flags) final
+
+A lane's edge 0 is the top's edge 1, so the lanes' ``mbist_done`` rises
+after the top's edge 5642. The top's ports ``mbist_done`` and ``mbist_fail``
+are registered once more. ``mbist_done`` is therefore high after exactly
+5,643 clocks, counted from the edge at which the top's start register takes
+the rising ``mbist_start``. At 138.24 MHz that is 40.82 us.
+
+Flags and results
+~~~~~~~~~~~~~~~~~
+
+Each macro has a sticky flag ``u_mbist.flag[m]`` that the controller sets
+when a read word in the macro's read register differs from its expected word
+in any bit. The flags are scan flops, so a scan unload reads them after the
+test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Flag
+     - Macro
+   * - Lane
+     - ``flag[0]``
+     - ``u_su0/u_mem0`` bank A
+   * - Lane
+     - ``flag[1]``
+     - ``u_su0/u_mem0`` bank B
+   * - Lane
+     - ``flag[2]``
+     - ``g_second/u_su1/u_mem1`` bank A
+   * - Lane
+     - ``flag[3]``
+     - ``g_second/u_su1/u_mem1`` bank B
+   * - Top
+     - ``flag[0]``
+     - ``u_stats/u_stats_ram``
+
+A level's ``fail`` register holds the OR of its flags one clock later.
+``done`` stays high while the level's start register holds 1, and falls one
+clock after it falls. The flags and ``fail`` keep their values until the
+next start or a reset.
+
+Test multiplexers
+~~~~~~~~~~~~~~~~~
+
+Test words, addresses and enables enter at registers from which the path
+to the pin registers carries them unchanged, and the pin registers carry
+the test accesses as they carry the function's. No register at a macro pin
+changes, and none of the hold cells on their nets. Each test multiplexer is
+one ``icf_test_mux`` cell, which synthesis keeps as it keeps the clock
+gates, at an existing register's D pin, and it selects the test input while
+``active`` is high. In each stage unit:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Test input
+     - Reason
+   * - ``read_busy``, ``read_stage``, ``read_ctx``
+     - read enable and address
+     - they drive the read pins through the lookup select
+   * - ``pipe_valid[7]``, ``pipe_stage[7]``, ``pipe_ctx[7]``
+     - write enable and address
+     - they move unchanged into the write pin registers
+   * - ``k7_i``, ``k7_q``
+     - word bits 31:16 and 15:0
+     - with a zero gradient ``write_k`` takes ``k7`` unchanged
+   * - ``bd7_new_i``, ``bd7_new_q``, ``pw7``
+     - word bits 31:20, 19:8 and 7:0
+     - they move unchanged into the bank B write registers
+   * - ``f6_i``, ``f6_q``, ``f6_prev_i``, ``f6_prev_q``
+     - zero
+     - the gradient is zero a clock later, so the update is zero
+   * - ``next_valid`` (unit 0)
+     - zero
+     - test reads of stage 8 start nothing in unit 1
+
+The write side is neutralized rather than multiplexed after the update,
+because the write registers take the clamped difference of the coefficient
+and the shifted gradient, a one-clock sum of 12 x 12 products. A multiplexer
+there would copy the whole cone. Bank A and bank B of a pass are written the
+same 32-bit word.
+
+In the statistics unit the read pins are driven from ``read_enable_q`` and
+``read_address_q``, which take the read command. The write enable and
+address take the write command at ``b_update_q`` and ``b_address_q``, one
+register before the pins. The write data enter at ``d_sum_q``, one clock
+later than the address, with ``c_forward_d_q`` held at 1 and ``c_power_q``
+at 0, so that the saturating sum passes ``d_sum_q`` unchanged to the data
+pins.
+
+Each clock gate in front of a read register or a pin register (the stage
+units' pipeline gate and the statistics unit's datapath gate) is also
+enabled by ``active``, because the test runs with ``test_mode`` low and no
+functional access opens them. Every macro enable pin is held low while
+``scan_en`` is high. Nothing in the test depends on ``test_mode`` or
+``scan_en``.
+
+Function during the test
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A level holds off the function while its start register holds 1 or its
+test is active. In a lane ``in_ready``, the scheduler's ``issue_start`` and
+the slicer's ``out_valid`` are held low by multiplexers at their registers'
+D pins. At the top the router's input valid registers ignore the ``eq``
+words and the merge's ``dec*_valid`` registers are held low, so no decision,
+statistics or status word leaves. The capture pipe does not take part.
+
+The arrays and the pipelines hold test patterns afterwards. You must reset
+the block with ``rst_n`` before functional use. After a reset every
+context's clear flag is set and the statistics valid bits are clear, so no
+memory needs to be written first. The outcome at the ports, registers and
+resets is given in the interface description.
+
+ECO method
+~~~~~~~~~~
+
+The change is a patch in ``eco/memory_test/`` (RTL, testbench and the
+constraints of the new ports) that make applies to a copy of the frozen
+sources, and an ECO script that edits release 1.1's routed databases, the
+lane first and then the top. The patched RTL is synthesized as before, and
+that netlist is the reference for equivalence. Registers are matched by name
+with the routed database (the scheduler's by cone, because retiming renames
+them). New registers and registers whose fan-in changed are copied in with
+their fan-in cones, and gates that drive nothing any more are removed. New
+cells are placed beside what they connect to with every unchanged cell held.
+Each new register is clocked from the net that clocks it in the patched
+netlist. Repair, incremental routing, antenna repair, fill and GDS follow
+as one scripted stage with its own database.
+
+The ECO levels have their own build folders, synthesis, views, hand-off and
+top flow configuration. The start databases are built only in release 1.1's
+folders and must equal run 25's byte for byte. Each ECO level's sign-off
+configuration has a [frozen] table that names its start database and keeps
+the outline, every existing pin and the placement of every unchanged cell,
+with a reason for each exception. The outline does not move, and the ECO's
+added area must stay within 1% of the lane core.
