@@ -5,6 +5,7 @@ include tools/gate.mk
 include checks/targets.mk
 include checks/flat_timing.mk
 include checks/worst_paths.mk
+include eco/memory_test/eco.mk
 
 SIGNOFF_JOBS ?= 8
 LANE_CONFIG := signoff/$(LANE_LEVEL).toml
