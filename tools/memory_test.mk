@@ -13,6 +13,12 @@ FROZEN_LANE_NETLIST := $(BUILD)/synth-lane-su2/icf_lane.v
 
 .PHONY: synth-lane-mbist check-synth-lane-mbist
 
+# The patched copy comes from make eco-sources, which rewrites it only when
+# a patch or a frozen source has changed.
+$(MBIST_SRC)/.inputs.sha256: $(wildcard $(PROJECT_DIR)/eco/memory_test/*.patch) $(RTL) $(PROJECT_DIR)/constraints/icf_lane_func.sdc
+	$(MAKE) -f $(PROJECT_DIR)/Makefile eco-sources
+$(MBIST_RTL) $(MBIST_SDC): $(MBIST_SRC)/.inputs.sha256
+
 # Synthesis of the patched lane with two stage units, as the frozen lane's
 synth-lane-mbist: $(MBIST_LANE_NETLIST)
 $(MBIST_LANE_NETLIST): $(MBIST_RTL) $(MBIST_SDC) $(PROJECT_DIR)/tools/synth.tcl $(BUILD)/macros/macros.mk \
@@ -34,3 +40,6 @@ MBIST_CHECK_SYNTH = $(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/check_synthesis
     --mux-source $(MBIST_SRC)/rtl/icf_test_mux.sv --renamed 'u_sched.*' --report $(MBIST_SYNTH)/check.txt
 check-synth-lane-mbist: $(MBIST_LANE_NETLIST) $(FROZEN_LANE_NETLIST)
 	$(MBIST_CHECK_SYNTH)
+
+# ECO stage on the routed lane
+PNR_MBIST_ECO = $(PNR_EXE) -exit $(PROJECT_DIR)/eco/memory_test/lane_eco.tcl
