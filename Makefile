@@ -6,6 +6,7 @@ include checks/targets.mk
 include checks/flat_timing.mk
 include checks/worst_paths.mk
 include eco/memory_test/eco.mk
+include eco/memory_test/lane.mk
 
 SIGNOFF_JOBS ?= 8
 LANE_CONFIG := signoff/$(LANE_LEVEL).toml
