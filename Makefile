@@ -5,6 +5,7 @@ include tools/gate.mk
 include checks/targets.mk
 include checks/flat_timing.mk
 include checks/worst_paths.mk
+include checks/antenna_strict.mk
 include eco/memory_test/eco.mk
 include eco/memory_test/lane.mk
 
