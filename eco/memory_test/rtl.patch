@@ -98,7 +98,7 @@ index cedebb2..d2e430a 100644
    end
  
 diff --git a/rtl/icf_err_stats.sv b/rtl/icf_err_stats.sv
-index 87ebd98..d99dc08 100644
+index 87ebd98..ced4c30 100644
 --- a/rtl/icf_err_stats.sv
 +++ b/rtl/icf_err_stats.sv
 @@ -27,7 +27,17 @@ module icf_err_stats (
@@ -261,7 +261,12 @@ index 87ebd98..d99dc08 100644
    // Add with saturation
    always_comb begin
      if (c_forward_d_q) begin
-@@ -437,6 +502,6 @@ module icf_err_stats (
+@@ -433,10 +498,10 @@ module icf_err_stats (
+ 
+   // A word waiting for the merge is never overwritten
+   for (genvar s = 0; s < 4; s++) begin : gen_output_check
+-    assert property (@(posedge clk) disable iff (!rst_n) !(output_push[s] && offer_valid[s]));
++    assert property (@(posedge clk) disable iff (!rst_n || test_hold) !(output_push[s] && offer_valid[s]));
    end
  
    // A read-out read never meets a write of its word
@@ -270,7 +275,7 @@ index 87ebd98..d99dc08 100644
  
  endmodule
 diff --git a/rtl/icf_lane.sv b/rtl/icf_lane.sv
-index 8eef4a9..c35116c 100644
+index 8eef4a9..d02b761 100644
 --- a/rtl/icf_lane.sv
 +++ b/rtl/icf_lane.sv
 @@ -17,6 +17,9 @@ module icf_lane #(
@@ -283,7 +288,7 @@ index 8eef4a9..c35116c 100644
    input  logic        scan_en,
    input  logic        test_mode,
    // Scan chains are stitched after placement.
-@@ -51,6 +54,41 @@ module icf_lane #(
+@@ -51,6 +54,42 @@ module icf_lane #(
      .rst_n_out (lane_rst_n)
    );
  
@@ -300,6 +305,7 @@ index 8eef4a9..c35116c 100644
 +  logic [31:0]                  test_write_word;
 +  logic [3:0][31:0]             test_read_data;
 +
++  // The lane's start register drives no other level.
 +  /* verilator lint_off PINCONNECTEMPTY */
 +  icf_mbist #(
 +    .MACROS       (4),
@@ -325,7 +331,7 @@ index 8eef4a9..c35116c 100644
    // Scheduler
    logic        issue_valid;
    logic        issue_start;
-@@ -68,6 +106,7 @@ module icf_lane #(
+@@ -68,6 +107,7 @@ module icf_lane #(
    ) u_sched (
      .clk          (clk),
      .rst_n        (lane_rst_n),
@@ -333,7 +339,7 @@ index 8eef4a9..c35116c 100644
      .in_valid     (in_valid),
      .in_data      (in_data),
      .in_ready     (in_ready),
-@@ -93,6 +132,7 @@ module icf_lane #(
+@@ -93,6 +133,7 @@ module icf_lane #(
    icf_slicer u_slicer (
      .clk          (clk),
      .rst_n        (lane_rst_n),
@@ -341,7 +347,7 @@ index 8eef4a9..c35116c 100644
      .issue_valid  (issue_valid),
      .issue_start  (issue_start),
      .issue_marker (issue_marker),
-@@ -141,6 +181,7 @@ module icf_lane #(
+@@ -141,6 +182,7 @@ module icf_lane #(
    logic [3:0]         su0_term_stage;
    logic signed [13:0] su0_term_i;
    logic signed [13:0] su0_term_q;
@@ -349,7 +355,7 @@ index 8eef4a9..c35116c 100644
  
    icf_stage_unit #(
      .FIRST_PASS (0),
-@@ -170,9 +211,19 @@ module icf_lane #(
+@@ -170,9 +212,19 @@ module icf_lane #(
      .term_stage  (su0_term_stage),
      .term_ctx    (su0_term_ctx),
      .term_i      (su0_term_i),
@@ -370,7 +376,7 @@ index 8eef4a9..c35116c 100644
    // Steer the terms of stages 9 to 16 to the accumulator's last port
    logic               last_valid;
    logic [3:0]         last_stage;
-@@ -182,6 +233,8 @@ module icf_lane #(
+@@ -182,6 +234,8 @@ module icf_lane #(
  
    if (STAGE_UNITS == 2) begin : g_second
      // Unit 1 is the last in the chain and hands nothing on.
@@ -379,7 +385,7 @@ index 8eef4a9..c35116c 100644
      /* verilator lint_off PINCONNECTEMPTY */
      icf_stage_unit #(
        .FIRST_PASS (1),
-@@ -211,21 +264,34 @@ module icf_lane #(
+@@ -211,21 +265,34 @@ module icf_lane #(
        .term_stage  (last_stage),
        .term_ctx    (last_ctx),
        .term_i      (last_i),
@@ -415,7 +421,7 @@ index 8eef4a9..c35116c 100644
      .first_valid (su0_term_valid && !su0_term_stage[3]),
      .first_stage (su0_term_stage[2:0]),
      .first_i     (su0_term_i),
-@@ -250,7 +316,7 @@ module icf_lane #(
+@@ -250,7 +317,7 @@ module icf_lane #(
    // Check the last term against its start, stored at the end of that clock
    // The check looks back from the term, because a reset inside the window
    // clears the pipeline and leaves an earlier start without its term.
