@@ -1,7 +1,5 @@
 # Memory test ECO of the derivative lane
 
-include $(PROJECT_DIR)/tools/memory_test.mk
-
 # Start database
 # Release 1.1's routed lane as run 25 signed it off. Its folders are only
 # read here, and the stage stops unless both files are run 25's.
@@ -22,6 +20,8 @@ MBIST_HANDOFF := $(BUILD)/icf_lane_su2_mbist
 MBIST_FLOW_CONFIG := $(PROJECT_DIR)/flow/icf_lane_su2/config.mk
 MBIST_MEMORY_TABLE := $(PROJECT_DIR)/flow/memories_su2.tsv
 
+include $(PROJECT_DIR)/tools/memory_test.mk
+
 # New ports and their edges
 MBIST_PORT_EDGES := mbist_start=north mbist_done=south mbist_fail=south
 
@@ -29,7 +29,7 @@ MBIST_PORT_EDGES := mbist_start=north mbist_done=south mbist_fail=south
 MBIST_THREADS := 8
 MBIST_HOLD_MARGIN := 0.1
 
-.PHONY: eco-lane-mbist check-start-lane-mbist changes-lane-mbist handoff-lane-mbist
+.PHONY: eco-lane-mbist check-start-lane-mbist changes-lane-mbist handoff-lane-mbist check-lane-mbist
 
 eco-lane-mbist: handoff-lane-mbist
 
@@ -84,3 +84,9 @@ $(MBIST_HANDOFF)/final.def $(MBIST_HANDOFF)/final.gds &: $(MBIST_RESULTS)/6_fina
 	mkdir -p $(dir $@)
 	cp $(MBIST_RESULTS)/6_final.def $(MBIST_HANDOFF)/final.def
 	cp $(MBIST_RESULTS)/6_final.gds $(MBIST_HANDOFF)/final.gds
+
+# Outline, pins, placement, unplaced cells, open nets and routing
+# violations of the ECO level against its start
+check-lane-mbist: $(MBIST_HANDOFF)/final.def $(PROJECT_DIR)/eco/memory_test/check_routed.py | check-start-lane-mbist
+	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/check_routed.py --start $(MBIST_START_DEF) --final $< \
+	    --drc $(MBIST_REPORTS)/6_eco_drc.rpt --changes $(MBIST_WORK)/changes.txt --report $(MBIST_WORK)/check.txt
