@@ -490,8 +490,10 @@ Once a level's start register has taken a 1, the level takes no functional
 input and sends no word until the next reset. A lane holds ``in_ready`` low
 from its edge 1 on. The top ignores every ``eq`` word presented at its edge
 1 or later, and holds ``dec0_valid`` to ``dec3_valid`` low from its edge 1
-on. When ``mbist_start`` falls, ``mbist_done`` falls one clock later at each
-level, and the flags and ``mbist_fail`` keep their values.
+on. When a level's start register takes a low ``mbist_start``, the level's
+``mbist_done`` falls one clock later. At the top's port that is two clocks
+after the top's start register, because the port is registered once more.
+The flags and ``mbist_fail`` keep their values.
 
 Afterwards you must drop ``mbist_start``, assert ``rst_n`` for at least its
 minimum length and configure the block again as after power-up. The reset

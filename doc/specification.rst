@@ -1278,7 +1278,11 @@ D pins. At the top the router's input valid registers ignore the ``eq``
 words and the merge's ``dec*_valid`` registers are held low, so no decision,
 statistics or status word leaves. The capture pipe does not take part.
 
-The arrays and the pipelines hold test patterns afterwards. You must reset
+The arrays and the pipelines hold test patterns afterwards. The last reads
+of the test are still in a stage unit's pipeline when ``active`` falls, so
+they write four words of bank A (addresses 252 to 255) with pipeline
+contents in the four clocks after the lane's edge 5641, after every flag is
+final. A stopped test does the same with the reads that it leaves. You must reset
 the block with ``rst_n`` before functional use. After a reset every
 context's clear flag is set and the statistics valid bits are clear, so no
 memory needs to be written first. The outcome at the ports, registers and
