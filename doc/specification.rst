@@ -1280,7 +1280,7 @@ statistics or status word leaves. The capture pipe does not take part.
 
 The arrays and the pipelines hold test patterns afterwards. The last reads
 of the test are still in a stage unit's pipeline when ``active`` falls, so
-they write four words of bank A (addresses 252 to 255) with pipeline
+they write four words (addresses 252 to 255) of each lattice memory with pipeline
 contents in the four clocks after the lane's edge 5641, after every flag is
 final. A stopped test does the same with the reads that it leaves. You must reset
 the block with ``rst_n`` before functional use. After a reset every
