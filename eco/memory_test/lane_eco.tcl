@@ -782,11 +782,19 @@ foreach name $new_flop_names {
     dict set chain_of $name $port
 }
 set after [chains]
+set scan_places {}
 dict for {port order} $after {
     set last [lindex $order end]
     say [format "scan chain from %s: %d flops after, ending on %s" $port [llength $order] [$last getName]]
     if {[tied_input $last]} {
         utl::error FLW 996 "memory test ECO: chain from $port ends on a synchronizer's first stage"
+    }
+    set position 0
+    foreach inst $order {
+        incr position
+        if {[$inst getName] in $new_flop_names} {
+            lappend scan_places [list [$inst getName] $port $position]
+        }
     }
 }
 
@@ -1162,6 +1170,10 @@ set channel [open $::env(ECO_REPORT) w]
 puts $channel [join $report_lines "\n"]
 puts $channel "\nclocking of the new registers: register, leaf net, loads, source"
 foreach item $clock_report {
+    puts $channel "  [join $item { }]"
+}
+puts $channel "\nnew scan flops: register, chain, place counted from its scan input"
+foreach item $scan_places {
     puts $channel "  [join $item { }]"
 }
 puts $channel "\ncells removed"

@@ -515,7 +515,12 @@ class Patch:
         self.say("new endpoints: " + ", ".join("%d %s" % (count, kind) for kind, count in sorted(new_kinds.items())))
         if self.removed_points:
             self.say("endpoints gone: %d, such as %s" % (len(self.removed_points), self.removed_points[0]))
-        self.say("test multiplexers inserted at D pins: %d" % len(self.inserted))
+        by_unit = collections.Counter(unit_of(item[1][0]) for item in self.inserted)
+        self.say("test multiplexers inserted at D pins: %d (%s)" % (len(self.inserted),
+                 ", ".join("%s %d" % (unit, by_unit[unit]) for unit in UNIT_NAMES if by_unit[unit])))
+        for key, routed_point, name, function_pin, test_pin, output, mux in self.inserted:
+            if unit_of(routed_point[0]) not in ("stage unit 0", "stage unit 1"):
+                self.say("  %s/%s <- %s" % (routed_point[0], routed_point[1], name))
         self.say("cones copied in: %d endpoints" % len(self.copies))
         for key, routed_point, new_net in self.copies:
             self.say("  %s %s/%s <- %s" % (key[0], routed_point[0], routed_point[1], new_net))
