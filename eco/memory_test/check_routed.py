@@ -2,6 +2,7 @@
 # Routed ECO level against its start
 
 import argparse
+import hashlib
 import re
 import sys
 
@@ -42,9 +43,9 @@ def read_def(path):
                 design["pins"][name] = (tuple(" ".join(shape) for shape in shapes),
                                         placed.group(0) if placed else None)
             elif section == "NETS":
-                head = text.split("+", 1)[0]
+                head, _, wires = text.partition("+")
                 terms = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
-                design["nets"][name] = (terms, "ROUTED" in text)
+                design["nets"][name] = (terms, "ROUTED" in text, hashlib.sha1(" ".join(wires.split()).encode()).hexdigest())
     return design
 
 
@@ -112,7 +113,7 @@ def main():
     pins = final["pins"]
     unrouted = []
     single = 0
-    for name, (terms, routed) in final["nets"].items():
+    for name, (terms, routed, wires) in final["nets"].items():
         if len(terms) < 2:
             single += 1
             continue
@@ -122,6 +123,15 @@ def main():
           (len(unrouted), len(final["nets"]), single))
     for name in unrouted[:10]:
         lines.append("  " + name)
+
+    # Nets whose wires differ from the start's, which the router may also
+    # change beside the nets that the stage rerouted
+    differ = [name for name, (terms, routed, wires) in start["nets"].items()
+              if name in final["nets"] and final["nets"][name][2] != wires]
+    new_nets = len(set(final["nets"]) - set(start["nets"]))
+    gone_nets = len(set(start["nets"]) - set(final["nets"]))
+    lines.append("info nets: %d start nets with other wires, %d new nets, %d start nets gone" % (len(differ), new_nets, gone_nets))
+    print("check_routed: " + lines[-1])
 
     # Detailed routing violations of the ECO stage
     with open(arguments.drc) as stream:
