@@ -8,8 +8,8 @@ ECO_TEST_FROZEN_BENCH := $(ECO_TEST_BUILD)/bench-frozen
 ECO_TEST_MACROS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # Frozen folders that the copy takes, and the patches in the order applied
-ECO_TEST_TREES := rtl tb model constraints
-ECO_TEST_PATCHES := $(ECO_TEST_DIR)/rtl.patch $(ECO_TEST_DIR)/constraints.patch \
+ECO_TEST_TREES := rtl tb model constraints tests
+ECO_TEST_PATCHES := $(ECO_TEST_DIR)/rtl.patch $(ECO_TEST_DIR)/constraints.patch $(ECO_TEST_DIR)/tests.patch \
     $(if $(wildcard $(PROJECT_DIR)/$(ECO_TEST_DIR)/tb.patch),$(ECO_TEST_DIR)/tb.patch)
 ECO_TEST_MODEL := $(ECO_TEST_DIR)/sg13g2_mux2_1.sv
 
