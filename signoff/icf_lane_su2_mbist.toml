@@ -1,0 +1,116 @@
+include = "signoff/icf_lane_su2_mbist.limits.toml"
+design = "designs/icf_lane_su2_mbist.json"
+
+[files]
+synth = "build/icf_lane_su2_mbist/synth.v"
+def = "build/icf_lane_su2_mbist/final.def"
+gds = "build/icf_lane_su2_mbist/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# Port budgets of the lane, derived from the top's in the specification
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "mbist_start"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "mbist_*"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "in_ready"
+output_ns = [0.0, 4.5]
+
+[[timing.port]]
+name = "in_*"
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "out_*"
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
+[[mode]]
+name = "func"
+sdc = ["build/eco-memory-test/src/constraints/icf_lane_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["build/eco-memory-test/src/constraints/icf_lane_shift.sdc"]
+
+# Lane-level bench on the lane's own ports, built with two stage units
+# because the bench takes the lane's size from the same define
+[[extra_bench]]
+top = "icf_lane_tb"
+files = ["tests/lane/icf_lane_tb.sv"]
+defines = { ICF_STAGE_UNITS = "2" }
+plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4", "+seed=5 +mbist"]
+
+# Scan chains are stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added by the layout flow"
+
+# Reset release through the lane's own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and releases through a two-flop synchronizer"
+
+# Register pairing in the scheduler
+[[retimed]]
+registers = ["u_sched.*"]
+reason = "synthesis rebuilds the narrow FIFO and the settings table of the scheduler, so their registers no longer pair by name; the equivalence checker proves the placed lane equal to the RTL"
+
+# The ECO on release 1.1's routed lane keeps its outline, every pin and
+# every cell that the patch leaves, in place
+[frozen]
+start = "build/icf_lane_su2/final.def"
+keep = ["outline", "pins", "placement"]
+
+# ECO's own targets: the plan's cells, no start cell moved, and the added
+# area within 1% of the lane core (2,076,327 um2) over run 25's 790,347 um2
+[[goal]]
+figure = "cells_added"
+max = 900
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "eco_added_area_um2"
+value = "cell_area_um2 - 790347"
+max = 20763
+
+[[goal]]
+figure = "eco_nets_rerouted"
+value = "nets_rerouted"
