@@ -8,6 +8,7 @@ include checks/worst_paths.mk
 include checks/antenna_strict.mk
 include eco/memory_test/eco.mk
 include eco/memory_test/lane.mk
+include eco/memory_test/top.mk
 
 SIGNOFF_JOBS ?= 8
 LANE_CONFIG := signoff/$(LANE_LEVEL).toml
