@@ -13,11 +13,15 @@ endef
 MBIST_TOP_WORK := $(BUILD)/flow-top-su2-mbist
 MBIST_LANE_SDC_STAMP := $(MBIST_TOP_WORK)/inputs/lane_sdc.sha256
 MBIST_LANE_STAMP := $(MBIST_TOP_WORK)/inputs/lane.sha256
+MBIST_TOP_SOURCES_STAMP := $(MBIST_TOP_WORK)/inputs/top_sources.sha256
 .PHONY: mbist-inputs
 mbist-inputs:
 $(MBIST_LANE_SDC_STAMP): mbist-inputs
 	$(MAKE) -f $(PROJECT_DIR)/Makefile eco-sources
 	$(call content_stamp,$@,$(MBIST_SDC))
+$(MBIST_TOP_SOURCES_STAMP): mbist-inputs
+	$(MAKE) -f $(PROJECT_DIR)/Makefile eco-sources
+	$(call content_stamp,$@,$(MBIST_RTL) $(MBIST_SRC)/constraints/mawenzi_icf_func.sdc)
 $(MBIST_LANE_STAMP): mbist-inputs
 	test -s $(MBIST_RESULTS)/6_final.odb -a -s $(MBIST_HANDOFF)/final.gds || $(MAKE) -f $(PROJECT_DIR)/Makefile eco-lane-mbist
 	$(call content_stamp,$@,$(MBIST_RESULTS)/6_final.odb $(MBIST_HANDOFF)/final.gds)
@@ -50,3 +54,6 @@ check-views-lane-mbist: $(MBIST_LANE_VIEWS)/icf_lane.lef
 	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/check_views.py --lef $< --reference $(MBIST_START_LANE_LEF) \
 	    --lib $(MBIST_LANE_VIEWS)/icf_lane_slow.lib $(MBIST_LANE_VIEWS)/icf_lane_typ.lib $(MBIST_LANE_VIEWS)/icf_lane_fast.lib \
 	    --pins mbist_start mbist_done mbist_fail --arc in_ready --report $(MBIST_LANE_VIEWS)/check.txt
+
+# Patched synthesis of the top
+include $(PROJECT_DIR)/tools/memory_test_top.mk
