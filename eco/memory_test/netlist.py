@@ -1,8 +1,12 @@
 # Flat gate-level netlists and cell functions
 
+import fnmatch
 import re
 
 import numpy as np
+
+# Cells taken as macros, compared at their pins
+MACRO_PATTERNS = ["RM_*"]
 
 
 # Liberty cells
@@ -214,7 +218,7 @@ class Netlist:
 
 
 def is_macro(cell):
-    return cell.name.startswith("RM_")
+    return any(fnmatch.fnmatchcase(cell.name, pattern) for pattern in MACRO_PATTERNS)
 
 
 # Register names without the synthesis suffix

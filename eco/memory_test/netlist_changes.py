@@ -23,11 +23,17 @@ UNIT_NAMES = [name for name, prefix in UNITS] + ["lane glue"]
 DATA_PINS = ("D", "RESET_B", "SET_B")
 
 
+def set_units(pairs, level):
+    global UNITS, UNIT_NAMES
+    UNITS = [tuple(pair.split("=", 1)) for pair in pairs]
+    UNIT_NAMES = [name for name, prefix in UNITS] + ["%s glue" % level]
+
+
 def unit_of(name):
     for unit, prefix in UNITS:
         if name.startswith(prefix):
             return unit
-    return "lane glue"
+    return UNIT_NAMES[-1]
 
 
 def parse_arguments():
@@ -37,10 +43,13 @@ def parse_arguments():
     parser.add_argument("--routed", required=True, help="routed netlist of the start database")
     parser.add_argument("--lib", nargs="+", required=True, help="Liberty files")
     parser.add_argument("--mux", default="*.u_cell", help="instance pattern of the test multiplexers")
+    parser.add_argument("--macro", nargs="*", default=[], help="more cell patterns taken as macros, such as a hardened block")
+    parser.add_argument("--unit", nargs="*", default=[], help="NAME=PREFIX of the units to count by, in place of the lane's")
     parser.add_argument("--scan-out", default="scan_out*", help="scan outputs, which the stitched chains drive")
     parser.add_argument("--port-edge", nargs="*", default=[], help="NAME=EDGE of each new port")
     parser.add_argument("--core", nargs=2, type=float, default=[1125.60, 1844.64], help="core width and height, um")
     parser.add_argument("--planned", nargs=2, type=int, default=[600, 900], help="planned cells a lane")
+    parser.add_argument("--level", default="lane", help="name of the level in the report")
     parser.add_argument("--words", type=int, default=64, help="random words of 64 patterns")
     parser.add_argument("--changes", required=True, help="change list to write")
     parser.add_argument("--report", required=True, help="report to write")
@@ -263,6 +272,13 @@ class Patch:
             return self.new_register_q[driver[0]][driver[1]]
         if driver[0] in self.inserted_outputs:
             return self.inserted_outputs[driver[0]]
+        if nl.is_macro(cell) and driver[0] in self.routed.instances \
+                and driver[1] not in self.routed.instances[driver[0]].pins:
+            output = self.net_name("%s_%s" % (driver[0], driver[1]))
+            self.mapped[key] = output
+            self.connections.append((driver[0], driver[1], output))
+            self.new_macro_pins.append((driver[0], driver[1], output))
+            return output
         constant = self.constant(net)
         if constant is not None:
             return "tie:" + constant
@@ -330,6 +346,7 @@ class Patch:
         self.new_port_nets = {}
         self.inserted = []
         self.copies = []
+        self.new_macro_pins = []
 
         # New ports
         self.new_ports = []
@@ -337,9 +354,10 @@ class Patch:
         for port, direction in patched.ports.items():
             if port in routed.ports:
                 continue
-            if port not in edges:
+            edge = edges.get(port, edges.get(port.split("[")[0]))
+            if edge is None:
                 sys.exit("netlist_changes: no edge given for the new port %s" % port)
-            self.new_ports.append((port, direction, edges[port]))
+            self.new_ports.append((port, direction, edge))
             if direction == "input":
                 self.new_port_nets[port] = self.net_name(port)
 
@@ -406,6 +424,12 @@ class Patch:
                 if pin in cell.clock_pins or pin not in instance.pins:
                     continue
                 self.connect_new(name, pin, self.map_net(instance.pins[pin]))
+
+        # New input pins of the macros that the routed design holds
+        for key, (name, pin, net) in sorted(self.new_points.items()):
+            if key[0] == "macro" and name in routed.instances and pin not in routed.instances[name].pins:
+                self.connect_new(name, pin, self.map_net(net))
+                self.new_macro_pins.append((name, pin, self.map_net(net)))
         self.port_drivers = {}
         for port, direction, edge in self.new_ports:
             if direction == "output":
@@ -525,6 +549,10 @@ class Patch:
         for key, routed_point, new_net in self.copies:
             self.say("  %s %s/%s <- %s" % (key[0], routed_point[0], routed_point[1], new_net))
         self.say("new ports: " + ", ".join("%s (%s, %s)" % item for item in self.new_ports))
+        if self.new_macro_pins:
+            self.say("new macro pins: %d" % len(self.new_macro_pins))
+            for name, pin, net in sorted(self.new_macro_pins):
+                self.say("  %s/%s on %s" % (name, pin, net))
 
         # Cells by unit
         added = collections.Counter()
@@ -547,12 +575,14 @@ class Patch:
         total_added = sum(added.values())
         area = sum(added_area.values()) - sum(removed_area.values())
         core = self.arguments.core[0] * self.arguments.core[1]
-        self.say("%-14s %7d %7d %10.1f %10.1f" % ("lane", total_added, sum(removed.values()),
+        level = self.arguments.level
+        self.say("%-14s %7d %7d %10.1f %10.1f" % (level, total_added, sum(removed.values()),
                                                 sum(added_area.values()), sum(removed_area.values())))
         low, high = self.arguments.planned
-        self.say("cells added %d against the plan's %d to %d a lane%s" %
-                 (total_added, low, high, "" if low <= total_added <= high else " (outside the plan)"))
-        self.say("added area %.1f um2 net, %.3f%% of the lane core of %.1f um2 (limit 1%%)" % (area, 100.0 * area / core, core))
+        planned = "%d" % low if low == high else "%d to %d" % (low, high)
+        self.say("cells added %d against the plan's %s a %s%s" %
+                 (total_added, planned, level, "" if low <= total_added <= high else " (outside the plan)"))
+        self.say("added area %.1f um2 net, %.3f%% of the %s core of %.1f um2 (limit 1%%)" % (area, 100.0 * area / core, level, core))
         self.area_share = area / core
 
     def run(self):
@@ -567,9 +597,13 @@ class Patch:
         with open(self.arguments.report, "w") as stream:
             stream.write("\n".join(self.report) + "\n")
         if self.area_share > 0.01:
-            sys.exit("netlist_changes: the added area passes 1% of the lane core")
+            sys.exit("netlist_changes: the added area passes 1%% of the %s core" % self.arguments.level)
 
 
 if __name__ == "__main__":
     sys.setrecursionlimit(100000)
-    Patch(parse_arguments()).run()
+    arguments = parse_arguments()
+    nl.MACRO_PATTERNS.extend(arguments.macro)
+    if arguments.unit:
+        set_units(arguments.unit, arguments.level)
+    Patch(arguments).run()
