@@ -30,3 +30,6 @@ MBIST_CHECK_TOP_SYNTH = $(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/check_synth
     --mux-source $(MBIST_SRC)/rtl/icf_test_mux.sv --report $(MBIST_TOP_SYNTH)/check.txt
 check-synth-top-mbist: $(MBIST_TOP_NETLIST)
 	$(MBIST_CHECK_TOP_SYNTH)
+
+# ECO stage on the routed top
+PNR_MBIST_TOP_ECO = $(PNR_EXE) -exit $(PROJECT_DIR)/eco/memory_test/top_eco.tcl
