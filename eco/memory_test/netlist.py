@@ -310,17 +310,28 @@ class Simulator:
 
 
 # Random leaf values keyed by name, the same in every netlist
+# Biased words follow the even ones, half of them mostly 0 and half mostly
+# 1, so that a change behind a wide AND or OR shows too.
 class Leaves:
-    def __init__(self, words, seed=1):
+    def __init__(self, words, seed=1, biased_words=0, density=1.0 / 32):
         self.words = words
         self.seed = seed
+        self.biased_words = biased_words
+        self.density = density
         self.values = {}
 
     def __call__(self, key):
         if key not in self.values:
             generator = np.random.default_rng([self.seed, hash_key(key)])
-            self.values[key] = generator.integers(0, 2 ** 63, size=self.words, dtype=np.uint64) * np.uint64(2) \
+            value = generator.integers(0, 2 ** 63, size=self.words, dtype=np.uint64) * np.uint64(2) \
                 + generator.integers(0, 2, size=self.words, dtype=np.uint64)
+            if self.biased_words:
+                half = self.biased_words // 2
+                low = np.packbits(generator.random((half, 64)) < self.density, axis=1).view(">u8").astype(np.uint64).ravel()
+                high = np.packbits(generator.random((self.biased_words - half, 64)) >= self.density,
+                                   axis=1).view(">u8").astype(np.uint64).ravel()
+                value = np.concatenate([value, low, high])
+            self.values[key] = value
         return self.values[key]
 
 

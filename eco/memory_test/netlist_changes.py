@@ -51,6 +51,7 @@ def parse_arguments():
     parser.add_argument("--planned", nargs=2, type=int, default=[600, 900], help="planned cells a lane")
     parser.add_argument("--level", default="lane", help="name of the level in the report")
     parser.add_argument("--words", type=int, default=64, help="random words of 64 patterns")
+    parser.add_argument("--biased-words", type=int, default=0, help="more words of mostly 0 and mostly 1")
     parser.add_argument("--changes", required=True, help="change list to write")
     parser.add_argument("--report", required=True, help="report to write")
     return parser.parse_args()
@@ -63,7 +64,7 @@ class Patch:
         self.frozen = nl.Netlist(arguments.frozen, self.cells)
         self.patched = nl.Netlist(arguments.patched, self.cells)
         self.routed = nl.Netlist(arguments.routed, self.cells)
-        self.size = arguments.words * 64
+        self.size = (arguments.words + arguments.biased_words) * 64
         self.lines = []
         self.report = []
         self.new_cells = {}
@@ -103,10 +104,11 @@ class Patch:
         return key
 
     def simulate(self):
-        self.leaves = nl.Leaves(self.arguments.words)
+        self.leaves = nl.Leaves(self.arguments.words, biased_words=self.arguments.biased_words)
+        words = self.arguments.words + self.arguments.biased_words
         self.simulators = {}
         for label, netlist in (("frozen", self.frozen), ("patched", self.patched), ("routed", self.routed)):
-            self.simulators[label] = nl.Simulator(netlist, self.arguments.words,
+            self.simulators[label] = nl.Simulator(netlist, words,
                                                   lambda key, netlist=netlist: self.leaves(self.leaf_key(netlist, key)))
 
     # Endpoints by kind, each with the net at its pin
