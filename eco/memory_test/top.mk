@@ -55,6 +55,22 @@ check-views-lane-mbist: $(MBIST_LANE_VIEWS)/icf_lane.lef
 	    --lib $(MBIST_LANE_VIEWS)/icf_lane_slow.lib $(MBIST_LANE_VIEWS)/icf_lane_typ.lib $(MBIST_LANE_VIEWS)/icf_lane_fast.lib \
 	    --pins mbist_start mbist_done mbist_fail --arc in_ready --report $(MBIST_LANE_VIEWS)/check.txt
 
+# Folders and settings of the top's ECO level
+MBIST_TOP_VARIANT := mbist
+MBIST_TOP_RESULTS := $(MBIST_TOP_WORK)/results/ihp-sg13g2/mawenzi_icf/$(MBIST_TOP_VARIANT)
+MBIST_TOP_LOGS := $(MBIST_TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/$(MBIST_TOP_VARIANT)
+MBIST_TOP_REPORTS := $(MBIST_TOP_WORK)/reports/ihp-sg13g2/mawenzi_icf/$(MBIST_TOP_VARIANT)
+MBIST_TOP_HANDOFF := $(BUILD)/mawenzi_icf_su2_mbist
+MBIST_TOP_FLOW_CONFIG := $(PROJECT_DIR)/flow/mawenzi_icf_su2_mbist/config.mk
+MBIST_TOP_THREADS := 8
+# The first chains of the top are the lanes' own, and chain 19 runs on the
+# capture clock.
+MBIST_TOP_SCAN_PORTS := scan_in[16] scan_in[17] scan_in[18]
+# As the flow's own settings of the top
+MBIST_TOP_DONT_USE := sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
+    sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8 sg13g2_buf_1
+MBIST_TOP_LAYER_ADJUSTMENTS := Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+
 # Patched synthesis of the top
 include $(PROJECT_DIR)/tools/memory_test_top.mk
 
@@ -91,6 +107,9 @@ MBIST_TOP_UNITS := router=u_router. decoder=u_decoder. merge=u_merge. statistics
 MBIST_TOP_PORT_EDGES := mbist_start=north mbist_done=south mbist_fail=south
 MBIST_TOP_CORE := 4660.32 2313.36
 MBIST_TOP_PLANNED := 300 300
+# The statistics unit's datapath gate takes active into an OR of 16 terms,
+# which even random patterns never tell apart from the frozen gate's.
+MBIST_TOP_BIASED_WORDS := 64
 changes-top-mbist: $(MBIST_TOP_WORK)/changes.txt
 $(MBIST_TOP_WORK)/changes.txt: $(MBIST_TOP_NETLIST) $(MBIST_TOP_WORK)/start.v $(MBIST_LANE_VIEWS)/icf_lane_slow.lib \
     $(PROJECT_DIR)/eco/memory_test/netlist_changes.py $(PROJECT_DIR)/eco/memory_test/netlist.py
@@ -98,24 +117,9 @@ $(MBIST_TOP_WORK)/changes.txt: $(MBIST_TOP_NETLIST) $(MBIST_TOP_WORK)/start.v $(
 	    --patched $(MBIST_TOP_NETLIST) --routed $(MBIST_TOP_WORK)/start.v \
 	    --lib $(SLOW_LIBS) $(MBIST_LANE_VIEWS)/icf_lane_slow.lib --macro icf_lane --level top --unit $(MBIST_TOP_UNITS) \
 	    --core $(MBIST_TOP_CORE) --planned $(MBIST_TOP_PLANNED) --port-edge $(MBIST_TOP_PORT_EDGES) \
+	    --biased-words $(MBIST_TOP_BIASED_WORDS) \
 	    --changes $@.new --report $(MBIST_TOP_WORK)/changes.rpt
 	mv $@.new $@
-
-# Folders and settings of the top's ECO level
-MBIST_TOP_VARIANT := mbist
-MBIST_TOP_RESULTS := $(MBIST_TOP_WORK)/results/ihp-sg13g2/mawenzi_icf/$(MBIST_TOP_VARIANT)
-MBIST_TOP_LOGS := $(MBIST_TOP_WORK)/logs/ihp-sg13g2/mawenzi_icf/$(MBIST_TOP_VARIANT)
-MBIST_TOP_REPORTS := $(MBIST_TOP_WORK)/reports/ihp-sg13g2/mawenzi_icf/$(MBIST_TOP_VARIANT)
-MBIST_TOP_HANDOFF := $(BUILD)/mawenzi_icf_su2_mbist
-MBIST_TOP_FLOW_CONFIG := $(PROJECT_DIR)/flow/mawenzi_icf_su2_mbist/config.mk
-MBIST_TOP_THREADS := 8
-# The first chains of the top are the lanes' own, and chain 19 runs on the
-# capture clock.
-MBIST_TOP_SCAN_PORTS := scan_in[16] scan_in[17] scan_in[18]
-# As the flow's own settings of the top
-MBIST_TOP_DONT_USE := sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
-    sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4 sg13g2_einvn_8 sg13g2_buf_1
-MBIST_TOP_LAYER_ADJUSTMENTS := Metal2 0.5 Metal3 0.3 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 
 .PHONY: eco-top-mbist handoff-top-mbist check-top-mbist
 
