@@ -86,7 +86,13 @@ $(MBIST_HANDOFF)/final.def $(MBIST_HANDOFF)/final.gds &: $(MBIST_RESULTS)/6_fina
 	cp $(MBIST_RESULTS)/6_final.gds $(MBIST_HANDOFF)/final.gds
 
 # Outline, pins, placement, unplaced cells, open nets and routing
-# violations of the ECO level against its start
-check-lane-mbist: $(MBIST_HANDOFF)/final.def $(PROJECT_DIR)/eco/memory_test/check_routed.py | check-start-lane-mbist
+# violations of the ECO level against its start, then its netlist against
+# the patched synthesis at every endpoint and clock pin, on random values
+# with scan_en and test_mode held low. The simulation is a quick guard and
+# no proof, which equiv-lane-mbist gives.
+check-lane-mbist: $(MBIST_HANDOFF)/final.def $(PROJECT_DIR)/eco/memory_test/check_routed.py \
+    $(PROJECT_DIR)/eco/memory_test/compare_netlists.py | check-start-lane-mbist
 	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/check_routed.py --start $(MBIST_START_DEF) --final $< \
 	    --drc $(MBIST_REPORTS)/6_eco_drc.rpt --changes $(MBIST_WORK)/changes.txt --report $(MBIST_WORK)/check.txt
+	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/compare_netlists.py --reference $(MBIST_HANDOFF)/synth.v \
+	    --netlist $(MBIST_RESULTS)/6_final.v --lib $(SLOW_LIBS) --report $(MBIST_WORK)/compare.txt

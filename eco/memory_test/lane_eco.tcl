@@ -211,7 +211,7 @@ foreach change $changes {
                 touch [$bterm getNet]
                 $bterm disconnect
                 if {[string match class:* $new_name]} {
-                    error "memory test ECO: port $pin reconnects to a class"
+                    set new_name [lindex [dict get $classes $new_name] 0]
                 }
                 $bterm connect [must [find_net $new_name] "net $new_name"]
                 touch [$bterm getNet]
