@@ -22,9 +22,11 @@ $(MBIST_LANE_SDC_STAMP): mbist-inputs
 $(MBIST_TOP_SOURCES_STAMP): mbist-inputs
 	$(MAKE) -f $(PROJECT_DIR)/Makefile eco-sources
 	$(call content_stamp,$@,$(MBIST_RTL) $(MBIST_SRC)/constraints/mawenzi_icf_func.sdc)
+# The lane is named by its database and DEF, not its GDS, whose header
+# carries the date of each write.
 $(MBIST_LANE_STAMP): mbist-inputs
 	test -s $(MBIST_RESULTS)/6_final.odb -a -s $(MBIST_HANDOFF)/final.gds || $(MAKE) -f $(PROJECT_DIR)/Makefile eco-lane-mbist
-	$(call content_stamp,$@,$(MBIST_RESULTS)/6_final.odb $(MBIST_HANDOFF)/final.gds)
+	$(call content_stamp,$@,$(MBIST_RESULTS)/6_final.odb $(MBIST_HANDOFF)/final.def)
 
 # Views of the ECO'd lane
 # Each corner is written in a session of its own from the routed ECO level,
