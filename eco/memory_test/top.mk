@@ -168,11 +168,14 @@ $(MBIST_TOP_HANDOFF)/final.def $(MBIST_TOP_HANDOFF)/final.gds &: $(MBIST_TOP_RES
 	cp $(MBIST_TOP_RESULTS)/6_final.gds $(MBIST_TOP_HANDOFF)/final.gds
 
 # Outline, pins, placement, unplaced cells, open nets and routing
-# violations of the ECO level against its start, and the ECO'd lane in the
-# merged GDS with its new pins
+# violations of the ECO level against its start, the ECO'd lane in the
+# merged GDS with its new pins, and every scan flop on one of the 20 chains
 check-top-mbist: $(MBIST_TOP_HANDOFF)/final.def $(PROJECT_DIR)/eco/memory_test/check_routed.py \
     $(PROJECT_DIR)/eco/memory_test/check_merged.py | check-start-top-mbist
 	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/check_routed.py --start $(MBIST_TOP_START_DEF) --final $< \
 	    --drc $(MBIST_TOP_REPORTS)/6_eco_drc.rpt --changes $(MBIST_TOP_WORK)/changes.txt --report $(MBIST_TOP_WORK)/check.txt
 	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/check_merged.py --merged $(MBIST_TOP_HANDOFF)/final.gds \
 	    --lane $(MBIST_HANDOFF)/final.gds --pins mbist_start mbist_done mbist_fail --report $(MBIST_TOP_WORK)/check_merged.txt
+	$(PYTHON_EXE) $(PROJECT_DIR)/tests/gate/scan_chains.py $(MBIST_TOP_RESULTS)/6_final.v --top mawenzi_icf --chains 20 \
+	    --block icf_lane=$(MBIST_RESULTS)/6_final.v:4 --plusargs $(MBIST_TOP_WORK)/chains.args | tee $(MBIST_TOP_WORK)/chains.txt
+	tail -n 1 $(MBIST_TOP_WORK)/chains.txt | grep -qx "scan_chains: mawenzi_icf passes"
