@@ -1149,6 +1149,29 @@ check_placement -verbose
 
 # Report moves, timing and the changed paths
 set moved [moved_cells]
+# Count the cells and area that the stage added and removed, by unit
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / ($dbu * $dbu)}]
+set added_area 0.0
+set by_unit {}
+dict for {name unit} $new_insts {
+    if {$unit eq "resized"} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} continue
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    set added_area [expr {$added_area + $area}]
+    dict incr by_unit $unit
+}
+set removed_area 0.0
+foreach item $removed {
+    set master [$db findMaster [lindex $item 1]]
+    set removed_area [expr {$removed_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+}
+say [format "cells added %d (%s), %.1f um2; removed %d, %.1f um2; net %.1f um2, %.3f%% of the core of %.1f um2" \
+    [tcl::mathop::+ 0 {*}[dict values $by_unit]] [join [lmap {unit count} $by_unit {string cat "$unit $count"}] ", "] \
+    $added_area [llength $removed] $removed_area [expr {$added_area - $removed_area}] \
+    [expr {100.0 * ($added_area - $removed_area) / $core_area}] $core_area]
 say "cells moved: [llength $moved]"
 foreach item [lrange $moved 0 19] {
     say "  moved [lindex $item 0] ([lindex $item 1] -> [lindex $item 2])"
