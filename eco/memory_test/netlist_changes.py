@@ -232,7 +232,7 @@ class Patch:
     def cell_name(self, wanted):
         name = wanted
         count = 1
-        while name in self.used_names:
+        while name in self.used_names or name in self.used_nets:
             name = "%s_eco%d" % (wanted, count)
             count += 1
         self.used_names.add(name)
@@ -241,7 +241,7 @@ class Patch:
     def net_name(self, wanted):
         name = wanted
         count = 1
-        while name in self.used_nets or name in self.new_nets:
+        while name in self.used_nets or name in self.new_nets or name in self.used_names:
             name = "%s_eco%d" % (wanted, count)
             count += 1
         self.new_nets.add(name)
@@ -292,7 +292,8 @@ class Patch:
             return result
         if cell.sequential or cell.clock_gate or nl.is_macro(cell):
             sys.exit("netlist_changes: no routed net carries %s, driven by %s" % (net, driver[0]))
-        name = self.cell_name(instance.name + "_eco" if instance.name in self.routed.instances else instance.name)
+        name = self.cell_name(instance.name + "_eco" if instance.name in self.used_names or instance.name in self.used_nets
+                              else instance.name)
         self.add_cell(name, instance.cell, instance.name)
         self.copied[unit_of(instance.name)] += 1
         output = self.net_name(net if net not in self.used_nets else net + "_eco")
