@@ -43,3 +43,52 @@ check-synth-lane-mbist: $(MBIST_LANE_NETLIST) $(FROZEN_LANE_NETLIST)
 
 # ECO stage on the routed lane
 PNR_MBIST_ECO = $(PNR_EXE) -exit $(PROJECT_DIR)/eco/memory_test/lane_eco.tcl
+
+# Equivalence of the ECO level
+# The patched synthesis is the reference of the routed netlist, and the
+# patched RTL that of the synthesis, which its inner stages guide. Both
+# netlists drive scan_out from the chains or tie it, so the port is left
+# out everywhere, and scan_en and test_mode are held at 0.
+MBIST_EQUIV := $(BUILD)/equiv-lane-su2-mbist
+MBIST_EQUIV_BUDGET ?= 600
+MBIST_ECO_NETLIST := $(MBIST_RESULTS)/6_final.v
+MBIST_EQUIV_LIBS = $(subst ' ','$(comma) ',$(foreach lib,$(SYNTH_CELL_LIB) $(MACRO_SLOW),'$(realpath $(lib))'))
+comma := ,
+
+.PHONY: equiv-lane-mbist
+$(MBIST_EQUIV)/inputs/ref.v: $(MBIST_RTL) $(BUILD)/macros/macros.mk
+	mkdir -p $(dir $@)
+	rm -f $@ $@.boxes
+	$(SYNTH_EXE) ref --top icf_lane -D ICF_STAGE_UNITS=2 --lib $(SYNTH_CELL_LIB) --lib $(MACRO_SLOW) --remove-port scan_out \
+	    --findings $(MBIST_EQUIV)/ref.findings -o $@ $(MBIST_RTL) > $(MBIST_EQUIV)/ref.log 2>&1 \
+	    || { cat $(MBIST_EQUIV)/ref.log; exit 1; }
+	test -s $@ && test -f $@.boxes
+$(MBIST_EQUIV)/inputs/synth.v: $(MBIST_LANE_NETLIST) $(PROJECT_DIR)/tools/equiv/remove_ports.tcl
+	mkdir -p $(dir $@)
+	tclsh $(PROJECT_DIR)/tools/equiv/remove_ports.tcl $< $@ icf_lane scan_out
+	rm -rf $(MBIST_EQUIV)/stages
+	cp -r $(MBIST_SYNTH)/stages $(MBIST_EQUIV)/stages
+$(MBIST_EQUIV)/inputs/net.v: $(MBIST_RESULTS)/6_final.odb $(PROJECT_DIR)/tools/equiv/remove_ports.tcl
+	mkdir -p $(dir $@)
+	tclsh $(PROJECT_DIR)/tools/equiv/remove_ports.tcl $(MBIST_ECO_NETLIST) $@ icf_lane scan_out
+
+# One step: folder, name, reference, netlist, hints line. Only exit 0 is a
+# proof, so the exit code is kept.
+define mbist_equiv_run
+	sed -e "s|@LIBS@|$(MBIST_EQUIV_LIBS)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN@|$(3)|" -e "s|@CANDIDATE@|$(4)|" \
+	    -e "s|@STEP@|$(2)|" -e "s|@HINTS@|$(5)|" -e "s|^budget_wall_s: .*|budget_wall_s: $(MBIST_EQUIV_BUDGET)|" \
+	    $(PROJECT_DIR)/tools/equiv/icf_lane.yaml > $(1)/$(2).yaml
+	grep -qx "budget_wall_s: $(MBIST_EQUIV_BUDGET)" $(1)/$(2).yaml
+	rm -f $(1)/$(2).json $(1)/$(2).log $(1)/$(2).status
+	cd -P $(1) && start=$$(date +%s) && { { $(EQUIV_EXE) --config $(2).yaml 2>&1; echo $$? > $(2).status; } > $(2).run.log; } \
+	    && tail -n 1 $(2).run.log && echo "$(2): checker finished in $$(( $$(date +%s) - start )) s with exit $$(cat $(2).status)"
+endef
+
+equiv-lane-mbist: $(MBIST_EQUIV)/inputs/ref.v $(MBIST_EQUIV)/inputs/synth.v $(MBIST_EQUIV)/inputs/net.v
+	@echo "equiv-lane-mbist: routed ECO netlist against the patched synthesis"
+	$(call mbist_equiv_run,$(MBIST_EQUIV),routed,synth.v,net.v,)
+	@echo "equiv-lane-mbist: patched synthesis against the patched RTL"
+	$(call mbist_equiv_run,$(MBIST_EQUIV),rtl,ref.v,synth.v,hints: ['stages'])
+	test "$$(cat $(MBIST_EQUIV)/routed.status)" = 0 || { echo "equiv-lane-mbist: FAIL, see $(MBIST_EQUIV)/routed.log"; exit 1; }
+	test "$$(cat $(MBIST_EQUIV)/rtl.status)" = 0 || { echo "equiv-lane-mbist: FAIL, see $(MBIST_EQUIV)/rtl.log"; exit 1; }
+	@echo "equiv-lane-mbist: PASS"
