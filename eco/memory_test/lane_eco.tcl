@@ -689,6 +689,31 @@ dict for {port order} $before {
         dict set chain_of [$inst getName] $port
     }
 }
+# Where to cut the hop from a flop's output net to the next scan input or
+# scan port. Walking back from that input, a buffer stays on the new flop's
+# side only while the hop is the one load of its output, so that a net that
+# also feeds the function keeps its driver and is cut at its scan load.
+proc scan_hop {hop q_net} {
+    set net [[lindex $hop 1] getNet]
+    while {$net ne $q_net} {
+        set loads [llength [$net getBTerms]]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                incr loads
+            }
+        }
+        if {$loads != 1 || $driver eq ""} break
+        set master [[[$driver getInst] getMaster] getName]
+        if {![string match sg13g2_buf* $master] && ![string match sg13g2_dlygate* $master]} break
+        set input [lindex [lmap i [[$driver getInst] getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0]
+        set hop [list pin $input]
+        set net [$input getNet]
+    }
+    return $hop
+}
 proc tied_input {inst} {
     set net [[$inst findITerm D] getNet]
     if {$net eq "NULL"} {
@@ -748,35 +773,19 @@ foreach name $new_flop_names {
     }
 
     # The hop that leaves the nearest flop toward the next one
-    set hop ""
     if {$index < [llength $order] - 1} {
-        set following [lindex $order $index+1]
-        set hop [$following findITerm SCD]
-        while {[$hop getNet] ne $q_net} {
-            set driver [lindex [lmap i [[$hop getNet] getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
-            set hop [lindex [lmap i [[$driver getInst] getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0]
-        }
+        set hop [scan_hop [list pin [[lindex $order $index+1] findITerm SCD]] $q_net]
     } else {
         set out_port [$block findBTerm "scan_out\[[string range $port [string first \[ $port]+1 end-1]\]"]
-        set hop [list port $out_port]
-        set net [$out_port getNet]
-        while {$net ne $q_net} {
-            set driver [lindex [lmap i [$net getITerms] {expr {[$i isOutputSignal] ? $i : [continue]}}] 0]
-            set hop [lindex [lmap i [[$driver getInst] getITerms] {expr {[$i isInputSignal] ? $i : [continue]}}] 0]
-            set net [$hop getNet]
-        }
+        set hop [scan_hop [list port $out_port] $q_net]
     }
     set new_q [[$inst findITerm Q] getNet]
     [$inst findITerm SCD] connect $q_net
     touch $q_net
     touch $new_q
-    if {[lindex $hop 0] eq "port"} {
-        [lindex $hop 1] disconnect
-        [lindex $hop 1] connect $new_q
-    } else {
-        $hop disconnect
-        $hop connect $new_q
-    }
+    touch [[lindex $hop 1] getNet]
+    [lindex $hop 1] disconnect
+    [lindex $hop 1] connect $new_q
     set order [linsert $order [expr {$index + 1}] $inst]
     dict set before $port $order
     dict set chain_of $name $port
