@@ -62,22 +62,24 @@ def main():
     parser.add_argument("--hold", nargs="*", default=["scan_en=0", "test_mode=0"], help="inputs held at a value")
     parser.add_argument("--skip-ports", default="scan_out*")
     parser.add_argument("--words", type=int, default=256, help="random words of 64 patterns")
+    parser.add_argument("--biased-words", type=int, default=64, help="more words of mostly 0 and mostly 1")
     parser.add_argument("--report", required=True)
     arguments = parser.parse_args()
 
     cells = nl.read_liberty(arguments.lib)
     reference = nl.Netlist(arguments.reference, cells)
     candidate = nl.Netlist(arguments.netlist, cells)
-    leaves = nl.Leaves(arguments.words, seed=7)
+    words = arguments.words + arguments.biased_words
+    leaves = nl.Leaves(arguments.words, seed=7, biased_words=arguments.biased_words)
     held = dict(item.split("=") for item in arguments.hold)
-    ones = np.full(arguments.words, np.uint64(0xFFFFFFFFFFFFFFFF), dtype=np.uint64)
+    ones = np.full(words, np.uint64(0xFFFFFFFFFFFFFFFF), dtype=np.uint64)
 
     def leaf(key):
         if key[0] == "port" and key[1] in held:
             return ones if held[key[1]] == "1" else np.zeros_like(ones)
         return leaves(key)
 
-    simulators = [nl.Simulator(netlist, arguments.words, leaf) for netlist in (reference, candidate)]
+    simulators = [nl.Simulator(netlist, words, leaf) for netlist in (reference, candidate)]
     points = [endpoints(netlist, arguments.skip_ports) for netlist in (reference, candidate)]
 
     # Simulate both at each endpoint of the reference
@@ -92,7 +94,7 @@ def main():
         if not np.array_equal(values[0], values[1]):
             differ.append(key)
     lines.append("%d endpoints of the reference, %d missing in the netlist, %d extra there, %d differ on %d random patterns"
-                 % (len(points[0]), len(missing), len(extra), len(differ), arguments.words * 64))
+                 % (len(points[0]), len(missing), len(extra), len(differ), words * 64))
     for key in (missing + differ)[:20]:
         lines.append("  %s %s/%s" % key)
 

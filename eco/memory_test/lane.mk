@@ -49,7 +49,7 @@ $(MBIST_WORK)/changes.txt: $(MBIST_LANE_NETLIST) $(FROZEN_LANE_NETLIST) $(MBIST_
     $(PROJECT_DIR)/eco/memory_test/netlist_changes.py $(PROJECT_DIR)/eco/memory_test/netlist.py
 	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/netlist_changes.py --frozen $(FROZEN_LANE_NETLIST) \
 	    --patched $(MBIST_LANE_NETLIST) --routed $(MBIST_WORK)/start.v --lib $(SLOW_LIBS) \
-	    --port-edge $(MBIST_PORT_EDGES) --changes $@.new --report $(MBIST_WORK)/changes.rpt
+	    --port-edge $(MBIST_PORT_EDGES) --biased-words 64 --changes $@.new --report $(MBIST_WORK)/changes.rpt
 	mv $@.new $@
 
 # ECO stage on the routed lane, then the flow's report and GDS in a
