@@ -489,8 +489,9 @@ clocks counted from its own start register.
 Once a level's start register has taken a 1, the level takes no functional
 input and sends no word until the next reset. A lane holds ``in_ready`` low
 from its edge 1 on. The top ignores every ``eq`` word presented at its edge
-1 or later, and holds ``dec0_valid`` to ``dec3_valid`` low from its edge 1
-on. When a level's start register takes a low ``mbist_start``, the level's
+1 or later. It takes no lane word and offers no statistics or status word
+from its edge 1 on, so ``dec0_valid`` to ``dec3_valid`` are low and
+``dec0_data`` to ``dec3_data`` zero from its edge 2 on. When a level's start register takes a low ``mbist_start``, the level's
 ``mbist_done`` falls one clock later. At the top's port that is two clocks
 after the top's start register, because the port is registered once more.
 The flags and ``mbist_fail`` keep their values.

@@ -1275,8 +1275,9 @@ A level holds off the function while its start register holds 1 or its
 test is active. In a lane ``in_ready``, the scheduler's ``issue_start`` and
 the slicer's ``out_valid`` are held low by multiplexers at their registers'
 D pins. At the top the router's input valid registers ignore the ``eq``
-words and the merge's ``dec*_valid`` registers are held low, so no decision,
-statistics or status word leaves. The capture pipe does not take part.
+words, and the merge's lane-word valid registers and the statistics unit's
+offer valid registers are held low, so no decision, statistics or status
+word leaves and the output words stay zero. The capture pipe does not take part.
 
 The arrays and the pipelines hold test patterns afterwards. The last reads
 of the test are still in a stage unit's pipeline when ``active`` falls, so

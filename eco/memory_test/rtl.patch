@@ -98,7 +98,7 @@ index cedebb2..d2e430a 100644
    end
  
 diff --git a/rtl/icf_err_stats.sv b/rtl/icf_err_stats.sv
-index 87ebd98..ced4c30 100644
+index 87ebd98..e4edaea 100644
 --- a/rtl/icf_err_stats.sv
 +++ b/rtl/icf_err_stats.sv
 @@ -27,7 +27,17 @@ module icf_err_stats (
@@ -261,7 +261,32 @@ index 87ebd98..ced4c30 100644
    // Add with saturation
    always_comb begin
      if (c_forward_d_q) begin
-@@ -433,10 +498,10 @@ module icf_err_stats (
+@@ -418,11 +483,23 @@ module icf_err_stats (
+     assign offer_data[s] = word_q;
+   end
+ 
++  // Offer no word while the memory test holds the block
++  logic [3:0] offer_valid_muxed;
++
++  for (genvar s = 0; s < 4; s++) begin : g_offer_mux
++    icf_test_mux u_mux (
++      .function_in (output_push[s] || (offer_valid[s] && !offer_take[s])),
++      .test_in     (1'b0),
++      .select      (test_hold),
++      .out         (offer_valid_muxed[s])
++    );
++  end
++
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       offer_valid <= '0;
+     end else begin
+-      offer_valid <= output_push | (offer_valid & ~offer_take);
++      offer_valid <= offer_valid_muxed;
+     end
+   end
+ 
+@@ -433,10 +510,10 @@ module icf_err_stats (
  
    // A word waiting for the merge is never overwritten
    for (genvar s = 0; s < 4; s++) begin : gen_output_check
@@ -430,7 +455,7 @@ index 8eef4a9..d02b761 100644
      last_valid && last_stage == 4'd15 |-> $past(issue_start, PREDICTION) && last_ctx == $past(issue_ctx, PREDICTION));
    /* verilator lint_on TICKCOUNT */
  
-diff --git b/rtl/icf_mbist.sv b/rtl/icf_mbist.sv
+diff --git a/rtl/icf_mbist.sv b/rtl/icf_mbist.sv
 new file mode 100644
 index 0000000..8cc220b
 --- /dev/null
@@ -699,7 +724,7 @@ index 0000000..8cc220b
 +
 +endmodule
 diff --git a/rtl/icf_out_merge.sv b/rtl/icf_out_merge.sv
-index 152d10e..dbbcf39 100644
+index 152d10e..0ac684f 100644
 --- a/rtl/icf_out_merge.sv
 +++ b/rtl/icf_out_merge.sv
 @@ -3,6 +3,7 @@
@@ -710,34 +735,33 @@ index 152d10e..dbbcf39 100644
  
    // Lane outputs
    input  logic [3:0]       lane_valid,
-@@ -84,6 +85,18 @@ module icf_out_merge (
+@@ -58,12 +59,25 @@ module icf_out_merge (
      end
    end
  
-+  // Send no word while the memory test holds the block
-+  logic [3:0] dec_valid_muxed;
++  // Take no lane word while the memory test holds the block, so that no
++  // decision leaves and the output words stay zero
++  logic [3:0] lane_valid_muxed;
 +
 +  for (genvar l = 0; l < 4; l++) begin : g_valid_mux
 +    icf_test_mux u_mux (
-+      .function_in (decision[l] || offer_valid[l]),
++      .function_in (lane_valid[l]),
 +      .test_in     (1'b0),
 +      .select      (test_hold),
-+      .out         (dec_valid_muxed[l])
++      .out         (lane_valid_muxed[l])
 +    );
 +  end
 +
-   // Fill clocks without a decision from the statistics unit
+   // Register lane outputs at the pins
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -91,7 +104,7 @@ module icf_out_merge (
-       dec_data <= '0;
+       lane_valid_q <= '0;
      end else begin
-       for (int l = 0; l < 4; l++) begin
--        dec_valid[l] <= decision[l] || offer_valid[l];
-+        dec_valid[l] <= dec_valid_muxed[l];
-         if (decision[l]) begin
-           dec_data[l] <= decision_word[l];
-         end else if (offer_valid[l]) begin
+-      lane_valid_q <= lane_valid;
++      lane_valid_q <= lane_valid_muxed;
+     end
+   end
+ 
 diff --git a/rtl/icf_pred_acc.sv b/rtl/icf_pred_acc.sv
 index 5f92fc7..9caa59c 100644
 --- a/rtl/icf_pred_acc.sv
@@ -1037,7 +1061,7 @@ index bc35306..4325d17 100644
      shift7 <= shift6;
    end
  
-diff --git b/rtl/icf_test_mux.sv b/rtl/icf_test_mux.sv
+diff --git a/rtl/icf_test_mux.sv b/rtl/icf_test_mux.sv
 new file mode 100644
 index 0000000..9dd7898
 --- /dev/null
