@@ -96,16 +96,20 @@ reason = "synthesis rebuilds the narrow FIFO and the settings table of the sched
 start = "build/icf_lane_su2/final.def"
 keep = ["outline", "pins", "placement"]
 
-# ECO's own targets: the plan's cells, no start cell moved, and the added
-# area within 1% of the lane core (2,076,327 um2) over run 25's 790,347 um2
+# ECO's own targets. The cells added, with the repair buffers, clock leaves
+# and diodes, and the nets rerouted are recorded; the run record sets the
+# change list's cells against the plan's 600 to 900 cells a lane. No start cell
+# may move.
 [[goal]]
-figure = "cells_added"
-max = 900
+figure = "eco_cells_added"
+value = "cells_added"
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
+# Added area within 1% of the lane core (2,076,327 um2), over the start's
+# 790,347 um2 of cells (run 25)
 [[goal]]
 figure = "eco_added_area_um2"
 value = "cell_area_um2 - 790347"
