@@ -9,6 +9,7 @@ include checks/antenna_strict.mk
 include eco/memory_test/eco.mk
 include eco/memory_test/lane.mk
 include eco/memory_test/top.mk
+include eco/memory_test/bench.mk
 
 SIGNOFF_JOBS ?= 8
 LANE_CONFIG := signoff/$(LANE_LEVEL).toml
