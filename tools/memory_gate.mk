@@ -9,7 +9,7 @@ MEMORY_GATE_TOP ?= $(MBIST_TOP_RESULTS)/$(FINAL).v
 # each fault kind runs on one lane macro and the statistics macro.
 MEMORY_GATE_MACROS := 6 16
 MEMORY_GATE_KINDS := read_data write_data read_address write_address coupling
-MEMORY_GATE_RUNS := memory_pass memory_traffic memory_restart memory_resets wide_phases-first \
+MEMORY_GATE_RUNS := memory_pass memory_traffic memory_starts memory_restart memory_resets wide_phases-first \
     $(foreach kind,$(MEMORY_GATE_KINDS),$(foreach macro,$(MEMORY_GATE_MACROS),faults-$(kind)-$(macro)))
 
 memory_gate_args = $(if $(filter faults-%,$(1)),+test=memory_faults \
