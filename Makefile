@@ -90,7 +90,7 @@ own-checks:
 	exit $$status
 
 # The top's DRC with the kit's extra rules, which its configuration leaves
-# out (signoff/pending, extra_drc_top). The run reads a copy of the top's
+# out, because two of their groups take hours. The run reads a copy of the top's
 # configuration with the extra rules on and a raised patience, which
 # multiplies every time-out of the sign-off command (an hour each). At 8 no
 # group meets its time-out within a working session, which ends at the

@@ -846,11 +846,9 @@ Open items of the derivative
 Open items
 ----------
 
-* Release 1.0's top has not been judged with the kit's extra DRC rules on
-  its released layout; on the layout of run 13 the groups that ended found
-  no marker and the rest did not end (run 15). Release 1.1's top passes
-  them (run 27). The lanes pass them in their own runs, and the tops pass the
-  main rules (runs 25 and 26).
+* None on DRC: release 1.0's top passes the kit's extra rules, every group
+  with no marker (run 28), as release 1.1's does (run 27). The lanes pass
+  them in their own runs, and the tops pass the main rules (runs 25 and 26).
 * Memory test, as above.
 * Antennas across the lanes' edges. The lanes' abstracts carry no antenna
   values, so the sign-off command cannot see the gates behind a lane input

@@ -437,6 +437,28 @@ routable design. A dash means the run did not reach that stage.
      - 0 with the extra rules, every group
      - -
      - -
+   * - 28
+     - cef2431
+     - top
+     - release 1.0's top of run 26: DRC with the kit's extra rules
+     - -
+     - -
+     - -
+     - -
+     - 0 with the extra rules, every group
+     - -
+     - -
+   * - 29
+     - cef2431
+     - top
+     - released tops of runs 25 and 26: strict antenna reading of the merged GDS
+     - -
+     - -
+     - -
+     - -
+     - 0 nets over 200 at either top
+     - -
+     - -
 
 Records
 -------
@@ -468,3 +490,5 @@ Records
 * `25 Release 1.1: the derivative signed off from a clean clone <25_derivative_release.rst>`_
 * `26 Release 1.0 signed off again after the top's fixes <26_release_signoff.rst>`_
 * `27 The derivative top's DRC with the kit's extra rules <27_top_extra_drc_su2.rst>`_
+* `28 Release 1.0's top with the kit's extra DRC rules <28_top_extra_drc_release.rst>`_
+* `29 Strict antenna reading of the released tops <29_strict_antenna_tops.rst>`_

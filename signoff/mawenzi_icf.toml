@@ -6,11 +6,10 @@ synth = "build/mawenzi_icf/synth.v"
 def = "build/mawenzi_icf/final.def"
 gds = "build/mawenzi_icf/final.gds"
 
-# The extra rules run two of their groups flat on one core each. On the
-# two-unit die those two met the time-out of three hours, while the other
-# four groups found no marker and the main rules ended in about twenty
-# minutes. A release of over 10,000 cells leaves the extra rules out too,
-# and the lane passes them in its own run.
+# The extra rules run two of their groups flat on one core each, which take
+# two and a half and three hours on this top with the machine nearly to
+# itself, and pass with every other group. A release of over 10,000 cells
+# leaves the extra rules out too, and the lane passes them in its own run.
 [decks]
 extra_rules = false
 
