@@ -240,3 +240,109 @@ found cases V1 to V4.
        derivative takes the fallback
      - Run 19 (both arrangements placed and globally routed), the sign-off
        worst paths (runs 22 and 25)
+
+Memory test
+-----------
+
+The memory test of release 1.2 was first planned as a change of the frozen
+RTL with the whole derivative laid out again, and reviewed so by a reviewer
+without a part in it, who read the requirements, the plan with its memory
+test, the released RTL and constraints and the macro's models (M1 to M5).
+It then became a functional ECO on release 1.1's routed lane and top, and
+the ECO had a review of its own, from the requirements, the plan, the
+released derivative's flow, configurations and run records and the sign-off
+command's notes on ECOs (E1 to E5). M1 to M5 hold for the ECO as well.
+Runs named with ``memory_`` are those of the patched testbench
+(``make eco-bench`` on the patched RTL, ``make eco-bench-gate`` on the ECO'd
+routed netlists), and ``+mbist`` is the lane-port bench's memory test run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - With no traffic, the stage unit's pipeline gate and the statistics
+       unit's datapath gate never open, so every compare sees a stale word
+     - serious
+     - Each clock gate in front of a read register or a pin register also
+       opens on the test's ``active``
+     - ``memory_pass`` with no traffic before it, on the RTL and the ECO'd
+       netlists, the lane's ``+mbist`` run, and every fault run
+   * - M2
+     - The macro's own BIST multiplexer would leave the functional address,
+       enable and data pin nets untested, and scan does not reach them
+     - serious
+     - The test drives the functional pins through test multiplexers one
+       register before the pin registers; the BIST inputs stay tied
+     - ``memory_faults`` with a stuck bit on a write-data pin net, a read
+       and a write address pin net and the read data of each of the 17
+       macros
+   * - M3
+     - The function reads and writes a macro in the same clock, which March
+       C- never does
+     - serious
+     - One more element a background reads port A and writes port B at
+       another address in the same clock, and the next element checks
+       every word written
+     - ``memory_faults +fault=coupling`` on each macro
+   * - M4
+     - BIST_EN has no timing arc, and its switch could corrupt the last read
+     - serious
+     - Removed with M2: BIST_EN stays tied low
+     - The memory table check and the netlists, which keep every BIST input
+       tied
+   * - M5
+     - Nets from one controller to the BIST clock pins of four macros would
+       miss hold without a layout margin
+     - serious
+     - Removed with M2: no BIST pin is used, and the test reuses the
+       functional pins' registers, nets and hold cells
+     - The hold cells by class of the ECO levels, with the SRAM-pin class
+       against runs 25 and 26
+   * - E1
+     - A new register joined to the nearest clock leaf lands on a gated
+       clock and is never cleared
+     - serious
+     - Each new register is clocked from the net that clocks it in the
+       patched netlist, and its source is checked before routing
+     - The ECO stages' clock-source checks, the ECO levels' comparison with
+       the patched synthesis, equivalence, and the memory test runs on the
+       ECO'd netlists
+   * - E2
+     - A test multiplexer after the write stage's arithmetic copies eight
+       multipliers a unit into the densest part of the lane
+     - serious
+     - Test words enter at the stage-7 coefficient, backward-error and
+       power registers with the forward errors held at zero; each
+       multiplexer is a kept cell at an existing register's D pin
+     - The lane's change list (264 multiplexers inserted, 10 small cones
+       copied, no arithmetic cone), its [frozen] exceptions and the ECO
+       lane's worst paths against run 25
+   * - E3
+     - The ECO's added area fails the lane's 54% utilization band
+     - serious
+     - The outline stays; the ECO's own target bounds the added area at 1%
+       of the lane core
+     - The [frozen] outline item and the lane's ``eco_added_area_um2`` goal
+   * - E4
+     - The ECO shares release 1.1's build folders and lane views, so
+       release 1.1 no longer rebuilds, or the top's GDS merges the old lane
+     - serious
+     - The ECO levels have their own folders, synthesis, views and top
+       flow configuration; the start databases are checked against run 25
+       by checksum
+     - ``make signoff STAGE_UNITS=2`` of release 1.1 from a clean clone,
+       the merged GDS check of the ECO'd top, and its LVS
+   * - E5
+     - The top's ECO leaves the new lane-edge nets without the diodes that
+       the release's flow places before global routing
+     - serious
+     - The top's ECO places the same diodes on every new lane-pin net; the
+       ECO'd lane's abstract states its pins' antenna areas
+     - The strict antenna reading of the ECO'd top's merged GDS, and the
+       sign-off antenna check with the new abstract
