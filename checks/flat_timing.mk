@@ -14,6 +14,12 @@ FLAT_LIBS_slow = $(SLOW_LIBS)
 FLAT_LIBS_fast = $(FAST_LIBS)
 FLAT_LIBS_typ = $(TYP_LIBS)
 
+# Routed levels and constraints that the sessions read. Another build of
+# the same block, such as an ECO level, can be named from the command line.
+FLAT_LANE_RESULTS ?= $(LANE_RESULTS)
+FLAT_TOP_RESULTS ?= $(TOP_ECO_RESULTS)
+FLAT_CONSTRAINTS ?= $(CONSTRAINTS)
+
 # Wire capacitance of each corner against the nominal extraction. Sign-off
 # scales its own extraction by these factors and keeps the resistance, so
 # the flat corners are the same as its corners.
@@ -27,12 +33,12 @@ FLAT_FIGURES := unannotated_drivers constraint_gaps setup_wns_ns setup_violation
 .PHONY: check-flat-timing
 
 # Netlists of the routed levels with their antenna cells
-$(FLAT)/netlist/icf_lane.v: $(LANE_RESULTS)/$(FINAL).odb $(FLAT_SCRIPT)
+$(FLAT)/netlist/icf_lane.v: $(FLAT_LANE_RESULTS)/$(FINAL).odb $(FLAT_SCRIPT)
 	mkdir -p $(dir $@)
 	FLAT_EXPORT_DB=$< FLAT_EXPORT_NETLIST=$@ $(PNR_EXE) -exit $(FLAT_SCRIPT) > $(FLAT)/netlist/icf_lane.log 2>&1 \
 	    || { tail $(FLAT)/netlist/icf_lane.log; exit 1; }
 	test -s $@
-$(FLAT)/netlist/mawenzi_icf.v: $(TOP_ECO_RESULTS)/$(FINAL).odb $(FLAT_SCRIPT)
+$(FLAT)/netlist/mawenzi_icf.v: $(FLAT_TOP_RESULTS)/$(FINAL).odb $(FLAT_SCRIPT)
 	mkdir -p $(dir $@)
 	FLAT_EXPORT_DB=$< FLAT_EXPORT_NETLIST=$@ $(PNR_EXE) -exit $(FLAT_SCRIPT) > $(FLAT)/netlist/mawenzi_icf.log 2>&1 \
 	    || { tail $(FLAT)/netlist/mawenzi_icf.log; exit 1; }
@@ -47,8 +53,8 @@ $(FLAT)/spef/$(1)_$(2).spef: $(3)/$(FINAL).spef
 	    || { echo "check-flat-timing: $$< has no capacitance unit of 1 PF to scale"; exit 1; }
 	mv $$@.part $$@
 endef
-$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_spef,icf_lane,$(corner),$(LANE_RESULTS))))
-$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_spef,mawenzi_icf,$(corner),$(TOP_ECO_RESULTS))))
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_spef,icf_lane,$(corner),$(FLAT_LANE_RESULTS))))
+$(foreach corner,$(FLAT_CORNERS),$(eval $(call flat_spef,mawenzi_icf,$(corner),$(FLAT_TOP_RESULTS))))
 
 # Parasitics that each corner reads. Either level can be pointed at another
 # extraction of the same layout, such as sign-off's, from the command line
@@ -68,7 +74,7 @@ define flat_session
 	env -u FLOW_FREE_TEST_PINS FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBS="$(FLAT_LIBS_$(1))" FLAT_LANES="$(FLAT_LANES)" \
 	    FLAT_LANE_NETLIST=$(FLAT)/netlist/icf_lane.v FLAT_TOP_NETLIST=$(FLAT)/netlist/mawenzi_icf.v \
 	    FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(1)) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) \
-	    FLAT_TOP_SDC=$(CONSTRAINTS)/mawenzi_icf_$(2).sdc FLAT_LANE_SDC=$(CONSTRAINTS)/icf_lane_$(2).sdc \
+	    FLAT_TOP_SDC=$(FLAT_CONSTRAINTS)/mawenzi_icf_$(2).sdc FLAT_LANE_SDC=$(FLAT_CONSTRAINTS)/icf_lane_$(2).sdc \
 	    $(if $(FLAT_GIVEN_SDC),FLAT_GIVEN_SDC=$(FLAT_GIVEN_SDC)) \
 	    FLAT_SKEW_MAX=$(FLAT_SKEW_MAX) FLAT_INSERTION_MAX=$(FLAT_INSERTION_MAX) FLAT_THREADS=$(FLAT_THREADS) \
 	    FLAT_OUT=$(FLAT)/$(2)_$(1) $(PNR_EXE) -exit $(FLAT_SCRIPT) > $(FLAT)/$(2)_$(1)/session.log 2>&1 \
