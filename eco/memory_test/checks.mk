@@ -1,0 +1,85 @@
+# Own checks of the memory test ECO levels
+
+MBIST_CHECK_LOGS := $(BUILD)/checks-su2-mbist
+MBIST_CONSTRAINTS := $(MBIST_SRC)/constraints
+MBIST_LANE_ECO_DB := $(MBIST_RESULTS)/$(FINAL).odb
+MBIST_TOP_ECO_DB := $(MBIST_TOP_RESULTS)/$(FINAL).odb
+
+# The checks read the routed ECO levels as they stand. Their databases have
+# rules that start the ECO again whenever a patched source is rewritten, so
+# a sub-make takes them as up to date with -o, and a missing one fails.
+MBIST_KEEP_LEVELS := -o $(MBIST_LANE_ECO_DB) -o $(MBIST_TOP_ECO_DB)
+MBIST_CHECK_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile STAGE_UNITS=2 $(MBIST_KEEP_LEVELS)
+
+.PHONY: check-flat-timing-mbist
+
+# Flat timing of the ECO'd block
+check-flat-timing-mbist:
+	$(call need_files,$(MBIST_LANE_ECO_DB) $(MBIST_TOP_ECO_DB) $(MBIST_RESULTS)/$(FINAL).spef \
+	    $(MBIST_TOP_RESULTS)/$(FINAL).spef $(MBIST_CONSTRAINTS)/mawenzi_icf_func.sdc)
+	$(MBIST_CHECK_MAKE) check-flat-timing FLAT=$(BUILD)/flat-su2-mbist FLAT_CONSTRAINTS=$(MBIST_CONSTRAINTS) \
+	    FLAT_LANE_RESULTS=$(MBIST_RESULTS) FLAT_TOP_RESULTS=$(MBIST_TOP_RESULTS)
+
+# Hold cells by class
+# Both ECO levels and their start layouts are classified alike, the start
+# with the frozen constraints. The ECO changes no register at a macro pin,
+# so the cells of the memory pin class must be the start's, name for name.
+MBIST_HOLD := $(BUILD)/hold-cells-su2-mbist
+MBIST_START_TOP_BASE := $(BUILD)/flow-top-su2/results/ihp-sg13g2/mawenzi_icf/base
+MBIST_START_LANE_VIEWS := $(BUILD)/icf_lane_su2/views
+# Run 25
+MBIST_START_HOLD_CELLS := icf_lane=376 mawenzi_icf=430
+MBIST_START_MEMORY_HOLD_CELLS := icf_lane=372
+
+.PHONY: check-hold-cells-mbist hold-cells-start-mbist hold-cells-eco-mbist
+
+hold-cells-start-mbist: HOLD_CELLS := $(MBIST_HOLD)/start
+hold-cells-start-mbist:
+	$(call need_files,$(MBIST_START_DB) $(MBIST_START)/4_1_cts.odb $(MBIST_TOP_START_DB) $(MBIST_START_TOP_BASE)/4_1_cts.odb \
+	    $(MBIST_START_TOP_BASE)/$(FINAL).def $(MBIST_START_LANE_VIEWS)/icf_lane_fast.lib)
+	$(call hold_cells,icf_lane,$(MBIST_START),$(MBIST_START),route,,$(FAST_LIBS),$(SLOW_LIBS))
+	$(call hold_cells,mawenzi_icf,$(MBIST_TOP_START),$(MBIST_START_TOP_BASE),eco,route $(MBIST_START_TOP_BASE)/$(FINAL).def,\
+	    $(FAST_LIBS) $(MBIST_START_LANE_VIEWS)/icf_lane_fast.lib,$(SLOW_LIBS) $(MBIST_START_LANE_VIEWS)/icf_lane_slow.lib)
+
+hold-cells-eco-mbist: HOLD_CELLS := $(MBIST_HOLD)/eco
+hold-cells-eco-mbist: CONSTRAINTS := $(MBIST_CONSTRAINTS)
+hold-cells-eco-mbist:
+	$(call need_files,$(MBIST_LANE_ECO_DB) $(MBIST_TOP_ECO_DB) $(MBIST_START_DEF) $(MBIST_TOP_START_DEF) \
+	    $(MBIST_LANE_VIEWS)/icf_lane_fast.lib $(MBIST_CONSTRAINTS)/icf_lane_func.sdc)
+	$(call hold_cells,icf_lane,$(MBIST_RESULTS),$(MBIST_START),mbist,route $(MBIST_START_DEF),$(FAST_LIBS),$(SLOW_LIBS))
+	$(call hold_cells,mawenzi_icf,$(MBIST_TOP_RESULTS),$(MBIST_START_TOP_BASE),mbist,\
+	    route $(MBIST_START_TOP_BASE)/$(FINAL).def eco $(MBIST_TOP_START_DEF),\
+	    $(FAST_LIBS) $(MBIST_LANE_VIEWS)/icf_lane_fast.lib,$(SLOW_LIBS) $(MBIST_LANE_VIEWS)/icf_lane_slow.lib)
+
+# Cells of each class at the start and the ECO level, with those kept,
+# removed and added by name
+check-hold-cells-mbist: hold-cells-start-mbist hold-cells-eco-mbist
+	@failed=0; \
+	for level in icf_lane mawenzi_icf; do \
+	    start=$(MBIST_HOLD)/start/$$level.tsv; eco=$(MBIST_HOLD)/eco/$$level.tsv; \
+	    for file in $$start $$eco; do test -s $$file || { echo "$@: missing $$file"; exit 1; }; done; \
+	    awk -F '\t' -v level=$$level 'FNR == 1 { file++; next } \
+	        { class[$$4] = 1; if (file == 1) { start[$$1] = $$4; count[$$4, 1]++ } else { eco[$$1] = $$4; count[$$4, 2]++ } } \
+	        END { \
+	            printf "%s hold cells by class\n%-6s %7s %7s %7s %7s %7s\n", level, "class", "start", "eco", "kept", "removed", "added"; \
+	            for (name in start) { if (name in eco && eco[name] == start[name]) kept[start[name]]++; else removed[start[name]]++ } \
+	            for (name in eco) if (!(name in start) || start[name] != eco[name]) added[eco[name]]++; \
+	            for (c in class) { printf "%-6s %7d %7d %7d %7d %7d\n", c, count[c, 1], count[c, 2], kept[c], removed[c], added[c]; \
+	                total1 += count[c, 1]; total2 += count[c, 2] } \
+	            printf "%-6s %7d %7d\n", "all", total1, total2; \
+	            printf "figure %s start %d eco %d memory_start %d memory_eco %d memory_kept %d\n", level, total1, total2, \
+	                count["b", 1], count["b", 2], kept["b"] }' $$start $$eco | tee $(MBIST_HOLD)/$$level.txt; \
+	    figures=$$(grep "^figure $$level " $(MBIST_HOLD)/$$level.txt); \
+	    test -n "$$figures" || { echo "$@: $$level lacks its figures"; failed=1; continue; }; \
+	    set -- $$figures; \
+	    for pair in $(MBIST_START_HOLD_CELLS); do \
+	        test "$${pair%%=*}" != $$level -o "$${pair#*=}" = "$$4" || { echo "$@: $$level start has $$4 hold cells, run 25 had $${pair#*=}"; failed=1; }; \
+	    done; \
+	    for pair in $(MBIST_START_MEMORY_HOLD_CELLS); do \
+	        test "$${pair%%=*}" != $$level -o "$${pair#*=}" = "$$8" || { echo "$@: $$level start has $$8 memory pin hold cells, run 25 had $${pair#*=}"; failed=1; }; \
+	    done; \
+	    test "$$8" = "$${10}" -a "$$8" = "$${12}" \
+	        || { echo "$@: $$level memory pin hold cells differ from the start's ($$8 at the start, $${10} now, $${12} kept)"; failed=1; }; \
+	done; \
+	test $$failed = 0 || { echo "$@: FAIL"; exit 1; }; \
+	echo "$@: pass"
