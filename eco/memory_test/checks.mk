@@ -83,3 +83,21 @@ check-hold-cells-mbist: hold-cells-start-mbist hold-cells-eco-mbist
 	done; \
 	test $$failed = 0 || { echo "$@: FAIL"; exit 1; }; \
 	echo "$@: pass"
+
+# Scan shift and reset of the routed ECO netlists
+# The frozen gate benches leave the new input mbist_start open, which
+# leaves in_ready unknown, so the benches come from the patched copy, where
+# they tie it low and check the new outputs after reset.
+MBIST_GATE := $(BUILD)/gate-su2-mbist
+MBIST_GATE_TESTS ?= $(MBIST_SRC)/tests/gate
+MBIST_GATE_SETTINGS = GATE_BUILD=$(MBIST_GATE) GATE_TESTS=$(MBIST_GATE_TESTS) \
+    GATE_LANE_NETLIST=$(MBIST_RESULTS)/$(FINAL).v GATE_TOP_NETLIST=$(MBIST_TOP_RESULTS)/$(FINAL).v
+
+.PHONY: check-scan-shift-mbist check-reset-x-mbist
+
+check-scan-shift-mbist check-reset-x-mbist: eco-sources
+	$(call need_files,$(MBIST_RESULTS)/$(FINAL).v $(MBIST_TOP_RESULTS)/$(FINAL).v)
+	for bench in icf_lane_scan_tb icf_lane_reset_tb mawenzi_icf_scan_tb mawenzi_icf_reset_tb; do \
+	    grep -q "\.mbist_start(1'b0)" $(MBIST_GATE_TESTS)/$$bench.sv || { echo "$@: $$bench leaves mbist_start open"; exit 1; }; \
+	done
+	$(MBIST_CHECK_MAKE) $(@:-mbist=) $(MBIST_GATE_SETTINGS)
