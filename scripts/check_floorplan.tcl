@@ -115,6 +115,60 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
 
+# ECO level against its start layout
+# CHECK_START_DEF names the routed layout that an ECO began from. The
+# outline must then equal the start's, and the area that the ECO adds must
+# stay within CHECK_ADDED_SHARE percent of the lane core, which replaces the
+# utilization band of the synthesized netlist.
+set start_def ""
+if {[info exists ::env(CHECK_START_DEF)] && $::env(CHECK_START_DEF) ne ""} {
+    set start_def $::env(CHECK_START_DEF)
+    if {![file isfile $start_def]} {
+        verdict 0 "missing $start_def"
+        set start_def ""
+    }
+}
+proc start_layout {file} {
+    set db [ord::get_db]
+    set area 0.0
+    set die {}
+    set units 0
+    set listing 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS\s+(\d+)} $line -> units]} {
+        } elseif {[regexp {^DIEAREA\s+(.*);} $line -> box]} {
+            set die [regexp -all -inline {\-?\d+} $box]
+        } elseif {[regexp {^COMPONENTS\s} $line]} {
+            set listing 1
+        } elseif {[regexp {^END COMPONENTS} $line]} {
+            break
+        } elseif {$listing && [regexp {^\s*-\s+\S+\s+(\S+)} $line -> name]} {
+            set master [$db findMaster $name]
+            if {$master ne "NULL" && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+                set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+            }
+        }
+    }
+    close $channel
+    return [list $units $die $area]
+}
+proc check_start {lane_core} {
+    global start_def die dbu used
+    lassign [start_layout $start_def] units start_die start_used
+    set this_die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+    verdict [expr {$units == $dbu && $start_die eq $this_die}] \
+        "outline ($this_die) equal to the start's ($start_die) in $start_def"
+    set share [expr {[info exists ::env(CHECK_ADDED_SHARE)] ? $::env(CHECK_ADDED_SHARE) : 1}]
+    set added [expr {($used - $start_used) / $dbu / $dbu}]
+    set limit [expr {$share / 100.0 * $lane_core}]
+    puts [format "figure added_area_um2 %.1f" $added]
+    puts [format "figure added_share_percent %.3f" [expr {100.0 * $added / $lane_core}]]
+    verdict [expr {$added <= $limit}] \
+        [format "ECO adds %.1f um2 over the start's %.1f um2, %.3f%% of the lane core of %.1f um2, at most %s%%" \
+            $added [expr {$start_used / $dbu / $dbu}] [expr {100.0 * $added / $lane_core}] $lane_core $share]
+}
+
 # Port edges: the side of the die each port's pin touches
 proc port_side {bterm} {
     global die
@@ -459,7 +513,9 @@ if {$level eq "icf_lane"} {
     # scan twin, and the macros. The outline rounds the core up to whole rows,
     # so the figure lies at most one row's share below the target.
     set netlist [stage_input CHECK_NETLIST]
-    if {$netlist ne ""} {
+    if {$start_def ne ""} {
+        check_start [expr {[um [$core dx]] * [um [$core dy]]}]
+    } elseif {$netlist ne ""} {
         set db [ord::get_db]
         set area 0.0
         set count 0
@@ -667,9 +723,21 @@ if {$level eq "icf_lane"} {
         set design ""
         set channel [open $lane_def]
         set listing 0
+        set lane_rows {}
         while {[gets $channel line] >= 0} {
             if {[regexp {^DESIGN\s+(\S+)} $line -> name]} {
                 set design $name
+            } elseif {[regexp {^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)} $line \
+                -> site_name x y across up step_x step_y]} {
+                set site NULL
+                foreach lib [[ord::get_db] getLibs] {
+                    if {$site eq "NULL"} {
+                        set site [$lib findSite $site_name]
+                    }
+                }
+                if {$site ne "NULL"} {
+                    lappend lane_rows [list $x $y [expr {$x + $across * max($step_x, [$site getWidth])}] [expr {$y + $up * [$site getHeight]}]]
+                }
             } elseif {[regexp {^COMPONENTS\s} $line]} {
                 set listing 1
             } elseif {[regexp {^END COMPONENTS} $line]} {
@@ -679,6 +747,20 @@ if {$level eq "icf_lane"} {
             }
         }
         close $channel
+        if {$start_def ne ""} {
+            set lane_core 0.0
+            if {[llength $lane_rows]} {
+                set x1 [tcl::mathfunc::min {*}[lmap row $lane_rows {lindex $row 0}]]
+                set y1 [tcl::mathfunc::min {*}[lmap row $lane_rows {lindex $row 1}]]
+                set x2 [tcl::mathfunc::max {*}[lmap row $lane_rows {lindex $row 2}]]
+                set y2 [tcl::mathfunc::max {*}[lmap row $lane_rows {lindex $row 3}]]
+                set lane_core [expr {[um [expr {$x2 - $x1}]] * [um [expr {$y2 - $y1}]]}]
+            }
+            verdict [expr {$lane_core > 0}] [format "lane core of %.1f um2 from the rows of the lane layout" $lane_core]
+            if {$lane_core > 0} {
+                check_start $lane_core
+            }
+        }
         set total [expr {[llength $partitions] * $inside + [llength $own]}]
         set wanted [expr {$lanes_in_top * $lane_macros + $top_macros}]
         verdict [expr {$design eq "icf_lane"}] "lane layout $lane_def holds design $design"
