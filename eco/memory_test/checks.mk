@@ -9,7 +9,7 @@ MBIST_TOP_ECO_DB := $(MBIST_TOP_RESULTS)/$(FINAL).odb
 # rules that start the ECO again whenever a patched source is rewritten, so
 # a sub-make takes them as up to date with -o, and a missing one fails.
 MBIST_KEEP_LEVELS := -o $(MBIST_LANE_ECO_DB) -o $(MBIST_TOP_ECO_DB)
-MBIST_CHECK_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile STAGE_UNITS=2 $(MBIST_KEEP_LEVELS)
+MBIST_CHECK_FLAGS = --no-print-directory -f $(PROJECT_DIR)/Makefile STAGE_UNITS=2 MEMORY_TABLE=$(MBIST_MEMORY_TABLE) $(MBIST_KEEP_LEVELS)
 
 .PHONY: check-flat-timing-mbist
 
@@ -17,7 +17,7 @@ MBIST_CHECK_MAKE = $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile STAGE
 check-flat-timing-mbist:
 	$(call need_files,$(MBIST_LANE_ECO_DB) $(MBIST_TOP_ECO_DB) $(MBIST_RESULTS)/$(FINAL).spef \
 	    $(MBIST_TOP_RESULTS)/$(FINAL).spef $(MBIST_CONSTRAINTS)/mawenzi_icf_func.sdc)
-	$(MBIST_CHECK_MAKE) check-flat-timing FLAT=$(BUILD)/flat-su2-mbist FLAT_CONSTRAINTS=$(MBIST_CONSTRAINTS) \
+	$(MAKE) $(MBIST_CHECK_FLAGS) check-flat-timing FLAT=$(BUILD)/flat-su2-mbist FLAT_CONSTRAINTS=$(MBIST_CONSTRAINTS) \
 	    FLAT_LANE_RESULTS=$(MBIST_RESULTS) FLAT_TOP_RESULTS=$(MBIST_TOP_RESULTS)
 
 # Hold cells by class
@@ -100,4 +100,24 @@ check-scan-shift-mbist check-reset-x-mbist: eco-sources
 	for bench in icf_lane_scan_tb icf_lane_reset_tb mawenzi_icf_scan_tb mawenzi_icf_reset_tb; do \
 	    grep -q "\.mbist_start(1'b0)" $(MBIST_GATE_TESTS)/$$bench.sv || { echo "$@: $$bench leaves mbist_start open"; exit 1; }; \
 	done
-	$(MBIST_CHECK_MAKE) $(@:-mbist=) $(MBIST_GATE_SETTINGS)
+	$(MAKE) $(MBIST_CHECK_FLAGS) $(@:-mbist=) $(MBIST_GATE_SETTINGS)
+
+# TopMetal2, supply feed, targets and memory table of the ECO levels
+# The targets check holds each level's outline to its start and the added
+# area to 1% of the lane core, because the frozen netlist set the lane's
+# utilization band.
+MBIST_TARGETS := $(BUILD)/targets-su2-mbist
+MBIST_TARGET_SETTINGS = TARGETS_LOGS=$(MBIST_TARGETS) TARGETS_LANE_HANDOFF=$(MBIST_HANDOFF) \
+    TARGETS_TOP_HANDOFF=$(MBIST_TOP_HANDOFF) TARGETS_LANE_VIEWS=$(MBIST_LANE_VIEWS) TARGETS_TOP_CONFIG=$(MBIST_TOP_FLOW_CONFIG) \
+    TARGETS_LANE_START=$(MBIST_START_DEF) TARGETS_TOP_START=$(MBIST_TOP_START_DEF) TARGETS_ADDED_SHARE=1
+
+.PHONY: check-tm2-spacing-mbist check-supply-feed-mbist check-targets-mbist check-memories-mbist
+
+check-tm2-spacing-mbist check-supply-feed-mbist check-targets-mbist:
+	$(MAKE) $(MBIST_CHECK_FLAGS) $(@:-mbist=) $(MBIST_TARGET_SETTINGS)
+
+# The memory table on the patched synthesis of both levels
+check-memories-mbist:
+	$(call need_files,$(MBIST_HANDOFF)/synth.v $(MBIST_TOP_HANDOFF)/synth.v $(RELEASED_MACROS))
+	tclsh $(PROJECT_DIR)/scripts/check_memories.tcl $(RELEASED_MACROS) $(MBIST_MEMORY_TABLE) icf_lane $(MBIST_HANDOFF)/synth.v
+	tclsh $(PROJECT_DIR)/scripts/check_memories.tcl $(RELEASED_MACROS) $(MBIST_MEMORY_TABLE) mawenzi_icf $(MBIST_TOP_HANDOFF)/synth.v
