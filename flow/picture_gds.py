@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("gds")
 parser.add_argument("png")
 parser.add_argument("--width", type=int, default=1600)
+parser.add_argument("--mark", help="file of boxes to mark, one 'x1 y1 x2 y2' in um a line")
 args = parser.parse_args()
 
 # Read the block, whose GDS holds the lanes' own
@@ -54,6 +55,17 @@ draw(top, db.DCplxTrans())
 top.shapes(outlines).insert(box)
 print(f"picture: {counts['cells']} cells and {counts['macros']} macros drawn")
 
+# Mark the boxes given, such as the cells that an ECO added, over the rest
+layers = [(cells, 0x4f9a5a, True), (macros, 0x2f5fb0, True), (outlines, 0x202020, False)]
+if args.mark:
+    marks = layout.layer(1003, 0)
+    with open(args.mark) as stream:
+        for line in stream:
+            x1, y1, x2, y2 = (float(value) for value in line.split())
+            top.shapes(marks).insert(db.DBox(x1, y1, x2, y2))
+    layers.append((marks, 0xd8262e, True))
+    print(f"picture: {top.shapes(marks).size()} boxes marked from {args.mark}")
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
@@ -61,7 +73,7 @@ view.set_config("text-visible", "false")
 index = view.create_layout(True)
 view.cellview(index).layout().assign(layout)
 view.cellview(index).cell = view.cellview(index).layout().top_cell()
-for layer, colour, fill in ((cells, 0x4f9a5a, True), (macros, 0x2f5fb0, True), (outlines, 0x202020, False)):
+for layer, colour, fill in layers:
     properties = lay.LayerPropertiesNode()
     properties.source = f"{layout.get_info(layer).layer}/{layout.get_info(layer).datatype}@{index + 1}"
     properties.frame_color = colour

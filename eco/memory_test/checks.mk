@@ -121,3 +121,17 @@ check-memories-mbist:
 	$(call need_files,$(MBIST_HANDOFF)/synth.v $(MBIST_TOP_HANDOFF)/synth.v $(RELEASED_MACROS))
 	tclsh $(PROJECT_DIR)/scripts/check_memories.tcl $(RELEASED_MACROS) $(MBIST_MEMORY_TABLE) icf_lane $(MBIST_HANDOFF)/synth.v
 	tclsh $(PROJECT_DIR)/scripts/check_memories.tcl $(RELEASED_MACROS) $(MBIST_MEMORY_TABLE) mawenzi_icf $(MBIST_TOP_HANDOFF)/synth.v
+
+# Block picture from the merged GDS with the added cells marked
+MBIST_PICTURE := $(MBIST_TOP_HANDOFF)/mawenzi_icf_block.png
+.PHONY: picture-block-mbist
+picture-block-mbist:
+	$(call need_files,$(MBIST_TOP_HANDOFF)/final.gds $(MBIST_TOP_HANDOFF)/final.def $(MBIST_HANDOFF)/final.def \
+	    $(MBIST_TOP_START_DEF) $(MBIST_START_DEF))
+	mkdir -p $(MBIST_CHECK_LOGS)
+	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/new_cells.py --top-start $(MBIST_TOP_START_DEF) --top $(MBIST_TOP_HANDOFF)/final.def \
+	    --lane-start $(MBIST_START_DEF) --lane $(MBIST_HANDOFF)/final.def --lef $(CELL_LEFS) $(MACRO_LEF) \
+	    --out $(MBIST_CHECK_LOGS)/new_cells.txt
+	$(PYTHON_EXE) $(PROJECT_DIR)/flow/picture_gds.py $(MBIST_TOP_HANDOFF)/final.gds $(MBIST_PICTURE) --width 1600 \
+	    --mark $(MBIST_CHECK_LOGS)/new_cells.txt
+	test -s $(MBIST_PICTURE)
