@@ -518,7 +518,8 @@ Special cases
    * - Start during traffic
      - Every word accepted by a lane at or before its edge 1, and every
        ``eq`` word taken by the top before its edge 1, is lost. Decisions,
-       statistics and status words still due are not sent. The FIFOs,
+       statistics and status words not sent by the top's edge 1 are not
+       sent. The FIFOs,
        counters, tables and statistics keep what they hold, and the reset
        that must follow the test clears them.
    * - ``mbist_start`` falling during the test
