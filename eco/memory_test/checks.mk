@@ -13,12 +13,26 @@ MBIST_CHECK_FLAGS = --no-print-directory -f $(PROJECT_DIR)/Makefile STAGE_UNITS=
 
 .PHONY: check-flat-timing-mbist
 
-# Flat timing of the ECO'd block
+# Flat timing of the ECO'd block, set beside the start's
+MBIST_FLAT := $(BUILD)/flat-su2-mbist
+# Run 25
+MBIST_FLAT_START := setup_ns=0.097 hold_ns=0.056 skew_slow_ns=0.346 skew_typ_ns=0.268 skew_fast_ns=0.215 \
+    insertion_slow_ns=2.159
 check-flat-timing-mbist:
 	$(call need_files,$(MBIST_LANE_ECO_DB) $(MBIST_TOP_ECO_DB) $(MBIST_RESULTS)/$(FINAL).spef \
 	    $(MBIST_TOP_RESULTS)/$(FINAL).spef $(MBIST_CONSTRAINTS)/mawenzi_icf_func.sdc)
-	$(MAKE) $(MBIST_CHECK_FLAGS) check-flat-timing FLAT=$(BUILD)/flat-su2-mbist FLAT_CONSTRAINTS=$(MBIST_CONSTRAINTS) \
-	    FLAT_LANE_RESULTS=$(MBIST_RESULTS) FLAT_TOP_RESULTS=$(MBIST_TOP_RESULTS)
+	rm -f $(MBIST_FLAT)/summary.txt
+	status=0; \
+	$(MAKE) $(MBIST_CHECK_FLAGS) check-flat-timing FLAT=$(MBIST_FLAT) FLAT_CONSTRAINTS=$(MBIST_CONSTRAINTS) \
+	    FLAT_LANE_RESULTS=$(MBIST_RESULTS) FLAT_TOP_RESULTS=$(MBIST_TOP_RESULTS) || status=1; \
+	awk -v start="$(MBIST_FLAT_START)" 'NR == 1 { setup = ""; hold = ""; next } \
+	    { if (setup == "" || $$3 < setup) setup = $$3; if (hold == "" || $$4 < hold) hold = $$4; \
+	      eco["skew_" $$1 "_ns"] = $$7; eco["insertion_" $$1 "_ns"] = $$8 } \
+	    END { eco["setup_ns"] = setup; eco["hold_ns"] = hold; n = split(start, pairs, " "); \
+	        printf "%-18s %8s %8s\n", "figure", "run 25", "ECO"; \
+	        for (i = 1; i <= n; i++) { split(pairs[i], pair, "="); printf "%-18s %8.3f %8.3f\n", pair[1], pair[2], eco[pair[1]] } }' \
+	    $(MBIST_FLAT)/summary.txt | tee $(MBIST_FLAT)/against_start.txt; \
+	exit $$status
 
 # Hold cells by class
 # Both ECO levels and their start layouts are classified alike, the start
@@ -135,3 +149,48 @@ picture-block-mbist:
 	$(PYTHON_EXE) $(PROJECT_DIR)/flow/picture_gds.py $(MBIST_TOP_HANDOFF)/final.gds $(MBIST_PICTURE) --width 1600 \
 	    --mark $(MBIST_CHECK_LOGS)/new_cells.txt
 	test -s $(MBIST_PICTURE)
+
+# Worst paths of both ECO levels from their sign-off runs
+MBIST_WORST_SETTINGS = WORST=$(BUILD)/worst-paths-su2-mbist \
+    WORST_LANE_RUN=$(BUILD)/signoff/icf_lane_su2_mbist WORST_TOP_RUN=$(BUILD)/signoff/mawenzi_icf_su2_mbist
+.PHONY: worst-paths-mbist
+worst-paths-mbist:
+	$(MAKE) $(MBIST_CHECK_FLAGS) worst-paths $(MBIST_WORST_SETTINGS)
+
+# Every own check of the ECO levels, each run after any has failed
+MBIST_OWN_CHECKS := check-flat-timing-mbist check-scan-shift-mbist check-reset-x-mbist check-tm2-spacing-mbist \
+    check-supply-feed-mbist check-targets-mbist check-memories-mbist check-hold-cells-mbist picture-block-mbist
+.PHONY: own-checks-mbist
+own-checks-mbist:
+	status=0; \
+	for check in $(MBIST_OWN_CHECKS); do \
+	    echo "own check: $$check"; \
+	    $(MAKE) --no-print-directory $$check || { echo "own check: $$check FAILED"; status=1; }; \
+	done; \
+	exit $$status
+
+# Sign-off of the ECO levels
+# Release 1.1's layouts that the ECO levels start from are named by file,
+# so that release 1.1's rules remake them only when they are missing or
+# older than their own inputs. Its routed and handoff targets would run its
+# flow again, and the ECO stages stop on any start that is not run 25's.
+# The sub-make is given the derivative's memory table, because this make
+# exports the release's.
+MBIST_START_FILES := $(MBIST_START_DB) $(MBIST_START_DEF) $(MBIST_START_LANE_VIEWS)/icf_lane.lef \
+    $(MBIST_TOP_START_FILL) $(MBIST_TOP_START_DB) $(MBIST_TOP_START_DEF)
+MBIST_SIGNOFF_LOGS := $(BUILD)/signoff-logs-mbist
+MBIST_CONFIGS := signoff/icf_lane_su2_mbist.toml signoff/mawenzi_icf_su2_mbist.toml
+.PHONY: signoff-mbist
+signoff-mbist:
+	mkdir -p $(MBIST_SIGNOFF_LOGS)
+	rm -f $(MBIST_SIGNOFF_LOGS)/failed
+	$(MAKE) -f flow.mk STAGE_UNITS=2 MEMORY_TABLE=$(MBIST_MEMORY_TABLE) $(MBIST_START_FILES)
+	$(MAKE) eco-sources eco-lane-mbist views-lane-mbist eco-top-mbist
+	for config in $(MBIST_CONFIGS); do \
+	    log=$(MBIST_SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
+	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $$log; \
+	    tail -n 1 $$log | grep -q '^SIGNOFF PASS' || { echo "signoff-mbist: $$config is not signed off"; echo $$config >> $(MBIST_SIGNOFF_LOGS)/failed; }; \
+	done
+	$(MAKE) own-checks-mbist || echo own-checks-mbist >> $(MBIST_SIGNOFF_LOGS)/failed
+	$(MAKE) worst-paths-mbist || echo worst-paths-mbist >> $(MBIST_SIGNOFF_LOGS)/failed
+	test ! -s $(MBIST_SIGNOFF_LOGS)/failed || { echo "signoff-mbist: failed: $$(cat $(MBIST_SIGNOFF_LOGS)/failed)"; exit 1; }
