@@ -157,8 +157,23 @@ MBIST_WORST_SETTINGS = WORST=$(BUILD)/worst-paths-su2-mbist \
 worst-paths-mbist:
 	$(MAKE) $(MBIST_CHECK_FLAGS) worst-paths $(MBIST_WORST_SETTINGS)
 
+# Levels built on one another
+# The lane's views must come from the routed lane as it stands, and the
+# top's ECO must have read those views, or the checks would mix two lanes.
+.PHONY: check-levels-mbist
+check-levels-mbist:
+	$(call need_files,$(MBIST_LANE_ECO_DB) $(MBIST_HANDOFF)/final.def $(MBIST_LANE_VIEWS)/source.sha256 \
+	    $(MBIST_LANE_VIEWS)/icf_lane.lef $(MBIST_TOP_WORK)/icf_lane_mbist.lef)
+	mkdir -p $(MBIST_CHECK_LOGS)
+	sha256sum $(MBIST_LANE_ECO_DB) $(MBIST_HANDOFF)/final.def > $(MBIST_CHECK_LOGS)/lane.sha256
+	cmp -s $(MBIST_CHECK_LOGS)/lane.sha256 $(MBIST_LANE_VIEWS)/source.sha256 \
+	    || { echo "$@: the lane's views were written from another lane layout"; diff $(MBIST_LANE_VIEWS)/source.sha256 $(MBIST_CHECK_LOGS)/lane.sha256; exit 1; }
+	cmp -s $(MBIST_TOP_WORK)/icf_lane_mbist.lef $(MBIST_LANE_VIEWS)/icf_lane.lef \
+	    || { echo "$@: the top's ECO read another lane abstract"; exit 1; }
+	@echo "$@: the lane's views and the top's ECO follow the routed lane"
+
 # Every own check of the ECO levels, each run after any has failed
-MBIST_OWN_CHECKS := check-flat-timing-mbist check-scan-shift-mbist check-reset-x-mbist check-tm2-spacing-mbist \
+MBIST_OWN_CHECKS := check-levels-mbist check-flat-timing-mbist check-scan-shift-mbist check-reset-x-mbist check-tm2-spacing-mbist \
     check-supply-feed-mbist check-targets-mbist check-memories-mbist check-hold-cells-mbist picture-block-mbist
 .PHONY: own-checks-mbist
 own-checks-mbist:
