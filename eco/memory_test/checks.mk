@@ -8,6 +8,8 @@ MBIST_TOP_ECO_DB := $(MBIST_TOP_RESULTS)/$(FINAL).odb
 # The checks read the routed ECO levels as they stand. Their databases have
 # rules that start the ECO again whenever a patched source is rewritten, so
 # a sub-make takes them as up to date with -o, and a missing one fails.
+# Nothing made from them can then follow them by date, so the flat check
+# writes its netlists again on every run.
 MBIST_KEEP_LEVELS := -o $(MBIST_LANE_ECO_DB) -o $(MBIST_TOP_ECO_DB)
 MBIST_CHECK_FLAGS = --no-print-directory -f $(PROJECT_DIR)/Makefile STAGE_UNITS=2 MEMORY_TABLE=$(MBIST_MEMORY_TABLE) $(MBIST_KEEP_LEVELS)
 
@@ -21,7 +23,7 @@ MBIST_FLAT_START := setup_ns=0.097 hold_ns=0.056 skew_slow_ns=0.346 skew_typ_ns=
 check-flat-timing-mbist:
 	$(call need_files,$(MBIST_LANE_ECO_DB) $(MBIST_TOP_ECO_DB) $(MBIST_RESULTS)/$(FINAL).spef \
 	    $(MBIST_TOP_RESULTS)/$(FINAL).spef $(MBIST_CONSTRAINTS)/mawenzi_icf_func.sdc)
-	rm -f $(MBIST_FLAT)/summary.txt
+	rm -f $(MBIST_FLAT)/summary.txt $(MBIST_FLAT)/netlist/icf_lane.v $(MBIST_FLAT)/netlist/mawenzi_icf.v
 	status=0; \
 	$(MAKE) $(MBIST_CHECK_FLAGS) check-flat-timing FLAT=$(MBIST_FLAT) FLAT_CONSTRAINTS=$(MBIST_CONSTRAINTS) \
 	    FLAT_LANE_RESULTS=$(MBIST_RESULTS) FLAT_TOP_RESULTS=$(MBIST_TOP_RESULTS) || status=1; \
