@@ -402,9 +402,12 @@ class Patch:
             self.connect_new(name, "S", self.map_net(source.pins["S"]))
             self.reconnections.append((register, pin, old_net, output))
 
+        # Gated macro enables at their routed drivers
+        self.gate_enables()
+
         # Cones copied in for the other changed endpoints
         for key, (point, frozen_point, routed_point) in sorted(self.changed.items()):
-            if any(item[0] == key for item in self.inserted):
+            if any(item[0] == key for item in self.inserted) or key in self.gated_points:
                 continue
             if routed_point is None:
                 sys.exit("netlist_changes: %s has no routed endpoint" % (key,))
@@ -442,6 +445,128 @@ class Patch:
         self.clocks = {}
         for name in self.new_registers:
             self.clocks[name] = self.clock_source(patched, name)
+
+    # A changed macro enable whose patched gate takes the frozen enable and
+    # one more input gets a gate at the routed branch toward its pins, so
+    # that the routed buffers and hold cells between there and the pins stay.
+    # The gate goes where the last net shared with other logic leaves toward
+    # the pins, and takes over the loads that lead only to them.
+    def gate_enables(self):
+        self.gated_points = set()
+        self.gates = []
+        groups = collections.defaultdict(list)
+        for key, (point, frozen_point, routed_point) in sorted(self.changed.items()):
+            if key[0] != "macro" or routed_point is None or any(item[0] == key for item in self.inserted):
+                continue
+            if not np.array_equal(self.value("routed", routed_point[2]), self.value("frozen", frozen_point[2])):
+                continue
+            net, driver = self.source(point[2])
+            if driver is None or driver[0] == "port":
+                continue
+            instance = self.patched.instances[driver[0]]
+            cell = self.cells[instance.cell]
+            inputs = [pin for pin in cell.inputs if pin in instance.pins]
+            if len(inputs) != 2:
+                continue
+            old_value = self.value("frozen", frozen_point[2])
+            others = [pin for pin in inputs
+                      if not np.array_equal(self.value("patched", instance.pins[pin]), old_value)
+                      and not np.array_equal(self.value("patched", instance.pins[pin]), ~old_value)]
+            if len(others) != 1:
+                continue
+            groups[net].append((key, routed_point, instance.pins[others[0]]))
+        for net, members in sorted(groups.items()):
+            self.gate_enable(net, members)
+
+    def gate_enable(self, patched_net, members):
+        routed = self.routed
+        pins = {(routed_point[0], routed_point[1]) for key, routed_point, gating in members}
+        exclusive = {}
+
+        def passes(instance):
+            cell = routed.cell(instance)
+            return cell.is_buffer or cell.is_inverter
+
+        def output_of(instance):
+            cell = routed.cell(instance)
+            return routed.instances[instance].pins[list(cell.outputs)[0]]
+
+        def only_to_pins(net):
+            if net not in exclusive:
+                exclusive[net] = False
+                loads = routed.loads.get(net, [])
+                exclusive[net] = bool(loads) and all(
+                    load in pins or (load[0] in routed.instances and passes(load[0]) and only_to_pins(output_of(load[0])))
+                    for load in loads)
+            return exclusive[net]
+
+        def parity(load):
+            if load in pins:
+                return {0}
+            inverted = 1 if routed.cell(load[0]).is_inverter else 0
+            below = set()
+            for item in routed.loads.get(output_of(load[0]), []):
+                below |= parity(item)
+            return {value ^ inverted for value in below}
+
+        # Branch nets and the loads that move to the gate
+        moves = collections.defaultdict(set)
+        for key, routed_point, gating in members:
+            net = routed_point[2]
+            while only_to_pins(net):
+                driver = routed.drivers.get(net)
+                if driver is None or driver[0] == "port" or not passes(driver[0]):
+                    break
+                net = routed.instances[driver[0]].pins[routed.cell(driver[0]).inputs[0]]
+            for load in routed.loads.get(net, []):
+                if load in pins or (load[0] in routed.instances and passes(load[0]) and only_to_pins(output_of(load[0]))):
+                    moves[net].add(load)
+        target = self.value("patched", patched_net)
+        gating = members[0][2]
+        plans = []
+        for branch, loads in sorted(moves.items()):
+            by_parity = collections.defaultdict(list)
+            for load in sorted(loads):
+                found = parity(load)
+                if len(found) != 1:
+                    return
+                by_parity[found.pop()].append(load)
+            for inverted, group in sorted(by_parity.items()):
+                wanted = ~target if inverted else target
+                choice = self.two_input_gate(self.value("routed", branch), self.value("patched", gating), wanted)
+                if choice is None:
+                    return
+                plans.append((branch, group, choice))
+        for branch, group, (master, branch_pin, gating_pin, output_pin) in plans:
+            origin = self.patched.drivers[patched_net][0]
+            name = self.cell_name(origin + "_gate")
+            self.add_cell(name, master, origin)
+            output = self.net_name(name + "_net")
+            self.connections.append((name, output_pin, output))
+            self.connections.append((name, branch_pin, branch))
+            self.connect_new(name, gating_pin, self.map_net(gating))
+            for load in group:
+                self.reconnections.append((load[0], load[1], branch, output))
+            self.gates.append((name, master, branch, group))
+        for key, routed_point, gating in members:
+            self.gated_points.add(key)
+
+    # Gate of two inputs that gives the wanted value from the branch and the
+    # gating input
+    def two_input_gate(self, branch_value, gating_value, wanted):
+        simulator = self.simulators["routed"]
+        for master in ("sg13g2_nor2b_1", "sg13g2_and2_1", "sg13g2_or2_1", "sg13g2_nor2_1",
+                       "sg13g2_nand2_1", "sg13g2_nand2b_1"):
+            cell = self.cells.get(master)
+            if cell is None or len(cell.inputs) != 2 or len(cell.outputs) != 1:
+                continue
+            output_pin = list(cell.outputs)[0]
+            function = simulator.function(cell, output_pin)
+            for branch_pin, gating_pin in (cell.inputs, cell.inputs[::-1]):
+                value = function({branch_pin: branch_value, gating_pin: gating_value})
+                if np.array_equal(value, wanted):
+                    return master, branch_pin, gating_pin, output_pin
+        return None
 
     def clock_source(self, netlist, name):
         instance = netlist.instances[name]
@@ -548,6 +673,9 @@ class Patch:
         for key, routed_point, name, function_pin, test_pin, output, mux in self.inserted:
             if unit_of(routed_point[0]) not in ("stage unit 0", "stage unit 1"):
                 self.say("  %s/%s <- %s" % (routed_point[0], routed_point[1], name))
+        self.say("macro enables gated at their routed branch: %d endpoints, %d gates" % (len(self.gated_points), len(self.gates)))
+        for name, master, branch, group in self.gates:
+            self.say("  %s (%s) on %s, ahead of %s" % (name, master, branch, ", ".join("%s/%s" % load for load in group)))
         self.say("cones copied in: %d endpoints" % len(self.copies))
         for key, routed_point, new_net in self.copies:
             self.say("  %s %s/%s <- %s" % (key[0], routed_point[0], routed_point[1], new_net))
