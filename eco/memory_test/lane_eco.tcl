@@ -1016,8 +1016,42 @@ report_checks -path_delay max -corner slow -fields {slew cap input_pins fanout}
 # then legalized with every other cell held.
 set repaired {}
 set resized {}
+# Nets from the macros' input pins back to their registers, through every
+# cell of the start, are held out of repair even where the change list
+# touches them, because a buffer there would add a hold cell at a macro pin.
+proc macro_pin_nets {} {
+    global block new_insts
+    set found {}
+    set pending {}
+    foreach inst [$block getInsts] {
+        if {![string match RM_* [[$inst getMaster] getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                lappend pending [$iterm getNet]
+            }
+        }
+    }
+    for {set index 0} {$index < [llength $pending]} {incr index} {
+        set net [lindex $pending $index]
+        if {[dict exists $found [$net getName]]} continue
+        dict set found [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[dict exists $new_insts [$driver getName]] || [[$driver getMaster] isBlock] || [$driver findITerm CLK] ne "NULL"} continue
+            foreach input [$driver getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "SIGNAL"} {
+                    lappend pending [$input getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
 proc repair {label commands} {
     global block new_insts touched repaired resized start_places
+    set frozen [macro_pin_nets]
+    set kept 0
     set held_cells {}
     set masters {}
     foreach inst [$block getInsts] {
@@ -1029,10 +1063,16 @@ proc repair {label commands} {
     }
     set held_nets {}
     foreach net [$block getNets] {
-        if {[dict exists $touched [$net getName]] || [$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+        set name [$net getName]
+        if {[$net isDoNotTouch] || [$net getSigType] ne "SIGNAL"} continue
+        if {[dict exists $touched $name]} {
+            if {![dict exists $frozen $name]} continue
+            incr kept
+        }
         $net setDoNotTouch 1
         lappend held_nets $net
     }
+    say "repair on $label: [dict size $frozen] nets at the macros' input pins held, $kept of them touched by the change"
 
     global_route -start_incremental
     set held [hold_others $new_insts]
