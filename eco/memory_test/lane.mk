@@ -61,7 +61,7 @@ $(MBIST_RESULTS)/6_1_fill.odb: $(MBIST_WORK)/changes.txt $(MBIST_SDC) $(PROJECT_
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_FREE_TEST_PINS=1 ECO_THREADS=$(MBIST_THREADS) ECO_DB=$(MBIST_START_DB) \
 	    ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_SDC=$(MBIST_SDC) \
 	    ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_LAYER_RC=$(PROJECT_DIR)/flow/layer_rc.tcl \
-	    ECO_CHANGES=$(MBIST_WORK)/changes.txt ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN=$(MBIST_HOLD_MARGIN) \
+	    ECO_CHANGES=$(MBIST_WORK)/changes.txt ECO_CLOCK_REACH=150 ECO_CLOCK_TOLERANCE=0.08 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN=$(MBIST_HOLD_MARGIN) \
 	    ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_DRC=$(MBIST_REPORTS)/6_eco_drc.rpt \
 	    ECO_SPEF=$(MBIST_RESULTS)/6_eco.spef ECO_REPORT=$(MBIST_WORK)/eco.rpt ECO_OUT=$@.new \
 	    ECO_OUT_SDC=$(MBIST_RESULTS)/6_1_fill.sdc ECO_OUT_DEF=$(MBIST_RESULTS)/6_eco.def \
