@@ -41,24 +41,26 @@
       "build/eco-memory-test/src/model/icf_model_pkg.sv",
       "build/eco-memory-test/src/tb/icf_stimulus_pkg.sv",
       "build/eco-memory-test/src/tb/icf_scoreboard_pkg.sv",
+      "build/eco-memory-test/src/tb/icf_memory_pkg.sv",
       "build/eco-memory-test/src/tb/mawenzi_icf_tb.sv"
     ],
     "inc": [],
     "defines": {
-      "ICF_STAGE_UNITS": "2"
+      "ICF_STAGE_UNITS": "2",
+      "ICF_MEMORY_PORTS_ONLY": "1"
     },
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=wide_phases",
+      "+test=wide_phases +memory_first",
       "+test=wide_late +seed=2",
-      "+test=wide_narrow",
+      "+test=wide_narrow +memory_first=stop",
       "+test=handover",
       "+test=workload",
       "+test=config",
       "+test=stats",
       "+test=overflow +saturate=65600",
-      "+test=resets",
+      "+test=resets +memory_first=reset",
       "+test=reset_min +seed=3",
       "+test=test_mode",
       "+test=order"
