@@ -423,8 +423,10 @@ straight through.
 Memory test
 -----------
 
-The block offers no memory test of its own. The 17 SRAM macros' BIST ports
-are tied inactive in the SRAM wrapper, and no port of the block reaches
+Releases 1.0 and 1.1 offer no memory test of their own. Release 1.2, still
+in progress, adds one to the derivative (Memory test of release 1.2, at the
+end of these notes). The 17 SRAM macros' BIST ports are tied inactive in the
+SRAM wrapper, and no port of the block reaches
 them. Every read register at a macro's outputs, and every register whose logic
 drives a macro's address, data and enable pins, is a scan flop, but scan
 cannot write or read the arrays. The logic and nets between those registers
@@ -843,19 +845,125 @@ Open items of the derivative
   no marker (run 27), and the lanes pass them in their own run (run 25).
 * Memory test, supply feed and the own checks' limits, as for the release.
 
+Memory test of release 1.2
+--------------------------
+
+Release 1.2 is the derivative with the memory test of the specification
+(Memory test), built as an ECO on release 1.1's routed levels, as the
+levels ``icf_lane_su2_mbist`` and ``mawenzi_icf_su2_mbist``. It is not
+released yet: the figures below are those of the first pass (run 30), whose
+levels the sign-off command has not judged. Everything else in the
+derivative's sections holds for it, and no pin of release 1.1 moves.
+
+The test runs at speed on ``clk`` in ``func`` mode, with ``scan_en`` and
+``test_mode`` low. It writes and reads each of the 17 macros through its
+functional pins, with March C- on a solid and a checkerboard background
+and a concurrent element in which port A reads while port B writes, and it
+takes exactly 5,643 clocks from the top's start register to
+``mbist_done``, 40.82 us at 138.24 MHz.
+
+A tester applies this sequence:
+
+#. Reset the block and keep ``scan_en`` and ``test_mode`` low.
+#. Raise ``mbist_start`` and hold it high.
+#. Wait at least 5,643 clocks, or until ``mbist_done`` is high.
+#. Read ``mbist_fail``: bit l is lane l's, bit 4 the statistics macro's.
+#. To find the failing macro, unload the scan chains before any reset
+   (``scan_en`` and ``test_mode`` high), and read the flags below.
+#. Drop ``mbist_start``, reset the block and configure it again.
+
+The new pins are on Metal4, placed at free places of their edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Edge
+     - x (um)
+   * - ``mbist_start``
+     - north
+     - 2347.20
+   * - ``mbist_done``
+     - south
+     - 1709.76
+   * - ``mbist_fail[0]`` to ``mbist_fail[4]``
+     - south
+     - 735.36, 1910.40, 3085.44, 4260.48, 1936.80
+
+``mbist_start`` takes the ``eq*`` inputs' budget (3.25 ns outside) and the
+outputs the ``dec*`` outputs' (2.9 ns), both counted as in Interface timing.
+
+The per-macro flags sit on the chains below. A place counts from the
+chain's scan input, 1 being the first flop, so the flag at place p of a
+chain of L flops reaches the scan output after L - p shift clocks. Lane l's
+chain 1 is the block's chain 4l + 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Macro
+     - Block chain
+     - Place
+     - Chain length
+   * - lane l ``u_mbist.flag[0]``
+     - ``u_su0/u_mem0`` bank A
+     - 4l + 1
+     - 639
+     - 1,192
+   * - lane l ``u_mbist.flag[1]``
+     - ``u_su0/u_mem0`` bank B
+     - 4l + 1
+     - 611
+     - 1,192
+   * - lane l ``u_mbist.flag[2]``
+     - ``g_second/u_su1/u_mem1`` bank A
+     - 4l + 1
+     - 627
+     - 1,192
+   * - lane l ``u_mbist.flag[3]``
+     - ``g_second/u_su1/u_mem1`` bank B
+     - 4l + 1
+     - 591
+     - 1,192
+   * - ``u_mbist.flag``
+     - ``u_stats/u_stats_ram``
+     - 17
+     - 1,447
+     - 2,076
+
+The lanes' chain 1 grew from 1,135 to 1,192 flops and the top's chains 16
+to 18 from 2,019, 2,019 and 2,020 to 2,023, 2,076 and 2,022, so a full
+unload takes 2,076 shift clocks instead of 2,020. The places are those of
+run 30's layout and move with any later build of the ECO.
+
+The test does not cover:
+
+* Bit 31 of the statistics macro stuck at 0, because the function writes
+  that bit 0 in every word.
+* Faults that need more than a March C- with two backgrounds to show, such
+  as some neighbourhood pattern faults and data retention.
+* The macros' BIST inputs and internal multiplexer, which stay tied and
+  unused, and their repair.
+* The scan path and logic that the test does not pass through, which scan
+  covers as in release 1.1.
+
 Open items
 ----------
 
 * None on DRC: release 1.0's top passes the kit's extra rules, every group
   with no marker (run 28), as release 1.1's does (run 27). The lanes pass
   them in their own runs, and the tops pass the main rules (runs 25 and 26).
-* Memory test, as above.
-* Antennas across the lanes' edges. The lanes' abstracts carry no antenna
-  values, so the sign-off command cannot see the gates behind a lane input
-  or the top wires into gates that a lane output drives. The top's flow
-  puts a diode beside every lane input and every such gate, but no antenna
-  reading that counts only a diode reached without a higher metal has been
-  run on either top.
+* Memory test, as above. Release 1.2 adds one to the derivative and is in
+  progress.
+* None on antennas across the lanes' edges. The sign-off command judges
+  each top with its lanes as abstracts, and the kit's deck counts a diode
+  that a gate reaches only through a higher metal, so the top's flow puts a
+  diode beside every lane input and every top gate that a lane output
+  drives. The stricter reading of both tops' merged GDS, which counts only
+  a diode reached without a higher metal, finds no net over its limit, the
+  largest ratio 199.37 in release 1.0 and 199.85 in release 1.1 against 200
+  (run 29).
 * The supply straps fed only at their ends stay within the top's 1% at the
   workload but not at the lanes' vectorless slow-corner current, as above.
 * The sign-off benches leave a few mutants alive, each with its answer in

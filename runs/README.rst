@@ -459,6 +459,28 @@ routable design. A dash means the run did not reach that stage.
      - 0 nets over 200 at either top
      - -
      - -
+   * - 30
+     - cef2431
+     - lane
+     - memory test ECO on run 25's routed lane, first pass: routed, own checks
+     - +0.070 (ECO stage's timing)
+     - 0.000
+     - +0.065
+     - 0
+     - -
+     - 1,041 added, 4 removed
+     - +15,314
+   * - 30
+     - cef2431
+     - top
+     - memory test ECO on run 25's routed top, first pass: routed, own checks
+     - +0.273 (ECO stage's timing)
+     - 0.000
+     - +0.046
+     - 0
+     - -
+     - 557 added, 4 removed
+     - +9,410
 
 Records
 -------
@@ -492,3 +514,4 @@ Records
 * `27 The derivative top's DRC with the kit's extra rules <27_top_extra_drc_su2.rst>`_
 * `28 Release 1.0's top with the kit's extra DRC rules <28_top_extra_drc_release.rst>`_
 * `29 Strict antenna reading of the released tops <29_strict_antenna_tops.rst>`_
+* `30 Memory test ECO, first pass: both levels built, routed and checked <30_memory_test_eco.rst>`_

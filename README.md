@@ -67,6 +67,40 @@ stand at the strip's ends (run 24).
 `rtl/` needs a reason from a report or a failing test, written in its commit
 message. None was needed for either release.
 
+## Release 1.2 (in progress)
+
+Release 1.2 adds a memory built-in self-test to the derivative: a March C-
+with two backgrounds and a concurrent read-and-write element on all 17
+macros at once, through their functional pins, in exactly 5,643 clocks
+(40.82 us) from `mbist_start` to `mbist_done`, with a fail bit for each
+lane and the statistics macro and a scan-readable flag for each macro
+(specification, Memory test). It is built as a functional ECO on release
+1.1's routed lane and top, so releases 1.0 and 1.1 keep their RTL,
+testbench, constraints, flow and layouts. The patch to the RTL, testbench
+and constraints is in `eco/memory_test/`, make applies it to a copy, and
+the ECO stages edit release 1.1's routed databases into the levels
+`icf_lane_su2_mbist` and `mawenzi_icf_su2_mbist`, each with its own
+folders, views and sign-off configuration.
+
+First pass (run 30, figures at commit 2c1c5e5):
+
+* Closed: the patched testbench passes all 32 runs on the patched RTL, 12
+  of them memory test runs with a fault of each kind on every macro, and
+  the memory test runs pass on both ECO'd netlists. Both ECO levels are
+  routed with no violation and no start cell moved, and every own check
+  passes on them: flat setup +0.070 ns and hold +0.054 ns (run 25: +0.097
+  and +0.056), `clk` spread 0.493 ns at slow (at most 0.5), the outline
+  held, the lane's added area 0.738% of its core (at most 1%), and every
+  hold cell at the macro pins kept. The lane's change list adds 843 cells
+  (plan 600 to 900) and the top's 404 (plan 300).
+* Open: the sign-off command has not judged either ECO level, so neither
+  is signed off. The lane's routed netlist is not proven equal to the
+  patched synthesis (eqcheck gives no answer on 92 products that synthesis
+  built anew; random patterns and the frozen proofs agree). The clock
+  spread leaves 7 ps of its limit. The sign-off bench cannot force a fault,
+  so a flag that never sets would survive it as a mutant. The views and
+  hand-off of release 1.2 are not written yet.
+
 ## Targets and results
 
 Every figure comes from the RTL of commit cef2431 and the layout that the
@@ -102,7 +136,8 @@ in run 26 and the derivative (release 1.1) in run 25, each judged by
 | Lane DRC, LVS | clean, no waiver | 0 markers with the extra rules, LVS clean | the same |
 | Top static IR drop | 1% | 0.058% | 0.141% |
 | Top DRC, main rules, and LVS | clean, no waiver | 0 markers, LVS clean | the same |
-| Top DRC, extra rules | clean, no waiver | not ended on the layout of run 13 (run 15), not run since | 0 markers in every group, 333 min (run 27) |
+| Top DRC, extra rules | clean, no waiver | 0 markers in every group, 190 min (run 28) | 0 markers in every group, 333 min (run 27) |
+| Top antennas, strict reading of the merged GDS | ratio at most 200, up to 220 may stand | largest 199.37, no net over 200 (run 29) | largest 199.85, no net over 200 (run 29) |
 | Block power, sustained workload | not bounded | 240.7 mW, each lane at 50.2 mW | 348.8 mW, each lane at 75.9 mW |
 | Feed pitch the chip must give the TopMetal2 straps | top's 1% | 2.3 mm | 1.7 mm |
 | Mutants caught, lane, all and control, by the block's own bench as a release counts | at least 85% and 70% | 26 of 30 and 18 of 20 | 29 of 30 and 19 of 20 |
@@ -145,6 +180,16 @@ statistics macro's write data and at scan neighbours in the router.
 
 Closed:
 
+* The kit's extra DRC rules on both released tops: every group ended with
+  no marker on release 1.0's top (run 28, 190 minutes) and on release
+  1.1's (run 27, 333 minutes), so no row stays on signoff/pending. The
+  configurations still leave them out of their own runs, because two
+  groups take hours on a top.
+* Antennas across the lanes' edges: the stricter reading of both released
+  tops' merged GDS, which counts only a diode that a gate reaches without a
+  higher metal, finds no net over 200 (run 29), so the diodes that the
+  top's flow places beside the lane edges serve. The lanes' abstracts state
+  their pins' antenna areas.
 * Release 1.1, the derivative with two stage units: its die-area goals in
   the locked limits and met, `make signoff STAGE_UNITS=2` end to end from a
   clean clone with every own check and the worst paths, and the release
@@ -185,18 +230,9 @@ Closed:
 
 Open:
 
-* The kit's extra DRC rules on release 1.0's top. Its present layout (run
-  26) has not been judged with them; run 15 ran them on the layout of run
-  13, where extra groups 1 and 2 and the wells group ended with no marker
-  and the rest did not end. The derivative top passes them (run 27: every
-  group ended with no marker, the latch-up group LU.c and LU.c1 last after
-  328 minutes, the whole run 333 minutes with the machine to itself). The
-  row `extra_drc_top` stays on signoff/pending for release 1.0's top. The
-  lanes pass them (runs 25 and 26).
-* Memory test. The 17 macros' BIST ports are tied inactive in the SRAM
-  wrapper and scan does not reach the arrays, so the block offers no memory
-  test. A march test needs the BIST ports brought out, which changes the RTL
-  and both layouts (integration notes, Memory test).
+* Memory test. Releases 1.0 and 1.1 offer none: the 17 macros' BIST ports
+  are tied inactive and scan does not reach the arrays. Release 1.2 adds one
+  to the derivative and is in progress (below).
 * Supply at the chip. The top's sign-off applies the supply along its
   TopMetal2 straps. Fed only at their ends, the release's straps drop about
   0.66% at the workload and 3% at the lanes' vectorless slow-corner
@@ -231,13 +267,6 @@ Open:
   nets is below sign-off's. The TopMetal2 check measures parallel run one
   edge pair at a time, as the kit's deck does. The hold-cell report reads
   the top's port paths with the layout's extra 0.05 ns.
-* Antennas across the lanes' edges. The lanes' abstracts carry no antenna
-  values, so neither the router's check nor the sign-off command sees the
-  gates behind a lane input or the long top wires into gates that a lane
-  output drives. The top's flow puts a diode beside every lane input and
-  beside every such gate before global routing, but no antenna reading
-  that counts only a diode reached without a higher metal has been run on
-  either top's GDS.
 * When a map command that needs no drain waits in the map queue behind
   others, the specification leaves its admission time free, and the bench
   does not time it.
@@ -247,8 +276,10 @@ Open:
 The tools are listed in [tools/README.rst](tools/README.rst). The project
 also needs the installed sign-off command `signoff`, which judges the
 design at both levels from `signoff/icf_lane.toml` and
-`signoff/mawenzi_icf.toml`, and the derivative from
-`signoff/icf_lane_su2.toml` and `signoff/mawenzi_icf_su2.toml`. Only its
+`signoff/mawenzi_icf.toml`, the derivative from
+`signoff/icf_lane_su2.toml` and `signoff/mawenzi_icf_su2.toml`, and release
+1.2's ECO levels from `signoff/icf_lane_su2_mbist.toml` and
+`signoff/mawenzi_icf_su2_mbist.toml`. Only its
 SIGNOFF PASS counts as signed off. Every make target below builds release
 1.0, and builds the derivative instead with `STAGE_UNITS=2` on the command
 line, in build folders of its own.
@@ -267,7 +298,12 @@ line, in build folders of its own.
 | `make own-checks` | the project's own checks on the routed levels |
 | `make signoff` | every level from the RTL, the sign-off command's whole run on each, the own checks and the worst paths (`SIGNOFF_FLAGS=--record` records the figures, and `SIGNOFF_FLAGS=--release` applies the release bars in a run of its own) |
 | `make worst-paths` | the worst setup and hold paths of both levels from their last sign-off runs |
-| `make extra-drc-top` | the top's DRC with the kit's extra rules and a raised patience, five and a half hours with the machine to itself (run 27) |
+| `make extra-drc-top` | the top's DRC with the kit's extra rules and a raised patience, three to five and a half hours with the machine to itself (runs 27 and 28) |
+| `make check-antenna-strict` | the strict antenna reading of the top's merged GDS, half an hour on one core (run 29) |
+| `make eco-bench` | the patched testbench of release 1.2, every run, beside the frozen bench |
+| `make eco-lane-mbist eco-top-mbist` | the memory test ECO of both levels on release 1.1's routed databases, checked against run 25's by checksum |
+| `make own-checks-mbist` | the project's own checks on both ECO levels |
+| `make signoff-mbist` | both ECO levels end to end, the sign-off command on each, the own checks and the worst paths |
 
 Build results go to `build/`. The documents are in `doc/`: the
 specification (the plan), the interface specification, the integration
