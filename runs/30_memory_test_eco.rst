@@ -221,6 +221,18 @@ build had put 27 hold cells on the statistics macro's pin paths and removed
 six on the lane's enable nets; the ECO's repair now holds every net from a
 macro input pin back to its registers.
 
+Strict antenna reading
+----------------------
+
+The strict antenna reading of the ECO'd top's merged GDS (``make
+check-antenna-strict`` on ``build/mawenzi_icf_su2_mbist/final.gds``, 43.8
+minutes, 4.78 GB) finds no net over 200. Its largest ratios by layer are
+release 1.1's (Metal1 47.37, Metal2 190.26, Metal3 195.37, Metal4 199.60,
+Metal5 to TopMetal2 199.85, vias at most 2.94), all on cells that the ECO
+left alone, so the new nets across the lanes' edges, each with its diode
+beside the lane pin or the gate that a lane drives (12 placed by the ECO,
+8 more by its repair), stay below them.
+
 Own checks and equivalence
 --------------------------
 
@@ -246,10 +258,7 @@ Not checked
 -----------
 
 The sign-off command on either ECO level, so no LVS, DRC, power, IR drop,
-mutants or coverage: the ECO levels are not signed off. The strict antenna
-reading of the ECO'd top's merged GDS passed on its first build (no net over
-200, the largest ratios those of release 1.1) and runs again on the present
-one. The sign-off bench cannot force a fault, so a controller mutant that
+mutants or coverage: the ECO levels are not signed off. The sign-off bench cannot force a fault, so a controller mutant that
 never sets a flag can survive it. The [frozen] table counts start cells
 removed, and the ECO renames the filler cells that it takes out and puts
 back, which the sign-off command may read as removed cells.

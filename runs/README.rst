@@ -481,6 +481,17 @@ routable design. A dash means the run did not reach that stage.
      - -
      - 557 added, 4 removed
      - +9,410
+   * - 31
+     - cef2431
+     - both
+     - release commit e4bcac9: make signoff without --record from clean clones, releases 1.1 and 1.0
+     - as runs 25 and 26
+     - 0.000
+     - as runs 25 and 26
+     - 0
+     - 0, main rules
+     - as runs 25 and 26
+     - as runs 25 and 26
 
 Records
 -------
@@ -515,3 +526,4 @@ Records
 * `28 Release 1.0's top with the kit's extra DRC rules <28_top_extra_drc_release.rst>`_
 * `29 Strict antenna reading of the released tops <29_strict_antenna_tops.rst>`_
 * `30 Memory test ECO, first pass: both levels built, routed and checked <30_memory_test_eco.rst>`_
+* `31 The release commits sign themselves off <31_release_commits.rst>`_

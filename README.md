@@ -43,6 +43,14 @@ of the west and east edges, and others within their groups' spans
 The hand-off document is the integration notes (doc/), and `make handoff`
 builds every file that they list.
 
+**Release commit e4bcac9.** It holds release 1.0's sources, equal to
+539c00f's, and its sign-off record (run 26); between the two commits only
+records, documents, the extra-DRC target and the locked limits of release
+1.2's levels differ. `make signoff` without `--record`, from a clean clone
+of e4bcac9 with an empty build folder, passes (run 31): SIGNOFF PASS on
+both levels with the record check passing, every own check and the worst
+paths, and the top's final DEF equal to run 26's.
+
 ## Release 1.1
 
 **Release 1.1, the derivative with two stage units, is signed off at
@@ -56,6 +64,13 @@ levels in the same build. Its LEF, Liberty and SDC are committed in
 `make handoff STAGE_UNITS=2` builds every hand-off file of both levels with
 its manifest. The integration notes give its hand-off in the section
 Derivative with two stage units (release 1.1).
+
+**Release commit e4bcac9.** It holds release 1.1's sources, equal to
+539c00f's, and its sign-off record (run 25). `make signoff STAGE_UNITS=2`
+without `--record`, from a clean clone of e4bcac9 with an empty build
+folder, passes (run 31): SIGNOFF PASS on both levels with the record check
+passing, every own check and the worst paths, and final DEFs equal to run
+25's byte for byte.
 
 Against the first pass (run 22), the top's tree now brings the strips and
 the lanes together from the clock tree stage, so the ECO delays no branch
@@ -92,7 +107,8 @@ First pass (run 30, figures at commit 2c1c5e5):
   and +0.056), `clk` spread 0.493 ns at slow (at most 0.5), the outline
   held, the lane's added area 0.738% of its core (at most 1%), and every
   hold cell at the macro pins kept. The lane's change list adds 843 cells
-  (plan 600 to 900) and the top's 404 (plan 300).
+  (plan 600 to 900) and the top's 404 (plan 300). The strict antenna
+  reading of the ECO'd top's merged GDS finds no net over 200.
 * Open: the sign-off command has not judged either ECO level, so neither
   is signed off. The lane's routed netlist is not proven equal to the
   patched synthesis (eqcheck gives no answer on 92 products that synthesis
@@ -104,7 +120,8 @@ First pass (run 30, figures at commit 2c1c5e5):
 ## Targets and results
 
 Every figure comes from the RTL of commit cef2431 and the layout that the
-flow builds at commit 539c00f, on clean clones of that commit: release 1.0
+flow builds at commit 539c00f, whose sources the release commit e4bcac9
+holds unchanged, on clean clones of that commit: release 1.0
 in run 26 and the derivative (release 1.1) in run 25, each judged by
 `make signoff` with `--record` and then by the release bars.
 
