@@ -95,8 +95,9 @@ reason = "synthesis rebuilds the narrow FIFO and the settings table of the sched
 [frozen]
 start = "build/icf_lane_su2/final.def"
 keep = ["outline", "pins", "placement"]
-except = ["u_su0.u_gate._03_", "u_su0.u_gate._04_", "g_second.u_su1.u_gate._03_", "g_second.u_su1.u_gate._04_"]
-reason = "the pipeline clock gates' enables also take the test's active, so their OR trees are built again from the patched netlist and the old ones drive nothing"
+except = ["u_su0.u_gate._03_", "u_su0.u_gate._04_", "g_second.u_su1.u_gate._03_", "g_second.u_su1.u_gate._04_",
+          "mbist_start", "mbist_done", "mbist_fail"]
+reason = "the pipeline clock gates' enables also take the test's active, so their OR trees are built again from the patched netlist and the old ones drive nothing; the memory test's three ports are new pins, which the ECO adds on free tracks of the north and south edges, and every pin of the start keeps its shape"
 
 # ECO's own targets. The cells added, with the repair buffers, clock leaves
 # and diodes, and the nets rerouted are recorded; the run record sets the

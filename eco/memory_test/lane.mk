@@ -29,7 +29,7 @@ MBIST_PORT_EDGES := mbist_start=north mbist_done=south mbist_fail=south
 MBIST_THREADS := 8
 MBIST_HOLD_MARGIN := 0.1
 
-.PHONY: eco-lane-mbist check-start-lane-mbist changes-lane-mbist handoff-lane-mbist check-lane-mbist
+.PHONY: eco-lane-mbist check-start-lane-mbist changes-lane-mbist handoff-lane-mbist check-lane-mbist eco-synth-lane-mbist
 
 eco-lane-mbist: handoff-lane-mbist
 
@@ -52,6 +52,26 @@ $(MBIST_WORK)/changes.txt: $(MBIST_LANE_NETLIST) $(FROZEN_LANE_NETLIST) $(MBIST_
 	    --port-edge $(MBIST_PORT_EDGES) --biased-words 64 --changes $@.new --report $(MBIST_WORK)/changes.rpt
 	mv $@.new $@
 
+# Synthesized netlist of the ECO: the frozen netlist with the change list
+# taken against itself, so that every endpoint the patch leaves keeps its
+# frozen cone and the routed lane pairs with it cone for cone. It must
+# simulate as the patched synthesis at every endpoint and clock pin.
+eco-synth-lane-mbist: $(MBIST_WORK)/eco_synth.v
+$(MBIST_WORK)/eco_synth_changes.txt: $(MBIST_LANE_NETLIST) $(FROZEN_LANE_NETLIST) \
+    $(PROJECT_DIR)/eco/memory_test/netlist_changes.py $(PROJECT_DIR)/eco/memory_test/netlist.py
+	mkdir -p $(MBIST_WORK)
+	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/netlist_changes.py --frozen $(FROZEN_LANE_NETLIST) \
+	    --patched $(MBIST_LANE_NETLIST) --routed $(FROZEN_LANE_NETLIST) --lib $(SLOW_LIBS) \
+	    --port-edge $(MBIST_PORT_EDGES) --biased-words 64 --changes $@.new --report $(MBIST_WORK)/eco_synth_changes.rpt
+	mv $@.new $@
+$(MBIST_WORK)/eco_synth.v: $(MBIST_WORK)/eco_synth_changes.txt $(PROJECT_DIR)/eco/memory_test/eco_synthesis.py \
+    $(PROJECT_DIR)/eco/memory_test/compare_netlists.py
+	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/eco_synthesis.py --frozen $(FROZEN_LANE_NETLIST) \
+	    --patched $(MBIST_LANE_NETLIST) --changes $< --lib $(SLOW_LIBS) --out $@.new --report $(MBIST_WORK)/eco_synth.rpt
+	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/compare_netlists.py --reference $(MBIST_LANE_NETLIST) \
+	    --netlist $@.new --lib $(SLOW_LIBS) --report $(MBIST_WORK)/eco_synth_compare.txt
+	mv $@.new $@
+
 # ECO stage on the routed lane, then the flow's report and GDS in a
 # variant of its own
 $(MBIST_RESULTS)/6_1_fill.odb: $(MBIST_WORK)/changes.txt $(MBIST_SDC) $(PROJECT_DIR)/eco/memory_test/lane_eco.tcl \
@@ -61,7 +81,8 @@ $(MBIST_RESULTS)/6_1_fill.odb: $(MBIST_WORK)/changes.txt $(MBIST_SDC) $(PROJECT_
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOW_FREE_TEST_PINS=1 ECO_THREADS=$(MBIST_THREADS) ECO_DB=$(MBIST_START_DB) \
 	    ECO_SLOW_LIBS="$(SLOW_LIBS)" ECO_FAST_LIBS="$(FAST_LIBS)" ECO_SDC=$(MBIST_SDC) \
 	    ECO_RULES=$(PLATFORM_DIR)/rcx_patterns.rules ECO_LAYER_RC=$(PROJECT_DIR)/flow/layer_rc.tcl \
-	    ECO_CHANGES=$(MBIST_WORK)/changes.txt ECO_CLOCK_REACH=150 ECO_CLOCK_TOLERANCE=0.08 ECO_CAP_MARGIN=20 ECO_HOLD_MARGIN=$(MBIST_HOLD_MARGIN) \
+	    ECO_CHANGES=$(MBIST_WORK)/changes.txt ECO_CLOCK_REACH=150 ECO_CLOCK_TOLERANCE=0.08 ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=20 ECO_HOLD_MARGIN=$(MBIST_HOLD_MARGIN) \
+	    ECO_LEAF_BUFFER=sg13g2_buf_4 ECO_WEAK_LEAVES="sg13g2_buf_1 sg13g2_buf_2" ECO_PORT_BUFFER=sg13g2_buf_2 \
 	    ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_DRC=$(MBIST_REPORTS)/6_eco_drc.rpt \
 	    ECO_SPEF=$(MBIST_RESULTS)/6_eco.spef ECO_REPORT=$(MBIST_WORK)/eco.rpt ECO_OUT=$@.new \
 	    ECO_OUT_SDC=$(MBIST_RESULTS)/6_1_fill.sdc ECO_OUT_DEF=$(MBIST_RESULTS)/6_eco.def \
@@ -75,9 +96,11 @@ $(MBIST_RESULTS)/6_final.odb: $(MBIST_RESULTS)/6_1_fill.odb
 	grep -h "FLW-09[78]" $(MBIST_LOGS)/6_report.log
 
 # Netlist, routed DEF and GDS of the ECO level under the names that
-# sign-off reads. The patched synthesis is the equivalence reference.
+# sign-off reads. The ECO's synthesized netlist is the equivalence
+# reference, because the patched synthesis maps the unchanged products anew
+# and no proof pairs two mappings of one product.
 handoff-lane-mbist: $(MBIST_HANDOFF)/synth.v $(MBIST_HANDOFF)/final.def $(MBIST_HANDOFF)/final.gds
-$(MBIST_HANDOFF)/synth.v: $(MBIST_LANE_NETLIST)
+$(MBIST_HANDOFF)/synth.v: $(MBIST_WORK)/eco_synth.v
 	mkdir -p $(dir $@)
 	cp $< $@
 $(MBIST_HANDOFF)/final.def $(MBIST_HANDOFF)/final.gds &: $(MBIST_RESULTS)/6_final.odb
@@ -94,5 +117,5 @@ check-lane-mbist: $(MBIST_HANDOFF)/final.def $(PROJECT_DIR)/eco/memory_test/chec
     $(PROJECT_DIR)/eco/memory_test/compare_netlists.py | check-start-lane-mbist
 	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/check_routed.py --start $(MBIST_START_DEF) --final $< \
 	    --drc $(MBIST_REPORTS)/6_eco_drc.rpt --changes $(MBIST_WORK)/changes.txt --report $(MBIST_WORK)/check.txt
-	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/compare_netlists.py --reference $(MBIST_HANDOFF)/synth.v \
+	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/compare_netlists.py --reference $(MBIST_LANE_NETLIST) \
 	    --netlist $(MBIST_RESULTS)/6_final.v --lib $(SLOW_LIBS) --report $(MBIST_WORK)/compare.txt
