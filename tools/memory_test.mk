@@ -68,6 +68,9 @@ $(MBIST_EQUIV)/inputs/synth.v: $(MBIST_LANE_NETLIST) $(PROJECT_DIR)/tools/equiv/
 	tclsh $(PROJECT_DIR)/tools/equiv/remove_ports.tcl $< $@ icf_lane scan_out
 	rm -rf $(MBIST_EQUIV)/stages
 	cp -r $(MBIST_SYNTH)/stages $(MBIST_EQUIV)/stages
+$(MBIST_EQUIV)/inputs/eco.v: $(MBIST_WORK)/eco_synth.v $(PROJECT_DIR)/tools/equiv/remove_ports.tcl
+	mkdir -p $(dir $@)
+	tclsh $(PROJECT_DIR)/tools/equiv/remove_ports.tcl $< $@ icf_lane scan_out
 $(MBIST_EQUIV)/inputs/net.v: $(MBIST_RESULTS)/6_final.odb $(PROJECT_DIR)/tools/equiv/remove_ports.tcl
 	mkdir -p $(dir $@)
 	tclsh $(PROJECT_DIR)/tools/equiv/remove_ports.tcl $(MBIST_ECO_NETLIST) $@ icf_lane scan_out
@@ -84,9 +87,9 @@ define mbist_equiv_run
 	    && tail -n 1 $(2).run.log && echo "$(2): checker finished in $$(( $$(date +%s) - start )) s with exit $$(cat $(2).status)"
 endef
 
-equiv-lane-mbist: $(MBIST_EQUIV)/inputs/ref.v $(MBIST_EQUIV)/inputs/synth.v $(MBIST_EQUIV)/inputs/net.v
-	@echo "equiv-lane-mbist: routed ECO netlist against the patched synthesis"
-	$(call mbist_equiv_run,$(MBIST_EQUIV),routed,synth.v,net.v,)
+equiv-lane-mbist: $(MBIST_EQUIV)/inputs/ref.v $(MBIST_EQUIV)/inputs/synth.v $(MBIST_EQUIV)/inputs/eco.v $(MBIST_EQUIV)/inputs/net.v
+	@echo "equiv-lane-mbist: routed ECO netlist against the ECO's synthesized netlist"
+	$(call mbist_equiv_run,$(MBIST_EQUIV),routed,eco.v,net.v,)
 	@echo "equiv-lane-mbist: patched synthesis against the patched RTL"
 	$(call mbist_equiv_run,$(MBIST_EQUIV),rtl,ref.v,synth.v,hints: ['stages'])
 	test "$$(cat $(MBIST_EQUIV)/routed.status)" = 0 || { echo "equiv-lane-mbist: FAIL, see $(MBIST_EQUIV)/routed.log"; exit 1; }
