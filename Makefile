@@ -10,7 +10,7 @@ include eco/memory_test/eco.mk
 include eco/memory_test/lane.mk
 include eco/memory_test/top.mk
 include eco/memory_test/bench.mk
-include eco/memory_test/checks.mk
+include eco/memory_test/checks.mk eco/memory_test/handoff.mk
 
 SIGNOFF_JOBS ?= 8
 LANE_CONFIG := signoff/$(LANE_LEVEL).toml

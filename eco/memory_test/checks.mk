@@ -202,7 +202,7 @@ signoff-mbist:
 	mkdir -p $(MBIST_SIGNOFF_LOGS)
 	rm -f $(MBIST_SIGNOFF_LOGS)/failed
 	$(MAKE) -f flow.mk STAGE_UNITS=2 MEMORY_TABLE=$(MBIST_MEMORY_TABLE) $(MBIST_START_FILES)
-	$(MAKE) eco-sources eco-lane-mbist views-lane-mbist eco-top-mbist
+	$(MAKE) eco-sources eco-lane-mbist views-lane-mbist eco-top-mbist handoff-mbist
 	for config in $(MBIST_CONFIGS); do \
 	    log=$(MBIST_SIGNOFF_LOGS)/$$(basename $$config .toml).log; \
 	    signoff run $$config -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) 2>&1 | tee $$log; \
