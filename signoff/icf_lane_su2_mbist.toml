@@ -90,6 +90,19 @@ reason = "rst_n asserts asynchronously and releases through a two-flop synchroni
 registers = ["u_sched.*"]
 reason = "synthesis rebuilds the narrow FIFO and the settings table of the scheduler, so their registers no longer pair by name; the equivalence checker proves the placed lane equal to the RTL"
 
+# Committed hand-off views, held equal to the ones just built
+[[rebuilt]]
+committed = "tools/views/icf_lane_su2_mbist/*.lef"
+built = "build/handoff-su2-mbist/icf_lane/*.lef"
+
+[[rebuilt]]
+committed = "tools/views/icf_lane_su2_mbist/*.lib"
+built = "build/handoff-su2-mbist/icf_lane/*.lib"
+
+[[rebuilt]]
+committed = "tools/views/icf_lane_su2_mbist/*.sdc"
+built = "build/handoff-su2-mbist/icf_lane/*.sdc"
+
 # The ECO on release 1.1's routed lane keeps its outline, every pin and
 # every cell that the patch leaves, in place
 [frozen]

@@ -119,6 +119,19 @@ from = ["rst_n", "cap_rst_n"]
 modes = ["func"]
 reason = "each reset asserts asynchronously and releases through a two-flop synchronizer on its own clock"
 
+# Committed hand-off views, held equal to the ones just built
+[[rebuilt]]
+committed = "tools/views/mawenzi_icf_su2_mbist/*.lef"
+built = "build/handoff-su2-mbist/mawenzi_icf/*.lef"
+
+[[rebuilt]]
+committed = "tools/views/mawenzi_icf_su2_mbist/*.lib"
+built = "build/handoff-su2-mbist/mawenzi_icf/*.lib"
+
+[[rebuilt]]
+committed = "tools/views/mawenzi_icf_su2_mbist/*.sdc"
+built = "build/handoff-su2-mbist/mawenzi_icf/*.sdc"
+
 # The ECO on release 1.1's routed top keeps its outline, every pin and every
 # cell that the patch leaves, in place
 [frozen]
