@@ -178,5 +178,5 @@ check-top-mbist: $(MBIST_TOP_HANDOFF)/final.def $(PROJECT_DIR)/eco/memory_test/c
 	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/check_merged.py --merged $(MBIST_TOP_HANDOFF)/final.gds \
 	    --lane $(MBIST_HANDOFF)/final.gds --pins mbist_start mbist_done mbist_fail --report $(MBIST_TOP_WORK)/check_merged.txt
 	$(PYTHON_EXE) $(PROJECT_DIR)/tests/gate/scan_chains.py $(MBIST_TOP_RESULTS)/6_final.v --top mawenzi_icf --chains 20 \
-	    --block icf_lane=$(MBIST_RESULTS)/6_final.v:4 --plusargs $(MBIST_TOP_WORK)/chains.args | tee $(MBIST_TOP_WORK)/chains.txt
+	    --block icf_lane=$(MBIST_RESULTS)/6_final.v:4 --places 'u_mbist\.flag' --plusargs $(MBIST_TOP_WORK)/chains.args | tee $(MBIST_TOP_WORK)/chains.txt
 	tail -n 1 $(MBIST_TOP_WORK)/chains.txt | grep -qx "scan_chains: mawenzi_icf passes"

@@ -162,6 +162,7 @@ class Chains:
         self.loads = {}
         self.flops = set()
         self.ends = {}
+        self.block_chains = {}
 
         # Index every pin by its net
         for cell, instance, pins in module.instances:
@@ -248,6 +249,7 @@ class Chains:
                 length += inner[0]
                 parity ^= inner[1]
                 members.append(f"{instance}/chain {block_chain}")
+                self.block_chains[f"{instance}/chain {block_chain}"] = (cell, block_chain)
                 self.ends[f"{instance}/chain {block_chain}"] = (f"{instance}/{inner[2][0]}" if inner[2] else None,
                                                                  f"{instance}/{inner[2][-1]}" if inner[2] else None)
                 position = self.block_bits(cell, "scan_out", 99).index(f"scan_out[{block_chain}]")
@@ -266,6 +268,20 @@ class Chains:
         last = self.ends.get(members[-1], (None, members[-1]))[1]
         return first or "-", last or "-"
 
+    def places(self, members):
+        """Each flop of a chain with its place, 1 being the flop next to scan_in."""
+        place = 0
+        for member in members:
+            if member in self.block_chains:
+                cell, block_chain = self.block_chains[member]
+                instance = member.rsplit("/chain ", 1)[0]
+                for inner in self.blocks[cell].results[block_chain][2]:
+                    place += 1
+                    yield f"{instance}/{inner}", place
+            else:
+                place += 1
+                yield member, place
+
     def run(self, count):
         self.results = [self.follow(number) for number in range(count)]
         return self.results
@@ -279,6 +295,7 @@ def main():
     parser.add_argument("--block", action="append", default=[],
                         help="MODULE=NETLIST:CHAINS of a hard partition")
     parser.add_argument("--plusargs", help="file of bench arguments to write")
+    parser.add_argument("--places", help="regular expression of flops whose chain and place to print")
     arguments = parser.parse_args()
 
     # Count the chains of the hard partitions first
@@ -325,6 +342,19 @@ def main():
     for flop in sorted(missing)[:5] + sorted(twice)[:5]:
         print(f"scan_chains:   {flop}")
     failures += bool(missing) + bool(twice)
+
+    # Print the chain and place of the flops asked for
+    if arguments.places:
+        pattern = re.compile(arguments.places)
+        found = 0
+        for number, (length, parity, members, problem) in enumerate(chains.results):
+            for flop, place in chains.places(members):
+                if pattern.search(flop):
+                    found += 1
+                    print(f"scan_chains: place of {flop}: chain {number}, place {place} of {length}")
+        if not found:
+            print(f"scan_chains: FAIL no scan flop matches {arguments.places}")
+            failures += 1
 
     if failures:
         print(f"scan_chains: FAIL {arguments.top}")
