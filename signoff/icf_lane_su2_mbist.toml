@@ -6,8 +6,11 @@ synth = "build/icf_lane_su2_mbist/synth.v"
 def = "build/icf_lane_su2_mbist/final.def"
 gds = "build/icf_lane_su2_mbist/final.gds"
 
+# The bench reads each macro's accesses from this model's counts, because
+# its build for the block's ports alone binds no monitor
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "eco/memory_test/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"
 
 # Port budgets of the lane, derived from the top's in the specification
 [[timing.port]]

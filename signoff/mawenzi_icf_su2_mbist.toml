@@ -12,8 +12,11 @@ gds = "build/mawenzi_icf_su2_mbist/final.gds"
 [decks]
 extra_rules = false
 
+# The bench reads each macro's accesses from this model's counts, because
+# its build for the block's ports alone binds no monitor
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = "eco/memory_test/RM_IHPSG13_2P_256x32_c2_bm_bist.sv"
 
 [[macro]]
 name = "icf_lane"

@@ -1,0 +1,99 @@
+// Two-port SRAM model with access counts
+
+module RM_IHPSG13_2P_256x32_c2_bm_bist (
+  input  logic        A_CLK,
+  input  logic        A_MEN,
+  input  logic        A_WEN,
+  input  logic        A_REN,
+  input  logic [7:0]  A_ADDR,
+  input  logic [31:0] A_DIN,
+  input  logic        A_DLY,
+  output logic [31:0] A_DOUT,
+  input  logic [31:0] A_BM,
+  input  logic        A_BIST_CLK,
+  input  logic        A_BIST_EN,
+  input  logic        A_BIST_MEN,
+  input  logic        A_BIST_WEN,
+  input  logic        A_BIST_REN,
+  input  logic [7:0]  A_BIST_ADDR,
+  input  logic [31:0] A_BIST_DIN,
+  input  logic [31:0] A_BIST_BM,
+  input  logic        B_CLK,
+  input  logic        B_MEN,
+  input  logic        B_WEN,
+  input  logic        B_REN,
+  input  logic [7:0]  B_ADDR,
+  input  logic [31:0] B_DIN,
+  input  logic        B_DLY,
+  output logic [31:0] B_DOUT,
+  input  logic [31:0] B_BM,
+  input  logic        B_BIST_CLK,
+  input  logic        B_BIST_EN,
+  input  logic        B_BIST_MEN,
+  input  logic        B_BIST_WEN,
+  input  logic        B_BIST_REN,
+  input  logic [7:0]  B_BIST_ADDR,
+  input  logic [31:0] B_BIST_DIN,
+  input  logic [31:0] B_BIST_BM
+);
+
+  logic [31:0] words [256];
+  int site = -1;
+
+  // Count every access in the bench's package, which a bench at the block's ports can read
+  initial site = icf_memory_pkg::access_site($sformatf("%m"));
+
+  // Select the functional or the BIST inputs of each port
+  logic        a_clock;
+  logic        a_enable;
+  logic        a_write;
+  logic        a_read;
+  logic [7:0]  a_address;
+  logic [31:0] a_data;
+  logic [31:0] a_mask;
+  logic        b_clock;
+  logic        b_enable;
+  logic        b_write;
+  logic        b_read;
+  logic [7:0]  b_address;
+  logic [31:0] b_data;
+  logic [31:0] b_mask;
+
+  assign a_clock = A_BIST_EN ? A_BIST_CLK : A_CLK;
+  assign a_enable = A_BIST_EN ? A_BIST_MEN : A_MEN;
+  assign a_write = A_BIST_EN ? A_BIST_WEN : A_WEN;
+  assign a_read = A_BIST_EN ? A_BIST_REN : A_REN;
+  assign a_address = A_BIST_EN ? A_BIST_ADDR : A_ADDR;
+  assign a_data = A_BIST_EN ? A_BIST_DIN : A_DIN;
+  assign a_mask = A_BIST_EN ? A_BIST_BM : A_BM;
+
+  assign b_clock = B_BIST_EN ? B_BIST_CLK : B_CLK;
+  assign b_enable = B_BIST_EN ? B_BIST_MEN : B_MEN;
+  assign b_write = B_BIST_EN ? B_BIST_WEN : B_WEN;
+  assign b_read = B_BIST_EN ? B_BIST_REN : B_REN;
+  assign b_address = B_BIST_EN ? B_BIST_ADDR : B_ADDR;
+  assign b_data = B_BIST_EN ? B_BIST_DIN : B_DIN;
+  assign b_mask = B_BIST_EN ? B_BIST_BM : B_BM;
+
+  // Write the masked bits, and return the new word when the port also reads
+  always @(posedge a_clock) begin
+    icf_memory_pkg::count_access(site, a_enable, a_write, a_read);
+    if (a_enable && a_write) begin
+      words[a_address] <= (words[a_address] & ~a_mask) | (a_data & a_mask);
+      if (a_read) A_DOUT <= (words[a_address] & ~a_mask) | (a_data & a_mask);
+    end else if (a_enable && a_read) begin
+      A_DOUT <= words[a_address];
+    end
+  end
+
+  always @(posedge b_clock) begin
+    icf_memory_pkg::count_access(site, b_enable, b_write, b_read);
+    if (b_enable && b_write) begin
+      words[b_address] <= (words[b_address] & ~b_mask) | (b_data & b_mask);
+      if (b_read) B_DOUT <= (words[b_address] & ~b_mask) | (b_data & b_mask);
+    end else if (b_enable && b_read) begin
+      B_DOUT <= words[b_address];
+    end
+  end
+
+endmodule
