@@ -245,13 +245,13 @@ Memory test
 -----------
 
 The memory test of release 1.2 was first planned as a change of the frozen
-RTL with the whole derivative laid out again, and reviewed so by a reviewer
-without a part in it, who read the requirements, the plan with its memory
-test, the released RTL and constraints and the macro's models (M1 to M5).
-It then became a functional ECO on release 1.1's routed lane and top, and
-the ECO had a review of its own, from the requirements, the plan, the
-released derivative's flow, configurations and run records and the sign-off
-command's notes on ECOs (E1 to E5). M1 to M5 hold for the ECO as well.
+RTL with the whole derivative laid out again, and that plan was reviewed
+against the requirements, the plan with its memory test, the released RTL
+and constraints and the macro's models (M1 to M5). It then became a
+functional ECO on release 1.1's routed lane and top, which was reviewed
+against the requirements, the plan, the released derivative's flow,
+configurations and run records and the sign-off command's notes on ECOs
+(E1 to E5). M1 to M5 hold for the ECO as well.
 Runs named with ``memory_`` are those of the patched testbench
 (``make eco-bench`` on the patched RTL, ``make eco-bench-gate`` on the ECO'd
 routed netlists), and ``+mbist`` is the lane-port bench's memory test run.
