@@ -142,7 +142,7 @@ $(MBIST_TOP_RESULTS)/6_1_fill.odb: $(MBIST_TOP_WORK)/changes.txt $(MBIST_TOP_SOU
 	    ECO_CHANGES=$(MBIST_TOP_WORK)/changes.txt ECO_CONTROLLER_MACRO=u_stats.u_stats_ram.u_macro \
 	    ECO_BLOCK_KEEPOUT=10 ECO_PIN_KEEPOUT=10 ECO_SCAN_PORTS="$(MBIST_TOP_SCAN_PORTS)" \
 	    ECO_DONT_USE="$(MBIST_TOP_DONT_USE)" ECO_LAYER_ADJUSTMENTS="$(MBIST_TOP_LAYER_ADJUSTMENTS)" \
-	    ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=75 ECO_SETUP_MARGIN=0.2 ECO_ROUTED_MARGIN=0.05 ECO_HOLD_MARGIN=0.1 ECO_CLOCK_REACH=150 ECO_CLOCK_TOLERANCE=0.08 \
+	    ECO_CAP_MARGIN=20 ECO_SLEW_MARGIN=75 ECO_SETUP_MARGIN=0.2 ECO_HOLD_MARGIN=0.1 ECO_CLOCK_REACH=150 ECO_CLOCK_TOLERANCE=0.08 \
 	    ECO_LEAF_BUFFER=sg13g2_buf_4 ECO_WEAK_LEAVES="sg13g2_buf_1 sg13g2_buf_2" \
 	    ECO_CLOCK_BUFFER=sg13g2_buf_8 ECO_CLOCK_INVERTER=sg13g2_inv_8 \
 	    ECO_FILL_CELLS="sg13g2_fill_1 sg13g2_fill_2" ECO_DRC=$(MBIST_TOP_REPORTS)/6_eco_drc.rpt \
