@@ -272,7 +272,8 @@ routed netlists), and ``+mbist`` is the lane-port bench's memory test run.
      - Each clock gate in front of a read register or a pin register also
        opens on the test's ``active``
      - ``memory_pass`` with no traffic before it, on the RTL and the ECO'd
-       netlists, the lane's ``+mbist`` run, and every fault run
+       netlists, the lane's ``+mbist`` run, every fault run, and the
+       sign-off benches and gate runs of both ECO levels (run 33)
    * - M2
      - The macro's own BIST multiplexer would leave the functional address,
        enable and data pin nets untested, and scan does not reach them
@@ -281,7 +282,8 @@ routed netlists), and ``+mbist`` is the lane-port bench's memory test run.
        register before the pin registers; the BIST inputs stay tied
      - ``memory_faults`` with a stuck bit on a write-data pin net, a read
        and a write address pin net and the read data of each of the 17
-       macros
+       macros (runs 30 and 33), and the access counts of every macro in
+       the sign-off benches (run 33)
    * - M3
      - The function reads and writes a macro in the same clock, which March
        C- never does
@@ -289,30 +291,31 @@ routed netlists), and ``+mbist`` is the lane-port bench's memory test run.
      - One more element a background reads port A and writes port B at
        another address in the same clock, and the next element checks
        every word written
-     - ``memory_faults +fault=coupling`` on each macro
+     - ``memory_faults +fault=coupling`` on each macro (runs 30 and 33)
    * - M4
      - BIST_EN has no timing arc, and its switch could corrupt the last read
      - serious
      - Removed with M2: BIST_EN stays tied low
-     - The memory table check and the netlists, which keep every BIST input
-       tied
+     - The memory table check and the sign-off macro check of both ECO
+       levels, whose netlists keep every BIST input tied (run 33)
    * - M5
      - Nets from one controller to the BIST clock pins of four macros would
        miss hold without a layout margin
      - serious
      - Removed with M2: no BIST pin is used, and the test reuses the
        functional pins' registers, nets and hold cells
-     - The hold cells by class of the ECO levels, with the SRAM-pin class
-       against runs 25 and 26
+     - The hold cells by class of the ECO levels, whose SRAM-pin class keeps
+       release 1.1's cells name for name, 372 in the lane and 39 at the top
+       (run 33)
    * - E1
      - A new register joined to the nearest clock leaf lands on a gated
        clock and is never cleared
      - serious
      - Each new register is clocked from the net that clocks it in the
        patched netlist, and its source is checked before routing
-     - The ECO stages' clock-source checks, the ECO levels' comparison with
-       the patched synthesis, equivalence, and the memory test runs on the
-       ECO'd netlists
+     - The ECO stages' clock-source checks, equivalence with the ECO's
+       synthesized netlist, the memory test runs on the ECO'd netlists, and
+       the clocks and flat timing of both ECO levels (runs 32 and 33)
    * - E2
      - A test multiplexer after the write stage's arithmetic copies eight
        multipliers a unit into the densest part of the lane
@@ -322,13 +325,14 @@ routed netlists), and ``+mbist`` is the lane-port bench's memory test run.
        multiplexer is a kept cell at an existing register's D pin
      - The lane's change list (264 multiplexers inserted, 10 small cones
        copied, no arithmetic cone), its [frozen] exceptions and the ECO
-       lane's worst paths against run 25
+       lane's worst paths against run 25 (run 33)
    * - E3
      - The ECO's added area fails the lane's 54% utilization band
      - serious
      - The outline stays; the ECO's own target bounds the added area at 1%
        of the lane core
-     - The [frozen] outline item and the lane's ``eco_added_area_um2`` goal
+     - The [frozen] outline item and the lane's ``eco_added_area_um2`` goal,
+       0.741% of the lane core (run 33)
    * - E4
      - The ECO shares release 1.1's build folders and lane views, so
        release 1.1 no longer rebuilds, or the top's GDS merges the old lane
@@ -336,8 +340,8 @@ routed netlists), and ``+mbist`` is the lane-port bench's memory test run.
      - The ECO levels have their own folders, synthesis, views and top
        flow configuration; the start databases are checked against run 25
        by checksum
-     - ``make signoff STAGE_UNITS=2`` of release 1.1 from a clean clone,
-       the merged GDS check of the ECO'd top, and its LVS
+     - ``make signoff STAGE_UNITS=2`` of release 1.1 from a clean clone
+       (run 31), the merged GDS check of the ECO'd top, and its LVS (run 33)
    * - E5
      - The top's ECO leaves the new lane-edge nets without the diodes that
        the release's flow places before global routing
@@ -345,4 +349,4 @@ routed netlists), and ``+mbist`` is the lane-port bench's memory test run.
      - The top's ECO places the same diodes on every new lane-pin net; the
        ECO'd lane's abstract states its pins' antenna areas
      - The strict antenna reading of the ECO'd top's merged GDS, and the
-       sign-off antenna check with the new abstract
+       sign-off antenna check with the new abstract (run 33)

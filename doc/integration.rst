@@ -423,9 +423,9 @@ straight through.
 Memory test
 -----------
 
-Releases 1.0 and 1.1 offer no memory test of their own. Release 1.2, still
-in progress, adds one to the derivative (Memory test of release 1.2, at the
-end of these notes). The 17 SRAM macros' BIST ports are tied inactive in the
+Releases 1.0 and 1.1 offer no memory test of their own. Release 1.2 adds
+one to the derivative (Memory test ECO (release 1.2), near the end of these
+notes). The 17 SRAM macros' BIST ports are tied inactive in the
 SRAM wrapper, and no port of the block reaches
 them. Every read register at a macro's outputs, and every register whose logic
 drives a macro's address, data and enable pins, is a scan flop, but scan
@@ -845,15 +845,20 @@ Open items of the derivative
   no marker (run 27), and the lanes pass them in their own run (run 25).
 * Memory test, supply feed and the own checks' limits, as for the release.
 
-Memory test of release 1.2
---------------------------
+Memory test ECO (release 1.2)
+-----------------------------
 
-Release 1.2 is the derivative with the memory test of the specification
-(Memory test), built as an ECO on release 1.1's routed levels, as the
-levels ``icf_lane_su2_mbist`` and ``mawenzi_icf_su2_mbist``. It is not
-released yet: the figures below are those of the first pass (run 30), whose
-levels the sign-off command has not judged. Everything else in the
-derivative's sections holds for it, and no pin of release 1.1 moves.
+Release 1.2 is the derivative of release 1.1 with the memory test of the
+specification (Memory test), built as an ECO on release 1.1's routed levels
+into the levels ``icf_lane_su2_mbist`` and ``mawenzi_icf_su2_mbist``. The
+modules keep their names (``mawenzi_icf``, ``icf_lane``). The outline, the
+lanes' places, the clocks, the modes, the supply grid and every pin of
+release 1.1 are kept, and the derivative's sections above hold for release
+1.2 except where this section gives other figures. The figures are those of
+run 33, the ECO levels built and signed off from a clean clone.
+
+Memory test
+~~~~~~~~~~~
 
 The test runs at speed on ``clk`` in ``func`` mode, with ``scan_en`` and
 ``test_mode`` low. It writes and reads each of the 17 macros through its
@@ -872,31 +877,191 @@ A tester applies this sequence:
    (``scan_en`` and ``test_mode`` high), and read the flags below.
 #. Drop ``mbist_start``, reset the block and configure it again.
 
-The new pins are on Metal4, placed at free places of their edges.
+The test does not cover:
+
+* Bit 31 of the statistics macro stuck at 0, because the function writes
+  that bit 0 in every word.
+* Faults that need more than a March C- with two backgrounds to show, such
+  as some neighbourhood pattern faults and data retention.
+* The macros' BIST inputs and internal multiplexer, which stay tied and
+  unused, and their repair.
+* The scan path and logic that the test does not pass through, which scan
+  covers as in release 1.1.
+
+Files
+~~~~~
+
+``make handoff-mbist`` builds the same set of files as release 1.1 (see
+Files) for both ECO levels, in ``build/handoff-su2-mbist/icf_lane`` and
+``build/handoff-su2-mbist/mawenzi_icf``, with
+``build/handoff-su2-mbist/manifest.tsv``. The committed LEF, Liberty and
+SDC are in ``tools/views/icf_lane_su2_mbist`` and
+``tools/views/mawenzi_icf_su2_mbist``, written by
+``make release-views-mbist``, and each ECO level's sign-off fails if the
+built files differ from them. Each timing view is written in a session of
+its own corner. The GDS files carry the time they were written, so a
+rebuild gives the same layout with other checksums. The manifest of run 33
+gives these checksums and sizes in bytes:
+
+.. code-block:: text
+
+   e67ec9d5b9dd8c718f18d3fe441539a399edc824340329cec02a3958e619f939  icf_lane/icf_lane.gds              80485262
+   6e62360aa0c54d2063d866375577b4f7ccd56677121978723e26765b9892c6e6  icf_lane/icf_lane.lef              44947
+   b0952af1917e44393dbb4e56debaa3d3e60983449671612f359057f37a5de3a6  icf_lane/icf_lane.v                9221189
+   57cd33fa97e8f1ce8ff13b6d6ea93e190b60b8f4aede30edcbaf80d6987a1d8e  icf_lane/icf_lane_slow.lib         284386
+   7e8a5cde60a648655f280ccf245e11b9a389b47917a6e2a8563989dc1974b452  icf_lane/icf_lane_slow.spef        82098592
+   0be2371fc3f1e376e52cb8cd0a48621d803419e2ca22e4b3f751a62d9153eac9  icf_lane/icf_lane_typ.lib          286147
+   90b01da88602dcf0d7461ccea4d037958c14dafd816d86ff9184444dfbdc2b68  icf_lane/icf_lane_typ.spef         82098593
+   912b85c1af2ab599ebeb7ce34cb0151b515c7810be73afeb80c1fab3437bbbeb  icf_lane/icf_lane_fast.lib         288466
+   e9c3dd05e9417710c024594161b11d48d8ce758d6ae03b6d81ed4c31f7e4bb64  icf_lane/icf_lane_fast.spef        82098601
+   778ff7981b955bc24076fb4d94c4b18f2522474cfce82f1fa88697fd306b5053  icf_lane/icf_lane_func.sdc         37042
+   165098814e01800ce9359f0386081eb1601619538ed7a488eb8e37b9865b25eb  icf_lane/icf_lane_shift.sdc        36440
+   0ba14d0eebe38592e46b784f1ec3322e1e778d4a9d961bfa695ae38496974f52  mawenzi_icf/mawenzi_icf.gds        152083128
+   a4d04dfc8758ba008502618a72388e9881bb36336e6a99edf504bd7352cf6f73  mawenzi_icf/mawenzi_icf.lef        337320
+   697f6385fbe8c0d345dc20a4e67555f2836532214d913c2bc6145d844754b19c  mawenzi_icf/mawenzi_icf.v          5333440
+   19191314e086b2ddf6d821beaeded34e4fa576846a6294973329aedd64baa5c1  mawenzi_icf/mawenzi_icf_slow.lib   1744951
+   66e199fd32000fa3480ddee8e8c407251a326b8a1e2b360cd4519079bae7e7a6  mawenzi_icf/mawenzi_icf_slow.spef  59301029
+   24efa6a4d28146549fa2a357652424ed7b9bcc94a96bd691289c4fbb7b7b011f  mawenzi_icf/mawenzi_icf_typ.lib    1823113
+   433477ea1818545eec9139881fa8c1677e0e7e489441847cd4a4accfab887c5e  mawenzi_icf/mawenzi_icf_typ.spef   59301026
+   e1d606da104c15a1826633876c7d15a5e6f730df865709b855e634468f50ef5c  mawenzi_icf/mawenzi_icf_fast.lib   1843878
+   f2849a78cde2ea2e451188219ef5ec0e7c0d9374e1f75817de0ce2b0d8fda38f  mawenzi_icf/mawenzi_icf_fast.spef  59301029
+   ebd97c34bacf16e11edf30abe03933b4e1067eba2d06592484fdef7135a78c87  mawenzi_icf/mawenzi_icf_func.sdc   230742
+   08d662bdbcdbc84457ed340458c75a9bc4c73371a6d9058684f0b187cf61721b  mawenzi_icf/mawenzi_icf_shift.sdc  230152
+
+Pins
+~~~~
+
+The ECO adds these pins on Metal4 at free places of their edges. No pin of
+release 1.1 moved, in the lane or at the top (the ECO stages' outline and
+pin checks, run 33). The lane's ``mbist_fail`` is one bit; at the top bit
+l of ``mbist_fail`` is lane l's and bit 4 the statistics macro's.
 
 .. list-table::
    :header-rows: 1
 
-   * - Pin
+   * - Level
+     - Pin
+     - Direction
      - Edge
      - x (um)
-   * - ``mbist_start``
+   * - lane
+     - ``mbist_start``
+     - input
      - north
-     - 2347.20
-   * - ``mbist_done``
+     - 742.56
+   * - lane
+     - ``mbist_done``
+     - output
      - south
-     - 1709.76
-   * - ``mbist_fail[0]`` to ``mbist_fail[4]``
+     - 722.40
+   * - lane
+     - ``mbist_fail``
+     - output
+     - south
+     - 717.60
+   * - block
+     - ``mbist_start``
+     - input
+     - north
+     - 2339.04
+   * - block
+     - ``mbist_done``
+     - output
+     - south
+     - 1708.32
+   * - block
+     - ``mbist_fail[0]`` to ``mbist_fail[4]``
+     - output
      - south
      - 735.36, 1910.40, 3085.44, 4260.48, 1936.80
 
-``mbist_start`` takes the ``eq*`` inputs' budget (3.25 ns outside) and the
-outputs the ``dec*`` outputs' (2.9 ns), both counted as in Interface timing.
+Interface timing
+~~~~~~~~~~~~~~~~
 
-The per-macro flags sit on the chains below. A place counts from the
-chain's scan input, 1 being the first flop, so the flag at place p of a
-chain of L flops reaches the scan output after L - p shift clocks. Lane l's
-chain 1 is the block's chain 4l + 1.
+``mbist_start`` takes the ``eq*`` inputs' budget, 3.25 ns input delay, and
+``mbist_done`` and ``mbist_fail`` take the ``dec*`` outputs', 2.9 ns output
+delay, both on ``clk`` and counted as in Interface timing, with minimum
+delays of 0 ns. Each is registered at the block's edge. ``mbist_start`` is
+a level: the test starts on its rise after reset, and a fall stops it.
+The block's port skew at the slow corner is 0.126 ns, the port registers
+lying within that of the mean arrival from which the budgets count.
+
+Clocks
+~~~~~~
+
+The insertion delays below are read flat, with the lanes' routed netlists
+and parasitics, at each corner's wire model (run 33). Against release 1.1,
+the ECO's new registers move the largest ``clk`` arrival from 2.159 to
+2.271 ns at the slow corner, in lane 3's memory test controller.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Registers
+     - Least (ns)
+     - Mean (ns)
+     - Largest (ns)
+     - Spread (ns)
+   * - ``clk``
+     - slow
+     - 24,551
+     - 1.822
+     - 2.016
+     - 2.271
+     - 0.449
+   * - ``clk``
+     - typical
+     - 24,551
+     - 1.090
+     - 1.242
+     - 1.402
+     - 0.312
+   * - ``clk``
+     - fast
+     - 24,551
+     - 0.681
+     - 0.811
+     - 0.919
+     - 0.238
+   * - ``cap_clk``
+     - slow
+     - 210
+     - 1.086
+     - 1.096
+     - 1.104
+     - 0.018
+   * - ``cap_clk``
+     - typical
+     - 210
+     - 0.725
+     - 0.731
+     - 0.737
+     - 0.011
+   * - ``cap_clk``
+     - fast
+     - 210
+     - 0.517
+     - 0.520
+     - 0.524
+     - 0.007
+
+Scan
+~~~~
+
+The chains keep their number, clocks and order of levels. The ECO stitches
+its new flops into the nearest chain by place, so the lanes' chains are
+1,135, 1,192, 1,136 and 1,136 flops (release 1.1: 1,135, 1,135, 1,135 and
+1,136) and the top's own chains 16 to 18 are 2,021, 2,078 and 2,022 flops
+(2,019, 2,019 and 2,020), with chain 19 at 210. A full unload takes 2,078
+shift clocks. The first and last flops of every chain are release 1.1's.
+
+The per-macro fail flags sit at these places, read from the routed chains
+by the top ECO's chain check. A place counts from the chain's scan input, 1
+being the first flop, so the flag at place p of a chain of L flops reaches
+the scan output after L - p shift clocks. Lane l's chain 1 is the block's
+chain 4l + 1.
 
 .. list-table::
    :header-rows: 1
@@ -929,24 +1094,36 @@ chain 1 is the block's chain 4l + 1.
    * - ``u_mbist.flag``
      - ``u_stats/u_stats_ram``
      - 17
-     - 1,447
-     - 2,076
+     - 1,406
+     - 2,078
 
-The lanes' chain 1 grew from 1,135 to 1,192 flops and the top's chains 16
-to 18 from 2,019, 2,019 and 2,020 to 2,023, 2,076 and 2,022, so a full
-unload takes 2,076 shift clocks instead of 2,020. The places are those of
-run 30's layout and move with any later build of the ECO.
+The places follow the routed layout and move with any later build of the
+ECO.
 
-The test does not cover:
+Supply
+~~~~~~
 
-* Bit 31 of the statistics macro stuck at 0, because the function writes
-  that bit 0 in every word.
-* Faults that need more than a March C- with two backgrounds to show, such
-  as some neighbourhood pattern faults and data retention.
-* The macros' BIST inputs and internal multiplexer, which stay tied and
-  unused, and their repair.
-* The scan path and logic that the test does not pass through, which scan
-  covers as in release 1.1.
+The supply grid and the lanes' straps are release 1.1's, and every lane
+strap is fed, 9,400 crossings at most 40 um apart and 18.08 um from a
+strap end (run 33). The block draws 352.9 mW on the workload, each lane
+76.8 mW, and the sign-off drop is 0.135% at the top and 0.041% in the lane
+(run 33), so the feed pitch of 1.7 mm that the chip must give the straps
+stays as in release 1.1.
+
+Open items of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The kit's extra DRC rules have not been run on the ECO'd top. The ECO'd
+  lane passes them in its own sign-off (run 33).
+* The lane's view asks 0.145 ns more setup at ``rst_n`` than release
+  1.1's, which the top's bound on the raw reset to ``u_lane0/rst_n`` loses
+  (+0.441 ns against +0.587 ns). The ECO joins the new registers' reset
+  pins to the nearest net of the lane's reset tree, a deep branch of
+  sg13g2_buf_1 cells, and its repair then splits that net with two
+  buffers, so the branch's existing register ``u_sched.issue_ctx[0]``
+  and the controller's registers take the reset 0.23 ns later than the
+  latest register of release 1.1 (4.40 against 4.17 ns at the slow corner
+  in the lane's view session).
 
 Open items
 ----------
@@ -954,8 +1131,8 @@ Open items
 * None on DRC: release 1.0's top passes the kit's extra rules, every group
   with no marker (run 28), as release 1.1's does (run 27). The lanes pass
   them in their own runs, and the tops pass the main rules (runs 25 and 26).
-* Memory test, as above. Release 1.2 adds one to the derivative and is in
-  progress.
+* Releases 1.0 and 1.1 have no memory test. Release 1.2 adds one to the
+  derivative, with its own open items above.
 * None on antennas across the lanes' edges. The sign-off command judges
   each top with its lanes as abstracts, and the kit's deck counts a diode
   that a gate reaches only through a higher metal, so the top's flow puts a

@@ -1295,15 +1295,32 @@ ECO method
 The change is a patch in ``eco/memory_test/`` (RTL, testbench and the
 constraints of the new ports) that make applies to a copy of the frozen
 sources, and an ECO script that edits release 1.1's routed databases, the
-lane first and then the top. The patched RTL is synthesized as before, and
-that netlist is the reference for equivalence. Registers are matched by name
-with the routed database (the scheduler's by cone, because retiming renames
-them). New registers and registers whose fan-in changed are copied in with
-their fan-in cones, and gates that drive nothing any more are removed. New
-cells are placed beside what they connect to with every unchanged cell held.
-Each new register is clocked from the net that clocks it in the patched
-netlist. Repair, incremental routing, antenna repair, fill and GDS follow
-as one scripted stage with its own database.
+lane first and then the top. The patched RTL is synthesized as before.
+Registers are matched by name with the routed database (the scheduler's by
+cone, because retiming renames them), and the change list holds the new
+registers and the registers whose fan-in changed, with their fan-in cones.
+Applied to the frozen synthesized netlist, the same change list gives the
+ECO's synthesized netlist, which keeps every unchanged cone cell for cell
+and is the reference for equivalence. Gates that drive nothing any more
+are removed. Where a macro enable only gains ``scan_en``, one gate of two
+inputs is put where the routed net leaves logic shared with other loads,
+so the enable's drivers and hold cells stay.
+
+New cells are placed beside what they connect to with every unchanged cell
+held. Each new register is clocked from the net that clocks it in the
+patched netlist, on a leaf that arrives near the median of the ten nearest
+leaves: an existing leaf with fewer than 8 loads, else a new leaf of at
+least sg13g2_buf_4 on a parent of the start's leaves. A leaf net or a new
+leaf's net never feeds a new leaf. Each new lane port is buffered beside
+its pin, and at the top each new net across a lane's edge gets a diode
+beside the lane pin or the gate that the lane drives. New scan flops join
+the chain of the nearest flop. Repair then works only on new cells and
+changed nets, and holds every net from the macros' input pins back to
+their registers. At the top it keeps a setup margin of 0.2 ns and runs
+again on the routed wires while a changed path is under it. In the lane it
+keeps a slew margin of 20% and runs again while a changed path misses.
+Incremental routing, antenna repair, fill and GDS
+follow in the same scripted stage, which writes its own database.
 
 The ECO levels have their own build folders, synthesis, views, hand-off and
 top flow configuration. The start databases are built only in release 1.1's

@@ -245,7 +245,7 @@ core, the memory table and the hold cells. Each ECO level matches the
 patched synthesis at every endpoint on 20,480 random patterns, and every
 register's clock source is the patched netlist's.
 
-At the top, eqcheck proves the routed ECO netlist equal to the patched
+At the top, the equivalence check proves the routed ECO netlist equal to the patched
 synthesis and that synthesis equal to the patched RTL. In the lane it
 proves the patched synthesis equal to the patched RTL in 20 s, but the
 routed ECO netlist against the patched synthesis ends without an answer,

@@ -492,6 +492,50 @@ routable design. A dash means the run did not reach that stage.
      - 0, main rules
      - as runs 25 and 26
      - as runs 25 and 26
+   * - 32
+     - cef2431
+     - lane
+     - memory test ECO, first whole sign-off run (working build, commit a58f752): every design check passed, record missing
+     - +0.133
+     - 0.000
+     - +0.092
+     - 0
+     - 0, with the extra rules
+     - 1,055 added, 4 removed
+     - +15,375
+   * - 32
+     - cef2431
+     - top
+     - the same; port skew 0.335 ns and clock slew 138.7 ps from late clock leaves, fixed in 338b5ae
+     - +0.441
+     - 0.000
+     - +0.093
+     - 0
+     - 0, main rules
+     - 532 added, 4 removed
+     - +9,393
+   * - 33
+     - cef2431
+     - lane
+     - release 1.2: make signoff-mbist --record from a clean clone of 48690d5, SIGNOFF PASS
+     - +0.133
+     - 0.000
+     - +0.092
+     - 0
+     - 0, with the extra rules
+     - 1,055 added, 4 removed
+     - +15,375
+   * - 33
+     - cef2431
+     - top
+     - the same, SIGNOFF PASS
+     - +0.441
+     - 0.000
+     - +0.089
+     - 0
+     - 0, main rules
+     - 527 added, 4 removed
+     - +9,330
 
 Records
 -------
@@ -527,3 +571,5 @@ Records
 * `29 Strict antenna reading of the released tops <29_strict_antenna_tops.rst>`_
 * `30 Memory test ECO, first pass: both levels built, routed and checked <30_memory_test_eco.rst>`_
 * `31 The release commits sign themselves off <31_release_commits.rst>`_
+* `32 Memory test ECO: first whole sign-off run of both levels <32_memory_test_signoff.rst>`_
+* `33 Release 1.2: both ECO levels signed off from a clean clone <33_memory_test_release.rst>`_

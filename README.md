@@ -20,7 +20,8 @@ cancellation and leave as decisions of kind 3, which the status word counts.
 The derivative with two stage units (`STAGE_UNITS=2` on any make command)
 cancels three wide channels a lane, twelve in all. It is built from the same
 RTL as levels of its own, `icf_lane_su2` and `mawenzi_icf_su2`, and is
-released as release 1.1.
+released as release 1.1. Release 1.2 adds a memory built-in self-test to
+the derivative as an ECO on release 1.1's layouts.
 
 ![The block from its merged GDS, lanes with their macros and cells, run 26](runs/26_mawenzi_icf_block.png)
 
@@ -82,7 +83,7 @@ stand at the strip's ends (run 24).
 `rtl/` needs a reason from a report or a failing test, written in its commit
 message. None was needed for either release.
 
-## Release 1.2 (in progress)
+## Release 1.2
 
 Release 1.2 adds a memory built-in self-test to the derivative: a March C-
 with two backgrounds and a concurrent read-and-write element on all 17
@@ -95,27 +96,39 @@ testbench, constraints, flow and layouts. The patch to the RTL, testbench
 and constraints is in `eco/memory_test/`, make applies it to a copy, and
 the ECO stages edit release 1.1's routed databases into the levels
 `icf_lane_su2_mbist` and `mawenzi_icf_su2_mbist`, each with its own
-folders, views and sign-off configuration.
+folders, views and sign-off configuration. The ECO adds 1,055 cells to
+each lane and 527 at the top, moves no cell of release 1.1 and keeps its
+outline, every pin and every hold cell at the macro pins.
 
-First pass (run 30, figures at commit 2c1c5e5):
+**Both ECO levels are signed off (run 33).** `make signoff-mbist
+SIGNOFF_FLAGS=--record`, run end to end from a clean clone of commit
+48690d5, rebuilt release 1.1's layouts with their DEFs equal to run 25's,
+built both ECO levels and gave SIGNOFF PASS on `icf_lane_su2_mbist` (30
+checks passed) and `mawenzi_icf_su2_mbist` (31), with every own check
+passing and the worst paths written. The record was being written, and
+the clone had no lock beside it, so `record` and `lock` had nothing to
+compare. Its record is committed in 197c6fb.
+The committed views are in `tools/views/icf_lane_su2_mbist` and
+`tools/views/mawenzi_icf_su2_mbist`, held equal by each level's sign-off,
+and `make handoff-mbist` builds every hand-off file of both levels with its
+manifest. The integration notes give the hand-off in the section Memory test
+ECO (release 1.2).
 
-* Closed: the patched testbench passes all 32 runs on the patched RTL, 12
-  of them memory test runs with a fault of each kind on every macro, and
-  the memory test runs pass on both ECO'd netlists. Both ECO levels are
-  routed with no violation and no start cell moved, and every own check
-  passes on them: flat setup +0.070 ns and hold +0.054 ns (run 25: +0.097
-  and +0.056), `clk` spread 0.493 ns at slow (at most 0.5), the outline
-  held, the lane's added area 0.738% of its core (at most 1%), and every
-  hold cell at the macro pins kept. The lane's change list adds 843 cells
-  (plan 600 to 900) and the top's 404 (plan 300). The strict antenna
-  reading of the ECO'd top's merged GDS finds no net over 200.
-* Open: the sign-off command has not judged either ECO level, so neither
-  is signed off. The lane's routed netlist is not proven equal to the
-  patched synthesis (eqcheck gives no answer on 92 products that synthesis
-  built anew; random patterns and the frozen proofs agree). The clock
-  spread leaves 7 ps of its limit. The sign-off bench cannot force a fault,
-  so a flag that never sets would survive it as a mutant. The views and
-  hand-off of release 1.2 are not written yet.
+Against release 1.1 (run 25), the lane's setup slack fell from +0.163 to
++0.133 ns on the unchanged stage unit 1 path, which the new registers' clock
+load slowed, and its hold rose from +0.086 to +0.092 ns. The top's setup
+slack fell from +0.587 to +0.441 ns on the bound of the raw reset into
+`u_lane0/rst_n`, because the ECO'd lane's reset tree reaches its new
+registers and one existing register 0.23 ns later (integration notes, Open
+items of release 1.2), and its hold is +0.089 ns against +0.096 ns. The
+flat `clk` spread at the slow corner is 0.449 ns against 0.346 ns.
+
+Open for release 1.2: the release runs (`make signoff-mbist` without
+`--record` and `signoff run --release` from a clean clone of the commit
+that holds the record), the kit's extra DRC rules on the ECO'd top, the
+lane's reset timing above, and `make signoff` of releases 1.0 and 1.1 at the
+release commit. Both releases' layouts were rebuilt from the current
+sources with their DEFs equal to runs 25 and 26 (run 33).
 
 ## Targets and results
 
@@ -123,45 +136,49 @@ Every figure comes from the RTL of commit cef2431 and the layout that the
 flow builds at commit 539c00f, whose sources the release commit e4bcac9
 holds unchanged, on clean clones of that commit: release 1.0
 in run 26 and the derivative (release 1.1) in run 25, each judged by
-`make signoff` with `--record` and then by the release bars.
+`make signoff` with `--record` and then by the release bars. Release 1.2's
+figures come from run 33, `make signoff-mbist` with `--record` on a clean
+clone of commit 48690d5.
 
-| Target | Specification | Release 1.0 (run 26) | Derivative, release 1.1 (run 25) |
-|---|---|---|---|
-| Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 (bench) | 26, over every run |
-| Lane rate, sustained narrow workload over a backlog window | at least 8,640 ksym/s, 17,280 with two units | 8,640 | 17,280 |
-| Capture bus latency | exactly 2 cycles | 2 | 2 |
-| Lane setup, slow corner, extracted | slack not negative | +0.250 ns | +0.163 ns |
-| Lane hold, fast corner, extracted | slack not negative | +0.080 ns | +0.086 ns |
-| Top setup, slow corner, extracted | slack not negative | +0.943 ns | +0.587 ns |
-| Top hold, fast corner, extracted | slack not negative | +0.066 ns | +0.096 ns |
-| Top port skew, slow corner | at most 0.5 ns | 0.143 ns | 0.138 ns |
-| Block flat, setup and hold, every corner and mode | slack not negative | +0.201 ns, +0.095 ns | +0.097 ns, +0.056 ns |
-| Block flat clock spread, slow and fast | at most 0.5 ns | 0.417 ns, 0.243 ns | 0.346 ns, 0.215 ns |
-| Block flat clock insertion, `clk` and `cap_clk` at slow | at most 3.0 ns | 2.071 ns, 1.004 ns | 2.159 ns, 1.101 ns |
-| Clock-pin slew at typical, lane and top | sign-off bar of 150 ps | 97 ps, 100 ps | 90 ps, 98 ps |
-| Lane utilization, synthesized cells with scan flops and macros | 54% | 53.98% | 53.93% |
-| Lane die | release at most 1,615,000 um2, derivative at most 2,122,000 um2 | 1005.12 x 1598.94 um, 1,607,127 um2 | 1135.20 x 1859.76 um, 2,111,200 um2 |
-| Block die | 2:1, release at most 8,693,000 um2, derivative at most 11,004,000 um2 | 4159.20 x 2079.60 um, 8,649,472 um2 | 4679.52 x 2339.76 um, 10,948,954 um2 |
-| Channels between lanes | at most 40 um | 39.84 um | 39.84 um |
-| Lane cells | 38,000, 1.5 times at sign-off | 30,744 synthesized, 29,778 at sign-off | 51,881 synthesized, 50,830 at sign-off |
-| Top cells, without the lanes | 26,000, 1.5 times at sign-off | 22,739 synthesized, 21,486 at sign-off | 23,014 synthesized, 21,708 at sign-off |
-| Macros | released shapes only | 17 of RM_IHPSG13_2P_256x32_c2_bm_bist | the same |
-| SRAM read registers at the macros' pins | every one | 128 of 128 a lane, 32 of 32 at the top | the same |
-| TopMetal2 spacing beside wide lines (TM2.bR) | 5 um | no line wider than 5 um | the same |
-| Lane supply fed by the top | every lane strap | 7,040 fed crossings, 40 um apart | 9,400 fed crossings, 40 um apart |
-| Lane static IR drop | 2% | 0.042% | 0.040% |
-| Lane DRC, LVS | clean, no waiver | 0 markers with the extra rules, LVS clean | the same |
-| Top static IR drop | 1% | 0.058% | 0.141% |
-| Top DRC, main rules, and LVS | clean, no waiver | 0 markers, LVS clean | the same |
-| Top DRC, extra rules | clean, no waiver | 0 markers in every group, 190 min (run 28) | 0 markers in every group, 333 min (run 27) |
-| Top antennas, strict reading of the merged GDS | ratio at most 200, up to 220 may stand | largest 199.37, no net over 200 (run 29) | largest 199.85, no net over 200 (run 29) |
-| Block power, sustained workload | not bounded | 240.7 mW, each lane at 50.2 mW | 348.8 mW, each lane at 75.9 mW |
-| Feed pitch the chip must give the TopMetal2 straps | top's 1% | 2.3 mm | 1.7 mm |
-| Mutants caught, lane, all and control, by the block's own bench as a release counts | at least 85% and 70% | 26 of 30 and 18 of 20 | 29 of 30 and 19 of 20 |
-| Mutants caught, lane, with the lane-level bench | at least 85% and 70% | 26 of 30 and 20 of 20 | 29 of 30 and 19 of 20 |
-| Mutants caught, top, all and control | at least 85% and 70% | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 |
-| Line and branch coverage, lane and top | sign-off bars | 100% and 100%, 99.5% and 98.2% | 100% and 100%, 99.5% and 98.7% |
-| Hold cells, lane and top | as few as sign-off allows | 133 and 438 | 376 and 430 |
+| Target | Specification | Release 1.0 (run 26) | Derivative, release 1.1 (run 25) | Release 1.2, memory test ECO (run 33) |
+|---|---|---|---|---|
+| Loop, decision to next slicer input, every 5.12 Msym/s channel | at most 27 clocks | 26 (bench) | 26, over every run | 26 |
+| Lane rate, sustained narrow workload over a backlog window | at least 8,640 ksym/s, 17,280 with two units | 8,640 | 17,280 | 17,280 |
+| Capture bus latency | exactly 2 cycles | 2 | 2 | 2 |
+| Lane setup, slow corner, extracted | slack not negative | +0.250 ns | +0.163 ns | +0.133 ns |
+| Lane hold, fast corner, extracted | slack not negative | +0.080 ns | +0.086 ns | +0.092 ns |
+| Top setup, slow corner, extracted | slack not negative | +0.943 ns | +0.587 ns | +0.441 ns |
+| Top hold, fast corner, extracted | slack not negative | +0.066 ns | +0.096 ns | +0.089 ns |
+| Top port skew, slow corner | at most 0.5 ns | 0.143 ns | 0.138 ns | 0.126 ns |
+| Block flat, setup and hold, every corner and mode | slack not negative | +0.201 ns, +0.095 ns | +0.097 ns, +0.056 ns | +0.065 ns, +0.052 ns |
+| Block flat clock spread, slow and fast | at most 0.5 ns | 0.417 ns, 0.243 ns | 0.346 ns, 0.215 ns | 0.449 ns, 0.238 ns |
+| Block flat clock insertion, `clk` and `cap_clk` at slow | at most 3.0 ns | 2.071 ns, 1.004 ns | 2.159 ns, 1.101 ns | 2.271 ns, 1.104 ns |
+| Clock-pin slew at typical, lane and top | sign-off bar of 150 ps | 97 ps, 100 ps | 90 ps, 98 ps | 105 ps, 106 ps |
+| Lane utilization, synthesized cells with scan flops and macros | 54% | 53.98% | 53.93% | outline held, ECO adds 0.741% of the lane core (at most 1%) |
+| Lane die | release at most 1,615,000 um2, derivative at most 2,122,000 um2 | 1005.12 x 1598.94 um, 1,607,127 um2 | 1135.20 x 1859.76 um, 2,111,200 um2 | as release 1.1 |
+| Block die | 2:1, release at most 8,693,000 um2, derivative at most 11,004,000 um2 | 4159.20 x 2079.60 um, 8,649,472 um2 | 4679.52 x 2339.76 um, 10,948,954 um2 | as release 1.1 |
+| Channels between lanes | at most 40 um | 39.84 um | 39.84 um | 39.84 um |
+| Lane cells | 38,000, 1.5 times at sign-off | 30,744 synthesized, 29,778 at sign-off | 51,881 synthesized, 50,830 at sign-off | 1,055 added, 4 removed, none moved |
+| Top cells, without the lanes | 26,000, 1.5 times at sign-off | 22,739 synthesized, 21,486 at sign-off | 23,014 synthesized, 21,708 at sign-off | 527 added, 4 removed, none moved |
+| Macros | released shapes only | 17 of RM_IHPSG13_2P_256x32_c2_bm_bist | the same | the same |
+| SRAM read registers at the macros' pins | every one | 128 of 128 a lane, 32 of 32 at the top | the same | the same |
+| TopMetal2 spacing beside wide lines (TM2.bR) | 5 um | no line wider than 5 um | the same | the same |
+| Lane supply fed by the top | every lane strap | 7,040 fed crossings, 40 um apart | 9,400 fed crossings, 40 um apart | 9,400 fed crossings, 40 um apart |
+| Lane static IR drop | 2% | 0.042% | 0.040% | 0.041% |
+| Lane DRC, LVS | clean, no waiver | 0 markers with the extra rules, LVS clean | the same | the same |
+| Top static IR drop | 1% | 0.058% | 0.141% | 0.135% |
+| Top DRC, main rules, and LVS | clean, no waiver | 0 markers, LVS clean | the same | the same |
+| Top DRC, extra rules | clean, no waiver | 0 markers in every group, 190 min (run 28) | 0 markers in every group, 333 min (run 27) | not run |
+| Top antennas, strict reading of the merged GDS | ratio at most 200, up to 220 may stand | largest 199.37, no net over 200 (run 29) | largest 199.85, no net over 200 (run 29) | largest 199.85, no net over 200 |
+| Block power, sustained workload | not bounded | 240.7 mW, each lane at 50.2 mW | 348.8 mW, each lane at 75.9 mW | 352.9 mW, each lane at 76.8 mW |
+| Feed pitch the chip must give the TopMetal2 straps | top's 1% | 2.3 mm | 1.7 mm | 1.7 mm |
+| Mutants caught, lane, all and control, by the block's own bench as a release counts | at least 85% and 70% | 26 of 30 and 18 of 20 | 29 of 30 and 19 of 20 | 28 of 30 and 20 of 20 |
+| Mutants caught, lane, with the lane-level bench | at least 85% and 70% | 26 of 30 and 20 of 20 | 29 of 30 and 19 of 20 | 28 of 30 and 20 of 20 |
+| Mutants caught, top, all and control | at least 85% and 70% | 29 of 30 and 18 of 20 | 29 of 30 and 18 of 20 | 29 of 30 and 19 of 20 |
+| Line and branch coverage, lane and top | sign-off bars | 100% and 100%, 99.5% and 98.2% | 100% and 100%, 99.5% and 98.7% | 99.7% and 99.6%, 99.5% and 98.8% |
+| Hold cells, lane and top | as few as sign-off allows | 133 and 438 | 376 and 430 | 379 and 445 |
+| Memory test, `mbist_start` to `mbist_done` | 5,643 clocks | none | none | 5,643 clocks, 40.82 us (bench) |
+| ECO's added area, lane | at most 1% of the lane core | - | - | 15,375 um2, 0.741% |
 
 ## Worst paths
 
@@ -193,10 +210,25 @@ to `u_lane0/rst_n`, then by the decisions into `dec0_data[7]` against their
 output budget (+0.598 ns). Its hold (+0.096 ns) is limited at the
 statistics macro's write data and at scan neighbours in the router.
 
+Release 1.2's lane keeps the derivative lane's worst setup path (+0.133
+ns), 30 ps slower from the clock load of the ECO's new registers, and its
+hold (+0.092 ns) at the macros' address pins and the scan inputs. The ECO'd
+top's setup (+0.441 ns) is limited by the same raw reset bound into
+`u_lane0/rst_n`, which the ECO'd lane's reset tree slowed by 0.145 ns, then
+by `dec0_data[7]` (+0.619 ns). Its hold (+0.089 ns) is limited in the
+statistics unit, at the new read enable register and the macro's pins
+(run 33, `make worst-paths-mbist`).
+
 ## What is closed and what is open
 
 Closed:
 
+* Release 1.2's ECO levels: both signed off from a clean clone with
+  `--record` (run 33), with every own check, the committed views held equal,
+  the hand-off built, the memory test runs passing on both ECO'd netlists,
+  the strict antenna reading of the ECO'd top passing and the worst paths
+  written. The top's late clock leaves that the first whole run found were
+  fixed at their cause (run 32).
 * The kit's extra DRC rules on both released tops: every group ended with
   no marker on release 1.0's top (run 28, 190 minutes) and on release
   1.1's (run 27, 333 minutes), so no row stays on signoff/pending. The
@@ -249,7 +281,9 @@ Open:
 
 * Memory test. Releases 1.0 and 1.1 offer none: the 17 macros' BIST ports
   are tied inactive and scan does not reach the arrays. Release 1.2 adds one
-  to the derivative and is in progress (below).
+  to the derivative. Its release runs with the release bars, the kit's
+  extra DRC rules on its top and the lane's reset timing are open (Release
+  1.2).
 * Supply at the chip. The top's sign-off applies the supply along its
   TopMetal2 straps. Fed only at their ends, the release's straps drop about
   0.66% at the workload and 3% at the lanes' vectorless slow-corner
@@ -320,7 +354,9 @@ line, in build folders of its own.
 | `make eco-bench` | the patched testbench of release 1.2, every run, beside the frozen bench |
 | `make eco-lane-mbist eco-top-mbist` | the memory test ECO of both levels on release 1.1's routed databases, checked against run 25's by checksum |
 | `make own-checks-mbist` | the project's own checks on both ECO levels |
-| `make signoff-mbist` | both ECO levels end to end, the sign-off command on each, the own checks and the worst paths |
+| `make signoff-mbist` | both ECO levels end to end, the sign-off command on each, the own checks and the worst paths (`SIGNOFF_FLAGS` as for `make signoff`) |
+| `make handoff-mbist` | the hand-off files of both ECO levels in `build/handoff-su2-mbist`, with a manifest of sizes and checksums |
+| `make release-views-mbist` | the committed LEF, Liberty and SDC views of both ECO levels in `tools/views`, written again from a build |
 
 Build results go to `build/`. The documents are in `doc/`: the
 specification (the plan), the interface specification, the integration
