@@ -855,7 +855,8 @@ modules keep their names (``mawenzi_icf``, ``icf_lane``). The outline, the
 lanes' places, the clocks, the modes, the supply grid and every pin of
 release 1.1 are kept, and the derivative's sections above hold for release
 1.2 except where this section gives other figures. The figures are those of
-run 33, the ECO levels built and signed off from a clean clone.
+run 33, the ECO levels built and signed off from a clean clone. Release 1.2
+is the build of runs 33 and 34, at commit 197c6fb.
 
 Memory test
 ~~~~~~~~~~~

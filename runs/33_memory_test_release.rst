@@ -196,6 +196,18 @@ for byte (lane 3a8e5836..., top cdbf873b...):
   48690d5 with ``make -f flow.mk routed``, its top's DEF equal to run 26's
   (MD5 44cbfe8c...), and its own checks pass.
 
+A trial on the reset
+--------------------
+
+In a working copy, the lane's ECO put the new registers' reset pins on a
+net of their own, driven by one sg13g2_buf_8 beside the reset tree's root
+(the test bypass multiplexer's output), and let the repair buffer it. The
+ECO'd lane's view then asked 3.330 ns of setup at ``rst_n`` (release 1.1:
+3.323 ns, run 33: 3.468 ns), and the changed reset paths had 1.93 ns to
+spare. But a partial sign-off run of that lane (``--only
+slack,electrical,clocks``) read its setup slack as +0.089 ns against run
+33's +0.133 ns, on a path not yet traced, so the trial was not taken.
+
 Not checked
 -----------
 

@@ -536,6 +536,17 @@ routable design. A dash means the run did not reach that stage.
      - 0, main rules
      - 527 added, 4 removed
      - +9,330
+   * - 34
+     - cef2431
+     - both
+     - release commit 197c6fb: make signoff-mbist without --record and the release bars from a clean clone, SIGNOFF PASS
+     - as run 33
+     - 0.000
+     - as run 33
+     - 0
+     - as run 33
+     - as run 33
+     - as run 33
 
 Records
 -------
@@ -573,3 +584,4 @@ Records
 * `31 The release commits sign themselves off <31_release_commits.rst>`_
 * `32 Memory test ECO: first whole sign-off run of both levels <32_memory_test_signoff.rst>`_
 * `33 Release 1.2: both ECO levels signed off from a clean clone <33_memory_test_release.rst>`_
+* `34 Release 1.2 from the record commit, with the release bars <34_memory_test_release_bars.rst>`_

@@ -123,12 +123,17 @@ registers and one existing register 0.23 ns later (integration notes, Open
 items of release 1.2), and its hold is +0.089 ns against +0.096 ns. The
 flat `clk` spread at the slow corner is 0.449 ns against 0.346 ns.
 
-Open for release 1.2: the release runs (`make signoff-mbist` without
-`--record` and `signoff run --release` from a clean clone of the commit
-that holds the record), the kit's extra DRC rules on the ECO'd top, the
-lane's reset timing above, and `make signoff` of releases 1.0 and 1.1 at the
-release commit. Both releases' layouts were rebuilt from the current
-sources with their DEFs equal to runs 25 and 26 (run 33).
+**Release commit 197c6fb.** It holds release 1.2's sources and run 33's
+record. From a clean clone of it with an empty build folder,
+`make signoff-mbist` without `--record` passed with the record check, every
+own check and the worst paths, and `signoff run --release` then gave
+SIGNOFF PASS on both ECO levels in the same build, with every final DEF
+equal to run 33's (run 34).
+
+Open for release 1.2: the kit's extra DRC rules on the ECO'd top, the
+lane's reset timing above, and `make signoff` of releases 1.0 and 1.1 in
+full at the release commit. Both releases' layouts were rebuilt from the
+current sources with their DEFs equal to runs 25 and 26 (run 33).
 
 ## Targets and results
 
@@ -224,7 +229,8 @@ statistics unit, at the new read enable register and the macro's pins
 Closed:
 
 * Release 1.2's ECO levels: both signed off from a clean clone with
-  `--record` (run 33), with every own check, the committed views held equal,
+  `--record` (run 33) and with the release bars from a clean clone of the
+  record commit (run 34), with every own check, the committed views held equal,
   the hand-off built, the memory test runs passing on both ECO'd netlists,
   the strict antenna reading of the ECO'd top passing and the worst paths
   written. The top's late clock leaves that the first whole run found were
@@ -281,9 +287,9 @@ Open:
 
 * Memory test. Releases 1.0 and 1.1 offer none: the 17 macros' BIST ports
   are tied inactive and scan does not reach the arrays. Release 1.2 adds one
-  to the derivative. Its release runs with the release bars, the kit's
-  extra DRC rules on its top and the lane's reset timing are open (Release
-  1.2).
+  to the derivative, signed off at commit 197c6fb (runs 33 and 34). The
+  kit's extra DRC rules on its top and the lane's reset timing are open
+  (Release 1.2).
 * Supply at the chip. The top's sign-off applies the supply along its
   TopMetal2 straps. Fed only at their ends, the release's straps drop about
   0.66% at the workload and 3% at the lanes' vectorless slow-corner
