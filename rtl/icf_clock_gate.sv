@@ -10,7 +10,10 @@ module icf_clock_gate (
 
   logic test_enable;
 
-  assign test_enable = scan_en || test_mode;
+  // Open the gate only for shift. Some registers hold their value through
+  // the gate alone, so in capture each gate follows its enable as in
+  // functional operation, and test_mode is left unused.
+  assign test_enable = scan_en;
 
   sg13g2_slgcp_1 u_cell (
     .CLK  (clk),
