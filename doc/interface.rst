@@ -143,21 +143,22 @@ input. Each word is one command, decoded on its own.
 Settings and clears act on a context of the input that carries them, and
 travel through the router in stream order with that context's symbols. A
 settings word therefore applies to every later symbol of its context and to
-none before it. A map command with enable 0 unmaps g. Fields not listed are
-ignored.
+none before it. A map command with enable 0 unmaps g alone, and its lane
+fields are ignored. Fields not listed are ignored.
 
-Map commands run one at a time from a queue of four, in arrival order. A
-map command that needs no drain admits the new channel's words 13 clocks
-after its word is at the pins. A drain adds the marker's round trip through
-the lane, which grows with the words queued ahead of it.
-Commands from several inputs in one clock enter the queue in input order. A
-map command that finds the queue full is dropped and counted. A remap
-drains the old owner of the lane context through a marker before the table
-changes, as the specification describes, and the inputs keep running
-meanwhile.
+Map commands run one at a time, in arrival order. Up to four map commands
+wait in a queue behind the one that runs. A map command that needs no drain
+admits the new channel's words 13 clocks after its word is at the pins. A
+drain adds the marker's round trip through the lane, which grows with the
+words queued ahead of it. Commands from several inputs in one clock enter
+the queue in input order. A map command that finds four commands waiting is
+dropped and counted. A remap drains the old owner of the lane context
+through a marker before the table changes, as the specification describes,
+and the inputs keep running meanwhile.
 
 Statistics commands act at once. A switch request during a read-out waits
-until the read-out ends.
+until the read-out ends. Requests during one read-out give one switch when
+it ends.
 
 Decision word
 ~~~~~~~~~~~~~

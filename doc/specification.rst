@@ -498,6 +498,10 @@ lane before it. The old channel's queued symbols ahead of both still issue
 with its wide slot, because a release completes only when the slot's queue
 is empty.
 
+The lane context keeps its prediction, lattice state and clear flag through
+a remap, so you must send g's settings and a clear once g's words are
+admitted.
+
 Statistics
 ~~~~~~~~~~
 
@@ -511,11 +515,18 @@ word with a write in flight takes the forwarded sum.
 
 An interval ends when its length passes (``2**(n+10)`` clocks, n set by the
 statistics command, when automatic intervals are on) or on a switch command.
-Two clocks after the switch the unit reads out the previous interval, 128
-words, each as a statistics word on the output stream of the context's input.
-A switch that comes during a read-out waits until it ends. Each stream N then
-carries a status word with input N's drop count and lane N's count of
-uncancelled decisions, both of which restart from zero.
+The length counts from the interval's start, so an interval that is already
+longer than a newly set length ends at once. Two clocks after the switch the
+unit reads out the previous interval, 128 words, each as a statistics word on
+the output stream of the context's input. Each stream N then carries a status word with input
+N's drop count and lane N's count of uncancelled decisions, both of which
+restart from zero. The unit reads one context of each stream in turn, so a
+word that waits for a busy stream holds the words of every stream, and the
+status words, behind it.
+
+A read-out ends when its last status word is queued. A switch that comes
+during a read-out waits until it ends, and on each stream the next
+read-out's words follow that stream's status word.
 
 Capture pipe
 ~~~~~~~~~~~~
@@ -551,9 +562,12 @@ level that uses it. Each lane synchronizes its own ``rst_n``.
 
 Two cycles clear the synchronizer and two more cover the registered
 ``in_ready`` and the FIFO pointers. At the top, a word presented in the first
-cycle after the synchronized reset ends is accepted into the router. A lane's
-``in_ready`` rises one clock after the lane's own synchronized reset ends,
-because it comes from a register.
+cycle after the synchronized reset ends is accepted into the router. That is
+the word at the third rising edge of ``clk`` after ``rst_n`` rises, and the
+word at the second is ignored. A lane's ``in_ready`` rises one clock after
+the lane's own synchronized reset ends, because it comes from a register.
+With ``test_mode`` high the word at the first rising edge of ``clk`` after
+``rst_n`` rises is taken.
 
 Clocks, scan and clock gating
 -----------------------------
