@@ -416,9 +416,9 @@ The flop names are the routed netlist's instance names without the
 synthesis suffix. ``make check-scan-shift`` counts the chains from the
 routed netlists and shifts a seeded pattern through each. No chain mixes
 clocks or ends on a synchronizer's first stage. In the ``shift`` mode
-``scan_en`` and ``test_mode`` are 1, and in capture ``test_mode`` stays 1
-with ``scan_en`` at 0, which opens every clock gate and passes both resets
-straight through.
+``scan_en`` and ``test_mode`` are 1. In capture ``test_mode`` stays 1 with
+``scan_en`` at 0, which passes both resets straight through, and each clock
+gate follows its enable as in functional operation.
 
 Memory test
 -----------

@@ -601,7 +601,7 @@ synchronizer's first stage.
 
 Clock gates sit on the stage units' pipeline registers, the router FIFOs and
 the statistics unit. Each ``icf_clock_gate`` passes the clock while its
-enable, ``scan_en`` or ``test_mode`` is high.
+enable or ``scan_en`` is high.
 
 The top's tree drives its own registers and the four lane clock pins, and
 balances them against the lanes' insertion delay from their timing views.
@@ -617,9 +617,9 @@ more capacitance than nominal) and the fast corner at minimum RC (12% less).
 
 With ``test_mode`` high and ``scan_en`` low (capture), each reset
 synchronizer passes its reset pin straight through, so a reset ends at the
-first clock edge after the pin rises, and every clock gate is open. The logic
-otherwise runs as in functional operation. The phase of the lane's issue
-frame against the end of a reset is not specified.
+first clock edge after the pin rises. Every clock gate follows its enable,
+and the logic otherwise runs as in functional operation. The phase of the
+lane's issue frame against the end of a reset is not specified.
 
 Memories
 --------
@@ -1277,10 +1277,9 @@ pins.
 
 Each clock gate in front of a read register or a pin register (the stage
 units' pipeline gate and the statistics unit's datapath gate) is also
-enabled by ``active``, because the test runs with ``test_mode`` low and no
-functional access opens them. Every macro enable pin is held low while
-``scan_en`` is high. Nothing in the test depends on ``test_mode`` or
-``scan_en``.
+enabled by ``active``, because no functional access opens them during the
+test. Every macro enable pin is held low while ``scan_en`` is high. Nothing
+in the test depends on ``test_mode`` or ``scan_en``.
 
 Function during the test
 ~~~~~~~~~~~~~~~~~~~~~~~~
