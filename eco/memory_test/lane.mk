@@ -1,14 +1,14 @@
 # Memory test ECO of the derivative lane
 
 # Start database
-# Release 1.1's routed lane as run 25 signed it off. Its folders are only
-# read here, and the stage stops unless both files are run 25's.
+# Release 1.1's routed lane as run 36 signs it off. Its folders are only
+# read here, and the stage stops unless both files are run 36's.
 MBIST_START := $(BUILD)/flow-lane-su2/results/ihp-sg13g2/icf_lane/base
 MBIST_START_DB := $(MBIST_START)/6_final.odb
 MBIST_START_DEF := $(BUILD)/icf_lane_su2/final.def
-# Run 25
-MBIST_START_DB_SHA256 := 3f5a5982cde6c13e18a444502aa15c41e2a579af741ef2768c09a77cb1a27c88
-MBIST_START_DEF_SHA256 := cb8d2325d5f5da612294452669308394f693f5c4d668fb7d844e1d7981d8414f
+# Run 36
+MBIST_START_DB_SHA256 := 49eba3467ba0ad7a12b2ee721c5746f254e9e59af2812e2b6eb0c6e53ac958d5
+MBIST_START_DEF_SHA256 := 16383fbb2c5177a165827b6fbf5216297a23036ad4e86c2ac7c8e08097e236cb
 
 # Folders of the ECO level
 MBIST_WORK := $(BUILD)/flow-lane-su2-mbist

@@ -78,17 +78,17 @@ include $(PROJECT_DIR)/tools/memory_test_top.mk
 
 # Start database
 # Release 1.1's routed top after its skew ECO, from which its final DEF and
-# GDS come, as run 25 signed it off. It is only read here, so it is named by
+# GDS come, as run 36 signs it off. It is only read here, so it is named by
 # checksum rather than by its make rule, and the stage stops unless the
-# database, its filled parent and the final DEF are run 25's.
+# database, its filled parent and the final DEF are run 36's.
 MBIST_TOP_START := $(BUILD)/flow-top-su2/results/ihp-sg13g2/mawenzi_icf/eco
 MBIST_TOP_START_DB := $(MBIST_TOP_START)/6_final.odb
 MBIST_TOP_START_FILL := $(MBIST_TOP_START)/6_1_fill.odb
 MBIST_TOP_START_DEF := $(BUILD)/mawenzi_icf_su2/final.def
-# Run 25
-MBIST_TOP_START_DB_SHA256 := b6afcd4a50142b472993bf9187d3373b9a0483c8b038e50d9d4caf877aad60f9
-MBIST_TOP_START_FILL_SHA256 := 62e8a7c6d1a8c4b0605d83cb413eab21b2e8ca4effef0bf36252cbb7837e213f
-MBIST_TOP_START_DEF_SHA256 := bc79a61172d7f973f14c60d1e9d9bc07ac8cf4aabe94e79acfae1131e9366b14
+# Run 36
+MBIST_TOP_START_DB_SHA256 := ef0e1957f91958a958686d63c3560e22d64a91d85f032f4c7ed4cbde029f6ccb
+MBIST_TOP_START_FILL_SHA256 := cf29a923c1f06cf612b48834e19ee242c532eac72b4c531e00c33539fbc6220a
+MBIST_TOP_START_DEF_SHA256 := 68d2f6fc7235fff3ebceffea191d76d6e4bc4c1153e050c188e90dba99373a59
 
 .PHONY: check-start-top-mbist changes-top-mbist
 check-start-top-mbist:
