@@ -6,6 +6,7 @@ include checks/targets.mk
 include checks/flat_timing.mk
 include checks/worst_paths.mk
 include checks/antenna_strict.mk
+include tools/equiv.mk
 include eco/memory_test/eco.mk
 include eco/memory_test/lane.mk
 include eco/memory_test/top.mk
@@ -64,7 +65,10 @@ ci-early: ci-layout
 # check passes. The sign-off runs stand on a line of their own, without the
 # sub-make, so that make -n only prints them: make runs every line that
 # calls a sub-make even under -n.
-OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-tm2-spacing check-supply-feed check-targets
+# The lane's equivalence from the RTL to the routed netlist covers the
+# scheduler registers that the sign-off rtl check leaves to its random runs.
+OWN_CHECKS := check-flat-timing check-scan-shift check-reset-x check-tm2-spacing check-supply-feed check-targets \
+    equiv-lane-routed
 SIGNOFF_LOGS := $(BUILD)/signoff-logs$(BUILD_SUFFIX)
 # SIGNOFF_FLAGS passes options to both runs, such as --record.
 SIGNOFF_FLAGS ?=
