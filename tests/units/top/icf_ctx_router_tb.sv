@@ -9,6 +9,7 @@ module icf_ctx_router_tb;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
+  logic             test_mode = 1'b0;
   logic [3:0]       eq_valid = '0;
   logic [3:0][31:0] eq_data = '0;
   logic [3:0]       lane_ready = '0;
@@ -49,7 +50,7 @@ module icf_ctx_router_tb;
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (1'b0),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .eq_valid         (eq_valid),
     .eq_data          (eq_data),
     .word_valid       (word_valid),
@@ -124,6 +125,9 @@ module icf_ctx_router_tb;
   int          fifo_drops [4];
   int          reported [4];
   int          received [4];
+  int          in_flight [4];
+  int          flight_limit = 0;
+  int          paired_clocks = 0;
   int          errors = 0;
   int          settings_checked = 0;
 
@@ -186,17 +190,33 @@ module icf_ctx_router_tb;
     end
   endtask
 
-  // Drive the inputs
+  // Drive the inputs. Under a flight limit the inputs send together, and only
+  // while each has fewer than that many words on their way to a lane, so that
+  // no FIFO can be full.
   always @(negedge clk) begin
+    bit room;
+    int sending;
+    room = 1'b1;
+    sending = 0;
     for (int i = 0; i < 4; i++) begin
-      if (pending[i].size() != 0 && $urandom_range(99) < rate[i]) begin
+      if (flight_limit != 0 && pending[i].size() != 0 && in_flight[i] >= flight_limit) begin
+        room = 1'b0;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (room && pending[i].size() != 0 && $urandom_range(99) < rate[i]) begin
         eq_valid[i] <= 1'b1;
         eq_data[i] <= pending[i].pop_front();
+        in_flight[i]++;
+        sending++;
       end else begin
         eq_valid[i] <= 1'b0;
         eq_data[i] <= 32'($urandom());
       end
       lane_ready[i] <= $urandom_range(99) < ready_rate[i];
+    end
+    if (sending > 1) begin
+      paired_clocks++;
     end
   end
 
@@ -214,11 +234,14 @@ module icf_ctx_router_tb;
         end
         if (expected[i][l].size() == 0) begin
           errors++;
-          $display("ERROR: lane %0d took %h, not expected from input %0d", l, lane_data[l], i);
+          if (errors <= 20) begin
+            $display("ERROR: lane %0d took %h, not expected from input %0d", l, lane_data[l], i);
+          end
         end else begin
           void'(expected[i][l].pop_front());
           fifo_drops[i] += skipped;
           received[i]++;
+          in_flight[i] -= skipped + 1;
           if (lane_data[l][31:30] == 2'd1) begin
             settings_checked++;
           end
@@ -383,6 +406,80 @@ module icf_ctx_router_tb;
     set_rates(100, 100);
     repeat (40) @(negedge clk);
     check_drops("snapshots in mid drop");
+
+    // Capture mode: inputs 1 and 2 into lane 1 in the same clocks, each
+    // keeping at most four words on their way, while the lane takes a word in
+    // half of the clocks. Every word must arrive, in order within its input.
+    $display("router: capture mode, two inputs into one lane");
+    test_mode = 1'b1;
+    set_rates(100, 100);
+    ready_rate[1] = 50;
+    for (int i = 0; i < 4; i++) begin
+      in_flight[i] = 0;
+      received[i] = 0;
+    end
+    flight_limit = 4;
+    paired_clocks = 0;
+    for (int n = 0; n < 3000; n++) begin
+      for (int i = 1; i <= 2; i++) begin
+        logic [4:0] c;
+        c = 5'($urandom_range(8, 15));
+        case ($urandom_range(7))
+          0: send(i, settings_word(c, 3'($urandom()), 3'($urandom()), 1'($urandom())));
+          1: send(i, clear_word(c));
+          default: send(i, symbol_word(c));
+        endcase
+      end
+    end
+
+    // Lost words keep their input waiting, so give up after a time
+    for (int t = 0; t < 40000 && (pending[1].size() != 0 || pending[2].size() != 0); t++) begin
+      @(negedge clk);
+    end
+    if (pending[1].size() != 0 || pending[2].size() != 0) begin
+      errors++;
+      $display("ERROR: capture mode: inputs stalled with %0d and %0d words unsent", pending[1].size(), pending[2].size());
+      pending[1].delete();
+      pending[2].delete();
+    end
+    wait_idle(100);
+    flight_limit = 0;
+    $display("router: %0d clocks with both inputs sending, %0d and %0d words taken", paired_clocks, received[1], received[2]);
+    if (paired_clocks < 1000) begin
+      errors++;
+      $display("ERROR: capture mode: only %0d clocks with both inputs sending", paired_clocks);
+    end
+    for (int i = 1; i <= 2; i++) begin
+      if (received[i] != 3000 || fifo_drops[i] != 0 || expected[i][1].size() != 0) begin
+        errors++;
+        $display("ERROR: capture mode: input %0d delivered %0d of 3000 words, %0d skipped and %0d missing", i, received[i], fifo_drops[i], expected[i][1].size());
+      end
+    end
+    check_drops("capture mode");
+
+    // Capture mode: both inputs fill their FIFOs to the stalled lane in the
+    // same clocks. Each FIFO keeps its first four words and the lane register
+    // one more, and every later word is dropped and counted.
+    $display("router: capture mode, two inputs into one stalled lane");
+    ready_rate[1] = 0;
+    repeat (4) @(negedge clk);
+    for (int i = 1; i <= 2; i++) begin
+      received[i] = 0;
+      for (int n = 0; n < 10; n++) begin
+        send(i, symbol_word(5'($urandom_range(8, 15))));
+      end
+    end
+    wait_idle(20);
+    ready_rate[1] = 100;
+    repeat (40) @(negedge clk);
+    $display("router: stalled lane took %0d and %0d words", received[1], received[2]);
+    if (received[1] + received[2] != 9 || received[1] < 4 || received[2] < 4 || fifo_drops[1] != 0 || fifo_drops[2] != 0) begin
+      errors++;
+      $display("ERROR: capture mode: stalled lane took %0d and %0d words with %0d and %0d skipped, expected the first four of each and one held",
+               received[1], received[2], fifo_drops[1], fifo_drops[2]);
+    end
+    check_drops("capture mode, stalled lane");
+    test_mode = 1'b0;
 
     // A map command of a free lane context admits words a fixed number of clocks later
     $display("router: map latency");
