@@ -9,6 +9,7 @@ module icf_err_stats_tb;
 
   logic             clk = 1'b0;
   logic             rst_n = 1'b0;
+  logic             test_mode = 1'b0;
   logic [3:0]       update_valid = '0;
   logic [3:0][6:0]  update_context = '0;
   logic [3:0][10:0] update_soft_i = '0;
@@ -29,7 +30,7 @@ module icf_err_stats_tb;
     .clk       (clk),
     .rst_n     (rst_n),
     .scan_en   (1'b0),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .*
   );
 
@@ -39,6 +40,8 @@ module icf_err_stats_tb;
   logic [28:0]  updates [4][$];
   int           since_update [4];
   longint       sent [128];
+  longint       sent_next [128];
+  bit           into_next = 1'b0;
   longint       reported [128];
   int           word_index [4];
   int           status_expected [4][$];
@@ -51,6 +54,7 @@ module icf_err_stats_tb;
   int           errors = 0;
   int           status_checked = 0;
   int           saturated_seen = 0;
+  int           updates_met = 0;
   longint       clock_count = 0;
   longint       first_word_clock [$];
 
@@ -64,7 +68,11 @@ module icf_err_stats_tb;
 
   task automatic update(input int lane, input int context_number, input logic [10:0] soft_i, input logic [10:0] soft_q);
     updates[lane].push_back({7'(context_number), soft_i, soft_q});
-    sent[context_number] += power_of(soft_i, soft_q);
+    if (into_next) begin
+      sent_next[context_number] += power_of(soft_i, soft_q);
+    end else begin
+      sent[context_number] += power_of(soft_i, soft_q);
+    end
   endtask
 
   // Drive updates, each lane at most one in eight clocks, and uncancelled
@@ -118,6 +126,13 @@ module icf_err_stats_tb;
       for (int s = 0; s < 4; s++) begin
         uncancelled_counted[s] += longint'(uncancelled_valid[s]);
       end
+    end
+  end
+
+  // Count updates that meet a waiting word
+  always @(posedge clk) begin
+    if (test_mode && (|offer_valid)) begin
+      updates_met += $countones(update_valid);
     end
   end
 
@@ -206,15 +221,17 @@ module icf_err_stats_tb;
     end
   endtask
 
-  // The interval just read out must match what was sent
+  // The interval just read out must match what was sent, saturating
   task automatic check_sums(input string what);
     int wrong;
+    longint due;
     wrong = 0;
     for (int g = 0; g < 128; g++) begin
-      if (reported[g] != sent[g]) begin
+      due = sent[g] > 64'h7fffffff ? 64'h7fffffff : sent[g];
+      if (reported[g] != due) begin
         wrong++;
         if (wrong < 5) begin
-          $display("ERROR: %s: context %0d reported %0d, sent %0d", what, g, reported[g], sent[g]);
+          $display("ERROR: %s: context %0d reported %0d, sent %0d", what, g, reported[g], due);
         end
       end
       reported[g] = 0;
@@ -411,6 +428,49 @@ module icf_err_stats_tb;
     readout_count += 2;
     wait_readouts(readout_count);
     check_sums("switch during a read-out");
+
+    // Capture mode: each read-out meets updates of the next interval from
+    // every lane, several in one clock, while the streams take a word in one
+    // clock of four. The first interval also saturates context 77.
+    $display("stats: capture mode, read-outs beside updates on busy streams");
+    test_mode = 1'b1;
+    for (int n = 0; n < 16400; n++) begin
+      update(n % 4, 77, 11'h400, 11'h400);
+    end
+    for (int n = 0; n < 60; n++) begin
+      close_updates($urandom_range(127), 4);
+    end
+    wait_quiet();
+    take_rate = 25;
+    for (int round = 0; round < 4; round++) begin
+      send_command(1'b1, 1'b0, 0);
+      readout_count++;
+      into_next = 1'b1;
+      if (round < 3) begin
+        for (int n = 0; n < 150; n++) begin
+          int shared_context;
+          shared_context = $urandom_range(127);
+          for (int l = 0; l < 4; l++) begin
+            update(l, n % 3 == 0 ? shared_context : $urandom_range(127), 11'($urandom()), 11'($urandom()));
+          end
+        end
+      end
+      wait_readouts(readout_count);
+      check_sums($sformatf("capture mode, read-out %0d", round));
+      for (int g = 0; g < 128; g++) begin
+        sent[g] = sent_next[g];
+        sent_next[g] = 0;
+      end
+      into_next = 1'b0;
+      wait_quiet();
+    end
+    take_rate = 100;
+    test_mode = 1'b0;
+    $display("stats: capture mode, %0d updates beside a waiting word", updates_met);
+    if (updates_met < 100) begin
+      errors++;
+      $display("ERROR: capture mode: only %0d updates beside a waiting word", updates_met);
+    end
 
     $display("stats: %0d status words checked, %0d with a saturated uncancelled count", status_checked,
              saturated_seen);
