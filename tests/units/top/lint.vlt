@@ -12,3 +12,6 @@ lint_off -rule UNUSEDSIGNAL -file "*rtl/mawenzi_icf.sv" -match "*scan_in*"
 // Assertions read the reset synchronously in their disable condition
 lint_off -rule SYNCASYNCNET -file "*rtl/icf_ctx_router.sv" -match "*rst_n*"
 lint_off -rule SYNCASYNCNET -file "*rtl/icf_err_stats.sv" -match "*rst_n*"
+
+// The clock gate keeps test_mode on its ports but opens for shift alone
+lint_off -rule UNUSEDSIGNAL -file "*rtl/icf_clock_gate.sv" -match "*test_mode*"
