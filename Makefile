@@ -33,29 +33,67 @@ units:
 	tests/units/top/run.sh
 	tests/lane/run.sh
 
-# Checks on every landing: function, the lane through placement with its
-# equivalence, and the early timing checks of both levels
-ci: ci-function ci-layout ci-equiv ci-early
+# Checks on every landing
+# Every level's function checks, the ECO levels' on the patched sources,
+# with the frozen and the patched bench and the unit benches; the release
+# lane through placement with its equivalence; every level synthesized;
+# and the early check of every level. Each early check reads:
+#   icf_lane               the lane placed here (3_6_place_repair_timing.def)
+#   mawenzi_icf            the top's synthesized netlist
+#   icf_lane_su2           the derivative lane's synthesized netlist
+#   mawenzi_icf_su2        the derivative top's synthesized netlist
+#   icf_lane_su2_mbist     the ECO's synthesized netlist, the frozen lane
+#                          netlist with the change list applied, which needs
+#                          no routed lane
+#   mawenzi_icf_su2_mbist  the patched top's synthesized netlist
+# No lane is routed here, so each top is synthesized and judged against its
+# lane's committed views (tools/views). Steps run side by side, CI_JOBS at
+# a time, and each reports on its own; make ci fails at the end if any step
+# failed or could not run.
+CI_LEVELS := icf_lane mawenzi_icf icf_lane_su2 mawenzi_icf_su2 icf_lane_su2_mbist mawenzi_icf_su2_mbist
+CI_EARLY_icf_lane := build/flow-lane/results/ihp-sg13g2/icf_lane/base/$(PLACED).def
+CI_EARLY_mawenzi_icf := build/synth-top/mawenzi_icf.v
+CI_EARLY_icf_lane_su2 := build/synth-lane-su2/icf_lane.v
+CI_EARLY_mawenzi_icf_su2 := build/synth-top-su2/mawenzi_icf.v
+CI_EARLY_icf_lane_su2_mbist := build/flow-lane-su2-mbist/eco_synth.v
+CI_EARLY_mawenzi_icf_su2_mbist := build/synth-top-su2-mbist/mawenzi_icf.v
 
-# The derivative with two stage units is held to its own limits in the same
-# function checks
-FUNCTION_CONFIGS := signoff/icf_lane.toml signoff/mawenzi_icf.toml signoff/icf_lane_su2.toml signoff/mawenzi_icf_su2.toml
-ci-function:
-	for config in $(FUNCTION_CONFIGS); do \
-	    signoff run $$config --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) || exit 1; \
-	done
-	$(MAKE) bench units
+# A function check keeps about half of its jobs busy
+CI_JOBS ?= $(shell jobs=$$(( $$(nproc) * 2 / $(SIGNOFF_JOBS) )); echo $$(( jobs > 0 ? jobs : 1 )))
 
-ci-layout:
-	$(MAKE) -f flow.mk flow-lane
-	$(MAKE) -f flow.mk synth-top check-memories-top
+include ci.mk
 
-ci-equiv: ci-layout
-	$(MAKE) -f flow.mk -f tools/equiv.mk equiv-lane
+# Longest first within each group, so that the function checks of the tops
+# set the pace
+CI_FUNCTION_STEPS := function-mawenzi_icf_su2_mbist function-mawenzi_icf function-mawenzi_icf_su2 \
+    eco-bench function-icf_lane_su2_mbist function-icf_lane function-icf_lane_su2 units
+CI_LAYOUT_STEPS := flow-lane synth-top synth-su2 synth-mbist
+CI_EQUIV_STEPS := equiv-lane
+CI_EARLY_STEPS := $(addprefix early-,$(CI_LEVELS))
+CI_STEPS := prepare eco-sources $(CI_FUNCTION_STEPS) $(CI_LAYOUT_STEPS) $(CI_EQUIV_STEPS) $(CI_EARLY_STEPS)
 
-ci-early: ci-layout
-	signoff run $(LANE_CONFIG) --early $(LANE_RESULTS)/$(PLACED).def -j $(SIGNOFF_JOBS)
-	signoff run $(TOP_CONFIG) --early $(TOP_NETLIST) -j $(SIGNOFF_JOBS)
+ci-function: $(addprefix ci-,$(CI_FUNCTION_STEPS))
+ci-layout: $(addprefix ci-,$(CI_LAYOUT_STEPS))
+ci-equiv: $(addprefix ci-,$(CI_EQUIV_STEPS))
+ci-early: $(addprefix ci-,$(CI_EARLY_STEPS))
+
+ci:
+	rm -rf $(CI_BUILD)
+	mkdir -p $(CI_BUILD)
+	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) side by side, THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)"
+	+@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-function ci-layout ci-equiv ci-early; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if [ -f $(CI_BUILD)/$$step.pass ]; then \
+	        passed=$$((passed + 1)); echo "ci: PASS $$step, $$(cat $(CI_BUILD)/$$step.pass) s"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: FAIL $$step, log $(CI_BUILD)/$$step.log"; \
+	    fi; \
+	done; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all"; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed = 0
 
 # Sign-off: both levels from the RTL to GDS and hand-off files, the sign-off
 # command's whole run on each level, the project's own checks, then the
