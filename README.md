@@ -343,7 +343,7 @@ line, in build folders of its own.
 
 | Command | What it does |
 |---|---|
-| `.ci/run` | the landing checks, the test command of this repository |
+| `.ci/run` | the landing checks, the test command of this repository: the function checks of all six levels (the ECO levels' on the patched sources), the frozen and the patched testbench, the unit testbenches, the release lane through placement with its equivalence, and the early check of every level, several side by side (`CI_JOBS`) |
 | `make ci` | the same, without installing packages |
 | `make bench` | every run of the top-level testbench, at one and at two stage units |
 | `make units` | the unit testbenches and the lane-level bench at one and at two stage units |
