@@ -77,12 +77,19 @@ ci-layout: $(addprefix ci-,$(CI_LAYOUT_STEPS))
 ci-equiv: $(addprefix ci-,$(CI_EQUIV_STEPS))
 ci-early: $(addprefix ci-,$(CI_EARLY_STEPS))
 
+# Preparation and the patches come first, because make starts a step that
+# waits on another only after those behind it that are ready, which held
+# back the longest function check. A first step that failed is run again,
+# so that nothing behind it runs.
 ci:
 	rm -rf $(CI_BUILD)
 	mkdir -p $(CI_BUILD)
 	@echo "ci: $(words $(CI_STEPS)) steps, $(CI_JOBS) side by side, THREADS=$(THREADS) SIGNOFF_JOBS=$(SIGNOFF_JOBS)"
 	+@start=$$(date +%s); \
-	$(MAKE) --no-print-directory -k -j $(CI_JOBS) ci-function ci-layout ci-equiv ci-early; \
+	$(MAKE) --no-print-directory -k ci-prepare ci-eco-sources; \
+	done_first=""; \
+	for step in prepare eco-sources; do test -f $(CI_BUILD)/$$step.pass && done_first="$$done_first -o ci-$$step"; done; \
+	$(MAKE) --no-print-directory -k -j $(CI_JOBS) $$done_first ci-function ci-layout ci-equiv ci-early; \
 	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	    if [ -f $(CI_BUILD)/$$step.pass ]; then \
