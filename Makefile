@@ -95,7 +95,9 @@ ci:
 	    if [ -f $(CI_BUILD)/$$step.pass ]; then \
 	        passed=$$((passed + 1)); echo "ci: PASS $$step, $$(cat $(CI_BUILD)/$$step.pass) s"; \
 	    else \
-	        failed=$$((failed + 1)); echo "ci: FAIL $$step, log $(CI_BUILD)/$$step.log"; \
+	        failed=$$((failed + 1)); \
+	        if [ -f $(CI_BUILD)/$$step.log ]; then echo "ci: FAIL $$step, log $(CI_BUILD)/$$step.log"; \
+	        else echo "ci: FAIL $$step, not run after a step it needs failed"; fi; \
 	    fi; \
 	done; \
 	echo "ci: $$(( $$(date +%s) - start )) s in all"; \

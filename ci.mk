@@ -7,15 +7,16 @@ CI_FUNCTION_VERDICT := lock=PASS design=PASS bench=PASS coverage=PASS mutants=PA
 # The kit needs no taps, so an early run reads placement as N/A on a DEF too
 CI_EARLY_VERDICT := lock=PASS sdc=PASS constrained=PASS exceptions=PASS placement=PASS|N/A
 
-# Sub-makes of each level
-# Each names its stage units and memory table, because this make exports
-# the release's table and a command line may carry another STAGE_UNITS.
-CI_RELEASE := $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow.mk STAGE_UNITS=1 \
-    MEMORY_TABLE=$(PROJECT_DIR)/flow/memories.tsv
-CI_DERIVATIVE := $(MAKE) --no-print-directory -f $(PROJECT_DIR)/flow.mk STAGE_UNITS=2 \
-    MEMORY_TABLE=$(PROJECT_DIR)/flow/memories_su2.tsv
-CI_ECO := $(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile STAGE_UNITS=2 \
-    MEMORY_TABLE=$(PROJECT_DIR)/flow/memories_su2.tsv
+# Sub-makes
+# Each runs one job at a time: the layout flow's makefile is not written for
+# parallel jobs, and with tokens of the steps' job server one of its stages
+# missed the constraints file that the stage before writes. Each also names
+# its stage units and memory table, because this make exports the release's
+# table and a command line may carry another STAGE_UNITS.
+CI_MAKE := $(MAKE) --no-print-directory -j 1
+CI_RELEASE := $(CI_MAKE) -f $(PROJECT_DIR)/flow.mk STAGE_UNITS=1 MEMORY_TABLE=$(PROJECT_DIR)/flow/memories.tsv
+CI_DERIVATIVE := $(CI_MAKE) -f $(PROJECT_DIR)/flow.mk STAGE_UNITS=2 MEMORY_TABLE=$(PROJECT_DIR)/flow/memories_su2.tsv
+CI_ECO := $(CI_MAKE) -f $(PROJECT_DIR)/Makefile STAGE_UNITS=2 MEMORY_TABLE=$(PROJECT_DIR)/flow/memories_su2.tsv
 
 # Lane views for the tops
 # No lane is routed here. Each top is synthesized and judged early against
@@ -54,15 +55,13 @@ endef
 
 # Steps
 # Each runs into its own log and prints its result, time and, once done,
-# its verdict lines. A step writes its pass mark only when it passed. Only
-# the steps that run a sub-make are marked recursive with +, so that make -n
-# prints the sign-off runs rather than starting them.
-#   $(call ci_step,name,prerequisites,+ for a sub-make)
+# its verdict lines. A step writes its pass mark only when it passed.
+#   $(call ci_step,name,prerequisites)
 CI_SHOW := ^(PASS|FAIL|N/A|SIGNOFF|figures:|ci:)|note: survivor|^[a-z_-]+: .*(pass|PASS|FAIL|fail|wrote|up to date)|[0-9]+ passed, [0-9]+ failed
 define ci_step
 .PHONY: ci-$(1)
 ci-$(1): $(2)
-	$(3)@mkdir -p $(CI_BUILD); rm -f $(CI_BUILD)/$(1).pass; \
+	@mkdir -p $(CI_BUILD); rm -f $(CI_BUILD)/$(1).pass; \
 	echo "ci: $(1) started"; start=$$$$(date +%s); \
 	( $$(CI_RUN_$(1)) ) > $(CI_BUILD)/$(1).log 2>&1; status=$$$$?; \
 	seconds=$$$$(( $$$$(date +%s) - start )); \
@@ -89,7 +88,7 @@ CI_RUN_prepare = $(CI_RELEASE) macros && \
     done
 
 # Memory test patches on a copy of the sources, each of which must apply
-CI_RUN_eco-sources = $(MAKE) --no-print-directory eco-sources
+CI_RUN_eco-sources = $(CI_MAKE) eco-sources
 
 # Function checks, the ECO levels' on the patched copy
 $(foreach level,$(CI_LEVELS),$(eval CI_RUN_function-$(level) = \
@@ -99,8 +98,8 @@ $(foreach level,$(CI_LEVELS),$(eval CI_RUN_function-$(level) = \
 # runs' figures compared. The patched copy is already made, and a second
 # copy written beside the ECO levels' function checks would pull their
 # sources away under them.
-CI_RUN_eco-bench = $(MAKE) --no-print-directory -o eco-sources eco-bench ECO_BENCH_THREADS=$(THREADS)
-CI_RUN_units = $(MAKE) --no-print-directory units
+CI_RUN_eco-bench = $(CI_MAKE) -o eco-sources eco-bench ECO_BENCH_THREADS=$(THREADS)
+CI_RUN_units = $(CI_MAKE) units
 
 # Layout and synthesis of every level
 CI_RUN_flow-lane = $(CI_RELEASE) flow-lane
@@ -116,17 +115,17 @@ $(foreach level,$(CI_LEVELS),$(eval CI_RUN_early-$(level) = $$(call ci_signoff,e
     --early $$(CI_EARLY_$(level)),$$(CI_EARLY_VERDICT),note: an early run on $$(CI_EARLY_$(level))$$(CI_COMMA))))
 
 # Order and prerequisites of the steps
-$(eval $(call ci_step,prepare,,+))
-$(eval $(call ci_step,eco-sources,,+))
+$(eval $(call ci_step,prepare,))
+$(eval $(call ci_step,eco-sources,))
 $(foreach level,$(filter-out %_mbist,$(CI_LEVELS)),$(eval $(call ci_step,function-$(level),)))
 $(foreach level,$(filter %_mbist,$(CI_LEVELS)),$(eval $(call ci_step,function-$(level),ci-eco-sources)))
-$(eval $(call ci_step,eco-bench,ci-eco-sources,+))
-$(eval $(call ci_step,units,,+))
-$(eval $(call ci_step,flow-lane,ci-prepare,+))
-$(eval $(call ci_step,equiv-lane,ci-flow-lane,+))
-$(eval $(call ci_step,synth-top,ci-prepare,+))
-$(eval $(call ci_step,synth-su2,ci-prepare,+))
-$(eval $(call ci_step,synth-mbist,ci-synth-su2 ci-eco-sources,+))
+$(eval $(call ci_step,eco-bench,ci-eco-sources))
+$(eval $(call ci_step,units,))
+$(eval $(call ci_step,flow-lane,ci-prepare))
+$(eval $(call ci_step,equiv-lane,ci-flow-lane))
+$(eval $(call ci_step,synth-top,ci-prepare))
+$(eval $(call ci_step,synth-su2,ci-prepare))
+$(eval $(call ci_step,synth-mbist,ci-synth-su2 ci-eco-sources))
 $(eval $(call ci_step,early-icf_lane,ci-flow-lane))
 $(eval $(call ci_step,early-mawenzi_icf,ci-synth-top))
 $(eval $(call ci_step,early-icf_lane_su2,ci-synth-su2))
