@@ -70,7 +70,7 @@ sdc = ["build/eco-memory-test/src/constraints/icf_lane_shift.sdc"]
 # because the bench takes the lane's size from the same define
 [[extra_bench]]
 top = "icf_lane_tb"
-files = ["tests/lane/icf_lane_tb.sv"]
+files = ["build/eco-memory-test/src/tests/lane/icf_lane_tb.sv"]
 defines = { ICF_STAGE_UNITS = "2" }
 plusargs = ["+seed=1", "+seed=2", "+seed=3", "+seed=4", "+seed=5 +mbist"]
 
