@@ -90,8 +90,8 @@ reason = "rst_n asserts asynchronously and releases through a two-flop synchroni
 
 # Register pairing in the scheduler
 [[retimed]]
-registers = ["u_sched.*"]
-reason = "synthesis rebuilds the narrow FIFO and the settings table of the scheduler, so their registers no longer pair by name; the equivalence checker proves the placed lane equal to the RTL"
+registers = ["u_sched.slot_*", "u_sched.recent_*", "u_sched.narrow_*", "u_sched.start_age", "u_sched.in_ready", "u_sched.issue_*", "u_sched.clear_*", "u_sched.context_wide"]
+reason = "the rtl check leaves the scheduler's slot and recent-start registers without a partner, because its reading of the patched RTL numbers the bits of each array of words flat (slot_owner[14] for slot_owner[2][4]) where synthesis and the ECO keep every register name; it then cannot match the next state of the narrow FIFO, the start age, in_ready, the issue registers, the clear flags and the wide settings that read them. make equiv-lane-mbist proves the patched synthesis equal to the patched RTL and the routed ECO lane equal to the ECO's synthesized netlist"
 
 # Committed hand-off views, held equal to the ones just built
 [[rebuilt]]
