@@ -45,17 +45,19 @@ check-synth-lane-mbist: $(MBIST_LANE_NETLIST) $(FROZEN_LANE_NETLIST)
 PNR_MBIST_ECO = $(PNR_EXE) -exit $(PROJECT_DIR)/eco/memory_test/lane_eco.tcl
 
 # Equivalence of the ECO level
-# The patched synthesis is the reference of the routed netlist, and the
-# patched RTL that of the synthesis, which its inner stages guide. Both
-# netlists drive scan_out from the chains or tie it, so the port is left
-# out everywhere, and scan_en and test_mode are held at 0.
+# Three links, each its own step: the patched RTL against the patched
+# synthesis, guided by its inner stages, the patched synthesis against the
+# ECO's synthesized netlist, and that netlist against the routed ECO lane.
+# Every netlist drives scan_out from the chains or ties it, so the port is
+# left out everywhere, and scan_en and test_mode are held at 0.
 MBIST_EQUIV := $(BUILD)/equiv-lane-su2-mbist
+MBIST_EQUIV_FAULT := $(BUILD)/equiv-lane-su2-mbist-fault
 MBIST_EQUIV_BUDGET ?= 600
 MBIST_ECO_NETLIST := $(MBIST_RESULTS)/6_final.v
 MBIST_EQUIV_LIBS = $(subst ' ','$(comma) ',$(foreach lib,$(SYNTH_CELL_LIB) $(MACRO_SLOW),'$(realpath $(lib))'))
 comma := ,
 
-.PHONY: equiv-lane-mbist
+.PHONY: equiv-lane-mbist equiv-lane-mbist-fault
 $(MBIST_EQUIV)/inputs/ref.v: $(MBIST_RTL) $(BUILD)/macros/macros.mk
 	mkdir -p $(dir $@)
 	rm -f $@ $@.boxes
@@ -72,6 +74,7 @@ $(MBIST_EQUIV)/inputs/eco.v: $(MBIST_WORK)/eco_synth.v $(PROJECT_DIR)/tools/equi
 	mkdir -p $(dir $@)
 	tclsh $(PROJECT_DIR)/tools/equiv/remove_ports.tcl $< $@ icf_lane scan_out
 $(MBIST_EQUIV)/inputs/net.v: $(MBIST_RESULTS)/6_final.odb $(PROJECT_DIR)/tools/equiv/remove_ports.tcl
+	test $(MBIST_ECO_NETLIST) -nt $< || { echo "equiv-lane-mbist: $(MBIST_ECO_NETLIST) is missing or older than its database"; exit 1; }
 	mkdir -p $(dir $@)
 	tclsh $(PROJECT_DIR)/tools/equiv/remove_ports.tcl $(MBIST_ECO_NETLIST) $@ icf_lane scan_out
 
@@ -79,7 +82,7 @@ $(MBIST_EQUIV)/inputs/net.v: $(MBIST_RESULTS)/6_final.odb $(PROJECT_DIR)/tools/e
 # proof, so the exit code is kept.
 define mbist_equiv_run
 	sed -e "s|@LIBS@|$(MBIST_EQUIV_LIBS)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN@|$(3)|" -e "s|@CANDIDATE@|$(4)|" \
-	    -e "s|@STEP@|$(2)|" -e "s|@HINTS@|$(5)|" -e "s|^budget_wall_s: .*|budget_wall_s: $(MBIST_EQUIV_BUDGET)|" \
+	    -e "s|@STEP@|$(2)|" -e "s|@HINTS@|$(5)|" -e "s|@BUDGET@|$(MBIST_EQUIV_BUDGET)|" \
 	    $(PROJECT_DIR)/tools/equiv/icf_lane.yaml > $(1)/$(2).yaml
 	grep -qx "budget_wall_s: $(MBIST_EQUIV_BUDGET)" $(1)/$(2).yaml
 	rm -f $(1)/$(2).json $(1)/$(2).log $(1)/$(2).status
@@ -87,11 +90,48 @@ define mbist_equiv_run
 	    && tail -n 1 $(2).run.log && echo "$(2): checker finished in $$(( $$(date +%s) - start )) s with exit $$(cat $(2).status)"
 endef
 
+# Verdict of the steps: folder, exit code wanted, target, steps
+define mbist_equiv_verdict
+	status=0; for step in $(4); do \
+	    code=$$(cat $(1)/$$step.status); \
+	    test "$$code" = $(2) || { echo "$(3): $$step ended with exit $$code where $(2) was wanted, see $(1)/$$step.log"; status=1; }; \
+	done; test $$status = 0 || { echo "$(3): FAIL"; exit 1; }
+endef
+
+# Every step runs, so that each link has its answer, and the target fails
+# unless all three are proofs.
 equiv-lane-mbist: $(MBIST_EQUIV)/inputs/ref.v $(MBIST_EQUIV)/inputs/synth.v $(MBIST_EQUIV)/inputs/eco.v $(MBIST_EQUIV)/inputs/net.v
-	@echo "equiv-lane-mbist: routed ECO netlist against the ECO's synthesized netlist"
-	$(call mbist_equiv_run,$(MBIST_EQUIV),routed,eco.v,net.v,)
 	@echo "equiv-lane-mbist: patched synthesis against the patched RTL"
 	$(call mbist_equiv_run,$(MBIST_EQUIV),rtl,ref.v,synth.v,hints: ['stages'])
-	test "$$(cat $(MBIST_EQUIV)/routed.status)" = 0 || { echo "equiv-lane-mbist: FAIL, see $(MBIST_EQUIV)/routed.log"; exit 1; }
-	test "$$(cat $(MBIST_EQUIV)/rtl.status)" = 0 || { echo "equiv-lane-mbist: FAIL, see $(MBIST_EQUIV)/rtl.log"; exit 1; }
+	@echo "equiv-lane-mbist: ECO's synthesized netlist against the patched synthesis"
+	$(call mbist_equiv_run,$(MBIST_EQUIV),synthesis,synth.v,eco.v,)
+	@echo "equiv-lane-mbist: routed ECO netlist against the ECO's synthesized netlist"
+	$(call mbist_equiv_run,$(MBIST_EQUIV),routed,eco.v,net.v,)
+	$(call mbist_equiv_verdict,$(MBIST_EQUIV),0,equiv-lane-mbist,rtl synthesis routed)
 	@echo "equiv-lane-mbist: PASS"
+
+# Fault check
+# Each link is run again with one NAND on slot owner 2 of the scheduler made
+# a NOR in its netlist, and must come out not equivalent (exit 1).
+MBIST_FAULT_CELL := sg13g2_nand2_1
+MBIST_FAULT_NEW_CELL := sg13g2_nor2_1
+MBIST_FAULT_PREFIX := \u_sched.slot_owner[2]
+define mbist_fault_copy
+	tclsh $(PROJECT_DIR)/tools/equiv/swap_cell.tcl $(MBIST_EQUIV)/inputs/$(1).v $(MBIST_EQUIV_FAULT)/inputs/$(1)-fault.v \
+	    $(MBIST_FAULT_CELL) $(MBIST_FAULT_NEW_CELL) '$(MBIST_FAULT_PREFIX)'
+endef
+equiv-lane-mbist-fault: $(MBIST_EQUIV)/inputs/ref.v $(MBIST_EQUIV)/inputs/synth.v $(MBIST_EQUIV)/inputs/eco.v $(MBIST_EQUIV)/inputs/net.v \
+    $(PROJECT_DIR)/tools/equiv/swap_cell.tcl
+	mkdir -p $(MBIST_EQUIV_FAULT)/inputs
+	rm -rf $(MBIST_EQUIV_FAULT)/stages
+	cp -r $(MBIST_EQUIV)/stages $(MBIST_EQUIV_FAULT)/stages
+	cp $(MBIST_EQUIV)/inputs/ref.v $(MBIST_EQUIV)/inputs/ref.v.boxes $(MBIST_EQUIV)/inputs/synth.v $(MBIST_EQUIV)/inputs/eco.v \
+	    $(MBIST_EQUIV_FAULT)/inputs/
+	$(call mbist_fault_copy,synth)
+	$(call mbist_fault_copy,eco)
+	$(call mbist_fault_copy,net)
+	$(call mbist_equiv_run,$(MBIST_EQUIV_FAULT),rtl-fault,ref.v,synth-fault.v,hints: ['stages'])
+	$(call mbist_equiv_run,$(MBIST_EQUIV_FAULT),synthesis-fault,synth.v,eco-fault.v,)
+	$(call mbist_equiv_run,$(MBIST_EQUIV_FAULT),routed-fault,eco.v,net-fault.v,)
+	$(call mbist_equiv_verdict,$(MBIST_EQUIV_FAULT),1,equiv-lane-mbist-fault,rtl-fault synthesis-fault routed-fault)
+	@echo "equiv-lane-mbist-fault: PASS, the swapped cell was found in every link"
