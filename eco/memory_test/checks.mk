@@ -43,9 +43,9 @@ check-flat-timing-mbist:
 MBIST_HOLD := $(BUILD)/hold-cells-su2-mbist
 MBIST_START_TOP_BASE := $(BUILD)/flow-top-su2/results/ihp-sg13g2/mawenzi_icf/base
 MBIST_START_LANE_VIEWS := $(BUILD)/icf_lane_su2/views
-# Run 25
-MBIST_START_HOLD_CELLS := icf_lane=376 mawenzi_icf=430
-MBIST_START_MEMORY_HOLD_CELLS := icf_lane=372
+# Run 36
+MBIST_START_HOLD_CELLS := icf_lane=419 mawenzi_icf=357
+MBIST_START_MEMORY_HOLD_CELLS := icf_lane=415
 
 .PHONY: check-hold-cells-mbist hold-cells-start-mbist hold-cells-eco-mbist
 
@@ -89,10 +89,10 @@ check-hold-cells-mbist: hold-cells-start-mbist hold-cells-eco-mbist
 	    test -n "$$figures" || { echo "$@: $$level lacks its figures"; failed=1; continue; }; \
 	    set -- $$figures; \
 	    for pair in $(MBIST_START_HOLD_CELLS); do \
-	        test "$${pair%%=*}" != $$level -o "$${pair#*=}" = "$$4" || { echo "$@: $$level start has $$4 hold cells, run 25 had $${pair#*=}"; failed=1; }; \
+	        test "$${pair%%=*}" != $$level -o "$${pair#*=}" = "$$4" || { echo "$@: $$level start has $$4 hold cells, run 36 had $${pair#*=}"; failed=1; }; \
 	    done; \
 	    for pair in $(MBIST_START_MEMORY_HOLD_CELLS); do \
-	        test "$${pair%%=*}" != $$level -o "$${pair#*=}" = "$$8" || { echo "$@: $$level start has $$8 memory pin hold cells, run 25 had $${pair#*=}"; failed=1; }; \
+	        test "$${pair%%=*}" != $$level -o "$${pair#*=}" = "$$8" || { echo "$@: $$level start has $$8 memory pin hold cells, run 36 had $${pair#*=}"; failed=1; }; \
 	    done; \
 	    test "$$8" = "$${10}" -a "$$8" = "$${12}" \
 	        || { echo "$@: $$level memory pin hold cells differ from the start's ($$8 at the start, $${10} now, $${12} kept)"; failed=1; }; \
@@ -176,7 +176,8 @@ check-levels-mbist:
 
 # Every own check of the ECO levels, each run after any has failed
 MBIST_OWN_CHECKS := check-levels-mbist check-flat-timing-mbist check-scan-shift-mbist check-reset-x-mbist check-tm2-spacing-mbist \
-    check-supply-feed-mbist check-targets-mbist check-memories-mbist check-hold-cells-mbist picture-block-mbist
+    check-supply-feed-mbist check-targets-mbist check-memories-mbist check-hold-cells-mbist picture-block-mbist \
+    equiv-lane-mbist
 .PHONY: own-checks-mbist
 own-checks-mbist:
 	status=0; \
@@ -190,7 +191,7 @@ own-checks-mbist:
 # Release 1.1's layouts that the ECO levels start from are named by file,
 # so that release 1.1's rules remake them only when they are missing or
 # older than their own inputs. Its routed and handoff targets would run its
-# flow again, and the ECO stages stop on any start that is not run 25's.
+# flow again, and the ECO stages stop on any start that is not run 36's.
 # The sub-make is given the derivative's memory table, because this make
 # exports the release's.
 MBIST_START_FILES := $(MBIST_START_DB) $(MBIST_START_DEF) $(MBIST_START_LANE_VIEWS)/icf_lane.lef \
