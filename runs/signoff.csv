@@ -2,19 +2,19 @@ name,figure,value
 icf_lane,bench_capture_latency_cycles,2
 icf_lane,bench_lane_rate_ksps,8640
 icf_lane,bench_loop_clocks,26
-icf_lane,cell_area_um2,512708
-icf_lane,core_area_um2,1.57672e+06
-icf_lane,die_area_um2,1.60713e+06
+icf_lane,cell_area_um2,516491
+icf_lane,core_area_um2,1.58354e+06
+icf_lane,die_area_um2,1.614e+06
 icf_lane,excepted_endpoints,1428
 icf_lane,exceptions,8
-icf_lane,hold_slack_ns,0.079603
+icf_lane,hold_slack_ns,0.06937
 icf_lane,max_delays_ns,15
 icf_lane,period_ns,7.2337
-icf_lane,power_mw,50.1547
-icf_lane,setup_slack_ns,0.249624
-icf_lane,synth_cells,30744
+icf_lane,power_mw,50.4193
+icf_lane,setup_slack_ns,0.441638
+icf_lane,synth_cells,30987
 icf_lane,timed_endpoints,15123
-icf_lane,wire_length_um,1.66188e+06
+icf_lane,wire_length_um,1.78504e+06
 icf_lane_su2,bench_capture_latency_cycles,2
 icf_lane_su2,bench_lane_rate_ksps,17280
 icf_lane_su2,bench_loop_clocks,26
@@ -53,19 +53,19 @@ icf_lane_su2_mbist,wire_length_um,2.50395e+06
 mawenzi_icf,bench_capture_latency_cycles,2
 mawenzi_icf,bench_lane_rate_ksps,8640
 mawenzi_icf,bench_loop_clocks,26
-mawenzi_icf,cell_area_um2,630439
-mawenzi_icf,core_area_um2,8.51316e+06
-mawenzi_icf,die_area_um2,8.64947e+06
+mawenzi_icf,cell_area_um2,631767
+mawenzi_icf,core_area_um2,8.54464e+06
+mawenzi_icf,die_area_um2,8.68144e+06
 mawenzi_icf,excepted_endpoints,2682
 mawenzi_icf,exceptions,12
-mawenzi_icf,hold_slack_ns,0.066318
+mawenzi_icf,hold_slack_ns,0.075802
 mawenzi_icf,max_delays_ns,15
 mawenzi_icf,period_ns,7.2337
-mawenzi_icf,power_mw,240.674
-mawenzi_icf,setup_slack_ns,0.943261
-mawenzi_icf,synth_cells,22739
+mawenzi_icf,power_mw,242.431
+mawenzi_icf,setup_slack_ns,0.688667
+mawenzi_icf,synth_cells,22686
 mawenzi_icf,timed_endpoints,28822
-mawenzi_icf,wire_length_um,3.17685e+06
+mawenzi_icf,wire_length_um,3.21471e+06
 mawenzi_icf_su2,bench_capture_latency_cycles,2
 mawenzi_icf_su2,bench_lane_rate_ksps,17280
 mawenzi_icf_su2,bench_loop_clocks,26
