@@ -2,8 +2,8 @@ Mawenzi-ICF integration notes
 =============================
 
 These notes are for you if you place Mawenzi-ICF in the receiver chip. The
-block is one hard macro, ``mawenzi_icf``, 4159.20 x 2079.60 um, that
-contains four copies of the hard lane ``icf_lane`` (1005.12 x 1598.94 um)
+block is one hard macro, ``mawenzi_icf``, 4166.88 x 2083.44 um, that
+contains four copies of the hard lane ``icf_lane`` (1007.04 x 1602.72 um)
 and one statistics macro. The ports and word formats are in the Interface
 specification. This page is the hand-off document of release 1.0: the files,
 the pins, supply, clocks, budgets, resets, scan, capacity and memory test,
@@ -16,7 +16,7 @@ Files
 ``make handoff`` builds every file from the committed sources, in
 ``build/handoff/icf_lane`` and ``build/handoff/mawenzi_icf``, and writes
 ``build/handoff/manifest.tsv`` with the level, kind, corner or mode, size and
-SHA-256 checksum of each file. Release 1.0 is the build of run 26. Its
+SHA-256 checksum of each file. Release 1.0 is the build of run 35. Its
 manifest holds the full list, and its checksums close this section.
 
 .. list-table::
@@ -59,7 +59,7 @@ manifest holds the full list, and its checksums close this section.
      - yes
 
 The committed copies of the abstracts, timing views and constraints are in
-``tools/views``, and they equal the files of run 26 byte for byte.
+``tools/views``, and they equal the files of run 35 byte for byte.
 ``make release-views`` writes them again from a build, and each level's
 sign-off fails if the built files differ from them. To rebuild one level's
 files, run ``make -f flow.mk handoff-lane-views`` or ``handoff-top-views``.
@@ -67,34 +67,34 @@ Each rebuilds the routed level first when one of its inputs has changed.
 
 Sign-off reads the slow corner at maximum RC and the fast corner at minimum
 RC, as the SPEF files do. The block's flat timing, with the lanes' netlists
-and parasitics in place of their views, passed at every corner (run 26).
+and parasitics in place of their views, passed at every corner (run 35).
 
-The manifest of run 26 gives these checksums and sizes in bytes:
+The manifest of run 35 gives these checksums and sizes in bytes:
 
 .. code-block:: text
 
-   51ad5c89fe0380ecbcb4768d44ae3962f3c0fc7b73bd50a32a5c75a0324372dd  icf_lane/icf_lane.gds              49893872
-   be51f372d351f594cee306a0cd7f366c418f5e41f38ab1e771eda85a5a45abe0  icf_lane/icf_lane.lef              44963
-   a8e58dbbcbd5dc30f445202bff74898190f3a6c48765ee0767b033fa6c48327f  icf_lane/icf_lane.v                5004229
-   3eb079048a56f641b82765951841b81d9e4dbc081885a8be7c35b8fcab413712  icf_lane/icf_lane_slow.lib         275771
-   fa18cbbed5be96ffda91b275abd3d08b05cf26635676fbd2111d17888a46004d  icf_lane/icf_lane_slow.spef        48042909
-   5ea55e5243bb350b1e6b479495b7efede45fe93d903a2a7dafdef0d75eeb6fde  icf_lane/icf_lane_typ.lib          278173
-   402694572dd32febba3dd25bafac1ef5336bf3d1fbc4680014befcfd0f179781  icf_lane/icf_lane_typ.spef         48042906
-   3b0ceafaf8d6ee15df6153793f40aab9082b124103cb046101dbca8b304997f8  icf_lane/icf_lane_fast.lib         279617
-   dbf092db5131e4374522db7667d76113a45d755ca7287bbc8527ab69d367c00a  icf_lane/icf_lane_fast.spef        48042908
-   bcba24732cea93fcb8304072cd759b48bc8eef10692513292f37823e6732c8ad  icf_lane/icf_lane_func.sdc         35529
-   8efa96791b65a704dd5120851fcc4c268441f46f59756bc9e68795d83b28b66f  icf_lane/icf_lane_shift.sdc        34935
-   d00daee6ac97d59d2714d7162f4516ee7758c3945cec0905571592d9520fee11  mawenzi_icf/mawenzi_icf.gds        114526212
-   6c4a562fa2dadf9f19b0518733e7bdedfe23caaa1d4e031e09d9ba07f2fa2a31  mawenzi_icf/mawenzi_icf.lef        331322
-   bb775dc19b98c4df3475016f7b4f83dbee816bd09a80c95638fe52d6adf83676  mawenzi_icf/mawenzi_icf.v          5168265
-   ff5df94bbd39b6c173f7666182eed2afb297a5a9344b7eaaa3363b79b7d48c83  mawenzi_icf/mawenzi_icf_slow.lib   1738394
-   c1d565165707c16bf6857a637c7a21d3e85a6e2ce3e954be2e5cd4c0260e1baa  mawenzi_icf/mawenzi_icf_slow.spef  54206743
-   6bcdd99b4a013777517adbc2211609dc54366d2dd7d4100f05cbb70661908f4c  mawenzi_icf/mawenzi_icf_typ.lib    1774139
-   6180fdbefd8e2787ec39f55b394dd4e02d7c10e3f8d64e10c1ac4cecb944247f  mawenzi_icf/mawenzi_icf_typ.spef   54206740
-   5bd90d6f9aa1b0fd5a50a2ab328e0b91183cca30c3e27d389a0c916442ecc677  mawenzi_icf/mawenzi_icf_fast.lib   1832748
-   d4edd4e5209f302a130f49493b1b85d6efe69299b5e5616a4d97004010d1f1df  mawenzi_icf/mawenzi_icf_fast.spef  54206743
-   17c288169bea6959234f69c24826b501aa2ed70c7036af161923245648d44429  mawenzi_icf/mawenzi_icf_func.sdc   224642
-   489572e488b59a0af7ef3d4639d3fe889b42c4d6d892775525eba41569379db8  mawenzi_icf/mawenzi_icf_shift.sdc  224072
+   264188f1a02423ffaa2c4ec690b8a3e4b33224b475dc954eee6d453e7d460ce4  icf_lane/icf_lane.gds              51966918
+   21af25b627efbb7750228de07a3c0a30dc3186e81be354dbe54140adb8ec9265  icf_lane/icf_lane.lef              40885
+   d83b5ba15ad36d28619deac1966e4eaec56dc7ef13dab7647cb48b5860fc11eb  icf_lane/icf_lane.v                5053335
+   b08bc72e395d15dd1da2d45aa2718a8ce4e874e0f4a0247102b28026d556a2e0  icf_lane/icf_lane_slow.lib         275698
+   a7173b47007f9ab39ed7e681c48cb0fba876211280705391d5c17d456159c525  icf_lane/icf_lane_slow.spef        50116236
+   995809c820d4db17a241f36628f1a2b15a44f231aa3fb43cb13a424c86856109  icf_lane/icf_lane_typ.lib          277870
+   8748a53555ea247ae88a63bd018d0592b04e4ac7aeca5274450973ff0fcd73bd  icf_lane/icf_lane_typ.spef         50116233
+   92f8d350d352d2d226b0ef0a2714d6973897f1d628da2cff445d1fce2cb7c7dc  icf_lane/icf_lane_fast.lib         279963
+   cb44d3fe409fa0280c851efde27efd2672e5f466e55b11acbac4a5487258fd5a  icf_lane/icf_lane_fast.spef        50116242
+   05c539076a9737ca27bc99eacffffe4f9a70e4238f641774bf4eed9db3932b98  icf_lane/icf_lane_func.sdc         36549
+   536df351bce89bf5eca9838cc96dfb0b03dd927bdcae6f66a6f7211a2ffc07d4  icf_lane/icf_lane_shift.sdc        35931
+   91627878d821e9c47771688dd53d22be1fcaf230a97519219c396797cae87551  mawenzi_icf/mawenzi_icf.gds        117197306
+   90e6a74610379e684f47db1cbeacf05892df6789aa6c89027df13e2a48db3f2c  mawenzi_icf/mawenzi_icf.lef        335565
+   27aaea2baa25427017341d8cc057e51e2b280c8b1f2db9a482be5f38dc760f9e  mawenzi_icf/mawenzi_icf.v          5205913
+   433c5b5f1d16010f8a69b18269211f2dd909e53c24a78d4d1a20a5b135270d27  mawenzi_icf/mawenzi_icf_slow.lib   1762201
+   467ddd9f1b60ad61909cb6b45e54f71ccb61774496f3afb503bb464b51b922c4  mawenzi_icf/mawenzi_icf_slow.spef  54797907
+   491d6a6bb3c5c336a78f71aa4a4544f84ee429c5b5affc72f589cc56b24103f7  mawenzi_icf/mawenzi_icf_typ.lib    1780196
+   3a3d6dcf4e975ad5fee8c849d5fdca5b780bf54edf0cd047d1eef4d8fd9afd97  mawenzi_icf/mawenzi_icf_typ.spef   54797899
+   107d887066fbe75e2778c21c6d1f25c9992d3dcc5d72e683bb64c9275bf46625  mawenzi_icf/mawenzi_icf_fast.lib   1801747
+   9a8c86eec28c670f3512b55d397323d4a5d56939a0cdbf0a37c49b4b41adc56a  mawenzi_icf/mawenzi_icf_fast.spef  54797901
+   944776b60227478514a2ef48890aea7a03b529d3adf42d7b6f16b305616aeb14  mawenzi_icf/mawenzi_icf_func.sdc   228254
+   871c78ce7fefcaa890384de6c25d3ceecd0a9f7e79595ba357641463518cbe88  mawenzi_icf/mawenzi_icf_shift.sdc  227660
 
 Each GDS carries the time of its build in its header, so a GDS built again
 has another checksum.
@@ -103,7 +103,7 @@ Pins
 ----
 
 Signal pins sit on Metal4 on the north and south edges and on Metal3 on the
-west and east edges, as the LEF gives them. Positions are those of run 26's
+west and east edges, as the LEF gives them. Positions are those of run 35's
 layout, counted from the block's lower left corner.
 
 .. list-table::
@@ -117,71 +117,67 @@ layout, counted from the block's lower left corner.
    * - north
      - Metal4
      - ``eq0_data``, ``eq0_valid``
-     - 983.52
-     - 1014.24
+     - 985.44
+     - 1016.16
    * - north
      - Metal4
      - ``eq1_data``, ``eq1_valid``, ``clk``, ``rst_n``, ``scan_en``,
        ``test_mode``
-     - 1955.04
-     - 2075.04
+     - 1947.36
+     - 2091.36
    * - north
      - Metal4
      - ``eq2_data``, ``eq2_valid``
-     - 2999.52
-     - 3030.24
+     - 2993.76
+     - 3024.48
    * - north
      - Metal4
      - ``eq3_data``, ``eq3_valid``
-     - 4044.96
-     - 4075.68
+     - 4041.12
+     - 4071.84
    * - north
      - Metal4
      - ``scan_in[0]`` to ``scan_in[18]``
      - 719.52
-     - 4019.04
+     - 4034.40
    * - south
      - Metal4
      - ``dec0_data``, ``dec0_valid``
-     - 868.32
-     - 906.72
+     - 977.76
+     - 1016.16
    * - south
      - Metal4
      - ``dec1_data``, ``dec1_valid``
      - 1675.68
-     - 1717.92
+     - 1721.76
    * - south
      - Metal4
      - ``dec2_data``, ``dec2_valid``
-     - 2865.12
-     - 2921.76
+     - 2968.80
+     - 3018.72
    * - south
      - Metal4
      - ``dec3_data``, ``dec3_valid``
-     - 3909.60
-     - 3948.00
+     - 4016.16
+     - 4055.52
    * - south
      - Metal4
      - ``scan_out[0]`` to ``scan_out[18]``
      - 719.52
-     - 4035.36
+     - 4053.60
    * - west
      - Metal3
      - ``cap_in``, ``cap_clk``, ``cap_rst_n``, ``scan_in[19]``
      - 9.66
-     - 142.38
+     - 147.42
    * - east
      - Metal3
      - ``cap_out``, ``scan_out[19]``
      - 9.66
-     - 140.70
+     - 143.22
 
-``clk`` enters at x = 1980.00 um on the north edge and ``cap_clk`` at
-y = 61.74 um on the west edge. Against run 21, 308 of the 550 signal pins
-moved: the capture pins down to the south corners of the west and east
-edges, beside their registers, and the order of pins within the ``eq1``,
-``dec1`` and ``dec2`` groups, with a few scan pins, ``scan_en`` and
-``test_mode``, within the spans that the table gives.
+``clk`` enters at x = 1985.76 um on the north edge and ``cap_clk`` at
+y = 62.58 um on the west edge.
 
 Supply
 ------
@@ -195,8 +191,8 @@ counted from those straps and shared as 1% in the top and 2% in each lane.
 The chip grid's own drop comes on top of it.
 
 The top's sign-off applies the supply along the straps and measures at most
-0.058% of drop (run 26). Fed at the two ends only, a strap drops about 8 mV
-in the middle at the workload's 240.7 mW (run 26), 0.66% of 1.2 V, inside
+0.058% of drop (run 35). Fed at the two ends only, a strap drops about 8.3 mV
+in the middle at the workload's 242.4 mW (run 35), 0.69% of 1.2 V, inside
 the top's 1%.
 At the lanes' vectorless slow-corner current it would drop about 3%, so if
 your chip can draw that much, feed each strap at least every 2.3 mm.
@@ -204,12 +200,12 @@ your chip can draw that much, feed each strap at least every 2.3 mm.
 Each lane brings its grid up to TopMetal1 straps that run north to south,
 3.0 um wide, 22 for each net, 45.6 um apart for each net, and these are the
 lane's supply pins. The lane's sign-off applies the supply along the whole
-length of these straps and measures at most 0.042% of drop (run 26).
+length of these straps and measures at most 0.050% of drop (run 35).
 Inside the block, a TopVia2 of two cuts joins each TopMetal2 strap to every
 lane strap of its net that it crosses, so each lane strap is fed every 40 um
-and at most 34.64 um from its ends. ``make check-supply-feed`` holds this on
+and at most 37.42 um from its ends. ``make check-supply-feed`` holds this on
 the block's layout: 880 fed crossings for each net and lane, 7,040 in all,
-and none without its via (run 26). The extra drop between feed points is
+and none without its via (run 35). The extra drop between feed points is
 below 0.3 mV at the lanes' vectorless slow-corner current, well within the
 lane's 2%.
 
@@ -223,7 +219,7 @@ you can clock them from unrelated sources.
 
 The insertion delays below are the clock arrivals at the block's registers,
 the lanes' registers included, read flat from the clock port at each
-corner's wire model (run 26).
+corner's wire model (run 35).
 
 .. list-table::
    :header-rows: 1
@@ -238,56 +234,56 @@ corner's wire model (run 26).
    * - ``clk``
      - slow
      - 19,300
-     - 1.653
-     - 1.846
-     - 2.071
-     - 0.417
+     - 1.995
+     - 2.147
+     - 2.278
+     - 0.283
    * - ``clk``
      - typical
      - 19,300
-     - 1.031
-     - 1.150
-     - 1.337
-     - 0.306
+     - 1.218
+     - 1.322
+     - 1.403
+     - 0.185
    * - ``clk``
      - fast
      - 19,300
-     - 0.667
-     - 0.758
-     - 0.910
-     - 0.243
+     - 0.777
+     - 0.851
+     - 0.907
+     - 0.130
    * - ``cap_clk``
      - slow
      - 210
-     - 0.990
-     - 0.996
-     - 1.004
-     - 0.014
+     - 0.964
+     - 0.971
+     - 0.979
+     - 0.016
    * - ``cap_clk``
      - typical
      - 210
-     - 0.668
-     - 0.674
-     - 0.680
-     - 0.011
+     - 0.642
+     - 0.648
+     - 0.654
+     - 0.012
    * - ``cap_clk``
      - fast
      - 210
-     - 0.474
-     - 0.479
-     - 0.484
+     - 0.453
+     - 0.458
+     - 0.463
      - 0.010
 
 The capture bus is registered at the west edge and again at the east edge,
 so ``cap_out`` follows ``cap_in`` by exactly two ``cap_clk`` cycles (bench,
-run 26). Each register group stands within 200 um of its edge, beside its
+run 35). Each register group stands within 200 um of its edge, beside its
 pins, so ``cap_clk``'s tree spans the die from the west port to the east
 registers, and its insertion of about 1.0 ns at the slow corner follows from
 the floorplan. Balance your capture clock against the figures above. Run 21
 had the registers in two groups away from their pins, at 1.33 ns, and run
 16 in one group at the west end, at 0.57 ns (run 24). At the slow corner
-the clock arrivals at the block's port registers lie within 0.143 ns of
-their mean, the mean from which the budgets count (run 26).
+the clock arrivals at the block's port registers lie within 0.105 ns of
+their mean, the mean from which the budgets count (run 35).
 
 Interface timing
 ----------------
@@ -359,7 +355,7 @@ Scan
 Every register is a scan flop. The block has twenty chains, which shift
 without inversion. Chains 0 to 15 run through the lanes (lane l, lane chain
 c at ``4*l + c``), 16 to 18 through the top's core logic and 19 through the
-capture pipe. The table gives the chains of run 26's netlists, with the
+capture pipe. The table gives the chains of run 35's netlists, with the
 lanes' chains for lane 0, and the others are the same in ``u_lane1`` to
 ``u_lane3``.
 
@@ -374,43 +370,43 @@ lanes' chains for lane 0, and the others are the same in ``u_lane1`` to
    * - 0, 4, 8, 12
      - ``clk``
      - 825
-     - ``u_lane0/u_su0.pin_data[0][53]``
+     - ``u_lane0/u_su0.pin_data[0][54]``
      - ``u_lane0/u_su0.pin_data[1][0]``
    * - 1, 5, 9, 13
      - ``clk``
      - 826
      - ``u_lane0/u_su0.pin_data[0][63]``
-     - ``u_lane0/u_su0.pin_data[1][22]``
+     - ``u_lane0/u_su0.pin_data[1][23]``
    * - 2, 6, 10, 14
      - ``clk``
      - 825
-     - ``u_lane0/u_sched.narrow_symbol[0][29]``
-     - ``u_lane0/u_pred.prediction[26][19]``
+     - ``u_lane0/u_pred.prediction[5][18]``
+     - ``u_lane0/u_sched.context_const[5][0]``
    * - 3, 7, 11, 15
      - ``clk``
      - 826
-     - ``u_lane0/u_sched.narrow_slot_ahead[0][0]``
-     - ``u_lane0/u_pred.prediction[27][9]``
+     - ``u_lane0/u_pred.prediction[5][23]``
+     - ``u_lane0/u_sched.context_const[1][2]``
    * - 16
      - ``clk``
      - 2,019
-     - ``u_router.table_lane_q[57]``
-     - ``u_merge.reverse_global_q[640]``
+     - ``u_router.table_context_q[388]``
+     - ``u_merge.reverse_global_q[449]``
    * - 17
      - ``clk``
      - 2,019
-     - ``u_router.word_data[3]``
-     - ``u_merge.dec_data[70]``
+     - ``u_router.gen_input[3].gen_lane[1].gen_entry[2].entry_q[19]``
+     - ``u_merge.reverse_global_q[628]``
    * - 18
      - ``clk``
      - 2,020
-     - ``u_router.gen_input[2].gen_lane[3].gen_entry[1].entry_q[5]``
-     - ``u_merge.dec_data[3]``
+     - ``u_router.gen_input[0].gen_lane[3].gen_entry[0].entry_q[8]``
+     - ``u_merge.dec_data[2]``
    * - 19
      - ``cap_clk``
      - 210
-     - ``u_capture.west_q[21]``
-     - ``u_capture.east_q[89]``
+     - ``u_capture.west_q[100]``
+     - ``u_capture.east_q[6]``
 
 The flop names are the routed netlist's instance names without the
 synthesis suffix. ``make check-scan-shift`` counts the chains from the
@@ -1129,9 +1125,12 @@ Open items of release 1.2
 Open items
 ----------
 
-* None on DRC: release 1.0's top passes the kit's extra rules, every group
-  with no marker (run 28), as release 1.1's does (run 27). The lanes pass
-  them in their own runs, and the tops pass the main rules (runs 25 and 26).
+* The kit's extra DRC rules have not been run on the tops' current layouts.
+  Their runs with no marker in any group read the earlier layouts of
+  release 1.0's top (run 28) and release 1.1's (run 27), which the current
+  builds replace, so neither result holds for the tops handed off here. The
+  lanes pass the extra rules in their own runs, and release 1.0's top passes
+  the main rules (run 35), as release 1.1's does (run 25).
 * Releases 1.0 and 1.1 have no memory test. Release 1.2 adds one to the
   derivative, with its own open items above.
 * None on antennas across the lanes' edges. The sign-off command judges
@@ -1140,15 +1139,16 @@ Open items
   diode beside every lane input and every top gate that a lane output
   drives. The stricter reading of both tops' merged GDS, which counts only
   a diode reached without a higher metal, finds no net over its limit, the
-  largest ratio 199.37 in release 1.0 and 199.85 in release 1.1 against 200
-  (run 29).
+  largest ratio 199.87 on release 1.0's merged GDS of run 35 and 199.85 in
+  release 1.1 (run 29), against 200.
 * The supply straps fed only at their ends stay within the top's 1% at the
   workload but not at the lanes' vectorless slow-corner current, as above.
 * The sign-off benches leave a few mutants alive, each with its answer in
   the testbench's notes. By the block's own bench, which is what a release
-  counts, the release lane catches 26 of 30 and 18 of 20 in control logic,
-  the derivative lane 29 of 30 and 19 of 20, and both tops 29 of 30 and 18
-  of 20 (runs 25 and 26).
+  counts, the release lane catches 26 of 30 and 18 of 20 in control logic
+  and the release top 29 of 30 and 18 of 20 (run 35), the derivative lane
+  29 of 30 and 19 of 20 and the derivative top 29 of 30 and 18 of 20 (run
+  25).
 * The block's gate-level runs have no delays and do not run the capture
   mode, and its flat timing uses the layout flow's extraction.
 * When a map command that needs no drain waits behind others, the
