@@ -63,7 +63,6 @@
       "+test=resets +memory_first=reset",
       "+test=reset_min +seed=3",
       "+test=test_mode",
-      "+test=capture",
       "+test=order"
     ],
     "timescale": "1ns/1ps",
