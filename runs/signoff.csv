@@ -18,19 +18,19 @@ icf_lane,wire_length_um,1.78504e+06
 icf_lane_su2,bench_capture_latency_cycles,2
 icf_lane_su2,bench_lane_rate_ksps,17280
 icf_lane_su2,bench_loop_clocks,26
-icf_lane_su2,cell_area_um2,790347
-icf_lane_su2,core_area_um2,2.07633e+06
-icf_lane_su2,die_area_um2,2.1112e+06
+icf_lane_su2,cell_area_um2,791316
+icf_lane_su2,core_area_um2,2.06854e+06
+icf_lane_su2,die_area_um2,2.10335e+06
 icf_lane_su2,excepted_endpoints,1692
 icf_lane_su2,exceptions,8
-icf_lane_su2,hold_slack_ns,0.086471
+icf_lane_su2,hold_slack_ns,0.069269
 icf_lane_su2,max_delays_ns,15
 icf_lane_su2,period_ns,7.2337
-icf_lane_su2,power_mw,75.8936
-icf_lane_su2,setup_slack_ns,0.163042
-icf_lane_su2,synth_cells,51881
+icf_lane_su2,power_mw,76.3293
+icf_lane_su2,setup_slack_ns,0.339375
+icf_lane_su2,synth_cells,51601
 icf_lane_su2,timed_endpoints,20345
-icf_lane_su2,wire_length_um,2.31825e+06
+icf_lane_su2,wire_length_um,2.35586e+06
 icf_lane_su2_mbist,bench_capture_latency_cycles,2
 icf_lane_su2_mbist,bench_lane_rate_ksps,17280
 icf_lane_su2_mbist,bench_loop_clocks,26
@@ -69,19 +69,19 @@ mawenzi_icf,wire_length_um,3.21471e+06
 mawenzi_icf_su2,bench_capture_latency_cycles,2
 mawenzi_icf_su2,bench_lane_rate_ksps,17280
 mawenzi_icf_su2,bench_loop_clocks,26
-mawenzi_icf_su2,cell_area_um2,639643
-mawenzi_icf_su2,core_area_um2,1.0781e+07
-mawenzi_icf_su2,die_area_um2,1.0949e+07
+mawenzi_icf_su2,cell_area_um2,630110
+mawenzi_icf_su2,core_area_um2,1.07456e+07
+mawenzi_icf_su2,die_area_um2,1.0913e+07
 mawenzi_icf_su2,excepted_endpoints,2682
 mawenzi_icf_su2,exceptions,12
-mawenzi_icf_su2,hold_slack_ns,0.096198
+mawenzi_icf_su2,hold_slack_ns,0.104907
 mawenzi_icf_su2,max_delays_ns,15
 mawenzi_icf_su2,period_ns,7.2337
-mawenzi_icf_su2,power_mw,348.752
-mawenzi_icf_su2,setup_slack_ns,0.587455
-mawenzi_icf_su2,synth_cells,23014
+mawenzi_icf_su2,power_mw,349.784
+mawenzi_icf_su2,setup_slack_ns,0.115792
+mawenzi_icf_su2,synth_cells,22699
 mawenzi_icf_su2,timed_endpoints,28822
-mawenzi_icf_su2,wire_length_um,3.53553e+06
+mawenzi_icf_su2,wire_length_um,3.52963e+06
 mawenzi_icf_su2_mbist,bench_capture_latency_cycles,2
 mawenzi_icf_su2_mbist,bench_lane_rate_ksps,17280
 mawenzi_icf_su2_mbist,bench_loop_clocks,26
