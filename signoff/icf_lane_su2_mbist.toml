@@ -127,12 +127,12 @@ value = "cells_added"
 figure = "cells_moved"
 max = 0
 
-# Added area within 1% of the lane core (2,076,327 um2), over the start's
-# 790,347 um2 of cells (run 25)
+# Added area within 1% of the lane core (2,068,538 um2), over the start's
+# 791,316 um2 of cells (run 36)
 [[goal]]
 figure = "eco_added_area_um2"
-value = "cell_area_um2 - 790347"
-max = 20763
+value = "cell_area_um2 - 791316"
+max = 20685
 
 [[goal]]
 figure = "eco_nets_rerouted"

@@ -17,9 +17,9 @@ MBIST_CHECK_FLAGS = --no-print-directory -f $(PROJECT_DIR)/Makefile STAGE_UNITS=
 
 # Flat timing of the ECO'd block, set beside the start's
 MBIST_FLAT := $(BUILD)/flat-su2-mbist
-# Run 25
-MBIST_FLAT_START := setup_ns=0.097 hold_ns=0.056 skew_slow_ns=0.346 skew_typ_ns=0.268 skew_fast_ns=0.215 \
-    insertion_slow_ns=2.159
+# Run 36
+MBIST_FLAT_START := setup_ns=0.026 hold_ns=0.065 skew_slow_ns=0.316 skew_typ_ns=0.204 skew_fast_ns=0.148 \
+    insertion_slow_ns=2.034
 check-flat-timing-mbist:
 	$(call need_files,$(MBIST_LANE_ECO_DB) $(MBIST_TOP_ECO_DB) $(MBIST_RESULTS)/$(FINAL).spef \
 	    $(MBIST_TOP_RESULTS)/$(FINAL).spef $(MBIST_CONSTRAINTS)/mawenzi_icf_func.sdc)
@@ -31,7 +31,7 @@ check-flat-timing-mbist:
 	    { if (setup == "" || $$3 < setup) setup = $$3; if (hold == "" || $$4 < hold) hold = $$4; \
 	      eco["skew_" $$1 "_ns"] = $$7; eco["insertion_" $$1 "_ns"] = $$8 } \
 	    END { eco["setup_ns"] = setup; eco["hold_ns"] = hold; n = split(start, pairs, " "); \
-	        printf "%-18s %8s %8s\n", "figure", "run 25", "ECO"; \
+	        printf "%-18s %8s %8s\n", "figure", "run 36", "ECO"; \
 	        for (i = 1; i <= n; i++) { split(pairs[i], pair, "="); printf "%-18s %8.3f %8.3f\n", pair[1], pair[2], eco[pair[1]] } }' \
 	    $(MBIST_FLAT)/summary.txt | tee $(MBIST_FLAT)/against_start.txt; \
 	exit $$status

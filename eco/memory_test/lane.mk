@@ -22,8 +22,9 @@ MBIST_MEMORY_TABLE := $(PROJECT_DIR)/flow/memories_su2.tsv
 
 include $(PROJECT_DIR)/tools/memory_test.mk
 
-# New ports and their edges
+# New ports and their edges, and the start's core, width and height in um
 MBIST_PORT_EDGES := mbist_start=north mbist_done=south mbist_fail=south
+MBIST_LANE_CORE := 1123.68 1840.86
 
 # The router repeats its result only at a fixed thread count.
 MBIST_THREADS := 8
@@ -49,7 +50,7 @@ $(MBIST_WORK)/changes.txt: $(MBIST_LANE_NETLIST) $(FROZEN_LANE_NETLIST) $(MBIST_
     $(PROJECT_DIR)/eco/memory_test/netlist_changes.py $(PROJECT_DIR)/eco/memory_test/netlist.py
 	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/netlist_changes.py --frozen $(FROZEN_LANE_NETLIST) \
 	    --patched $(MBIST_LANE_NETLIST) --routed $(MBIST_WORK)/start.v --lib $(SLOW_LIBS) \
-	    --port-edge $(MBIST_PORT_EDGES) --biased-words 64 --changes $@.new --report $(MBIST_WORK)/changes.rpt
+	    --core $(MBIST_LANE_CORE) --port-edge $(MBIST_PORT_EDGES) --biased-words 64 --changes $@.new --report $(MBIST_WORK)/changes.rpt
 	mv $@.new $@
 
 # Synthesized netlist of the ECO: the frozen netlist with the change list
@@ -62,7 +63,7 @@ $(MBIST_WORK)/eco_synth_changes.txt: $(MBIST_LANE_NETLIST) $(FROZEN_LANE_NETLIST
 	mkdir -p $(MBIST_WORK)
 	$(PYTHON_EXE) $(PROJECT_DIR)/eco/memory_test/netlist_changes.py --frozen $(FROZEN_LANE_NETLIST) \
 	    --patched $(MBIST_LANE_NETLIST) --routed $(FROZEN_LANE_NETLIST) --lib $(SLOW_LIBS) \
-	    --port-edge $(MBIST_PORT_EDGES) --biased-words 64 --changes $@.new --report $(MBIST_WORK)/eco_synth_changes.rpt
+	    --core $(MBIST_LANE_CORE) --port-edge $(MBIST_PORT_EDGES) --biased-words 64 --changes $@.new --report $(MBIST_WORK)/eco_synth_changes.rpt
 	mv $@.new $@
 $(MBIST_WORK)/eco_synth.v: $(MBIST_WORK)/eco_synth_changes.txt $(PROJECT_DIR)/eco/memory_test/eco_synthesis.py \
     $(PROJECT_DIR)/eco/memory_test/compare_netlists.py

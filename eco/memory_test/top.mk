@@ -107,7 +107,7 @@ $(MBIST_TOP_WORK)/start.v: | check-start-top-mbist
 MBIST_TOP_UNITS := router=u_router. decoder=u_decoder. merge=u_merge. statistics=u_stats. capture=u_capture. \
     controller=u_mbist. reset=u_reset_sync.
 MBIST_TOP_PORT_EDGES := mbist_start=north mbist_done=south mbist_fail=south
-MBIST_TOP_CORE := 4660.32 2313.36
+MBIST_TOP_CORE := 4652.64 2309.58
 MBIST_TOP_PLANNED := 300 300
 # The statistics unit's datapath gate takes active into an OR of 16 terms,
 # which even random patterns never tell apart from the frozen gate's.
