@@ -40,8 +40,8 @@ manifest holds the full list, and its checksums close this section.
      - one timing session a corner, from that corner's SPEF and an SDC
        without driving cells, so that the fast view keeps the fast
        corner's delays: the lane's clock-to-output at ``in_ready`` starts
-       at 0.87 ns in its fast view and 2.23 ns in its slow one (release
-       1.1, run 25)
+       at 0.85 ns in its fast view and 2.19 ns in its slow one (release
+       1.1, run 36)
      - yes
    * - ``LEVEL.v``
      -
@@ -459,11 +459,11 @@ Derivative with two stage units (release 1.1)
 Release 1.1 is the derivative with two stage units in each lane, the levels
 ``icf_lane_su2`` and ``mawenzi_icf_su2``. The block and lane keep their
 module names (``mawenzi_icf``, ``icf_lane``), so the files below carry the
-release's names. The block is 4679.52 x 2339.76 um and holds four lanes of
-1135.20 x 1859.76 um and the statistics macro. Its ports, pin edges,
+release's names. The block is 4671.84 x 2335.92 um and holds four lanes of
+1133.28 x 1855.98 um and the statistics macro. Its ports, pin edges,
 clocks, modes, resets, budgets and scan chain count are those of release
 1.0, and so are the sections above on interface timing, resets and memory
-test. Release 1.1 is the build of run 25, at commit 539c00f.
+test. Release 1.1 is the build of run 36.
 
 Files
 ~~~~~
@@ -474,33 +474,33 @@ Files
 The committed LEF, Liberty and SDC are in ``tools/views/icf_lane_su2`` and
 ``tools/views/mawenzi_icf_su2``, written by
 ``make release-views STAGE_UNITS=2``, and each derivative level's sign-off
-fails if the built files differ from them. The manifest of run 25 gives
+fails if the built files differ from them. The manifest of run 36 gives
 these checksums and sizes in bytes:
 
 .. code-block:: text
 
-   a97c91856eb22ebae4e4d138ba9a657588bbdb4e903fb56fc8cbf3b59d44ee3e  icf_lane/icf_lane.gds              78937640
-   befdfab3ec7b1c2b85859abcec5f7bf5e1fb93a8c871fcd586668827ecce5b60  icf_lane/icf_lane.lef              43870
-   d690e16fbdd4dc8389a4b8f641ae11671e7fc98ce2f47d75c5393d8cb2251c9d  icf_lane/icf_lane.v                9073480
-   e68db255e44e97ffdf7655ca4bc3ed8f9f626db4732276cf0de871c9df52a261  icf_lane/icf_lane_slow.lib         275627
-   c52813397db227641c0e371763a6ed3d569dcb52088fcdd1f92b77de631eeee7  icf_lane/icf_lane_slow.spef        78748919
-   7ca17b97ded10e090918afb2e839777bdd3e897214383b64e859920b4a328182  icf_lane/icf_lane_typ.lib          277462
-   ec4bcdb363353f7a5670ee97d60dc11cc1b0fa0716926e4cfc4ab2c39bde78b0  icf_lane/icf_lane_typ.spef         78748920
-   38e384e81a7e1e1419556db507997af19b1db434b7f1b2f7b4a8dc4e97677d6f  icf_lane/icf_lane_fast.lib         279794
-   d81c41ba6049278bb758a2527a40812f5a8a716c9fe580c4b2d7e18441456b80  icf_lane/icf_lane_fast.spef        78748928
-   5f10753912b2d10a12035c38645084a23cdf9a98566611a0329a626b599d8d6a  icf_lane/icf_lane_func.sdc         35529
-   b31b3af54ae3b28deaffe1fe5c72c2e9341914c7cc8e44c3904702f01f6631ed  icf_lane/icf_lane_shift.sdc        34935
-   8a02884ace1ffa56ce00777291973d1b3f0aea7d0faffe1cb08080591b9b25c4  mawenzi_icf/mawenzi_icf.gds        149467946
-   4ebf7062a7bcde276d0dd2c8c801c88561395a754590a10f84d20fd1a2d7d3c3  mawenzi_icf/mawenzi_icf.lef        334944
-   a0749228d05a42fffee77504ecd73fb779db10f9021f4992ed3a0c4032346d17  mawenzi_icf/mawenzi_icf.v          5259982
-   d655d49ce3b46b3fd4bbb62f556f7c61a9795cc83a17d7796e108b10a6da71a8  mawenzi_icf/mawenzi_icf_slow.lib   1726998
-   105f51e80a2745cd4c58742e584c3f8778d18d8272e3893dc2a114680cb57f34  mawenzi_icf/mawenzi_icf_slow.spef  57219109
-   25567c9ccefcfdc3c4024325dff7ebd43614f67436fae4ddbafa62be06e1a1a7  mawenzi_icf/mawenzi_icf_typ.lib    1802565
-   9d50e72c53fd195cbd083432db17d64fec10fe6c482d15b71b54f65af63afd08  mawenzi_icf/mawenzi_icf_typ.spef   57219106
-   e278eab19ad44f6416ecb844c91aa5f0303b09033c3bab0e15cc0ef5067e57e5  mawenzi_icf/mawenzi_icf_fast.lib   1823316
-   612422040840d5009eef0762833eccaa88d64e1c2cc32cc11b18a5aefe1a08aa  mawenzi_icf/mawenzi_icf_fast.spef  57219109
-   60687b5f23fd933815e2afeb3dac1f64046a7cf4464e09d7946c0c0f687dd471  mawenzi_icf/mawenzi_icf_func.sdc   224642
-   6a2d462fc9ebccd4d8958e2aa669a573e954758727e9ad7320a189fec9be2805  mawenzi_icf/mawenzi_icf_shift.sdc  224072
+   2be79a6cd170761a4ab596ed2ac56fae9a34b022d0aaa469a0ba7b9d3ce05fad  icf_lane/icf_lane.gds              79746670
+   eadcb1ef62ee7400864403810f080f6c4c3ae0bf4e34bf7c7762df4e3acab7d2  icf_lane/icf_lane.lef              45039
+   1b6435ff8f5a3cc144c61c18cb63036781e38607fb74db53a272f8cb6c61d5b9  icf_lane/icf_lane.v                9000857
+   88b033db21eeb7e3d7b762f87c6ceb941a5264141e389c1d76a2faa7c7dc8e06  icf_lane/icf_lane_slow.lib         276153
+   70f9ab12c9f5e913f3def887a7cb74009846b75062f69b0df502d00fe3cb6846  icf_lane/icf_lane_slow.spef        79411030
+   5d57291b2fda557352b39e3817a024fb6c5da9e4771beb3fbd33c6637f148777  icf_lane/icf_lane_typ.lib          277778
+   8d37afd7a1bb3cf40c96dca2a69e881c4d51423d98bde6258e7b15acd75d6286  icf_lane/icf_lane_typ.spef         79411016
+   b8a49fe6aa3d92ef9237477733d6c59ee965b5854ed8d76aba15873cc2a6b075  icf_lane/icf_lane_fast.lib         280191
+   1d56c1b50c1c4f37bdbc67ef3461adee84b3a7d3cdfa4b33ea21f35d9caccf85  icf_lane/icf_lane_fast.spef        79411295
+   da8e104469cfa30cc3f9d4517cc4a769f0e880df45d3fd54c4a930c87280c35e  icf_lane/icf_lane_func.sdc         36379
+   b6e365094693b7f6746095a977081e6f8a7b8b3477883aacd84d77ee01315f8b  icf_lane/icf_lane_shift.sdc        35765
+   d98f28a7347a0426463664552e606740bdddecb38314d7873c4582d6a7858ec4  mawenzi_icf/mawenzi_icf.gds        150281684
+   e77742bdedc3f6cd82e8b7113f9b39455bd4f824a1d4d9a84f2c54873b997869  mawenzi_icf/mawenzi_icf.lef        339294
+   229a8f6fb2e619080ebf27ee5410a9546e4b67a8a430faf1ada3b85d7e7d1853  mawenzi_icf/mawenzi_icf.v          5218906
+   51bbbce37275b5e3e513ec747f5b08434f71c62f8d421860622e0a7d9fcdc567  mawenzi_icf/mawenzi_icf_slow.lib   1785587
+   50911b736bb4b3c2a961b850e19c3224d8017649564d5bbbde71450bceb6cb83  mawenzi_icf/mawenzi_icf_slow.spef  57613955
+   359e777cd7843ec13cb895dd288806c400f44798c346e6ac35d1d6beff77a0f5  mawenzi_icf/mawenzi_icf_typ.lib    1807914
+   9210d1b0cdf213db8ac8d17a9aea84f437f0ccda5ffc3d7f7c883b4eacb2f132  mawenzi_icf/mawenzi_icf_typ.spef   57613952
+   9f77f756d44508870e1438778fb610a3076cc8e6d0b576aa2021dad6b423470a  mawenzi_icf/mawenzi_icf_fast.lib   1833788
+   db2885ba2799e86a7e192cc55cae2c96097ba4b58721b6e5ad523dcf1db4062a  mawenzi_icf/mawenzi_icf_fast.spef  57613955
+   0e6f230689bbdef5d6ecb7032af2918404d69cb965b99ccbe0c6b751ca19ecf3  mawenzi_icf/mawenzi_icf_func.sdc   229346
+   0d7661c5eba2473d19fa81fea01976adf53302fad64938349ab6b6ae498fd883  mawenzi_icf/mawenzi_icf_shift.sdc  228748
 
 Placement
 ~~~~~~~~~
@@ -522,32 +522,32 @@ north and unit 1 between the banks of pass 1 at the south.
    * - block
      - ``u_lane0`` to ``u_lane3``
      - ``icf_lane``
-     - 9.60, 1184.64, 2359.68, 3534.72
+     - 9.60, 1182.72, 2355.84, 3528.96
      - 253.26
      - N
    * - block
      - ``u_stats.u_stats_ram.u_macro``
      - RM_IHPSG13_2P_256x32_c2_bm_bist
-     - 1988.16
+     - 1984.32
      - 11.34
      - FS
    * - lane
      - ``u_su0.u_mem0.u_bank_a.u_sram.u_macro`` (pass 0, bank A)
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 4.80
-     - 1712.34
+     - 1708.56
      - N
    * - lane
      - ``u_su0.u_mem0.u_bank_b.u_sram.u_macro`` (pass 0, bank B)
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 4.80
-     - 952.56
+     - 948.78
      - FS
    * - lane
      - ``g_second.u_su1.u_mem1.u_bank_a.u_sram.u_macro`` (pass 1, bank A)
      - RM_IHPSG13_2P_256x32_c2_bm_bist
      - 4.80
-     - 767.34
+     - 763.56
      - N
    * - lane
      - ``g_second.u_su1.u_mem1.u_bank_b.u_sram.u_macro`` (pass 1, bank B)
@@ -580,82 +580,82 @@ this table from the routed block.
      - Metal4
      - ``scan_in[0]`` to ``scan_in[18]``
      - 719.52
-     - 4598.88
+     - 4541.28
    * - north
      - Metal4
      - ``eq0_data``, ``eq0_valid``
-     - 1109.28
-     - 1140.00
+     - 1112.16
+     - 1142.88
    * - north
      - Metal4
      - ``eq1_data``, ``eq1_valid``
-     - 2212.32
-     - 2315.04
+     - 2090.40
+     - 2316.00
    * - north
      - Metal4
      - ``test_mode``
-     - 2240.16
-     - 2240.16
-   * - north
-     - Metal4
-     - ``scan_en``
-     - 2241.12
-     - 2241.12
+     - 2236.32
+     - 2236.32
    * - north
      - Metal4
      - ``rst_n``
-     - 2242.08
-     - 2242.08
+     - 2237.28
+     - 2237.28
    * - north
      - Metal4
      - ``clk``
-     - 2351.52
-     - 2351.52
+     - 2238.24
+     - 2238.24
+   * - north
+     - Metal4
+     - ``scan_en``
+     - 2321.76
+     - 2321.76
    * - north
      - Metal4
      - ``eq2_data``, ``eq2_valid``
-     - 3387.36
-     - 3418.08
+     - 3263.52
+     - 3294.24
    * - north
      - Metal4
      - ``eq3_data``, ``eq3_valid``
-     - 4562.40
-     - 4593.12
+     - 4436.64
+     - 4467.36
    * - south
      - Metal4
      - ``scan_out[0]`` to ``scan_out[18]``
      - 719.52
-     - 4549.92
+     - 4501.92
    * - south
      - Metal4
      - ``dec0_data``, ``dec0_valid``
-     - 1105.44
-     - 1143.84
+     - 1103.52
+     - 1141.92
    * - south
      - Metal4
      - ``dec1_data``, ``dec1_valid``
-     - 1937.76
-     - 1978.08
+     - 1933.92
+     - 1974.24
    * - south
      - Metal4
      - ``dec2_data``, ``dec2_valid``
-     - 3388.32
-     - 3426.72
+     - 3383.52
+     - 3421.92
    * - south
      - Metal4
      - ``dec3_data``, ``dec3_valid``
-     - 4563.36
-     - 4601.76
+     - 4556.64
+     - 4595.04
    * - west
      - Metal3
      - ``cap_in``
      - 9.66
-     - 140.70
+     - 143.22
    * - west
      - Metal3
      - ``scan_in[19]``
-     - 48.30
-     - 48.30
+     - 50.82
+     - 50.82
    * - west
      - Metal3
      - ``cap_clk``
@@ -664,34 +664,34 @@ this table from the routed block.
    * - west
      - Metal3
      - ``cap_rst_n``
-     - 141.54
-     - 141.54
+     - 148.26
+     - 148.26
    * - east
      - Metal3
      - ``cap_out``
      - 9.66
-     - 139.86
+     - 142.38
    * - east
      - Metal3
      - ``scan_out[19]``
-     - 55.86
-     - 55.86
+     - 45.78
+     - 45.78
 
-``clk`` enters at x = 2351.52 um on the north edge and ``cap_clk`` at
+``clk`` enters at x = 2238.24 um on the north edge and ``cap_clk`` at
 y = 62.58 um on the west edge.
 
 Supply
 ~~~~~~
 
 The block's ``VDD`` and ``VSS`` straps are the release's, on TopMetal2,
-4.0 um wide, one of each net every 40 um, here 4679.52 um long. Each lane
+4.0 um wide, one of each net every 40 um, here 4671.84 um long. Each lane
 brings 25 TopMetal1 straps of each net, and the supply feed check counts
-9,400 fed crossings over the four lanes, at most 40 um apart and 18.08 um
-from a strap end (run 25). The top's sign-off measures 0.141% of drop and
-the lane's 0.040% (run 25).
+9,300 fed crossings over the four lanes, at most 40 um apart and 37.90 um
+from a strap end (run 36). The top's sign-off measures 0.045% of drop and
+the lane's 0.037% (run 36).
 
-The block draws 348.8 mW on the workload, each lane 75.9 mW
-(run 25). Fed at their two ends only, the straps drop about 1% in the
+The block draws 349.8 mW on the workload, each lane 76.3 mW
+(run 36). Fed at their two ends only, the straps drop about 1% in the
 middle at the workload and about 7% at the lanes' vectorless slow-corner
 current, so feed each strap at least every 1.7 mm if your chip can draw
 that much.
@@ -701,7 +701,7 @@ Clocks
 
 The clocks, their periods and modes are the release's. The insertion
 delays below are read flat, with the lanes' routed netlists and parasitics,
-at each corner's wire model (run 25).
+at each corner's wire model (run 36).
 
 .. list-table::
    :header-rows: 1
@@ -716,53 +716,53 @@ at each corner's wire model (run 25).
    * - ``clk``
      - slow
      - 24,256
-     - 1.813
-     - 2.000
-     - 2.159
-     - 0.346
+     - 1.718
+     - 1.865
+     - 2.034
+     - 0.316
    * - ``clk``
      - typical
      - 24,256
-     - 1.082
-     - 1.233
-     - 1.350
-     - 0.268
+     - 1.051
+     - 1.159
+     - 1.255
+     - 0.204
    * - ``clk``
      - fast
      - 24,256
-     - 0.678
-     - 0.805
-     - 0.893
-     - 0.215
+     - 0.677
+     - 0.758
+     - 0.825
+     - 0.148
    * - ``cap_clk``
      - slow
      - 210
-     - 1.083
-     - 1.093
-     - 1.101
-     - 0.018
+     - 1.062
+     - 1.071
+     - 1.081
+     - 0.019
    * - ``cap_clk``
      - typical
      - 210
-     - 0.723
-     - 0.729
-     - 0.735
-     - 0.011
+     - 0.719
+     - 0.726
+     - 0.731
+     - 0.012
    * - ``cap_clk``
      - fast
      - 210
-     - 0.515
-     - 0.519
-     - 0.523
-     - 0.007
+     - 0.512
+     - 0.517
+     - 0.520
+     - 0.008
 
 ``cap_clk``'s insertion follows from the floorplan. The first capture
 register stands within 200 um of the west edge beside ``cap_in`` and the
 second within 200 um of the east edge beside ``cap_out``, so the tree spans
 the die from the west port. Balance your capture clock against these
 figures. At the slow corner the arrivals at the block's port registers lie
-within 0.138 ns of their mean for ``clk``, the mean from which the
-budgets count (run 25).
+within 0.080 ns of their mean for ``clk``, the mean from which the
+budgets count (run 36).
 
 Scan
 ~~~~
@@ -782,43 +782,43 @@ the same in ``u_lane1`` to ``u_lane3``.
    * - 0, 4, 8, 12
      - ``clk``
      - 1,135
-     - ``u_lane0/u_su0.pin_data[0][49]``
-     - ``u_lane0/g_second.u_su1.pin_data[1][17]``
+     - ``u_lane0/u_su0.pin_data[0][51]``
+     - ``u_lane0/g_second.u_su1.pin_data[1][0]``
    * - 1, 5, 9, 13
      - ``clk``
      - 1,135
      - ``u_lane0/u_su0.pin_data[0][63]``
-     - ``u_lane0/g_second.u_su1.pin_data[1][18]``
+     - ``u_lane0/g_second.u_su1.pin_data[1][31]``
    * - 2, 6, 10, 14
      - ``clk``
      - 1,135
-     - ``u_lane0/u_sched.context_wide[18]``
-     - ``u_lane0/u_pred.prediction[4][3]``
+     - ``u_lane0/u_pred.prediction[9][10]``
+     - ``u_lane0/u_sched.context_const[14][1]``
    * - 3, 7, 11, 15
      - ``clk``
      - 1,136
-     - ``u_lane0/u_sched.context_const[13][1]``
-     - ``u_lane0/u_pred.prediction[4][21]``
+     - ``u_lane0/u_pred.prediction[8][18]``
+     - ``u_lane0/u_sched.context_wide[30]``
    * - 16
      - ``clk``
      - 2,019
-     - ``u_router.gen_input[1].gen_lane[2].gen_entry[0].entry_q[14]``
-     - ``u_merge.reverse_global_q[322]``
+     - ``u_router.word_data[76]``
+     - ``u_merge.reverse_global_q[152]``
    * - 17
      - ``clk``
      - 2,019
-     - ``u_router.word_data[31]``
-     - ``u_merge.reverse_global_q[828]``
+     - ``u_router.table_context_q[133]``
+     - ``u_stats.gen_held[0].update_q[3]``
    * - 18
      - ``clk``
      - 2,020
-     - ``u_router.table_context_q[404]``
-     - ``u_merge.dec_data[26]``
+     - ``u_router.gen_input[3].gen_lane[3].gen_entry[1].entry_q[7]``
+     - ``u_stats.gen_held[3].update_q[15]``
    * - 19
      - ``cap_clk``
      - 210
-     - ``u_capture.west_q[15]``
-     - ``u_capture.east_q[75]``
+     - ``u_capture.west_q[0]``
+     - ``u_capture.east_q[91]``
 
 Capacity
 ~~~~~~~~
@@ -837,8 +837,10 @@ counts, as in the release.
 Open items of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* None on DRC: the top passes the kit's extra rules too, every group with
-  no marker (run 27), and the lanes pass them in their own run (run 25).
+* The kit's extra DRC rules have not been run on the top's current layout.
+  Their run with no marker in any group (run 27) read the top's earlier
+  layout, which run 36's replaces. The lane passes them in its own
+  sign-off run, and the top passes the main rules (run 36).
 * Memory test, supply feed and the own checks' limits, as for the release.
 
 Memory test ECO (release 1.2)
@@ -1129,8 +1131,8 @@ Open items
   Their runs with no marker in any group read the earlier layouts of
   release 1.0's top (run 28) and release 1.1's (run 27), which the current
   builds replace, so neither result holds for the tops handed off here. The
-  lanes pass the extra rules in their own runs, and release 1.0's top passes
-  the main rules (run 35), as release 1.1's does (run 25).
+  lanes pass the extra rules in their own runs, and the tops pass the main
+  rules (runs 35 and 36).
 * Releases 1.0 and 1.1 have no memory test. Release 1.2 adds one to the
   derivative, with its own open items above.
 * None on antennas across the lanes' edges. The sign-off command judges
@@ -1139,16 +1141,16 @@ Open items
   diode beside every lane input and every top gate that a lane output
   drives. The stricter reading of both tops' merged GDS, which counts only
   a diode reached without a higher metal, finds no net over its limit, the
-  largest ratio 199.87 on release 1.0's merged GDS of run 35 and 199.85 in
-  release 1.1 (run 29), against 200.
+  largest ratio 199.87 in release 1.0 and 199.99 in release 1.1 against 200,
+  on the layouts of runs 35 and 36.
 * The supply straps fed only at their ends stay within the top's 1% at the
   workload but not at the lanes' vectorless slow-corner current, as above.
 * The sign-off benches leave a few mutants alive, each with its answer in
   the testbench's notes. By the block's own bench, which is what a release
   counts, the release lane catches 26 of 30 and 18 of 20 in control logic
   and the release top 29 of 30 and 18 of 20 (run 35), the derivative lane
-  29 of 30 and 19 of 20 and the derivative top 29 of 30 and 18 of 20 (run
-  25).
+  29 of 30 and 19 of 20 and the derivative top 28 of 30 and 18 of 20 (run
+  36).
 * The block's gate-level runs have no delays and do not run the capture
   mode, and its flat timing uses the layout flow's extraction.
 * When a map command that needs no drain waits behind others, the
