@@ -547,6 +547,50 @@ routable design. A dash means the run did not reach that stage.
      - as run 33
      - as run 33
      - as run 33
+   * - 35
+     - 3e8cf88
+     - lane
+     - release 1.0 laid out again: make signoff --record, SIGNOFF PASS
+     - +0.442
+     - 0.000
+     - +0.069
+     - 0
+     - 0, with the extra rules
+     - 30,987 synthesized
+     - 1,614,003 die
+   * - 35
+     - 3e8cf88
+     - top
+     - the same, SIGNOFF PASS, after a first run found 88 lane strap crossings without a via
+     - +0.689
+     - 0.000
+     - +0.076
+     - 0
+     - 0, main rules
+     - 22,686 synthesized
+     - 8,681,444 die
+   * - 36
+     - 3e8cf88
+     - lane
+     - release 1.1 laid out again: make signoff STAGE_UNITS=2 --record, SIGNOFF PASS
+     - +0.339
+     - 0.000
+     - +0.069
+     - 0
+     - 0, with the extra rules
+     - 51,601 synthesized
+     - 2,103,345 die
+   * - 36
+     - 3e8cf88
+     - top
+     - the same, SIGNOFF PASS
+     - +0.116
+     - 0.000
+     - +0.105
+     - 0
+     - 0, main rules
+     - 22,699 synthesized
+     - 10,913,044 die
 
 Records
 -------
@@ -585,3 +629,5 @@ Records
 * `32 Memory test ECO: first whole sign-off run of both levels <32_memory_test_signoff.rst>`_
 * `33 Release 1.2: both ECO levels signed off from a clean clone <33_memory_test_release.rst>`_
 * `34 Release 1.2 from the record commit, with the release bars <34_memory_test_release_bars.rst>`_
+* `35 Release 1.0 laid out again with the mended clock gates <35_release_mended_gates.rst>`_
+* `36 Release 1.1 laid out again with the mended clock gates <36_derivative_mended_gates.rst>`_
