@@ -853,8 +853,8 @@ modules keep their names (``mawenzi_icf``, ``icf_lane``). The outline, the
 lanes' places, the clocks, the modes, the supply grid and every pin of
 release 1.1 are kept, and the derivative's sections above hold for release
 1.2 except where this section gives other figures. The figures are those of
-run 33, the ECO levels built and signed off from a clean clone. Release 1.2
-is the build of runs 33 and 34, at commit 197c6fb.
+run 37, in which the ECO levels were built on release 1.1's layouts of run
+36 and judged by sign-off. Release 1.2 is the build of run 37.
 
 Memory test
 ~~~~~~~~~~~
@@ -899,41 +899,41 @@ SDC are in ``tools/views/icf_lane_su2_mbist`` and
 ``make release-views-mbist``, and each ECO level's sign-off fails if the
 built files differ from them. Each timing view is written in a session of
 its own corner. The GDS files carry the time they were written, so a
-rebuild gives the same layout with other checksums. The manifest of run 33
+rebuild gives the same layout with other checksums. The manifest of run 37
 gives these checksums and sizes in bytes:
 
 .. code-block:: text
 
-   e67ec9d5b9dd8c718f18d3fe441539a399edc824340329cec02a3958e619f939  icf_lane/icf_lane.gds              80485262
-   6e62360aa0c54d2063d866375577b4f7ccd56677121978723e26765b9892c6e6  icf_lane/icf_lane.lef              44947
-   b0952af1917e44393dbb4e56debaa3d3e60983449671612f359057f37a5de3a6  icf_lane/icf_lane.v                9221189
-   57cd33fa97e8f1ce8ff13b6d6ea93e190b60b8f4aede30edcbaf80d6987a1d8e  icf_lane/icf_lane_slow.lib         284386
-   7e8a5cde60a648655f280ccf245e11b9a389b47917a6e2a8563989dc1974b452  icf_lane/icf_lane_slow.spef        82098592
-   0be2371fc3f1e376e52cb8cd0a48621d803419e2ca22e4b3f751a62d9153eac9  icf_lane/icf_lane_typ.lib          286147
-   90b01da88602dcf0d7461ccea4d037958c14dafd816d86ff9184444dfbdc2b68  icf_lane/icf_lane_typ.spef         82098593
-   912b85c1af2ab599ebeb7ce34cb0151b515c7810be73afeb80c1fab3437bbbeb  icf_lane/icf_lane_fast.lib         288466
-   e9c3dd05e9417710c024594161b11d48d8ce758d6ae03b6d81ed4c31f7e4bb64  icf_lane/icf_lane_fast.spef        82098601
-   778ff7981b955bc24076fb4d94c4b18f2522474cfce82f1fa88697fd306b5053  icf_lane/icf_lane_func.sdc         37042
-   165098814e01800ce9359f0386081eb1601619538ed7a488eb8e37b9865b25eb  icf_lane/icf_lane_shift.sdc        36440
-   0ba14d0eebe38592e46b784f1ec3322e1e778d4a9d961bfa695ae38496974f52  mawenzi_icf/mawenzi_icf.gds        152083128
-   a4d04dfc8758ba008502618a72388e9881bb36336e6a99edf504bd7352cf6f73  mawenzi_icf/mawenzi_icf.lef        337320
-   697f6385fbe8c0d345dc20a4e67555f2836532214d913c2bc6145d844754b19c  mawenzi_icf/mawenzi_icf.v          5333440
-   19191314e086b2ddf6d821beaeded34e4fa576846a6294973329aedd64baa5c1  mawenzi_icf/mawenzi_icf_slow.lib   1744951
-   66e199fd32000fa3480ddee8e8c407251a326b8a1e2b360cd4519079bae7e7a6  mawenzi_icf/mawenzi_icf_slow.spef  59301029
-   24efa6a4d28146549fa2a357652424ed7b9bcc94a96bd691289c4fbb7b7b011f  mawenzi_icf/mawenzi_icf_typ.lib    1823113
-   433477ea1818545eec9139881fa8c1677e0e7e489441847cd4a4accfab887c5e  mawenzi_icf/mawenzi_icf_typ.spef   59301026
-   e1d606da104c15a1826633876c7d15a5e6f730df865709b855e634468f50ef5c  mawenzi_icf/mawenzi_icf_fast.lib   1843878
-   f2849a78cde2ea2e451188219ef5ec0e7c0d9374e1f75817de0ce2b0d8fda38f  mawenzi_icf/mawenzi_icf_fast.spef  59301029
-   ebd97c34bacf16e11edf30abe03933b4e1067eba2d06592484fdef7135a78c87  mawenzi_icf/mawenzi_icf_func.sdc   230742
-   08d662bdbcdbc84457ed340458c75a9bc4c73371a6d9058684f0b187cf61721b  mawenzi_icf/mawenzi_icf_shift.sdc  230152
+   4e28b4726f3f875d825c3e92a03eeb8388d30d17b993d40798fc7456776c4996  icf_lane/icf_lane.gds              81410912
+   e34ecdb52af4705ab057836b1f71dbeb8f47ea424947051e9c40aa4036d6bfee  icf_lane/icf_lane.lef              46331
+   cfeecddb6a44aabb1db3740fd093e62d551cdf7bbe4f6f8e8c17eb98f2ec7511  icf_lane/icf_lane.v                9145332
+   cc7cbdd7efe08a25bef37a7ff63eb9c9406a92a30c6f6871c6dbe66afac63b4b  icf_lane/icf_lane_slow.lib         284339
+   2527922a5dd26433e3ad23032c8c91f04b836a9296dd15e2614e8b1f8c746d87  icf_lane/icf_lane_slow.spef        83024427
+   409cc43f983f794afea4de968aecc0e652fd7fe2ce085b25610a9e109d286159  icf_lane/icf_lane_typ.lib          285790
+   b7c83d1856813ec8dc2bd43a2c2de9a86a362d84eaf5ad2e315c5329852cf777  icf_lane/icf_lane_typ.spef         83024423
+   05bab27f0993c6b3cd3e832e28f56ab81dc9b9aeabbc34c09b232f0e8e9a18e8  icf_lane/icf_lane_fast.lib         288794
+   eec2e2739b16e7aa3cb6a145ba63a4d932dbe98d7903532ddc357b51bf3928d7  icf_lane/icf_lane_fast.spef        83024690
+   a17de30d58f180157720df8182989b7b3a10a4c427976ad4ff602f014f00daee  icf_lane/icf_lane_func.sdc         37042
+   0a924100269d39efc92920d08bc0b336bd3699511c9e0cad35cfec4bea3f9550  icf_lane/icf_lane_shift.sdc        36440
+   e69f00bfb2fa3d975f2044ca49521948d615ed9641f97820c47e70b263bb3cdb  mawenzi_icf/mawenzi_icf.gds        153402178
+   7841b8768ae1eae5d058463960b758c78cff9900e6319f6c9e1c9c60c7f1ed88  mawenzi_icf/mawenzi_icf.lef        341011
+   d3da75c0071f152a04640b2e6ca7b4bba1bdd27c0e8ae1651c7a9533419ac72d  mawenzi_icf/mawenzi_icf.v          5292899
+   d154aa00e1d2ca5f5595c72a6110d1a64b029ecd4b4c3bfd618c764ed002b4d8  mawenzi_icf/mawenzi_icf_slow.lib   1803686
+   11c6c2a3cbe5d1387ffe655ee4ab1dd19cf5496a390c617aeccb89ea379f98ce  mawenzi_icf/mawenzi_icf_slow.spef  60185767
+   34b027b61862a477973774ac8d10d9b23977842caded6f04c123aeb435723faa  mawenzi_icf/mawenzi_icf_typ.lib    1827659
+   47606fc03aeac3cc5c400e5af0846406eee9897205aaeb4b273d7fb833a2a6fa  mawenzi_icf/mawenzi_icf_typ.spef   60185764
+   ba5dd8a544eb7ebd9381a910094ec20c8425673c93edd43e105cc26f6621a216  mawenzi_icf/mawenzi_icf_fast.lib   1853979
+   2fa10660d27f8821e926ea382bd83e36b45e11947b539e454cfe49d61460dfc5  mawenzi_icf/mawenzi_icf_fast.spef  60185767
+   208d67b8488c8c6ac0c14bd8a99485dd7162b0b997332598aacb7118254683dd  mawenzi_icf/mawenzi_icf_func.sdc   229370
+   ae21e0c01e2ccac01780c35737cc928526e0e5a10f891bf0ae7f3397749f9aa4  mawenzi_icf/mawenzi_icf_shift.sdc  228788
 
 Pins
 ~~~~
 
 The ECO adds these pins on Metal4 at free places of their edges. No pin of
-release 1.1 moved, in the lane or at the top (the ECO stages' outline and
-pin checks, run 33). The lane's ``mbist_fail`` is one bit; at the top bit
-l of ``mbist_fail`` is lane l's and bit 4 the statistics macro's.
+release 1.1 moved, in the lane or at the top (the sign-off's frozen check
+of both ECO levels, run 37). The lane's ``mbist_fail`` is one bit; at the
+top bit l of ``mbist_fail`` is lane l's and bit 4 the statistics macro's.
 
 .. list-table::
    :header-rows: 1
@@ -947,32 +947,32 @@ l of ``mbist_fail`` is lane l's and bit 4 the statistics macro's.
      - ``mbist_start``
      - input
      - north
-     - 742.56
+     - 731.04
    * - lane
      - ``mbist_done``
      - output
      - south
-     - 722.40
+     - 731.04
    * - lane
      - ``mbist_fail``
      - output
      - south
-     - 717.60
+     - 720.00
    * - block
      - ``mbist_start``
      - input
      - north
-     - 2339.04
+     - 2352.96
    * - block
      - ``mbist_done``
      - output
      - south
-     - 1708.32
+     - 2805.60
    * - block
      - ``mbist_fail[0]`` to ``mbist_fail[4]``
      - output
      - south
-     - 735.36, 1910.40, 3085.44, 4260.48, 1936.80
+     - 737.76, 1910.88, 3084.00, 4257.12, 2697.60
 
 Interface timing
 ~~~~~~~~~~~~~~~~
@@ -982,16 +982,16 @@ Interface timing
 delay, both on ``clk`` and counted as in Interface timing, with minimum
 delays of 0 ns. Each is registered at the block's edge. ``mbist_start`` is
 a level: the test starts on its rise after reset, and a fall stops it.
-The block's port skew at the slow corner is 0.126 ns, the port registers
-lying within that of the mean arrival from which the budgets count.
+The block's port skew at the slow corner is 0.132 ns, the port registers
+lying within that of the mean arrival from which the budgets count (run 37).
 
 Clocks
 ~~~~~~
 
 The insertion delays below are read flat, with the lanes' routed netlists
-and parasitics, at each corner's wire model (run 33). Against release 1.1,
-the ECO's new registers move the largest ``clk`` arrival from 2.159 to
-2.271 ns at the slow corner, in lane 3's memory test controller.
+and parasitics, at each corner's wire model (run 37). Against release 1.1,
+the ECO's new registers move the largest ``clk`` arrival from 2.034 to
+2.101 ns at the slow corner, at the top's fail flag ``u_mbist.flag``.
 
 .. list-table::
    :header-rows: 1
@@ -1006,61 +1006,61 @@ the ECO's new registers move the largest ``clk`` arrival from 2.159 to
    * - ``clk``
      - slow
      - 24,551
-     - 1.822
-     - 2.016
-     - 2.271
-     - 0.449
+     - 1.731
+     - 1.883
+     - 2.101
+     - 0.370
    * - ``clk``
      - typical
      - 24,551
-     - 1.090
-     - 1.242
-     - 1.402
-     - 0.312
+     - 1.060
+     - 1.170
+     - 1.285
+     - 0.225
    * - ``clk``
      - fast
      - 24,551
-     - 0.681
-     - 0.811
-     - 0.919
-     - 0.238
+     - 0.689
+     - 0.764
+     - 0.848
+     - 0.158
    * - ``cap_clk``
      - slow
      - 210
-     - 1.086
-     - 1.096
-     - 1.104
-     - 0.018
+     - 1.075
+     - 1.083
+     - 1.093
+     - 0.017
    * - ``cap_clk``
      - typical
      - 210
-     - 0.725
-     - 0.731
-     - 0.737
-     - 0.011
+     - 0.729
+     - 0.734
+     - 0.739
+     - 0.010
    * - ``cap_clk``
      - fast
      - 210
-     - 0.517
      - 0.520
-     - 0.524
-     - 0.007
+     - 0.523
+     - 0.527
+     - 0.008
 
 Scan
 ~~~~
 
 The chains keep their number, clocks and order of levels. The ECO stitches
 its new flops into the nearest chain by place, so the lanes' chains are
-1,135, 1,192, 1,136 and 1,136 flops (release 1.1: 1,135, 1,135, 1,135 and
-1,136) and the top's own chains 16 to 18 are 2,021, 2,078 and 2,022 flops
-(2,019, 2,019 and 2,020), with chain 19 at 210. A full unload takes 2,078
+1,135, 1,138, 1,139 and 1,187 flops (release 1.1: 1,135, 1,135, 1,135 and
+1,136) and the top's own chains 16 to 18 are 2,020, 2,079 and 2,022 flops
+(2,019, 2,019 and 2,020), with chain 19 at 210. A full unload takes 2,079
 shift clocks. The first and last flops of every chain are release 1.1's.
 
 The per-macro fail flags sit at these places, read from the routed chains
 by the top ECO's chain check. A place counts from the chain's scan input, 1
 being the first flop, so the flag at place p of a chain of L flops reaches
-the scan output after L - p shift clocks. Lane l's chain 1 is the block's
-chain 4l + 1.
+the scan output after L - p shift clocks. Lane l's chain c is the block's
+chain 4l + c.
 
 .. list-table::
    :header-rows: 1
@@ -1072,29 +1072,29 @@ chain 4l + 1.
      - Chain length
    * - lane l ``u_mbist.flag[0]``
      - ``u_su0/u_mem0`` bank A
-     - 4l + 1
-     - 639
-     - 1,192
+     - 4l + 2
+     - 375
+     - 1,139
    * - lane l ``u_mbist.flag[1]``
      - ``u_su0/u_mem0`` bank B
-     - 4l + 1
-     - 611
-     - 1,192
+     - 4l + 3
+     - 541
+     - 1,187
    * - lane l ``u_mbist.flag[2]``
      - ``g_second/u_su1/u_mem1`` bank A
      - 4l + 1
-     - 627
-     - 1,192
+     - 435
+     - 1,138
    * - lane l ``u_mbist.flag[3]``
      - ``g_second/u_su1/u_mem1`` bank B
      - 4l + 1
-     - 591
-     - 1,192
+     - 358
+     - 1,138
    * - ``u_mbist.flag``
      - ``u_stats/u_stats_ram``
      - 17
-     - 1,406
-     - 2,078
+     - 1,233
+     - 2,079
 
 The places follow the routed layout and move with any later build of the
 ECO.
@@ -1103,26 +1103,35 @@ Supply
 ~~~~~~
 
 The supply grid and the lanes' straps are release 1.1's, and every lane
-strap is fed, 9,400 crossings at most 40 um apart and 18.08 um from a
-strap end (run 33). The block draws 352.9 mW on the workload, each lane
-76.8 mW, and the sign-off drop is 0.135% at the top and 0.041% in the lane
-(run 33), so the feed pitch of 1.7 mm that the chip must give the straps
+strap is fed, 9,300 crossings at most 40 um apart and 37.90 um from a
+strap end (run 37). The block draws 354.0 mW on the workload, each lane
+77.2 mW, and the sign-off drop is 0.047% at the top and 0.038% in the lane
+(run 37), so the feed pitch of 1.7 mm that the chip must give the straps
 stays as in release 1.1.
 
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
+* The ECO'd top is not signed off. Its sign-off in run 37 fails the frozen
+  check alone: the ECO removed three cells of release 1.1 in the
+  statistics unit (``u_stats._3087_``, ``u_stats.u_gate._07_`` and
+  ``u_stats.u_gate._08_``) that its configuration's allowed changes do not
+  name, and two names on that list (``remap14935``, ``load_slew13356``)
+  match no change. The ECO'd lane passes (run 37).
+* The ECO'd lane's equivalence, one of the own checks, is not proved in
+  run 37. The patched RTL equals the patched synthesis, and the routed ECO
+  netlist equals the ECO's synthesized netlist, but the link between the
+  two synthesized netlists leaves 141 compare points undecided within its
+  budget of 600 s (the products ``g_second.u_su1.term_im[*]`` among them).
 * The kit's extra DRC rules have not been run on the ECO'd top. The ECO'd
-  lane passes them in its own sign-off (run 33).
-* The lane's view asks 0.145 ns more setup at ``rst_n`` than release
-  1.1's, which the top's bound on the raw reset to ``u_lane0/rst_n`` loses
-  (+0.441 ns against +0.587 ns). The ECO joins the new registers' reset
-  pins to the nearest net of the lane's reset tree, a deep branch of
-  sg13g2_buf_1 cells, and its repair then splits that net with two
-  buffers, so the branch's existing register ``u_sched.issue_ctx[0]``
-  and the controller's registers take the reset 0.23 ns later than the
-  latest register of release 1.1 (4.40 against 4.17 ns at the slow corner
-  in the lane's view session).
+  lane passes them in its own sign-off (run 37).
+* The lane's view asks 0.558 ns more setup at ``rst_n`` than release
+  1.1's (3.008 against 2.450 ns at the slow corner), which the top's bound
+  on the raw reset to ``u_lane3/rst_n`` loses (+0.429 ns in run 37 against
+  +0.987 ns in run 36), the top's own part of the path being unchanged.
+  The ECO joins the new registers' reset pins to the nearest net of the
+  lane's reset tree. The branch and register that now set the lane's
+  latest reset recovery have not been traced on this layout.
 
 Open items
 ----------
