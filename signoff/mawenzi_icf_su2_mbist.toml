@@ -140,9 +140,9 @@ built = "build/handoff-su2-mbist/mawenzi_icf/*.sdc"
 [frozen]
 start = "build/mawenzi_icf_su2/final.def"
 keep = ["outline", "pins", "placement"]
-except = ["u_stats.u_gate._05_", "u_stats.u_gate._06_", "remap14935", "load_slew13356",
+except = ["u_stats.u_gate._05_", "u_stats.u_gate._06_", "u_stats.u_gate._07_", "u_stats.u_gate._08_", "u_stats._3087_",
           "mbist_start", "mbist_done", "mbist_fail*"]
-reason = "the statistics unit's datapath gate enable also takes the test's active, so its gates and their buffer are built again from the patched netlist and the old ones drive nothing; the memory test's ports (mbist_start, mbist_done and the five bits of mbist_fail) are new pins, which the ECO adds on free tracks of the north and south edges, and every pin of the start keeps its shape"
+reason = "the statistics unit's datapath gate enable also takes the test's active, so the gates of that enable are built again from the patched netlist and the old ones drive nothing; the memory test's ports (mbist_start, mbist_done and the five bits of mbist_fail) are new pins, which the ECO adds on free tracks of the north and south edges, and every pin of the start keeps its shape"
 
 # ECO's own targets. The cells added, with the repair buffers, clock leaves
 # and diodes, and the nets rerouted are recorded; the run record sets the
