@@ -703,18 +703,21 @@ alone, with no feed at all from above, is not that figure and is not used.
 
 The top carries the chip supply on TopMetal2 straps that run east to west
 across the whole die, 4.0 um wide, one of each net every 40 um, with 6.0 um
-between a VDD and a VSS strap. Where a TopMetal2 strap crosses a lane strap
+between a VDD and a VSS strap. The grid's offset is the first from 10 um
+in steps of 1 um at which no strap lies across a lane's north or south
+edge, where it would cover only the ends of the lane straps and leave no
+room for a via. Where a TopMetal2 strap crosses a lane strap
 of its net, a TopVia2 of two cuts joins them, so each lane strap is fed
-every 40 um along its length and at most 34.64 um from its ends. The supply
+every 40 um along its length and at most 37.42 um from its ends. The supply
 feed check holds this on the block's layout: 880 fed crossings for each net
-and lane, 7,040 in all, and no crossing without its via (run 21). Between
+and lane, 7,040 in all, and no crossing without its via (run 35). Between
 two fed crossings a lane strap adds at most 8 uV at the slow corner's
 vectorless current (193 mA a lane in run 21, the flow's vectorless power at
 the slow corner over its 1.08 V), and a via at most 0.24 mV, so
 the lane's figure holds inside the block to within 0.03% of the supply.
 
 The top's sign-off applies the supply along its TopMetal2 straps (0.058%,
-run 26). TopMetal2 is the kit's top metal, so the chip feeds the straps at
+run 35). TopMetal2 is the kit's top metal, so the chip feeds the straps at
 their ends on the east and west edges, or along them through pad openings or
 bumps. Fed at the two ends only, a strap of 15.1 ohm that carries its share
 of the block's current drops about 8 mV in the middle at the workload's
@@ -1008,8 +1011,8 @@ in every run (run 25).
 Power
 ~~~~~
 
-A derivative lane draws 75.9 mW on the workload and the block 348.8 mW
-(run 25). Each of the top's TopMetal2 straps is 4679.52 um long, 16.96 ohm,
+A derivative lane draws 76.3 mW on the workload and the block 349.8 mW
+(run 36). Each of the top's TopMetal2 straps is 4671.84 um long, 16.93 ohm,
 with 58 of each net across the die and 47 across the lanes. Taking the
 current at the slow corner's 1.08 V, shared evenly along the straps, a
 strap fed only at its ends drops 11.8 mV in its middle at the workload,
@@ -1019,8 +1022,8 @@ The drop falls with the square of the span between feed points, so the chip
 must feed the derivative's straps at least every 1.7 mm to hold the top's
 1% in the worst case, against 2.3 mm for the release. The lanes' own grid
 and its feed from the straps are the release's: the supply feed check
-counts 9,400 fed crossings over the four lanes, at most 40 um apart, and
-the lane's sign-off measures 0.040% of drop and the top's 0.141% (run 25).
+counts 9,300 fed crossings over the four lanes, at most 40 um apart, and
+the lane's sign-off measures 0.037% of drop and the top's 0.045% (run 36).
 
 Memory test (release 1.2)
 -------------------------
@@ -1337,7 +1340,7 @@ follow in the same scripted stage, which writes its own database.
 
 The ECO levels have their own build folders, synthesis, views, hand-off and
 top flow configuration. The start databases are built only in release 1.1's
-folders and must equal run 25's byte for byte. Each ECO level's sign-off
+folders and must equal run 36's byte for byte. Each ECO level's sign-off
 configuration has a [frozen] table that names its start database and keeps
 the outline, every existing pin and the placement of every unchanged cell,
 with a reason for each exception. The outline does not move, and the ECO's
