@@ -34,22 +34,22 @@ icf_lane_su2,wire_length_um,2.35586e+06
 icf_lane_su2_mbist,bench_capture_latency_cycles,2
 icf_lane_su2_mbist,bench_lane_rate_ksps,17280
 icf_lane_su2_mbist,bench_loop_clocks,26
-icf_lane_su2_mbist,cell_area_um2,805722
-icf_lane_su2_mbist,core_area_um2,2.07633e+06
-icf_lane_su2_mbist,die_area_um2,2.1112e+06
-icf_lane_su2_mbist,eco_added_area_um2,15375.4
-icf_lane_su2_mbist,eco_cells_added,1055
-icf_lane_su2_mbist,eco_nets_rerouted,1746
+icf_lane_su2_mbist,cell_area_um2,806310
+icf_lane_su2_mbist,core_area_um2,2.06854e+06
+icf_lane_su2_mbist,die_area_um2,2.10335e+06
+icf_lane_su2_mbist,eco_added_area_um2,14994.3
+icf_lane_su2_mbist,eco_cells_added,1013
+icf_lane_su2_mbist,eco_nets_rerouted,1824
 icf_lane_su2_mbist,excepted_endpoints,1808
 icf_lane_su2_mbist,exceptions,8
-icf_lane_su2_mbist,hold_slack_ns,0.092471
+icf_lane_su2_mbist,hold_slack_ns,0.080699
 icf_lane_su2_mbist,max_delays_ns,15
 icf_lane_su2_mbist,period_ns,7.2337
-icf_lane_su2_mbist,power_mw,76.7641
-icf_lane_su2_mbist,setup_slack_ns,0.133439
-icf_lane_su2_mbist,synth_cells,52719
+icf_lane_su2_mbist,power_mw,77.1971
+icf_lane_su2_mbist,setup_slack_ns,0.325715
+icf_lane_su2_mbist,synth_cells,52433
 icf_lane_su2_mbist,timed_endpoints,20497
-icf_lane_su2_mbist,wire_length_um,2.50395e+06
+icf_lane_su2_mbist,wire_length_um,2.52971e+06
 mawenzi_icf,bench_capture_latency_cycles,2
 mawenzi_icf,bench_lane_rate_ksps,8640
 mawenzi_icf,bench_loop_clocks,26
@@ -85,18 +85,18 @@ mawenzi_icf_su2,wire_length_um,3.52963e+06
 mawenzi_icf_su2_mbist,bench_capture_latency_cycles,2
 mawenzi_icf_su2_mbist,bench_lane_rate_ksps,17280
 mawenzi_icf_su2_mbist,bench_loop_clocks,26
-mawenzi_icf_su2_mbist,cell_area_um2,648973
-mawenzi_icf_su2_mbist,core_area_um2,1.0781e+07
-mawenzi_icf_su2_mbist,die_area_um2,1.0949e+07
-mawenzi_icf_su2_mbist,eco_cells_added,527
-mawenzi_icf_su2_mbist,eco_nets_rerouted,1207
+mawenzi_icf_su2_mbist,cell_area_um2,639687
+mawenzi_icf_su2_mbist,core_area_um2,1.07456e+07
+mawenzi_icf_su2_mbist,die_area_um2,1.0913e+07
+mawenzi_icf_su2_mbist,eco_cells_added,541
+mawenzi_icf_su2_mbist,eco_nets_rerouted,1404
 mawenzi_icf_su2_mbist,excepted_endpoints,2808
 mawenzi_icf_su2_mbist,exceptions,12
-mawenzi_icf_su2_mbist,hold_slack_ns,0.089016
+mawenzi_icf_su2_mbist,hold_slack_ns,0.090561
 mawenzi_icf_su2_mbist,max_delays_ns,15
 mawenzi_icf_su2_mbist,period_ns,7.2337
-mawenzi_icf_su2_mbist,power_mw,352.901
-mawenzi_icf_su2_mbist,setup_slack_ns,0.440655
-mawenzi_icf_su2_mbist,synth_cells,23124
+mawenzi_icf_su2_mbist,power_mw,354.023
+mawenzi_icf_su2_mbist,setup_slack_ns,0.116828
+mawenzi_icf_su2_mbist,synth_cells,23510
 mawenzi_icf_su2_mbist,timed_endpoints,29171
-mawenzi_icf_su2_mbist,wire_length_um,3.60819e+06
+mawenzi_icf_su2_mbist,wire_length_um,3.6179e+06
