@@ -1112,17 +1112,17 @@ stays as in release 1.1.
 Open items of release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The ECO'd top is not signed off. Its sign-off in run 37 fails the frozen
-  check alone: the ECO removed three cells of release 1.1 in the
-  statistics unit (``u_stats._3087_``, ``u_stats.u_gate._07_`` and
-  ``u_stats.u_gate._08_``) that its configuration's allowed changes do not
-  name, and two names on that list (``remap14935``, ``load_slew13356``)
-  match no change. The ECO'd lane passes (run 37).
+* Release 1.2 is not signed off, because the ECO'd lane's equivalence
+  below is not proved. Both ECO levels pass sign-off (run 37): the lane in
+  the whole run, the top in its own run once its configuration's ``[frozen]``
+  exceptions named the five gates that the ECO removes from the
+  statistics unit's gate enable in run 36's layout.
 * The ECO'd lane's equivalence, one of the own checks, is not proved in
   run 37. The patched RTL equals the patched synthesis, and the routed ECO
   netlist equals the ECO's synthesized netlist, but the link between the
   two synthesized netlists leaves 141 compare points undecided within its
-  budget of 600 s (the products ``g_second.u_su1.term_im[*]`` among them).
+  budget of 600 s (the products ``g_second.u_su1.term_im[*]`` among them),
+  so only a random simulation holds that link.
 * The kit's extra DRC rules have not been run on the ECO'd top. The ECO'd
   lane passes them in its own sign-off (run 37).
 * The lane's view asks 0.558 ns more setup at ``rst_n`` than release

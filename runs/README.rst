@@ -591,6 +591,28 @@ routable design. A dash means the run did not reach that stage.
      - 0, main rules
      - 22,699 synthesized
      - 10,913,044 die
+   * - 37
+     - 3e8cf88
+     - lane
+     - release 1.2: make signoff-mbist --record on run 36's layouts, SIGNOFF PASS, the ECO lane's equivalence undecided on one link
+     - +0.326
+     - 0.000
+     - +0.081
+     - 0
+     - 0, with the extra rules
+     - 1,013 added, 4 removed
+     - +14,994
+   * - 37
+     - 3e8cf88
+     - top
+     - the same, SIGNOFF FAIL on [frozen] exceptions of run 25's layout; with those of run 36's, SIGNOFF PASS in a run of its own
+     - +0.117
+     - 0.000
+     - +0.091
+     - 0
+     - 0, main rules
+     - 541 added, 5 removed
+     - +9,577
 
 Records
 -------
@@ -631,3 +653,4 @@ Records
 * `34 Release 1.2 from the record commit, with the release bars <34_memory_test_release_bars.rst>`_
 * `35 Release 1.0 laid out again with the mended clock gates <35_release_mended_gates.rst>`_
 * `36 Release 1.1 laid out again with the mended clock gates <36_derivative_mended_gates.rst>`_
+* `37 Release 1.2: the memory test ECO on release 1.1's new layouts <37_memory_test_mended_gates.rst>`_
