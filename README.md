@@ -167,11 +167,11 @@ with `--record` on the ECO of run 36's layouts.
 
 ## Worst paths
 
-The records of runs 35, 36 and 37 list the five worst setup paths of each
-level at the slow corner and the five worst hold paths at the fast corner,
-as sign-off timed them, split into cell delay, wire delay and clock skew
-(`make worst-paths`, with `STAGE_UNITS=2` for the derivative and
-`make worst-paths-mbist` for release 1.2).
+`make worst-paths` (with `STAGE_UNITS=2` for the derivative, and
+`make worst-paths-mbist` for release 1.2) lists the five worst setup paths
+of each level at the slow corner and the five worst hold paths at the fast
+corner, as sign-off timed them, split into cell delay, wire delay and clock
+skew. The records of runs 35, 36 and 37 give the worst of each.
 
 The release lane's setup (+0.442 ns) is limited inside the stage unit,
 from `u_su0.read_pick[0]`, the register that selects the pass of each read,
