@@ -217,9 +217,9 @@ Closed:
   the patched bench and the unit benches, the release lane through
   placement with its equivalence, and `signoff run --early` on each of the
   six levels (the placed DEF of the release lane, the synthesized netlist
-  of the others). `.ci/run` passed on a clean clone of commit 54fc051 with
-  an empty `HOME`, 21 steps in 1,508 s with two steps side by side on a
-  loaded machine.
+  of the others). `.ci/run` passed on a clean clone of commit b8855e3 with
+  an empty `HOME`, 21 steps in 1,142 s with three steps side by side and
+  four jobs each.
 * The scheduler's waiver. Each lane's `[[retimed]]` table now names only
   the scheduler registers that the sign-off `rtl` check cannot pair or
   match, and `make signoff` proves the lane from the RTL to the routed
